@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+row is a fault shown by a concrete case, with its fix, which is now part
+of the `specification <specification.rst>`_, and the testbench run
+(``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
+plan review and the last three rows from cases settled afterwards. None
+of the covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Merge vector x of 8/16 on both lists and best offset (+1, 0). List 0
+       moves to 24/16, so output column 15 takes a tap from window column
+       25, and list 1 moves to -8/16, so column 0 takes one from column 1.
+       The standard pads beyond the merge vector's 23x23 block instead.
+     - high
+     - Every interpolation and border read is clamped to window rows and
+       columns 2 to 24.
+     - ``+test=border`` with outer rings that differ from the padding,
+       offsets of 1 and 2 and phases reaching past column 19
+   * - R2
+     - A DMVR subblock with BDOF on and a minimum SAD between the early exit
+       threshold and 2 x 16 x 16. The standard gives the plain average, the
+       plan applied BDOF from the command alone.
+     - high
+     - The refinement writes a BDOF enable for each subblock into its
+       prediction slot.
+     - ``+test=sadband``
+   * - R3
+     - A merge candidate with half-sample filter index 1 and refined phase 8.
+       An impulse of 1023 on tap 2 gives 2301 with the alternative filter
+       and -2814 with the regular one, which the plan always used.
+     - high
+     - A command bit carries the index, and each lane has the extra phase 8
+       coefficient row.
+     - ``+test=hpel``
+   * - R4
+     - Refined phase 12 on x. The standard takes border column -1 at the
+       integer position plus (phase >> 3), one sample right of the
+       truncated position the plan captured, so the gradient at column 0
+       differs.
+     - medium
+     - Border samples are taken at the rounded position, which stays inside
+       the reads of the first and last strips.
+     - ``+test=border`` with phases 8 to 15 on each axis
+   * - R5
+     - A checker pattern at phase 8 on both axes gives an intermediate of
+       33,247. It wraps in a signed 16-bit word, and the average gives 0
+       instead of 1023.
+     - medium
+     - Each intermediate is stored less 8192 and restored when it is read.
+     - ``+test=extremes`` with both ends of the intermediate range
+   * - R6
+     - At LANES = 2 both lanes finish a column word on rows 3, 7, 11 and 15
+       of every strip, so two writes meet at one write port.
+     - low
+     - Each lane after the first has a holding register, and the writes are
+       staggered.
+     - assertion of one prediction buffer write a cycle, in every run at
+       LANES = 2 and 3
+   * - R7
+     - A 4 ns core reset while a read acknowledge is in the synchronizer.
+       The reset cleared the core's acknowledge and data, the requester saw
+       data 0, the core served the still-visible request again, and the
+       port stayed one acknowledge behind.
+     - high
+     - The core side's acknowledge and read data follow the synchronized
+       request level and are not cleared by the core reset.
+     - ``+test=core_reset`` with pulses at each phase of a read and a write,
+       then back-to-back accesses
+   * - R8
+     - A core reset after 70 of 135 words of a window. The cache resumed at
+       word 70, the writer counted it as word 0, and every later window and
+       command stayed misaligned.
+     - high
+     - The core reset is shared with the cache and reconstruction, so
+       streams restart at a command boundary. Bit 63 flags the first word
+       of a window, and the writer recovers from a flag that disagrees
+       with its count.
+     - ``+test=core_reset`` with the stream models reset alongside,
+       ``+test=misframe``
+   * - R9
+     - An idle block with the busy counter at 123456 and a 10-cycle core
+       reset. The register unit's clock gate stayed closed, so the first
+       read after the reset returned 123456.
+     - medium
+     - Each clock gate's enable includes its unit's reset.
+     - ``+test=core_reset`` with a reset while idle and a read in the first
+       cycle after it, and the four-state reset simulation
+   * - R10
+     - Sign-off adds the 4 mW of each SRAM to its Liberty power, which
+       charges 1.345 pJ on every edge of both clock pins (about 5.4 mW at
+       1 GHz). At about 9.5 mW a macro, a grid sized for 4 mW drops about
+       4.8% over the macro row by hand estimate.
+     - medium
+     - The grid over the macro row is sized for about 10 mW a macro.
+       Gating the macro clocks per access is allowed.
+     - IR drop check of the first whole sign-off run, recorded in ``runs/``
+   * - R11
+     - Eight separate 6 um pin channels, each 33.6 um tall, leave about 990
+       row segments between macros with no tap, on exactly the sites that
+       the macro registers want.
+     - medium
+     - Macros are paired so that their pins face one shared channel, and a
+       channel too narrow for a tap row gets a hard placement blockage.
+     - tap rule of the early sign-off run on the placed design, and the
+       floorplan check in CI
+   * - R12
+     - The storage fixed by the plan is about 5,800 flops before pipeline
+       registers, so about 11,000 flops and 7,400 um2 of cells are
+       expected, which is 62% utilization in a 250 x 62.5 um outline.
+     - low
+     - The first outline is about 265 x 66 um, recomputed from the first
+       synthesis and fixed at RTL freeze.
+     - cell and flop counts of the first synthesis, recorded in ``runs/``
+   * - R13
+     - Counting the 12 cycles from the last bilinear pair, the absolute
+       difference, the 16-sample sum and the accumulation take about 0.85
+       to 1.04 ns at SS, more than the one cycle planned for them.
+     - medium
+     - Three cycles finish the last five sums, and the minimum of the other
+       20 is taken ahead.
+     - refinement latency assertion at the top level, in every run
+   * - L1
+     - A CU with a side below 16 samples (for example 32x8), which DMVR and
+       BDOF would otherwise have to handle with smaller subblocks.
+     - medium
+     - None in the block. The decoder predicts every CU with either side
+       below 16 elsewhere, as the specification states.
+     - the command format, whose size codes cannot express such a CU,
+       ``+test=random`` over every size code
+   * - L2
+     - After a core reset, traffic stops until software rewrites the enable
+       bit, although the reset is shared with the cache and reconstruction
+       and the streams restart at once.
+     - high
+     - The enable bit resets to 1. Control writes acknowledged before a
+       core reset are lost.
+     - ``+test=core_reset``, which restarts traffic without a register
+       write
+   * - L3
+     - A window that ends early, so the next window's flagged first word
+       arrives while the writer's count is not 0. Under the plan's rule the
+       short window never completed or the next window was lost, and either
+       way every later list 0 window met the wrong list 1 window.
+     - high
+     - An early flag completes the short window with stale words, sets the
+       sticky error and starts the next window. Words are dropped only
+       when an unflagged word arrives at count 0, until the next flag. Only
+       the subblock with the short window is spoiled.
+     - ``+test=misframe``, which checks every later subblock

@@ -1,0 +1,159 @@
+Microarchitecture
+=================
+
+This page fixes the signals between the units of ``weaver_dmvr`` and the
+cycle on which each one is valid. The top level (``rtl/weaver_dmvr.v``)
+instantiates every unit and holds no logic beyond wiring and two
+assertions. Every name below is a wire of the top level.
+
+All units run on ``core_clk`` except the ``cfg_clk`` half of
+``cfg_bridge``. Each unit takes the synchronized core reset ``rst_n``
+(active low) and registers it once before use, so that no reset net fans
+out across the die. Every flop resets synchronously. A unit with a clock
+gate instantiates ``clock_gate`` once, with an enable that is high while
+the unit works or while its registered reset is asserted, and with the
+test enable on ``scan_en``.
+
+Cycle numbering: a signal "in cycle t" is the value that a flop samples
+at the end of cycle t. Pulses are one cycle long.
+
+Subblock flow
+-------------
+
+#. ``win_write`` (one per list) fills a free window slot (``win_free0``,
+   ``win_free1``) and pulses ``wr_done`` with the slot when the window
+   is complete.
+#. ``weaver_seq`` pulses ``srch_start`` when a command is pending, both
+   lists have a full window in the next slot, the next prediction slot is
+   free, ``mv_full`` is low and no search or interpolation is running.
+   The descriptor (``sb_*``) is then held until ``ip_done0``.
+#. The two ``dmvr_bilinear`` units read their window rows in lockstep,
+   ``dmvr_sad`` accumulates the 25 costs and ``dmvr_refine`` pulses
+   ``ref_done`` with the offset. The search always runs its full
+   schedule, also for a CU without DMVR.
+#. The two ``interp_list`` units start on ``ref_done`` and write their
+   prediction slot, then pulse ``ip_done0``/``ip_done1`` together.
+   ``weaver_seq`` then frees the window slot and marks the prediction
+   slot full.
+#. ``weaver_seq`` pulses ``bdof_start`` for the oldest full prediction
+   slot. ``bdof`` reads both prediction buffers and the border
+   registers, and pulses ``bdof_free`` once it needs neither. Its beats
+   go to ``bipred_out``, which drives ``pred_*``.
+#. ``weaver_seq`` pushes the ``mv_data`` beat of a subblock on
+   ``ref_done``.
+
+Search and interpolation of one subblock use the window read ports back
+to back. BDOF and output of the previous subblock run beside them.
+
+Window slots and prediction slots
+---------------------------------
+
+There are two window slots (per list) and two prediction slots. Both are
+used in order 0, 1, 0, 1. A window slot is free again after ``ip_done0``
+of the subblock that used it, and a prediction slot after its
+``bdof_free``.
+
+Window banks
+------------
+
+Window word ``i = 5r + w`` (row ``r`` 0 to 26, word ``w`` 0 to 4) of
+slot ``s`` is stored in bank ``i mod 3`` at address
+``64*s + floor(i/3)``. Word bit 63 flags the first word of a window,
+bits 59:0 hold six samples, sample 0 in bits 9:0. The whole 64-bit word
+is written.
+
+``win_bank`` and ``pred_bank`` wrap one ``fakeregfile_128x64`` each and
+own a register on every macro input and on the read data:
+
+* write: ``we``, ``waddr``, ``wdata`` in cycle t are written by the
+  macro at the end of cycle t+1;
+* read: ``re``, ``raddr`` in cycle t give ``rdata`` in cycle t+3.
+
+``win_write`` drives the three banks of its list through ``bw_en[b]``,
+``bw_addr[7b+6:7b]`` and ``bw_data[64b+63:64b]``.
+
+Window read port (``win_read``, one per list)
+---------------------------------------------
+
+A requester drives ``req``, ``slot``, ``row`` (window row 0 to 26) and
+``word`` (0 to 4) from registers. ``win_read`` returns ``rd_valid`` and
+``rd_data`` exactly four cycles after the request, with window row
+``row``, columns ``6*word + j`` in ``rd_data[10j+9:10j]`` for j = 0 to
+17. Columns past 26 belong to the next row and are not used. The search
+(``srch_*``) and the interpolation (``ip_*``) never request in the same
+cycle, and ``win_read`` asserts that.
+
+Descriptor (``weaver_seq`` to the datapath)
+-------------------------------------------
+
+=================  =====  ==========================================
+Signal             Width  Meaning
+=================  =====  ==========================================
+``sb_win_slot``    1      window slot of the subblock
+``sb_pred_slot``   1      prediction slot it will write
+``sb_mv0_x/y``     18     list 0 merge vector, 1/16 sample, signed
+``sb_mv1_x/y``     18     list 1 merge vector
+``sb_dmvr_en``     1      DMVR enabled for the CU
+``sb_bdof_en``     1      BDOF enabled for the CU
+``sb_hpel_idx``    1      half-sample interpolation filter index
+``sb_tag``         14     ``{subblock index[5:0], CU tag[7:0]}``
+=================  =====  ==========================================
+
+Search outputs
+--------------
+
+``sad_last`` pulses in the cycle when the last bilinear row pair of the
+subblock enters ``dmvr_sad``. ``ref_done`` pulses with ``ref_dx`` and
+``ref_dy`` (list 0 offset in 1/16 sample, 7-bit signed, zero without
+DMVR), ``ref_bdof_en`` (the subblock's BDOF enable, already including
+``sb_bdof_en``) and ``ref_early_exit``. These hold until the next
+``srch_start``. The first interpolation read request of list 0
+(``ird_req0``) comes at most 12 cycles after ``sad_last``; the top level
+asserts it.
+
+Between the search units, ``bil_data0``/``bil_data1`` carry one
+bilinear row of 20 samples of 16 bits per list (x = -2 to 17), with
+``bil_valid`` and ``bil_last``, and ``sad_list`` carries 25 costs of 24
+bits with ``sad_valid``. Their timing belongs to the search units.
+
+Interpolation outputs
+---------------------
+
+Each ``interp_list`` writes its prediction buffer through ``pw_en``,
+``pw_addr`` and ``pw_data``, at most one word a cycle. Word address
+``64*p + 4*x + q`` of slot ``p`` holds column ``x`` (0 to 15), rows
+``4q`` to ``4q+3``, with row ``4q+k`` in bits ``16k+15:16k``. Each
+sample is stored as its intermediate value less 8192, in 16-bit two's
+complement. ``ip_done`` pulses in the cycle after the last write.
+
+The border samples are kept two slots deep in ``interp_list``.
+``border_data`` shows slot ``border_slot`` (driven by ``bdof``) as 64
+samples of 16 bits, stored like the prediction buffer: entries 0 to 15
+are column -1 rows 0 to 15, 16 to 31 column 16 rows 0 to 15, 32 to 47
+row -1 columns 0 to 15 and 48 to 63 row 16 columns 0 to 15.
+
+BDOF and output
+---------------
+
+``bdof_start`` pulses with ``bdof_slot``, ``bdof_en`` (the subblock's
+BDOF enable) and ``bdof_tag``, held until ``bdof_free``. ``bdof`` reads
+both prediction buffers at one address (``pr_en``, ``pr_addr``; data in
+cycle t+3). It hands ``bipred_out`` beats of four horizontally adjacent
+samples with valid/ready: ``o_pred0``, ``o_pred1`` (intermediate values
+as stored), ``o_corr`` (four 20-bit BDOF offsets, zero when BDOF is off),
+``o_row``, ``o_quad``, ``o_tag`` and ``o_last`` on the last beat of the
+subblock.
+
+``bipred_out`` keeps a two-entry FIFO for ``mv_data``, filled by
+``mv_push``/``mv_push_data``; ``mv_full`` is registered and high when
+both entries are taken. ``sb_done`` pulses when the last beat of a
+subblock leaves on ``pred_*``, and ``stall`` is high in a cycle where a
+valid output beat on ``pred_*`` or ``mv_*`` is not taken.
+
+Registers
+---------
+
+``cfg_bridge`` turns each four-phase access into one ``acc_valid`` pulse
+in the core domain, with ``acc_we``, ``acc_addr`` and ``acc_wdata``.
+``cfg_regs`` returns ``acc_rdata`` in the cycle after ``acc_valid``.
+``enable`` gates the acceptance of new commands.

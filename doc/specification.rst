@@ -1,0 +1,504 @@
+weaver_dmvr specification
+=========================
+
+``weaver_dmvr`` refines the merge vectors of bi-predicted luma CUs with
+DMVR, interpolates both reference lists at the refined vectors, applies
+BDOF and sends the 10-bit bi-predicted samples to reconstruction. The
+decoder has four copies, one per decoding pipe, and together they carry
+8K60 in the worst case, in which every block is bi-predicted. The block
+runs on a 1.0 GHz core clock and is hardened flat on ASAP7 as one level,
+with about 48,000 placed cells and eight ``fakeregfile_128x64`` macros in
+a 4:1 outline.
+
+We keep the block flat because at this size it fits one placement and
+one sign-off run, and a partition boundary would cut the paths where the
+two lists meet in the SAD and BDOF units.
+
+The ports, formats, handshakes and registers are specified in the
+`interface specification <interface.rst>`_. The signals between units and
+their cycle timing are fixed in the `microarchitecture <microarchitecture.rst>`_.
+The H.266 processes that the block implements are restated in the
+`algorithm description <algorithm.rst>`_.
+
+Function
+--------
+
+The block takes one command per CU, carrying both merge vectors, the CU
+size, the DMVR and BDOF enables decided by the parser, the half-sample
+filter index and a CU tag. It splits the CU into 16x16 subblocks and, for
+each one, does the following.
+
+#. It stores the 27x27 reference window of each list as the reference
+   cache sends it.
+#. The search forms bilinear samples at the merge vectors' fractional
+   phase and computes the SAD on alternate rows for the 25 mirrored
+   integer offsets within two samples (list 0 moves by +d, list 1 by -d).
+#. The refinement applies the standard's early exit, picks the minimum,
+   and adds a parametric error surface correction to 1/16 sample. It also
+   decides whether BDOF stays on for the subblock.
+#. The 8-tap interpolation runs for both lists at the refined vectors.
+#. BDOF computes the gradients, the sums over a 6x6 window for each 4x4
+   block, the clipped flow offsets and a correction for every sample.
+#. The output stage forms the 10-bit bi-predictive average, or the BDOF
+   sum, and sends four samples a beat with their position tag. It also
+   sends one refined vector offset per subblock.
+
+Every result is bit-exact to the H.266 DMVR, BDOF and luma interpolation
+processes for 10-bit video.
+
+Some CUs never come to this block, because the decoder predicts them
+elsewhere:
+
+* a CU with either side below 16 samples (for example 32x8 or 8x16)
+* a CU with unequal bi-prediction weights
+* a CU whose reference pictures are scaled
+
+The command's size codes hold only 16, 32, 64 and 128, so the first rule
+cannot be broken on the port. Every CU that does come is bi-predicted,
+and its DMVR and BDOF enables may each be on or off.
+
+Throughput
+----------
+
+8K60 with every block bi-predicted gives 7680 x 4320 / 256 = 129,600
+subblocks a frame, so 7,776,000 subblocks a second. Each of the four
+copies takes a quarter, 1,944,000 subblocks a second, which is 514.4
+cycles a subblock at 1.0 GHz. We set the target at 512 cycles a subblock
+or fewer, slightly below that.
+
+The window read ports are the shared resource. The search and the
+interpolation of one subblock both read the window banks, so they run
+back to back, while the window load of the next subblock and BDOF and
+output of the previous one run beside them.
+
+==========================  =========================================  ==========  ==========
+Stage                       Work per subblock                          LANES = 2   LANES = 3
+==========================  =========================================  ==========  ==========
+Window load                 135 words per list, both lists at once     135,        135,
+                                                                       overlapped  overlapped
+Search                      8 even rows, 6 integer rows per list and   about 100   about 100
+                            even row, 2 reads a row
+Refinement                  last SAD sample to first interpolation     12 at most  12 at most
+                            read
+Interpolation               ceil(16 / LANES) strips of 23 rows per     184 + 8     138 + 8
+                            list, one read a row
+BDOF and output             16 blocks of 4x4, 64 output beats          under 256,  under 256,
+                                                                       overlapped  overlapped
+Serial total                search, refinement and interpolation       about 304   about 258
+==========================  =========================================  ==========  ==========
+
+At LANES = 2 the serial path takes about 304 cycles against the 512
+target, which leaves 40% for stalls on the ports and for the estimate
+being low. LANES = 3 brings it to about 258 cycles. The search takes 8
+even rows, and each bilinear row needs the integer rows y-2 to y+3 of its
+list (six rows). A search row spans 21 samples in four words, so it needs
+two reads, and the search makes 96 reads a subblock. An interpolation
+strip needs LANES + 7 samples of a row, which lie in at most three words,
+so it needs one read a row. The extra 8 cycles are the read latency and
+the filter pipeline.
+
+The ports have room to spare at this rate. A window stream carries 135
+words every 304 cycles (44% of its cycles), the prediction link 64 beats
+(21%) and the vector link one beat.
+
+The testbench measures the rate in the workload run and prints
+``FIGURE cycles_per_subblock N``, the mean over the steady state.
+Sign-off compares it with the 512 cycle target.
+
+Units and pipeline
+------------------
+
+==========================  =================================  ============================================
+Unit                        Module                             Job
+==========================  =================================  ============================================
+Command and sequencer       ``weaver_seq``                     CU command FIFO of two, subblock split,
+                                                               stage start and tracking, window and
+                                                               prediction slot ownership
+Window writer               ``win_write`` (two)                one list's stream into its three banks,
+                                                               framing check
+Window banks                ``win_bank`` (six)                 ``fakeregfile_128x64`` wrapper
+Window read port            ``win_read`` (two)                 one list's banks, shared by search and
+                                                               interpolation
+Bilinear                    ``dmvr_bilinear`` (two)            2-tap filters at the merge vector's phase
+SAD                         ``dmvr_sad``                       25 mirrored offsets on alternate rows,
+                                                               25 accumulators
+Refinement                  ``dmvr_refine``                    minimum, early exit, error surface, vector
+                                                               update, subblock BDOF enable
+Interpolation               ``interp_list`` (two), each with   8-tap horizontal then vertical filter at the
+                            ``interp_lane`` (LANES)            refined vector, border capture
+Prediction buffers          ``pred_bank`` (two)                ``fakeregfile_128x64`` wrapper
+BDOF                        ``bdof``                           gradients, 6x6 sums per 4x4 block, clipped
+                                                               vx and vy, per-sample offset
+Average and output          ``bipred_out``                     average or BDOF sum, tags, ``pred_*`` and
+                                                               ``mv_*`` ports
+Registers                   ``cfg_bridge``, ``cfg_regs``       handshake crossing, register map
+Cell wrappers               ``clock_gate``, ``sync_2ff``,      the only places where cells are
+                            ``reset_sync``                     instantiated
+==========================  =================================  ============================================
+
+A subblock passes the stages in order. Each list has two window slots
+and the block has two prediction slots, used in turn. The sequencer
+starts the search of a subblock when its command is held, both lists have
+its window, a prediction slot is free, the vector queue has room and no
+search or interpolation is running. The search always runs its full
+schedule, also without DMVR, so the timing of a subblock never depends
+on its data. The interpolation writes the prediction slot and frees the
+window slot. BDOF then reads the prediction slot of the oldest finished
+subblock while the next subblock is searched and interpolated.
+
+LANES is a parameter of the top level. It is planned at 2 and may be 2 or
+3, and the first synthesis decides it.
+
+Memories
+--------
+
+All eight macros are ``fakeregfile_128x64`` (128 words of 64 bits, one
+write port and one read port). Both ports of every macro run on
+``core_clk``. Each macro sits in a wrapper that owns its pins, with a
+register on every input and on the read data, so a read request returns
+data three cycles later. The whole 64-bit word is always written.
+
+The kit ships only a typical timing view of the macro. Sign-off derates
+it by 10%, and every timing, power or IR figure that rests on it is an
+estimate.
+
+Window banks
+~~~~~~~~~~~~
+
+Six banks hold the windows, three per list, two windows deep. Window
+word i = 5r + w (row r from 0 to 26, word w from 0 to 4) of slot s goes to
+bank i mod 3 at address 64s + floor(i/3). A window fills 45 addresses of
+each bank, so a slot uses addresses 64s to 64s + 44.
+
+Because consecutive words go to different banks, any three consecutive
+words of a row come out in one read cycle, giving up to 18 contiguous
+samples. For example, row 3 occupies words 15 to 19. A read of words 16
+to 18 takes word 16 from bank 1, word 17 from bank 2 and word 18 from
+bank 0, and returns columns 6 to 23 of row 3.
+
+For a refined subblock the standard reads only the 23x23 block that the
+merge vector's own interpolation would read, and pads around it. Every
+interpolation and border read is therefore clamped to window rows and
+columns 2 to 24. The outer ring of the window (rows and columns 0, 1,
+25 and 26) is stored but never read, because the search only reads rows
+and columns 3 to 23.
+
+Prediction buffers
+~~~~~~~~~~~~~~~~~~
+
+Two macros hold the interpolated 16x16 samples of each list at 16 bits,
+two subblocks deep. Address 64p + 4x + q of slot p holds column x, rows
+4q to 4q+3, with row 4q+k in bits 16k+15 to 16k. A slot is exactly 64
+words.
+
+The intermediate samples of the 8-tap filter span -16,879 to 33,247,
+which does not fit 16-bit two's complement. Each sample is therefore
+stored less 8192 (range -25,071 to 25,055), and BDOF and the average add
+the 8192 back.
+
+All lanes of a list finish their column word in the same cycle. To keep
+to one write a cycle, each lane after the first has a holding register
+and the writes are staggered.
+
+Border samples
+~~~~~~~~~~~~~~
+
+BDOF needs one sample beyond each side of the subblock (columns -1 and 16,
+rows -1 and 16), 64 per list. The standard takes these from the integer
+sample nearest the refined position, at the integer position plus
+(phase >> 3), not from the 8-tap filter. The interpolation captures them
+from its own window reads into registers, two slots deep like the
+prediction buffer. They always lie inside the reads of the first and last
+strips.
+
+Refinement budget
+-----------------
+
+From the subblock's last SAD sample to its first window read for the
+interpolation takes at most 12 cycles. The interpolation needs the
+refined vector before it can address the window, so this step cannot be
+overlapped within one subblock. The count starts in the cycle when the
+last bilinear row pair enters the SAD unit (``sad_last``) and ends with
+the first interpolation read request of list 0.
+
+The 20 offsets with dy from -2 to 1 are complete up to eight cycles
+before the last five, so their minimum is taken ahead and only the last
+row of offsets is left on the critical path.
+
+======  ================================================================
+Cycles  Step
+======  ================================================================
+3       finish the absolute differences, the row sum and the
+        accumulation of the last five offsets
+1       final minimum over the early minimum and the last five sums
+1       early exit test and edge test of the best offset
+4       the two error surface divisions, x and y in parallel
+2       vector update and first window address
+1       issue of the read request
+12      total
+======  ================================================================
+
+The three cycles at the start are needed because the difference, the
+16-sample sum and the accumulate take about 0.85 to 1.04 ns at SS, more
+than one cycle. The early exit only selects the result and never shortens
+the schedule. An assertion at the top level checks the budget on every
+subblock in simulation.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==========  ==================  ==============
+Clock           Port        Functional period   Scan shift
+==============  ==========  ==================  ==============
+``core_clk``    core_clk    1.0 ns              10 ns
+``cfg_clk``     cfg_clk     5.0 ns              10 ns
+==============  ==========  ==================  ==============
+
+The two clocks are asynchronous in both modes. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps on both, with 5% OCV on cells and nets. Setup
+is met at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Two crossings exist, both in the register port. The request and the
+acknowledge are single levels, each through a two-stage synchronizer.
+The address, direction, write data and read data are held stable while
+the level that qualifies them crosses. These buses are not cut in the
+constraints. Every path between the two clocks gets a maximum delay of
+one ``core_clk`` period and no hold check, so a bus settles well before
+the synchronized level, two or more destination cycles later, can select
+it. No multicycle path is planned inside either clock.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous and active low. It passes a two-stage
+reset synchronizer in its own domain (``reset_sync``), and every flop
+then resets synchronously. The synchronized core reset is registered
+again near each unit, so that no reset net fans out across the die at
+1 GHz. With ``test_mode`` at 1 the pin bypasses the synchronizer, so the
+scan test controls the reset directly.
+
+The core reset is the decoding pipe's core-domain reset. It is asserted
+together for the reference cache, this block and reconstruction, so the
+streams always restart at a command boundary. What a reset of each domain
+alone does at the ports is given in the interface specification. In
+short, a core reset empties the pipeline and the counters and sets the
+enable bit, and a configuration reset drops only the ``cfg_clk`` side of
+a register access.
+
+Modes
+~~~~~
+
+=======  ===========  =============  ==========================  ===================
+Mode     ``scan_en``  ``test_mode``  Clocks                      Port budgets
+=======  ===========  =============  ==========================  ===================
+func     0            0              1.0 GHz and 200 MHz         as in the interface
+shift    1            1              both 100 MHz                2.5 ns in and out
+=======  ===========  =============  ==========================  ===================
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flops in
+about equal lengths and chain 7 holds the ``cfg_clk`` flops, so no chain
+mixes clocks. With about 11,000 flops, a core chain holds about 1,600.
+The flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement.
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
+for each unit's idle state, with the test enable on ``scan_en``. Each
+gate's enable includes its unit's registered reset, because every flop
+resets synchronously and a closed gate would otherwise skip the reset.
+
+Size
+----
+
+These figures are the plan's first estimate, before any synthesis. The
+count at the first synthesis sets LANES and replaces them.
+
+==============================================  ==========  ==========
+Unit                                            LANES = 2   LANES = 3
+==============================================  ==========  ==========
+Bilinear, two units                             3,500       3,500
+SAD                                             6,000       6,000
+Refinement                                      2,000       2,000
+Interpolation, 3,500 a lane and 1,500 a list    17,000      24,000
+Border registers                                4,000       4,000
+BDOF                                            8,000       8,000
+Sequencer, window writers, output, registers    4,000       4,000
+Total before placement buffers                  44,500      51,500
+==============================================  ==========  ==========
+
+Placement buffers, taps and hold repair bring LANES = 2 to about 48,000
+placed cells. The storage fixed by the plan (border registers, macro
+input and output registers, accumulators, filter histories, command FIFO
+and skid buffers) is about 5,800 flops, so with pipeline registers we
+expect about 11,000 flops and about 7,400 um2 of standard cells after
+scan at LANES = 2.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 4:1 rectangle with its long edges north and south, because
+it sits between the reference cache and reconstruction. The outline
+follows from the area at 54% utilization, counting cells and macros over
+the core area.
+
+* Standard cells, about 7,400 um2 after scan (estimate).
+* Macros, 8 x 8.36 x 33.6 um = 2,247 um2.
+* Core area, (7,400 + 2,247) / 0.54 = about 17,900 um2.
+* A 4:1 rectangle of that area is about 267 x 67 um.
+
+The plan's first estimate of the outline is 265 x 66 um. It is recomputed
+from the cell area of the first synthesis and then fixed at RTL freeze.
+Any later growth has to fit that outline.
+
+Macro row
+~~~~~~~~~
+
+The eight macros stand in one row along the north core edge, flush with
+it. Each is 8.36 um wide and 33.6 um tall, so the row takes about half
+the core height, and its signal pins (211 of them, on M4) lie along one
+33.6 um side. List 0 takes the west half and list 1 the east half,
+mirrored about a gap at the centre between slots 4 and 5.
+
+====  ================================  =====================
+Slot  Macro, west to east               Pins face
+====  ================================  =====================
+1     list 0 bank 0                     east
+2     list 0 bank 1                     west
+3     list 0 bank 2                     east
+4     list 0 prediction buffer          west
+5     list 1 prediction buffer          east
+6     list 1 bank 2                     west
+7     list 1 bank 1                     east
+8     list 1 bank 0                     west
+====  ================================  =====================
+
+The macros are paired so that the pin sides of each pair face one shared
+channel, which gives four channels instead of eight. A channel carries up
+to 422 signals of its two macros south. The vertical signal layers M3,
+M5 and M7 give about 64 tracks a micrometre, so at half of those tracks a
+channel needs about 13 um. A row segment between two macros that is
+narrower than about 14 um gets no tap cell, so every channel too narrow
+for a tap row carries routing only, under a hard placement blockage. The
+macro input and output registers sit in the rows just south of the
+macros.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Each list's window writer, bilinear unit, interpolation lanes and border
+registers sit under its banks. SAD, refinement and the sequencer sit at
+the centre between the two prediction buffers, and BDOF and the output
+stage at the centre against the south edge. The ``cfg_clk`` logic sits in
+the west end of the core.
+
+Pins
+~~~~
+
+=======  ==============================================  =====  ==================
+Edge     Ports                                           Layer  Position
+=======  ==============================================  =====  ==================
+North    ``win0_*``                                      M5     above list 0 banks
+North    ``cmd_*``                                       M5     centre
+North    ``win1_*``                                      M5     above list 1 banks
+South    ``pred_*``, ``mv_*``                            M5     centre
+West     clocks, resets, ``cfg_*``, ``scan_*``,          M4     spread along edge
+         ``test_mode``
+=======  ==============================================  =====  ==================
+
+The north edge carries 230 signal pins and the south edge 100, at a
+48 nm M5 pitch. The north pins lie over the macro row, so their wires
+cross it on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has
+M1 follow-pins, M5 and M6 straps, M7 straps where the via stacks to M8
+need them, and M8 and M9 straps. The macros' supply pins are on M4 and
+join the grid through M5 straps over each macro. The block's supply pins
+are its M9 straps.
+
+Static IR drop must stay within 2% of the supply on each rail (14 mV at
+the nominal 0.7 V), measured from the block's M9 supply pins at the
+workload's activity. The chip's
+own grid adds its drop above those pins. Each SRAM is counted at 4 mW
+(an estimate), and sign-off adds this to the macro's Liberty power, which
+charges 1.345 pJ on every edge of both clock pins, about 5.4 mW at 1 GHz.
+Each macro thus draws about 9.5 mW (estimate), and the grid over the
+macro row is sized for about 10 mW a macro, about 14 mA from each rail. A grid sized for 4 mW would
+drop about 4.8% over the macro row by hand estimate. Gating the macro
+clocks between accesses is allowed as a further margin.
+
+Timing and Vt
+-------------
+
+The long paths are the 8-tap multiply-add trees, the SAD adders and
+accumulators, the BDOF sums and the vx and vy derivation, and the
+refinement steps above. Each tree is pipelined in the RTL before layout,
+with a register at every macro input and output. The window data and
+operand buses run along the macro row and cross the short dimension of
+the outline, so the pipeline registers of a bus are placed near its macro
+and its consumer.
+
+Synthesis maps to RVT and LVT cells. SLVT cells enter only through timing
+repair, and a Vt recovery stage after closure moves cells back to RVT
+where slack allows. After closure at most 35% of standard cells are SLVT
+and at least 30% are RVT, with setup and hold still met at both corners.
+The shares are counted over the final netlist without taps, fill and
+decap, and reported with the timing.
+
+Verification
+------------
+
+A reference model (``model/weaver_model.py``) implements the algorithm
+description, and ``model/gen_cases.py`` writes the test cases into
+``tests/cases/``. Both come before the RTL. The self-checking top-level
+testbench (``tb/weaver_dmvr_tb.sv``) is written from the interface
+specification by someone other than the RTL's author. It matches
+prediction beats by their tag, checks vector beats in order and skips the
+subblocks that a case lists as spoiled.
+
+=============  ==========================================================
+Run            What it drives and checks
+=============  ==========================================================
+workload       sustained 16x16 subblocks with DMVR and BDOF on, no stalls,
+               prints the cycles per subblock and gives the activity for
+               power
+random         random CU sizes, flags and vectors, random stalls on every
+               port
+hpel           half-sample filter index set, refined phase 8 on each axis
+border         refined phases 8 to 15 for the border samples, refined
+               offsets of 1 and 2 whose reads reach the clamp, windows
+               whose outer ring differs from the padding
+sadband        minimum SAD between the early exit threshold and the BDOF
+               threshold
+extremes       vectors at the edges of the search and of the clips,
+               intermediate samples at both ends of their range
+misframe       short and long windows, checks the framing error and every
+               later subblock
+regs           every register, same-cycle cases of the interface
+               specification
+core_reset     core reset alone in mid-traffic and at each phase of a
+               register access, traffic restarted without a register
+               write, an access in the first cycle after the reset
+cfg_reset      configuration reset alone in mid-access, core traffic
+               carrying on, an access in the first cycle after the reset
+=============  ==========================================================
+
+Assertions in the RTL check the refinement budget, that the two lists
+stay in step, and one prediction buffer write a cycle. The testbench runs
+at LANES = 2 and 3.
+
+Sign-off checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in both modes at SS
+and FF with extracted parasitics, port budgets, electrical rules, the
+layout, the power grid, IR drop, DRC and LVS. Our own scripts cover the
+rest: a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the Vt
+shares, and the floorplan and scan targets.
+
+None of these runs has been made yet. The figures in this document are
+the plan's estimates until the first synthesis and the first sign-off
+run, whose results are recorded in ``runs/``.
