@@ -320,8 +320,8 @@ module weaver_dmvr #(
   // refinement search
   wire         bil_valid;
   wire         bil_last;
-  wire [319:0] bil_data0;
-  wire [319:0] bil_data1;
+  wire [119:0] bil_data0;
+  wire [119:0] bil_data1;
   wire         bil_valid1;
   wire         bil_last1;
 
@@ -364,7 +364,7 @@ module weaver_dmvr #(
   );
 
   wire         sad_valid;
-  wire [599:0] sad_list;
+  wire [424:0] sad_list;
 
   dmvr_sad u_sad (
     .clk       (core_clk),
@@ -488,11 +488,9 @@ module weaver_dmvr #(
   // BDOF, average and output
   wire         bo_valid;
   wire         bo_ready;
-  wire [63:0]  bo_pred0;
-  wire [63:0]  bo_pred1;
-  wire [79:0]  bo_corr;
-  wire [3:0]   bo_row;
-  wire [1:0]   bo_quad;
+  wire [71:0]  bo_sum;
+  wire [3:0]   bo_column;
+  wire [2:0]   bo_step;
   wire [13:0]  bo_tag;
   wire         bo_last;
 
@@ -514,11 +512,9 @@ module weaver_dmvr #(
     .free         (bdof_free),
     .o_valid      (bo_valid),
     .o_ready      (bo_ready),
-    .o_pred0      (bo_pred0),
-    .o_pred1      (bo_pred1),
-    .o_corr       (bo_corr),
-    .o_row        (bo_row),
-    .o_quad       (bo_quad),
+    .o_sum        (bo_sum),
+    .o_column     (bo_column),
+    .o_step       (bo_step),
     .o_tag        (bo_tag),
     .o_last       (bo_last)
   );
@@ -528,11 +524,9 @@ module weaver_dmvr #(
     .rst_n        (core_rst_sync_n),
     .i_valid      (bo_valid),
     .i_ready      (bo_ready),
-    .i_pred0      (bo_pred0),
-    .i_pred1      (bo_pred1),
-    .i_corr       (bo_corr),
-    .i_row        (bo_row),
-    .i_quad       (bo_quad),
+    .i_sum        (bo_sum),
+    .i_column     (bo_column),
+    .i_step       (bo_step),
     .i_tag        (bo_tag),
     .i_last       (bo_last),
     .pred_valid   (pred_valid),

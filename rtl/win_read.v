@@ -1,0 +1,140 @@
+// Window read port of one list, shared by the search and the interpolation.
+// A request names a window row and a word. We read that word and the next two
+// from the three banks in one cycle, each bank at its own address, and rotate
+// the three words into order so that the requester sees 18 samples starting
+// at column 6*word, four cycles after its request.
+module win_read (
+  input              clk,
+  input              rst_n,
+  input              srch_req,
+  input              srch_slot,
+  input      [4:0]   srch_row,
+  input      [2:0]   srch_word,
+  input              ip_req,
+  input              ip_slot,
+  input      [4:0]   ip_row,
+  input      [2:0]   ip_word,
+  output     [2:0]   br_en,
+  output     [20:0]  br_addr,
+  input      [191:0] br_data,
+  output reg         rd_valid,
+  output reg [179:0] rd_data
+);
+
+  reg rst_n_q;
+
+  always @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // requester select
+  wire       request = srch_req | ip_req;
+  wire       slot = srch_req ? srch_slot : ip_slot;
+  wire [4:0] row = srch_req ? srch_row : ip_row;
+  wire [2:0] word = srch_req ? srch_word : ip_word;
+
+  // Word 5*row lies at address row_base and bank row_bank. Both come from a
+  // table to keep the division by three off the path to the bank registers.
+  wire [5:0] row_base_table [0:31];
+  wire [1:0] row_bank_table [0:31];
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_row_table
+      localparam integer BASE = (5 * entry) / 3;
+      localparam integer BANK = (5 * entry) % 3;
+      assign row_base_table[entry] = BASE[5:0];
+      assign row_bank_table[entry] = BANK[1:0];
+    end
+  endgenerate
+
+  wire [5:0] row_base = row_base_table[row];
+  wire [2:0] position = {1'b0, row_bank_table[row]} + word;
+
+  // Bank k holds the first of the three words at or after the start position
+  // that is k mod 3, so its address is row_base plus ceil((position - k) / 3).
+  reg [1:0] offset0;
+  reg [1:0] offset1;
+  reg [1:0] offset2;
+  reg [1:0] first_bank;
+
+  always @(*) begin
+    case (position)
+      3'd0: begin offset0 = 2'd0; offset1 = 2'd0; offset2 = 2'd0; first_bank = 2'd0; end
+      3'd1: begin offset0 = 2'd1; offset1 = 2'd0; offset2 = 2'd0; first_bank = 2'd1; end
+      3'd2: begin offset0 = 2'd1; offset1 = 2'd1; offset2 = 2'd0; first_bank = 2'd2; end
+      3'd3: begin offset0 = 2'd1; offset1 = 2'd1; offset2 = 2'd1; first_bank = 2'd0; end
+      3'd4: begin offset0 = 2'd2; offset1 = 2'd1; offset2 = 2'd1; first_bank = 2'd1; end
+      3'd5: begin offset0 = 2'd2; offset1 = 2'd2; offset2 = 2'd1; first_bank = 2'd2; end
+      default: begin offset0 = 2'd2; offset1 = 2'd2; offset2 = 2'd2; first_bank = 2'd0; end
+    endcase
+  end
+
+  wire [5:0] address0 = row_base + {4'd0, offset0};
+  wire [5:0] address1 = row_base + {4'd0, offset1};
+  wire [5:0] address2 = row_base + {4'd0, offset2};
+
+  assign br_en = {3{request}};
+  assign br_addr = {slot, address2, slot, address1, slot, address0};
+
+  // rotation select, aligned with the bank read data
+  reg       request_q1;
+  reg       request_q2;
+  reg       request_q3;
+  reg [1:0] first_bank_q1;
+  reg [1:0] first_bank_q2;
+  reg [1:0] first_bank_q3;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      request_q1 <= 1'b0;
+      request_q2 <= 1'b0;
+      request_q3 <= 1'b0;
+      first_bank_q1 <= 2'd0;
+      first_bank_q2 <= 2'd0;
+      first_bank_q3 <= 2'd0;
+    end else begin
+      request_q1 <= request;
+      request_q2 <= request_q1;
+      request_q3 <= request_q2;
+      if (request) begin
+        first_bank_q1 <= first_bank;
+      end
+      first_bank_q2 <= first_bank_q1;
+      first_bank_q3 <= first_bank_q2;
+    end
+  end
+
+  wire [59:0] bank_word0 = br_data[59:0];
+  wire [59:0] bank_word1 = br_data[123:64];
+  wire [59:0] bank_word2 = br_data[187:128];
+
+  reg [179:0] rotated;
+
+  always @(*) begin
+    case (first_bank_q3)
+      2'd1: rotated = {bank_word0, bank_word2, bank_word1};
+      2'd2: rotated = {bank_word1, bank_word0, bank_word2};
+      default: rotated = {bank_word2, bank_word1, bank_word0};
+    endcase
+  end
+
+  // The bank data and the select hold between reads, so rd_data only moves
+  // after a read.
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      rd_valid <= 1'b0;
+      rd_data <= 180'd0;
+    end else begin
+      rd_valid <= request_q3;
+      rd_data <= rotated;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_q) begin
+      assert (!(srch_req && ip_req)) else $error("window read requested by search and interpolation together");
+    end
+  end
+
+endmodule

@@ -1,0 +1,160 @@
+// Window writer of one list. Words of the reference window stream go to the
+// three banks in turn, word i of a window to bank i mod 3 at address
+// 64*slot + i/3, and slots fill in the order 0, 1, 0, 1 as the sequencer
+// frees them. Bit 63 flags the first word of a window. A flagged word that
+// arrives early closes the short window and starts the next one, and an
+// unflagged word at the start of a window is dropped with the words after it
+// until the next flagged word.
+module win_write (
+  input              clk,
+  input              rst_n,
+  input              s_valid,
+  input      [63:0]  s_data,
+  output             s_ready,
+  input      [1:0]   slot_free,
+  output reg         wr_done,
+  output reg         wr_done_slot,
+  output reg         frame_error,
+  output     [2:0]   bw_en,
+  output     [20:0]  bw_addr,
+  output     [191:0] bw_data
+);
+
+  reg rst_n_q;
+
+  always @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // position in the window: word = 3*address + bank
+  reg       slot;
+  reg [1:0] bank;
+  reg [5:0] address;
+  reg       pending;
+  reg       ready_q;
+
+  // Ready drops in the first cycle of the unit reset.
+  assign s_ready = ready_q && rst_n_q;
+
+  wire accept = s_valid && s_ready;
+  wire first_flag = s_data[63];
+  wire at_start = (bank == 2'd0) && (address == 6'd0);
+  wire at_last = (bank == 2'd2) && (address == 6'd44);
+  wire target_free = slot ? slot_free[1] : slot_free[0];
+
+  // An early flag closes the window and holds the flagged word until the
+  // next slot is free.
+  wire write_word = accept && (at_start ? first_flag : !first_flag);
+  wire early_flag = accept && !at_start && first_flag;
+  wire drop_word = accept && at_start && !first_flag;
+  wire write_pending = pending && target_free;
+  wire window_done = (write_word && at_last) || early_flag;
+
+  // next position
+  reg       slot_next;
+  reg [1:0] bank_next;
+  reg [5:0] address_next;
+  reg       pending_next;
+
+  always @(*) begin
+    slot_next = slot;
+    bank_next = bank;
+    address_next = address;
+    pending_next = pending;
+
+    if (write_pending) begin
+      bank_next = 2'd1;
+      pending_next = 1'b0;
+    end else if (window_done) begin
+      slot_next = !slot;
+      bank_next = 2'd0;
+      address_next = 6'd0;
+      pending_next = early_flag;
+    end else if (write_word) begin
+      if (bank == 2'd2) begin
+        bank_next = 2'd0;
+        address_next = address + 6'd1;
+      end else begin
+        bank_next = bank + 2'd1;
+      end
+    end
+  end
+
+  // The sequencer clears a slot's free flag only after that slot is done, so
+  // the flag read now still holds when ready takes effect.
+  wire next_at_start = (bank_next == 2'd0) && (address_next == 6'd0);
+  wire next_target_free = slot_next ? slot_free[1] : slot_free[0];
+  wire ready_next = !pending_next && (!next_at_start || next_target_free);
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      slot <= 1'b0;
+      bank <= 2'd0;
+      address <= 6'd0;
+      pending <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      slot <= slot_next;
+      bank <= bank_next;
+      address <= address_next;
+      pending <= pending_next;
+      ready_q <= ready_next;
+    end
+  end
+
+  // bank write registers, shared by the three banks
+  reg [2:0]  write_bank_q;
+  reg [6:0]  write_address_q;
+  reg [63:0] write_data_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      write_bank_q <= 3'b000;
+      write_address_q <= 7'd0;
+      write_data_q <= 64'd0;
+    end else begin
+      if (write_pending) begin
+        write_bank_q <= 3'b001;
+        write_address_q <= {slot, 6'd0};
+      end else if (write_word) begin
+        write_bank_q <= {bank == 2'd2, bank == 2'd1, bank == 2'd0};
+        write_address_q <= {slot, address};
+      end else begin
+        write_bank_q <= 3'b000;
+      end
+      if (accept) begin
+        write_data_q <= s_data;
+      end
+    end
+  end
+
+  assign bw_en = write_bank_q;
+  assign bw_addr = {3{write_address_q}};
+  assign bw_data = {3{write_data_q}};
+
+  // Done is delayed one more cycle so that it leaves with the last word's
+  // write into the macro.
+  reg done_q;
+  reg done_slot_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      done_q <= 1'b0;
+      done_slot_q <= 1'b0;
+      wr_done <= 1'b0;
+      wr_done_slot <= 1'b0;
+      frame_error <= 1'b0;
+    end else begin
+      done_q <= window_done;
+      if (window_done) begin
+        done_slot_q <= slot;
+      end
+      wr_done <= done_q;
+      if (done_q) begin
+        wr_done_slot <= done_slot_q;
+      end
+      frame_error <= early_flag || drop_word;
+    end
+  end
+
+endmodule
