@@ -189,11 +189,12 @@ Bits   Field     Meaning
 Subblocks leave in stream order, and every beat of a subblock leaves
 before the first beat of the next one. The order of beats within a
 subblock is free, so a sink places each beat by its tag. The block uses
-the order of its BDOF unit: the 4x4 blocks of the subblock in raster
-order, and within each 4x4 block its four rows from top to bottom. Beat k
-(0 to 63) of a subblock therefore has row 4(k/16) + k mod 4 and quad
-(k/4) mod 4, with integer division. A subblock that BDOF skips leaves in
-the same order.
+the order of its BDOF unit, which works on the left eight columns (quads
+0 and 1) and then the right eight (quads 2 and 3). Within each half the
+rows come in bands 0 to 2, 3 to 6, 7 to 10, 11 to 14 and 15, and within
+a band the left quad gives its rows from top to bottom, then the right
+quad. The last beat is row 15 of quad 3. A subblock that BDOF skips
+leaves in the same order.
 
 Vector beats
 ------------

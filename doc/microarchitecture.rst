@@ -111,10 +111,12 @@ DMVR), ``ref_bdof_en`` (the subblock's BDOF enable, already including
 (``ird_req0``) comes at most 12 cycles after ``sad_last``; the top level
 asserts it.
 
-Between the search units, ``bil_data0``/``bil_data1`` carry one
-bilinear row of 20 samples of 16 bits per list (x = -2 to 17), with
-``bil_valid`` and ``bil_last``, and ``sad_list`` carries 25 costs of 24
-bits with ``sad_valid``. Their timing belongs to the search units.
+Between the search units, ``bil_data0``/``bil_data1`` carry half a
+bilinear row a cycle (12 samples of 10 bits per list) with ``bil_valid``
+and ``bil_last``, and ``sad_list`` carries the 25 costs of 17 bits with
+``sad_valid``. Their timing belongs to the search units. In the built
+design ``ref_done`` comes 9 cycles after ``sad_last`` and the search takes
+102 cycles from ``srch_start`` to ``sad_last``.
 
 Interpolation outputs
 ---------------------
@@ -125,6 +127,13 @@ Each ``interp_list`` writes its prediction buffer through ``pw_en``,
 ``4q`` to ``4q+3``, with row ``4q+k`` in bits ``16k+15:16k``. Each
 sample is stored as its intermediate value less 8192, in 16-bit two's
 complement. ``ip_done`` pulses in the cycle after the last write.
+
+The refined vector is the merge vector plus the offset (list 0) or minus
+it (list 1), saturated at the 18-bit limits as the standard clips it. The
+first read request comes two cycles after ``ref_done``, so the
+refinement latency from ``sad_last`` to ``ird_req0`` is 11 cycles against
+the budget of 12. An interpolation takes 196 cycles from ``ref_done`` to
+``ip_done`` at LANES = 2 (184 reads) and 149 at LANES = 3 (138 reads).
 
 The border samples are kept two slots deep in ``interp_list``.
 ``border_data`` shows slot ``border_slot`` (driven by ``bdof``) as 64
@@ -138,17 +147,24 @@ BDOF and output
 ``bdof_start`` pulses with ``bdof_slot``, ``bdof_en`` (the subblock's
 BDOF enable) and ``bdof_tag``, held until ``bdof_free``. ``bdof`` reads
 both prediction buffers at one address (``pr_en``, ``pr_addr``; data in
-cycle t+3). It hands ``bipred_out`` beats of four horizontally adjacent
-samples with valid/ready: ``o_pred0``, ``o_pred1`` (intermediate values
-as stored), ``o_corr`` (four 20-bit BDOF offsets, zero when BDOF is off),
-``o_row``, ``o_quad``, ``o_tag`` and ``o_last`` on the last beat of the
-subblock.
+cycle t+3). It works through the subblock in two halves of eight
+columns, four rows a step, and hands ``bipred_out`` one column of four
+sums a beat with valid/ready: ``o_sum`` (four 18-bit signed sums of the
+two intermediates and the BDOF offset, the first in bits 17:0),
+``o_column``, ``o_step`` (0 to 4, step q holding rows 4q-1 to 4q+2),
+``o_tag`` and ``o_last``. ``bipred_out`` rounds and clips the sums to 10
+bits and turns four columns into row beats through a 4x4 buffer. A stall
+on ``pred_ready`` stops ``bdof`` through its clock gate, and the
+prediction-buffer reads in flight are issued again before it restarts.
+With ``pred_ready`` high a subblock takes about 230 cycles with BDOF and
+120 without.
 
 ``bipred_out`` keeps a two-entry FIFO for ``mv_data``, filled by
 ``mv_push``/``mv_push_data``; ``mv_full`` is registered and high when
-both entries are taken. ``sb_done`` pulses when the last beat of a
-subblock leaves on ``pred_*``, and ``stall`` is high in a cycle where a
-valid output beat on ``pred_*`` or ``mv_*`` is not taken.
+both entries are taken. ``sb_done`` pulses one cycle after the last beat
+of a subblock leaves on ``pred_*``, and ``stall`` is high one cycle after
+a cycle in which a valid output beat on ``pred_*`` or ``mv_*`` was not
+taken. Both are registered.
 
 Registers
 ---------

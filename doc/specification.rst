@@ -191,9 +191,9 @@ two subblocks deep. Address 64p + 4x + q of slot p holds column x, rows
 4q to 4q+3, with row 4q+k in bits 16k+15 to 16k. A slot is exactly 64
 words.
 
-The intermediate samples of the 8-tap filter span -16,879 to 33,247,
+The intermediate samples of the 8-tap filter span -16,880 to 33,247,
 which does not fit 16-bit two's complement. Each sample is therefore
-stored less 8192 (range -25,071 to 25,055), and BDOF and the average add
+stored less 8192 (range -25,072 to 25,055), and BDOF and the average add
 the 8192 back.
 
 All lanes of a list finish their column word in the same cycle. To keep

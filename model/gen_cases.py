@@ -97,9 +97,9 @@ def cut_windows(texture, width, height):
 
 def random_mv(rng, near_limit=False):
     if near_limit:
-        high = rng.random() < 0.5
-        value = wm.MV_MAX - rng.randint(0, 40) if high else wm.MV_MIN + rng.randint(0, 40)
-        return value
+        if rng.random() < 0.5:
+            return wm.MV_MAX - rng.randint(0, 40)
+        return wm.MV_MIN + rng.randint(0, 40)
     return rng.randint(-4000, 4000) * 16 + rng.randint(0, 15)
 
 
@@ -113,7 +113,6 @@ class Case:
         self.windows0 = []
         self.windows1 = []
         self.tag = self.rng.randint(0, 255)
-        self.notes = []
 
     def next_tag(self):
         tag = self.tag
@@ -174,7 +173,7 @@ def trial(command_fields, window0, window1):
 
 
 def search(case, make, accept, tries, what):
-    """Draws single-subblock candidates until one meets the aim; a miss stops the generator."""
+    """Draws single-subblock candidates until one meets the aim, and stops the generator if none does."""
     for _ in range(tries):
         fields, window0, window1 = make(case.rng)
         command, sb = trial(fields, window0, window1)
@@ -514,7 +513,7 @@ def case_misframe():
     return case
 
 
-def misframe_streams(case, words0, words1):
+def misframe_streams(words0, words1):
     # list 0: a stray word at reset, then subblock 2 cut short at 70 words
     stream0 = [0x0123456789ABC]
     for number, words in enumerate(words0):
@@ -541,7 +540,7 @@ def write_hex(path, values, digits):
 def build(case, directory):
     words0, words1 = case.streams()
     if case.name == "misframe":
-        stream0, stream1 = misframe_streams(case, words0, words1)
+        stream0, stream1 = misframe_streams(words0, words1)
     else:
         stream0 = [word for words in words0 for word in words]
         stream1 = [word for words in words1 for word in words]

@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from types import SimpleNamespace
 
 BIT_DEPTH = 10
 SAMPLE_MAX = (1 << BIT_DEPTH) - 1
@@ -129,7 +130,6 @@ class WindowWriter:
             self.short = True
             self.error = True
             self._complete()
-            self.short = False
 
         if not flagged and self.count == 0:
             self.dropped += 1
@@ -254,12 +254,8 @@ def surface_offset(minus, centre, plus):
     return -quotient if negative else quotient
 
 
-class Refinement:
-    pass
-
-
 def refine(raw_sads, dmvr_enable, bdof_enable):
-    result = Refinement()
+    result = SimpleNamespace()
     costs = list(raw_sads)
     costs[12] = centre_cost(raw_sads[12])
     result.costs = costs
@@ -345,7 +341,7 @@ def interpolate(window, merge, refined, hpel):
     for x in range(SUBBLOCK):
         border.append(window[pad(base_y + SUBBLOCK)][pad(base_x + x)] << 4)
 
-    interp = Refinement()
+    interp = SimpleNamespace()
     interp.offset_x = offset_x
     interp.offset_y = offset_y
     interp.frac_x = frac_x
@@ -437,7 +433,7 @@ def bdof(pred0, border0, pred1, border1):
                     correction[y][x] = (vx * (grad_x0[y][x] - grad_x1[y][x])
                                         + vy * (grad_y0[y][x] - grad_y1[y][x]))
 
-    result = Refinement()
+    result = SimpleNamespace()
     result.flows = flows
     result.correction = correction
     result.grad_x0 = grad_x0
@@ -460,12 +456,8 @@ def average(pred0, pred1, correction):
 
 # Subblock and stream
 
-class Subblock:
-    pass
-
-
 def run_subblock(command, index, words0, words1):
-    sb = Subblock()
+    sb = SimpleNamespace()
     sb.command = command
     sb.index = index
     sb.tag = (index << 8) | command.tag
@@ -509,10 +501,6 @@ def mv_beat(sb):
     return word
 
 
-class StreamResult:
-    pass
-
-
 def run_stream(command_words, words0, words1):
     commands = [Command(word) for word in command_words]
     writer0 = frame_windows(words0)
@@ -522,7 +510,7 @@ def run_stream(command_words, words0, words1):
         raise ValueError("window streams hold %d and %d windows, commands need %d"
                          % (len(writer0.windows), len(writer1.windows), needed))
 
-    result = StreamResult()
+    result = SimpleNamespace()
     result.subblocks = []
     result.pred = []
     result.mv = []
