@@ -298,8 +298,10 @@ Bit    Field          Access  Reset  Meaning
 
 A command is held from its acceptance until its last subblock starts. A
 subblock is in flight from the start of its search until its last pred
-beat has left. Window words held in the slots do not make the block busy,
-and neither does a vector beat that the sink has not yet taken.
+beat and its vector beat have both left, so a vector beat that the sink
+has not yet taken keeps the block busy. Window words held in the slots do
+not make the block busy. Idle follows these conditions one core cycle
+late.
 
 The four counters are 32 bits wide and wrap from 0xFFFFFFFF to 0. The
 core reset and the counter clear set them to 0. STALL_CYCLES counts a

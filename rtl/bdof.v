@@ -49,7 +49,7 @@ module bdof (
   localparam CW = 14;
 
   // column of a position: group 0 covers -1 to 9, group 1 covers 6 to 16
-  function [4:0] column_of;
+  function automatic [4:0] column_of;
     input [CW-1:0] ctx;
     begin
       if (ctx[CTX_GROUP]) begin
@@ -61,7 +61,7 @@ module bdof (
   endfunction
 
   // buffer read for a context, {enable, address}
-  function [7:0] read_of;
+  function automatic [7:0] read_of;
     input [CW-1:0] ctx;
     reg [4:0] column;
     begin
@@ -71,7 +71,7 @@ module bdof (
     end
   endfunction
 
-  function [3:0] floor_log2;
+  function automatic [3:0] floor_log2;
     input [14:0] value;
     integer i;
     begin
@@ -84,7 +84,7 @@ module bdof (
     end
   endfunction
 
-  function signed [4:0] clip15;
+  function automatic signed [4:0] clip15;
     input signed [20:0] value;
     begin
       if (value > 21'sd15) begin

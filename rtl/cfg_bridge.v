@@ -32,7 +32,6 @@ module cfg_bridge (
   reg        cfg_rst_n_q;
   reg [1:0]  cfg_state;
   reg        request;
-  reg [1:0]  request_low;
   reg        hold_we;
   reg [15:0] hold_addr;
   reg [31:0] hold_wdata;
@@ -44,38 +43,41 @@ module cfg_bridge (
     cfg_rst_n_q <= cfg_rst_n;
   end
 
-  // A new request waits until the request has been low for two cycles and the
-  // acknowledge reads low. After a configuration reset the core may still
-  // raise the acknowledge of the dropped access for a few core cycles, and
-  // this wait lets that pulse pass before we look.
-  wire launch = (cfg_state == CFG_IDLE) && cfg_req && !ack_sync && (request_low == 2'd2);
+  // A new request waits for the acknowledge of the last one to fall, and
+  // for the end of a configuration reset.
+  wire launch = cfg_rst_n_q && (cfg_state == CFG_IDLE) && cfg_req && !ack_sync;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n_q) begin
       cfg_state <= CFG_IDLE;
       request <= 1'b0;
-      request_low <= 2'd0;
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
-      if (request) begin
-        request_low <= 2'd0;
-      end else if (request_low != 2'd2) begin
-        request_low <= request_low + 2'd1;
-      end
-
       case (cfg_state)
         CFG_IDLE: begin
           if (launch) begin
             cfg_state <= CFG_SETUP;
           end
         end
+        // The pin reset reaches this side only after its synchronizer, and a
+        // requester that shares the reset drops its request at once and may
+        // raise a new one before our reset acts. A request that falls before
+        // its acknowledge is therefore dropped here, so that the old
+        // acknowledge can never complete a new request.
         CFG_SETUP: begin
-          request <= 1'b1;
-          cfg_state <= CFG_WAIT;
+          if (cfg_req) begin
+            request <= 1'b1;
+            cfg_state <= CFG_WAIT;
+          end else begin
+            cfg_state <= CFG_IDLE;
+          end
         end
         CFG_WAIT: begin
-          if (ack_sync) begin
+          if (!cfg_req) begin
+            request <= 1'b0;
+            cfg_state <= CFG_IDLE;
+          end else if (ack_sync) begin
             request <= 1'b0;
             cfg_ack <= 1'b1;
             cfg_rdata <= core_rdata;
@@ -92,10 +94,10 @@ module cfg_bridge (
     end
   end
 
-  // The request fields have no reset. The core reads them while the request
-  // is up, and a configuration reset that cleared them then could corrupt a
-  // write in flight. They load only while the request is down and the core
-  // side is idle.
+  // The request fields have no reset. The core can still read them for a
+  // few core cycles after a configuration reset drops the request, and
+  // clearing them then could corrupt a write in flight. They load only at a
+  // launch, outside the reset and with the core side idle.
   always @(posedge cfg_clk) begin
     if (launch) begin
       hold_we <= cfg_we;

@@ -35,7 +35,32 @@ module cfg_regs (
     rst_n_q <= rst_n;
   end
 
-  wire gate_enable = !rst_n_q || acc_valid || ev_busy || ev_subblock || ev_stall || ev_early_exit || ev_frame_error;
+  // Events arrive from units across the die and are registered here first,
+  // so the counter carry chains start at a local flop.
+  reg busy_q;
+  reg subblock_q;
+  reg stall_q;
+  reg early_exit_q;
+  reg frame_error_q;
+  reg control_write;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      busy_q <= 1'b0;
+      subblock_q <= 1'b0;
+      stall_q <= 1'b0;
+      early_exit_q <= 1'b0;
+      frame_error_q <= 1'b0;
+    end else begin
+      busy_q <= ev_busy;
+      subblock_q <= ev_subblock;
+      stall_q <= ev_stall;
+      early_exit_q <= ev_early_exit;
+      frame_error_q <= ev_frame_error;
+    end
+  end
+
+  wire gate_enable = !rst_n_q || acc_valid || control_write || busy_q || subblock_q || stall_q || early_exit_q || frame_error_q;
   wire gclk;
 
   clock_gate u_clock_gate (
@@ -46,51 +71,67 @@ module cfg_regs (
   );
 
   // writes
-  wire write_control = acc_valid && acc_we && (acc_addr == ADDR_CONTROL);
   wire write_status = acc_valid && acc_we && (acc_addr == ADDR_STATUS);
-  wire clear_counters = write_control && acc_wdata[1];
   wire clear_error = write_status && acc_wdata[1];
 
-  reg        frame_error;
-  reg [31:0] subblocks;
-  reg [31:0] busy_cycles;
-  reg [31:0] stall_cycles;
-  reg [31:0] early_exits;
+  // A CONTROL write acts one cycle after the access, so the address decode
+  // of the crossing does not drive the wide counter clear directly. The
+  // write data are still held then. This flop feeds the gate enable and
+  // stays on the free clock.
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      control_write <= 1'b0;
+    end else begin
+      control_write <= acc_valid && acc_we && (acc_addr == ADDR_CONTROL);
+    end
+  end
+
+  wire clear_counters = control_write && acc_wdata[1];
+
+  reg frame_error;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
       enable <= 1'b1;
       frame_error <= 1'b0;
     end else begin
-      if (write_control) begin
+      if (control_write) begin
         enable <= acc_wdata[0];
       end
-      frame_error <= ev_frame_error || (frame_error && !clear_error);
+      frame_error <= frame_error_q || (frame_error && !clear_error);
     end
   end
 
-  // event counters
-  always @(posedge gclk) begin
-    if (!rst_n_q || clear_counters) begin
-      subblocks <= 32'd0;
-      busy_cycles <= 32'd0;
-      stall_cycles <= 32'd0;
-      early_exits <= 32'd0;
-    end else begin
-      if (ev_subblock) begin
-        subblocks <= subblocks + 32'd1;
+  // Event counters. Each counter is split into two 16-bit halves, and a
+  // flag that the lower half is all ones carries into the upper half, so
+  // that no carry chain is longer than 16 bits.
+  wire [3:0]  count_event = {early_exit_q, stall_q, busy_q, subblock_q};
+  wire [31:0] count_value [0:3];
+
+  genvar counter;
+  generate
+    for (counter = 0; counter < 4; counter = counter + 1) begin : g_counter
+      reg [15:0] low;
+      reg [15:0] high;
+      reg        low_ones;
+
+      always @(posedge gclk) begin
+        if (!rst_n_q || clear_counters) begin
+          low <= 16'd0;
+          high <= 16'd0;
+          low_ones <= 1'b0;
+        end else if (count_event[counter]) begin
+          low <= low + 16'd1;
+          low_ones <= (low == 16'hFFFE);
+          if (low_ones) begin
+            high <= high + 16'd1;
+          end
+        end
       end
-      if (ev_busy) begin
-        busy_cycles <= busy_cycles + 32'd1;
-      end
-      if (ev_stall) begin
-        stall_cycles <= stall_cycles + 32'd1;
-      end
-      if (ev_early_exit) begin
-        early_exits <= early_exits + 32'd1;
-      end
+
+      assign count_value[counter] = {high, low};
     end
-  end
+  endgenerate
 
   // read data
   reg [31:0] read_value;
@@ -100,10 +141,10 @@ module cfg_regs (
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, enable};
       ADDR_STATUS: read_value = {30'd0, frame_error, idle};
-      ADDR_SUBBLOCKS: read_value = subblocks;
-      ADDR_BUSY_CYCLES: read_value = busy_cycles;
-      ADDR_STALL_CYCLES: read_value = stall_cycles;
-      ADDR_EARLY_EXITS: read_value = early_exits;
+      ADDR_SUBBLOCKS: read_value = count_value[0];
+      ADDR_BUSY_CYCLES: read_value = count_value[1];
+      ADDR_STALL_CYCLES: read_value = count_value[2];
+      ADDR_EARLY_EXITS: read_value = count_value[3];
       default: read_value = 32'd0;
     endcase
   end

@@ -27,7 +27,7 @@ module dmvr_bilinear #(
 );
 
   // two-tap filter, weights 16 - frac and frac
-  function [9:0] bilinear_tap;
+  function automatic [9:0] bilinear_tap;
     input [9:0] near;
     input [9:0] far;
     input [3:0] frac;
@@ -170,8 +170,9 @@ module dmvr_bilinear #(
     end
   end
 
-  // Horizontal filter. Word 0 holds columns 0..17 and half A needs columns
-  // 3..15; word 1 holds columns 6..23 and half B needs columns 11..23.
+  // Horizontal filter. Word 0 holds columns 0..17, of which the first half
+  // needs 3..15. Word 1 holds columns 6..23, of which the second half needs
+  // 11..23.
   wire [129:0] tap_in = read_word[3] ? rd_data[179:50] : rd_data[159:30];
   reg  [119:0] horizontal;
   integer i;
@@ -187,7 +188,8 @@ module dmvr_bilinear #(
   end
 
   // Vertical filter. The two registers behind the horizontal one shift every
-  // cycle, so the second one always holds the same half of the row before.
+  // cycle, so the second one holds the same half of the row before. That
+  // needs the reads of a search back to back, as the schedule issues them.
   reg [119:0] previous_half;
   reg [119:0] previous_row;
   integer j;

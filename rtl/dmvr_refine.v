@@ -110,9 +110,9 @@ module dmvr_refine (
     end
   end
 
-  // Running minimum. Candidate 0 is the best so far and wins ties, then the
-  // new row in dx order; the centre joins in its own step, so its place in
-  // the dy = 0 row is filled with the largest value.
+  // Running minimum. Candidate 0 is the best so far and wins ties, and the
+  // new row follows in dx order. The centre joins in a step of its own, so
+  // its place in the dy = 0 row holds the largest value.
   reg  [84:0]  new_row;
   reg  [101:0] candidate;
   reg  [16:0]  best_cost;
@@ -315,7 +315,7 @@ module dmvr_refine (
     end
   end
 
-  function [4:0] surface_offset;
+  function automatic [4:0] surface_offset;
     input       minus_flat;
     input       plus_flat;
     input       positive;
@@ -348,8 +348,8 @@ module dmvr_refine (
   // result
   wire       exit_early = centre < 17'd256;
   wire       interior = best_dx >= 3'd1 && best_dx <= 3'd3 && best_dy >= 3'd1 && best_dy <= 3'd3;
-  wire [6:0] whole_x = {best_dx[2:0] - 3'd2, 4'd0};
-  wire [6:0] whole_y = {best_dy[2:0] - 3'd2, 4'd0};
+  wire [6:0] whole_x = {best_dx - 3'd2, 4'd0};
+  wire [6:0] whole_y = {best_dy - 3'd2, 4'd0};
   wire [6:0] part_x = interior ? {{2{fraction_x[4]}}, fraction_x} : 7'd0;
   wire [6:0] part_y = interior ? {{2{fraction_y[4]}}, fraction_y} : 7'd0;
   wire       below_bdof = exit_early || best_cost < 17'd512;

@@ -114,9 +114,9 @@ module dmvr_sad (
   end
 
   // Absolute differences, added in pairs of neighbouring columns. Sample j
-  // of a half is column j - 2 of its eight output columns, so output column
-  // k with offset dx reads list 0 sample k+2+dx and list 1 sample k+2-dx.
-  function [9:0] absolute_difference;
+  // of a half lies two columns left of output column j, so output column k
+  // with offset dx reads list 0 sample k+2+dx and list 1 sample k+2-dx.
+  function automatic [9:0] absolute_difference;
     input [9:0] a;
     input [9:0] b;
     begin
@@ -158,14 +158,28 @@ module dmvr_sad (
     endcase
   end
 
+  // Rows are written through constant slices. The front end that reads the
+  // RTL for synthesis and mutation turned a variable part-select in this loop
+  // into whole-vector writes, which kept only the last slice.
+  reg [84:0] row_update;
+  integer    r;
+
+  always @(*) begin
+    for (a = 0; a < 5; a = a + 1) begin
+      row_update[17*a +: 17] = cost_row[17*a +: 17]
+                             + {6'd0, pair_sum[44*a +: 11]} + {6'd0, pair_sum[44*a+11 +: 11]}
+                             + {6'd0, pair_sum[44*a+22 +: 11]} + {6'd0, pair_sum[44*a+33 +: 11]};
+    end
+  end
+
   always @(posedge gclk) begin
     if (!rst_n_q || start) begin
       cost <= 425'd0;
     end else if (stage_valid[1]) begin
-      for (a = 0; a < 5; a = a + 1) begin
-        cost[85*sum_dy+17*a +: 17] <= cost_row[17*a +: 17]
-                                    + {6'd0, pair_sum[44*a +: 11]} + {6'd0, pair_sum[44*a+11 +: 11]}
-                                    + {6'd0, pair_sum[44*a+22 +: 11]} + {6'd0, pair_sum[44*a+33 +: 11]};
+      for (r = 0; r < 5; r = r + 1) begin
+        if (sum_dy == r[2:0]) begin
+          cost[85*r +: 85] <= row_update;
+        end
       end
     end
   end

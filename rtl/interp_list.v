@@ -135,7 +135,7 @@ module interp_list #(
   wire signed [6:0] first_row = {{3{move_y[3]}}, move_y} + 7'sd2;
   wire signed [6:0] first_col = {{3{move_x[3]}}, move_x} + 7'sd2;
 
-  function [4:0] clamp_window;
+  function automatic [4:0] clamp_window;
     input signed [6:0] value;
     begin
       if (value < 7'sd2) begin
@@ -148,7 +148,7 @@ module interp_list #(
     end
   endfunction
 
-  function [2:0] word_of;
+  function automatic [2:0] word_of;
     input [4:0] column;
     begin
       if (column >= 5'd24) begin
@@ -284,7 +284,7 @@ module interp_list #(
   end
 
   // filter coefficients of one phase, packed for the lanes
-  function [31:0] coef_pack;
+  function automatic [31:0] coef_pack;
     input integer c0;
     input integer c1;
     input integer c2;
@@ -298,7 +298,7 @@ module interp_list #(
     end
   endfunction
 
-  function [31:0] coef_row;
+  function automatic [31:0] coef_row;
     input [3:0] phase;
     input       hpel;
     begin

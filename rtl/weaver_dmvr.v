@@ -183,6 +183,7 @@ module weaver_dmvr #(
     .mv_push        (mv_push),
     .mv_push_data   (mv_push_data),
     .mv_full        (mv_full),
+    .mv_pending     (mv_valid),
     .sb_done        (sb_done),
     .idle           (seq_idle),
     .busy           (seq_busy),

@@ -1,59 +1,60 @@
 // Command FIFO and subblock sequencer. CUs wait in a FIFO of two and are cut
 // into 16x16 subblocks in raster order. A subblock starts its search once both
-// lists hold its window, a prediction slot is free and the vector FIFO has
+// lists hold its window, its prediction slot is free and the vector FIFO has
 // room, and only one subblock searches or interpolates at a time. Window and
-// prediction slots are used in the order 0, 1, 0, 1, and BDOF takes the
-// prediction slots in the same order.
+// prediction slots are used in the order 0, 1, 0, 1, so one pointer serves
+// both, and BDOF takes the prediction slots in the same order.
 module weaver_seq (
-  input             clk,
-  input             rst_n,
-  input             enable,
+  input         clk,
+  input         rst_n,
+  input         enable,
 
-  input             cmd_valid,
-  input      [95:0] cmd_data,
-  output            cmd_ready,
+  input         cmd_valid,
+  input  [95:0] cmd_data,
+  output        cmd_ready,
 
-  output reg [1:0]  win_free0,
-  output reg [1:0]  win_free1,
-  input             wr_done0,
-  input             wr_done_slot0,
-  input             wr_done1,
-  input             wr_done_slot1,
+  output [1:0]  win_free0,
+  output [1:0]  win_free1,
+  input         wr_done0,
+  input         wr_done_slot0,
+  input         wr_done1,
+  input         wr_done_slot1,
 
-  output reg        srch_start,
-  output reg        sb_win_slot,
-  output reg        sb_pred_slot,
-  output reg [17:0] sb_mv0_x,
-  output reg [17:0] sb_mv0_y,
-  output reg [17:0] sb_mv1_x,
-  output reg [17:0] sb_mv1_y,
-  output reg        sb_dmvr_en,
-  output reg        sb_bdof_en,
-  output reg        sb_hpel_idx,
-  output reg [13:0] sb_tag,
+  output reg    srch_start,
+  output        sb_win_slot,
+  output        sb_pred_slot,
+  output [17:0] sb_mv0_x,
+  output [17:0] sb_mv0_y,
+  output [17:0] sb_mv1_x,
+  output [17:0] sb_mv1_y,
+  output        sb_dmvr_en,
+  output        sb_bdof_en,
+  output        sb_hpel_idx,
+  output [13:0] sb_tag,
 
-  input             ref_done,
-  input      [6:0]  ref_dx,
-  input      [6:0]  ref_dy,
-  input             ref_bdof_en,
-  input             ref_early_exit,
-  input             ip_done,
+  input         ref_done,
+  input  [6:0]  ref_dx,
+  input  [6:0]  ref_dy,
+  input         ref_bdof_en,
+  input         ref_early_exit,
+  input         ip_done,
 
-  output reg        bdof_start,
-  output reg        bdof_slot,
-  output reg        bdof_en,
-  output reg [13:0] bdof_tag,
-  input             bdof_free,
+  output reg    bdof_start,
+  output        bdof_slot,
+  output        bdof_en,
+  output [13:0] bdof_tag,
+  input         bdof_free,
 
-  output reg        mv_push,
-  output reg [31:0] mv_push_data,
-  input             mv_full,
-  input             sb_done,
+  output        mv_push,
+  output [31:0] mv_push_data,
+  input         mv_full,
+  input         mv_pending,
+  input         sb_done,
 
-  output reg        idle,
-  output            busy,
-  output reg        ev_subblock,
-  output reg        ev_early_exit
+  output reg    idle,
+  output        busy,
+  output reg    ev_subblock,
+  output reg    ev_early_exit
 );
 
   reg rst_n_q;
@@ -62,7 +63,8 @@ module weaver_seq (
     rst_n_q <= rst_n;
   end
 
-  // command FIFO
+  // Command FIFO. The head stays in the FIFO until the interpolation of its
+  // last subblock is done, so it doubles as the descriptor.
   reg [86:0] entry0;
   reg [86:0] entry1;
   reg        write_pointer;
@@ -70,24 +72,11 @@ module weaver_seq (
   reg [1:0]  fill;
   reg        ready_q;
 
-  // Ready drops in the first cycle of the unit reset.
-  assign cmd_ready = ready_q && rst_n_q;
-
   wire [86:0] head = read_pointer ? entry1 : entry0;
-  wire [17:0] head_mv0_x = head[17:0];
-  wire [17:0] head_mv0_y = head[35:18];
-  wire [17:0] head_mv1_x = head[53:36];
-  wire [17:0] head_mv1_y = head[71:54];
-  wire [1:0]  head_width = head[73:72];
-  wire [1:0]  head_height = head[75:74];
-  wire        head_dmvr_en = head[76];
-  wire        head_bdof_en = head[77];
-  wire        head_hpel_idx = head[78];
-  wire [7:0]  head_tag = head[86:79];
 
   // subblock position in the head CU
   reg  [5:0] sb_index;
-  wire [2:0] size_log2 = {1'b0, head_width} + {1'b0, head_height};
+  wire [2:0] size_log2 = {1'b0, head[73:72]} + {1'b0, head[75:74]};
   reg  [5:0] last_index;
 
   always @(*) begin
@@ -102,24 +91,36 @@ module weaver_seq (
     endcase
   end
 
-  wire head_last = (sb_index == last_index);
+  // The head and the index are steady from the start of a subblock to its
+  // ip_done, so a registered compare is exact when it is used and keeps the
+  // FIFO select fan-out off the ready path.
+  reg head_last;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      head_last <= 1'b0;
+    end else begin
+      head_last <= (sb_index == last_index);
+    end
+  end
 
   // slot state
-  reg       win_slot;
-  reg       pred_slot;
+  reg       slot;
+  reg [1:0] window_free0;
+  reg [1:0] window_free1;
   reg [1:0] pred_free;
   reg [1:0] pred_full;
   reg       running;
   reg       bdof_busy;
-  reg       bdof_next;
+  reg       bdof_pointer;
 
-  wire win_ready0 = win_slot ? !win_free0[1] : !win_free0[0];
-  wire win_ready1 = win_slot ? !win_free1[1] : !win_free1[0];
-  wire pred_ready = pred_slot ? pred_free[1] : pred_free[0];
-  wire start = (fill != 2'd0) && win_ready0 && win_ready1 && pred_ready && !mv_full && !running;
-  wire pop = start && head_last;
+  wire window_full0 = slot ? !window_free0[1] : !window_free0[0];
+  wire window_full1 = slot ? !window_free1[1] : !window_free1[0];
+  wire pred_ready = slot ? pred_free[1] : pred_free[0];
+  wire start = (fill != 2'd0) && window_full0 && window_full1 && pred_ready && !mv_full && !running;
+  wire pop = ip_done && head_last;
   wire push = cmd_valid && cmd_ready;
-  wire bdof_go = (bdof_next ? pred_full[1] : pred_full[0]) && !bdof_busy;
+  wire bdof_go = (bdof_pointer ? pred_full[1] : pred_full[0]) && !bdof_busy;
 
   reg [1:0] fill_next;
 
@@ -132,6 +133,14 @@ module weaver_seq (
     end
   end
 
+  // An entry that holds no command follows cmd_data, so the input valid
+  // stays off the wide load enables.
+  wire entry_open0 = (fill == 2'd0) || ((fill == 2'd1) && read_pointer);
+  wire entry_open1 = (fill == 2'd0) || ((fill == 2'd1) && !read_pointer);
+
+  // Ready drops in the first cycle of the unit reset.
+  assign cmd_ready = ready_q && rst_n_q;
+
   always @(posedge clk) begin
     if (!rst_n_q) begin
       entry0 <= 87'd0;
@@ -141,10 +150,10 @@ module weaver_seq (
       fill <= 2'd0;
       ready_q <= 1'b0;
     end else begin
-      if (push && !write_pointer) begin
+      if (entry_open0) begin
         entry0 <= cmd_data[86:0];
       end
-      if (push && write_pointer) begin
+      if (entry_open1) begin
         entry1 <= cmd_data[86:0];
       end
       if (push) begin
@@ -158,43 +167,33 @@ module weaver_seq (
     end
   end
 
-  // subblock start and descriptor
+  // descriptor
+  assign sb_win_slot = slot;
+  assign sb_pred_slot = slot;
+  assign sb_mv0_x = head[17:0];
+  assign sb_mv0_y = head[35:18];
+  assign sb_mv1_x = head[53:36];
+  assign sb_mv1_y = head[71:54];
+  assign sb_dmvr_en = head[76];
+  assign sb_bdof_en = head[77];
+  assign sb_hpel_idx = head[78];
+  assign sb_tag = {sb_index, head[86:79]};
+
+  // subblock start, and the step to the next subblock after interpolation
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      sb_index <= 6'd0;
       srch_start <= 1'b0;
       running <= 1'b0;
-      win_slot <= 1'b0;
-      pred_slot <= 1'b0;
-      sb_win_slot <= 1'b0;
-      sb_pred_slot <= 1'b0;
-      sb_mv0_x <= 18'd0;
-      sb_mv0_y <= 18'd0;
-      sb_mv1_x <= 18'd0;
-      sb_mv1_y <= 18'd0;
-      sb_dmvr_en <= 1'b0;
-      sb_bdof_en <= 1'b0;
-      sb_hpel_idx <= 1'b0;
-      sb_tag <= 14'd0;
+      sb_index <= 6'd0;
+      slot <= 1'b0;
     end else begin
       srch_start <= start;
       if (start) begin
-        sb_index <= head_last ? 6'd0 : sb_index + 6'd1;
         running <= 1'b1;
-        win_slot <= !win_slot;
-        pred_slot <= !pred_slot;
-        sb_win_slot <= win_slot;
-        sb_pred_slot <= pred_slot;
-        sb_mv0_x <= head_mv0_x;
-        sb_mv0_y <= head_mv0_y;
-        sb_mv1_x <= head_mv1_x;
-        sb_mv1_y <= head_mv1_y;
-        sb_dmvr_en <= head_dmvr_en;
-        sb_bdof_en <= head_bdof_en;
-        sb_hpel_idx <= head_hpel_idx;
-        sb_tag <= {sb_index, head_tag};
       end else if (ip_done) begin
         running <= 1'b0;
+        sb_index <= head_last ? 6'd0 : sb_index + 6'd1;
+        slot <= !slot;
       end
     end
   end
@@ -203,33 +202,38 @@ module weaver_seq (
   // subblock that used them, until their writer fills them again.
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      win_free0 <= 2'b11;
-      win_free1 <= 2'b11;
+      window_free0 <= 2'b11;
+      window_free1 <= 2'b11;
     end else begin
-      if (ip_done && !sb_win_slot) begin
-        win_free0[0] <= 1'b1;
-        win_free1[0] <= 1'b1;
+      if (ip_done && !slot) begin
+        window_free0[0] <= 1'b1;
+        window_free1[0] <= 1'b1;
       end
-      if (ip_done && sb_win_slot) begin
-        win_free0[1] <= 1'b1;
-        win_free1[1] <= 1'b1;
+      if (ip_done && slot) begin
+        window_free0[1] <= 1'b1;
+        window_free1[1] <= 1'b1;
       end
       if (wr_done0 && !wr_done_slot0) begin
-        win_free0[0] <= 1'b0;
+        window_free0[0] <= 1'b0;
       end
       if (wr_done0 && wr_done_slot0) begin
-        win_free0[1] <= 1'b0;
+        window_free0[1] <= 1'b0;
       end
       if (wr_done1 && !wr_done_slot1) begin
-        win_free1[0] <= 1'b0;
+        window_free1[0] <= 1'b0;
       end
       if (wr_done1 && wr_done_slot1) begin
-        win_free1[1] <= 1'b0;
+        window_free1[1] <= 1'b0;
       end
     end
   end
 
-  // prediction slots and their records
+  assign win_free0 = window_free0;
+  assign win_free1 = window_free1;
+
+  // Prediction slots and their records. A record is written at ref_done and
+  // read by BDOF after ip_done, and it cannot change again before bdof_free
+  // frees its slot, so the BDOF descriptor is taken from it directly.
   reg [13:0] slot_tag0;
   reg [13:0] slot_tag1;
   reg        slot_bdof_en0;
@@ -244,76 +248,73 @@ module weaver_seq (
       slot_bdof_en0 <= 1'b0;
       slot_bdof_en1 <= 1'b0;
       bdof_busy <= 1'b0;
-      bdof_next <= 1'b0;
+      bdof_pointer <= 1'b0;
       bdof_start <= 1'b0;
-      bdof_slot <= 1'b0;
-      bdof_en <= 1'b0;
-      bdof_tag <= 14'd0;
     end else begin
-      if (start && !pred_slot) begin
+      if (start && !slot) begin
         pred_free[0] <= 1'b0;
       end
-      if (start && pred_slot) begin
+      if (start && slot) begin
         pred_free[1] <= 1'b0;
       end
-      if (bdof_free && !bdof_slot) begin
+      if (bdof_free && !bdof_pointer) begin
         pred_free[0] <= 1'b1;
       end
-      if (bdof_free && bdof_slot) begin
+      if (bdof_free && bdof_pointer) begin
         pred_free[1] <= 1'b1;
       end
 
-      if (ref_done && !sb_pred_slot) begin
+      if (ref_done && !slot) begin
         slot_tag0 <= sb_tag;
         slot_bdof_en0 <= ref_bdof_en;
       end
-      if (ref_done && sb_pred_slot) begin
+      if (ref_done && slot) begin
         slot_tag1 <= sb_tag;
         slot_bdof_en1 <= ref_bdof_en;
       end
 
-      if (ip_done && !sb_pred_slot) begin
+      if (ip_done && !slot) begin
         pred_full[0] <= 1'b1;
       end
-      if (ip_done && sb_pred_slot) begin
+      if (ip_done && slot) begin
         pred_full[1] <= 1'b1;
       end
-      if (bdof_go && !bdof_next) begin
+      if (bdof_go && !bdof_pointer) begin
         pred_full[0] <= 1'b0;
       end
-      if (bdof_go && bdof_next) begin
+      if (bdof_go && bdof_pointer) begin
         pred_full[1] <= 1'b0;
       end
 
       bdof_start <= bdof_go;
       if (bdof_go) begin
         bdof_busy <= 1'b1;
-        bdof_next <= !bdof_next;
-        bdof_slot <= bdof_next;
-        bdof_en <= bdof_next ? slot_bdof_en1 : slot_bdof_en0;
-        bdof_tag <= bdof_next ? slot_tag1 : slot_tag0;
       end else if (bdof_free) begin
         bdof_busy <= 1'b0;
+        bdof_pointer <= !bdof_pointer;
       end
     end
   end
 
-  // vector beat, events and status
+  assign bdof_slot = bdof_pointer;
+  assign bdof_en = bdof_pointer ? slot_bdof_en1 : slot_bdof_en0;
+  assign bdof_tag = bdof_pointer ? slot_tag1 : slot_tag0;
+
+  // The refinement holds its offset until the next search, so the vector
+  // beat leaves with ref_done.
+  assign mv_push = ref_done;
+  assign mv_push_data = {3'd0, ref_dy, ref_dx, sb_dmvr_en, sb_tag};
+
+  // events and status
   reg [2:0] in_flight;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      mv_push <= 1'b0;
-      mv_push_data <= 32'd0;
       ev_subblock <= 1'b0;
       ev_early_exit <= 1'b0;
       in_flight <= 3'd0;
       idle <= 1'b1;
     end else begin
-      mv_push <= ref_done;
-      if (ref_done) begin
-        mv_push_data <= {3'd0, ref_dy, ref_dx, sb_dmvr_en, sb_tag};
-      end
       ev_subblock <= sb_done;
       ev_early_exit <= ref_done && ref_early_exit;
       if (srch_start && !sb_done) begin
@@ -321,7 +322,7 @@ module weaver_seq (
       end else if (sb_done && !srch_start) begin
         in_flight <= in_flight - 3'd1;
       end
-      idle <= (fill == 2'd0) && (in_flight == 3'd0) && !srch_start;
+      idle <= (fill == 2'd0) && (in_flight == 3'd0) && !srch_start && !mv_pending;
     end
   end
 

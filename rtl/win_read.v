@@ -53,20 +53,16 @@ module win_read (
 
   // Bank k holds the first of the three words at or after the start position
   // that is k mod 3, so its address is row_base plus ceil((position - k) / 3).
-  reg [1:0] offset0;
-  reg [1:0] offset1;
-  reg [1:0] offset2;
-  reg [1:0] first_bank;
+  wire [1:0] offset0 = {1'b0, position >= 3'd1} + {1'b0, position >= 3'd4};
+  wire [1:0] offset1 = {1'b0, position >= 3'd2} + {1'b0, position >= 3'd5};
+  wire [1:0] offset2 = {1'b0, position >= 3'd3} + {1'b0, position >= 3'd6};
+  reg  [1:0] first_bank;
 
   always @(*) begin
     case (position)
-      3'd0: begin offset0 = 2'd0; offset1 = 2'd0; offset2 = 2'd0; first_bank = 2'd0; end
-      3'd1: begin offset0 = 2'd1; offset1 = 2'd0; offset2 = 2'd0; first_bank = 2'd1; end
-      3'd2: begin offset0 = 2'd1; offset1 = 2'd1; offset2 = 2'd0; first_bank = 2'd2; end
-      3'd3: begin offset0 = 2'd1; offset1 = 2'd1; offset2 = 2'd1; first_bank = 2'd0; end
-      3'd4: begin offset0 = 2'd2; offset1 = 2'd1; offset2 = 2'd1; first_bank = 2'd1; end
-      3'd5: begin offset0 = 2'd2; offset1 = 2'd2; offset2 = 2'd1; first_bank = 2'd2; end
-      default: begin offset0 = 2'd2; offset1 = 2'd2; offset2 = 2'd2; first_bank = 2'd0; end
+      3'd1, 3'd4: first_bank = 2'd1;
+      3'd2, 3'd5: first_bank = 2'd2;
+      default: first_bank = 2'd0;
     endcase
   end
 
@@ -109,26 +105,27 @@ module win_read (
   wire [59:0] bank_word1 = br_data[123:64];
   wire [59:0] bank_word2 = br_data[187:128];
 
-  reg [179:0] rotated;
-
-  always @(*) begin
-    case (first_bank_q3)
-      2'd1: rotated = {bank_word0, bank_word2, bank_word1};
-      2'd2: rotated = {bank_word1, bank_word0, bank_word2};
-      default: rotated = {bank_word2, bank_word1, bank_word0};
-    endcase
-  end
+  // The select is one-hot and carries the reset, which maps each bit to a
+  // single and-or gate.
+  wire select0 = rst_n_q && (first_bank_q3 == 2'd0);
+  wire select1 = rst_n_q && (first_bank_q3 == 2'd1);
+  wire select2 = rst_n_q && (first_bank_q3 == 2'd2);
+  wire [179:0] rotated = ({180{select0}} & {bank_word2, bank_word1, bank_word0})
+                       | ({180{select1}} & {bank_word0, bank_word2, bank_word1})
+                       | ({180{select2}} & {bank_word1, bank_word0, bank_word2});
 
   // The bank data and the select hold between reads, so rd_data only moves
   // after a read.
   always @(posedge clk) begin
     if (!rst_n_q) begin
       rd_valid <= 1'b0;
-      rd_data <= 180'd0;
     end else begin
       rd_valid <= request_q3;
-      rd_data <= rotated;
     end
+  end
+
+  always @(posedge clk) begin
+    rd_data <= rotated;
   end
 
   always @(posedge clk) begin

@@ -80,11 +80,25 @@ module win_write (
     end
   end
 
-  // The sequencer clears a slot's free flag only after that slot is done, so
-  // the flag read now still holds when ready takes effect.
-  wire next_at_start = (bank_next == 2'd0) && (address_next == 6'd0);
-  wire next_target_free = slot_next ? slot_free[1] : slot_free[0];
-  wire ready_next = !pending_next && (!next_at_start || next_target_free);
+  // Ready for the next cycle, written out by case to keep s_valid near the
+  // end of the path. The sequencer clears a slot's free flag only after that
+  // slot is done, so a flag read now still holds when ready takes effect.
+  wire other_free = slot ? slot_free[0] : slot_free[1];
+  reg  ready_next;
+
+  always @(*) begin
+    if (pending) begin
+      ready_next = target_free;
+    end else if (early_flag) begin
+      ready_next = 1'b0;
+    end else if (write_word && at_last) begin
+      ready_next = other_free;
+    end else if (at_start && !write_word) begin
+      ready_next = target_free;
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
@@ -102,7 +116,9 @@ module win_write (
     end
   end
 
-  // bank write registers, shared by the three banks
+  // Bank write registers, shared by the three banks. The data register
+  // follows the stream except while it holds a flagged word for the next
+  // slot, which keeps s_valid off its load enable.
   reg [2:0]  write_bank_q;
   reg [6:0]  write_address_q;
   reg [63:0] write_data_q;
@@ -122,7 +138,7 @@ module win_write (
       end else begin
         write_bank_q <= 3'b000;
       end
-      if (accept) begin
+      if (!pending) begin
         write_data_q <= s_data;
       end
     end
