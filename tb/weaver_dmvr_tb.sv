@@ -41,13 +41,21 @@ module weaver_dmvr_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    core_clk = 1'b0;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The configuration clock starts 1.37 ns late so that its edges never meet core edges.
+  // The configuration clock runs at 5.004 ns from a 1.37 ns offset, so its
+  // phase against core_clk drifts by 4 ps a cycle and every crossing meets
+  // all phases. Its edges, and the bench's events 0.2, 0.5 and 1.1 ns after
+  // them, never land on a core_clk edge.
+  real cfg_offset = 1.37;
+
   initial begin
-    #1.37;
-    forever #2.5 cfg_clk = ~cfg_clk;
+    if (!$value$plusargs("cfg_offset_ns=%f", cfg_offset)) cfg_offset = 1.37;
+    cfg_clk = 1'b0;
+    #(cfg_offset);
+    forever #2.502 cfg_clk = ~cfg_clk;
   end
 
   // design under test
@@ -382,7 +390,6 @@ module weaver_dmvr_tb;
   longint model_busy = 0;
   longint model_busy_intervals = 0;
   longint model_early_bound = 0;
-  longint model_cycles = 0;
   bit     model_busy_last = 1'b0;
 
   task automatic clear_counter_models();
@@ -391,7 +398,6 @@ module weaver_dmvr_tb;
     model_busy = 0;
     model_busy_intervals = 0;
     model_early_bound = 0;
-    model_cycles = 0;
     model_busy_last = 1'b0;
   endtask
 
@@ -534,6 +540,7 @@ module weaver_dmvr_tb;
   logic [31:0] rng_mv = 32'h0f00_d00d;
   int pred_hold = 0;
   int mv_hold = 0;
+  bit mv_sink_hold = 1'b0;
 
   always @(posedge core_clk) begin
     rng_pred = xorshift(rng_pred);
@@ -552,7 +559,7 @@ module weaver_dmvr_tb;
 
       // One sink at a time may wait for the other link to finish a subblock.
       pred_ready <= pred_hold == 0 && !stall_draw(rng_pred, pred_level) && !(pred_waits_for_mv && mv_next <= pred_oldest && mv_next < expect_hi);
-      mv_ready <= mv_hold == 0 && !stall_draw(rng_mv, mv_level) && !(mv_waits_for_pred && pred_oldest <= mv_next && pred_oldest < expect_hi);
+      mv_ready <= !mv_sink_hold && mv_hold == 0 && !stall_draw(rng_mv, mv_level) && !(mv_waits_for_pred && pred_oldest <= mv_next && pred_oldest < expect_hi);
     end
   end
 
@@ -682,7 +689,6 @@ module weaver_dmvr_tb;
         end
 
         // bench copies of STALL_CYCLES and BUSY_CYCLES
-        model_cycles++;
         if ((pred_valid === 1'b1 && !pred_ready) || (mv_valid === 1'b1 && !mv_ready)) model_stalls++;
         while (cmd_finished < cmd_accepted && pred_oldest >= first_subblock[cmd_finished + 1] && mv_next >= first_subblock[cmd_finished + 1]) begin
           cmd_finished++;
@@ -961,8 +967,14 @@ module weaver_dmvr_tb;
     #(0.3 * core_period);
     if (!segment_done()) reg_expect_masked(REG_STATUS, 32'h1, 32'h0, "STATUS idle bit during traffic");
     if (cmd_next < cmd_stop) begin
-      reg_write(REG_CONTROL, 32'h0);
-      command_block_check = 1'b1;
+      // No command may be taken once the acknowledge of the write has risen.
+      fork
+        reg_write(REG_CONTROL, 32'h0);
+        begin
+          @(posedge cfg_ack);
+          command_block_check = 1'b1;
+        end
+      join
       first_part = cmd_accepted;
       core_cycles(1500);
       command_block_check = 1'b0;
@@ -983,9 +995,17 @@ module weaver_dmvr_tb;
     reg_expect(REG_EARLY, 32'h0, "EARLY_EXITS after an idle core reset");
     reg_expect(REG_CONTROL, 32'h1, "CONTROL after an idle core reset");
 
-    // replay the first commands, then clear the counters
-    replay = (command_count < 3) ? command_count : 3;
+    // Replay at most two subblocks with their mv beats held back. The block
+    // stays busy until the mv beats have left, and two held beats must not
+    // stop the pred beats.
+    replay = 1;
+    while (replay < command_count && first_subblock[replay + 1] <= 2) replay++;
+    mv_sink_hold = 1'b1;
     start_framed_segment(0, replay);
+    while (pred_oldest < expect_hi) @(posedge core_clk);
+    core_cycles(20);
+    reg_expect_masked(REG_STATUS, 32'h1, 32'h0, "STATUS idle bit while mv beats wait");
+    mv_sink_hold = 1'b0;
     wait_segment("regs replay");
     quiet_period(500);
     check_counters("regs replay");
@@ -1046,14 +1066,30 @@ module weaver_dmvr_tb;
     reg_expect(16'h0020, 32'h0, {what, ", unmapped read"});
   endtask
 
+  // The cache and reconstruction share the core reset, so the streams
+  // restart at the first command that no stream has touched.
+  task automatic reset_mid_traffic(input int c_hi, input string where);
+    int restart;
+    int last_word;
+    core_rst_n = 1'b0;
+    restart = cmd_next;
+    for (int l = 0; l < 2; l++) begin
+      last_word = win_next[l] - 1;
+      if (last_word >= 0 && sb_command[last_word / WINDOW_WORDS] + 1 > restart) restart = sb_command[last_word / WINDOW_WORDS] + 1;
+    end
+    if (restart >= c_hi) fatal($sformatf("core_reset: no command left after the reset at %s", where));
+    $display("core_reset: reset at %s, subblock %0d done, restart at command %0d of %0d", where, pred_oldest, restart, c_hi);
+    start_framed_segment(restart, c_hi);
+    core_cycles(20);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic run_core_reset_test();
     logic [31:0] value;
     real delays [0:3];
     int base_latency;
     int c_hi;
-    int restart;
     int in_window;
-    int last_word;
     bit in_reset;
 
     // reference access latency
@@ -1061,14 +1097,15 @@ module weaver_dmvr_tb;
     base_latency = ack_wait_last;
     $display("core_reset: acknowledge seen %0d cfg_clk cycles after the request", base_latency);
 
-    // a short core reset at every point of a read and of a write
+    // A short core reset at every core_clk edge of a read and of a write,
+    // from the request to past the acknowledge.
     for (int write = 0; write < 2; write++) begin
-      for (int step = 0; step <= 5 * (base_latency + 3); step++) begin
+      for (int step = 0; step <= int'(5.0 * (base_latency + 3) / core_period); step++) begin
         fork
-          pulse_core_reset_at(0, 0.4 + 1.1 * step);
+          pulse_core_reset_at(0, 0.2 + core_period * step);
           begin
             if (write) reg_write(REG_CONTROL, 32'h0);
-            else reg_expect(REG_ID, ID_VALUE, $sformatf("ID read with a core reset %0.1f ns after the request", 0.4 + 1.1 * step));
+            else reg_expect(REG_ID, ID_VALUE, $sformatf("ID read with a core reset %0.1f ns after the request", 0.2 + core_period * step));
           end
         join
         core_cycles(20);
@@ -1077,7 +1114,7 @@ module weaver_dmvr_tb;
           reg_read(REG_CONTROL, value);
           if (value !== 32'h0 && value !== 32'h1) fail($sformatf("CONTROL %h after a write of 0 around a core reset", value));
         end
-        check_port_in_step($sformatf("%s with a core reset %0.1f ns after the request", write ? "write" : "read", 0.4 + 1.1 * step));
+        check_port_in_step($sformatf("%s with a core reset %0.1f ns after the request", write ? "write" : "read", 0.2 + core_period * step));
       end
       delays = '{0.2, 1.3, 2.9, 4.4};
       for (int anchor = 1; anchor < 3; anchor++) begin
@@ -1129,10 +1166,11 @@ module weaver_dmvr_tb;
     reg_expect(REG_CONTROL, 32'h1, "CONTROL in the first cfg_clk cycle after a core reset");
     reg_expect(REG_STATUS, 32'h1, "STATUS after a core reset");
 
-    // traffic with no register write, then a core reset in mid-window
+    // traffic with no register write, a core reset in mid-window, and one
+    // while a subblock is half out with mv beats queued
     load_case("random");
     c_hi = 0;
-    while (c_hi < command_count && (c_hi < 6 || first_subblock[c_hi] < 24)) c_hi++;
+    while (c_hi < command_count && (c_hi < 8 || first_subblock[c_hi] < 40)) c_hi++;
     cycle_limit = cycle + 200000 + longint'(first_subblock[c_hi]) * 3000;
     clear_counter_models();
     stalls_on = 1'b1;
@@ -1145,21 +1183,20 @@ module weaver_dmvr_tb;
       if (segment_done()) fatal("core_reset: the case ended before a mid-window point");
     end
     #(0.3 * core_period);
-    core_rst_n = 1'b0;
+    reset_mid_traffic(c_hi, $sformatf("word %0d of list 0 window %0d", in_window, win_next[0] / WINDOW_WORDS));
 
-    // The cache and reconstruction share the reset, so streams restart at
-    // the first command that no stream has touched.
-    restart = cmd_next;
-    for (int l = 0; l < 2; l++) begin
-      last_word = win_next[l] - 1;
-      if (last_word >= 0 && sb_command[last_word / WINDOW_WORDS] + 1 > restart) restart = sb_command[last_word / WINDOW_WORDS] + 1;
+    while (mv_next - expect_lo < 1 && !segment_done()) @(posedge core_clk);
+    #(0.3 * core_period);
+    mv_sink_hold = 1'b1;
+    forever begin
+      @(posedge core_clk);
+      if (mv_valid === 1'b1 && pred_oldest < expect_hi && beats_seen[pred_oldest] >= 8 && beats_seen[pred_oldest] < 56) break;
+      if (pred_oldest > mv_next + 2 || segment_done()) fatal("core_reset: no point with a subblock half out and mv beats waiting");
     end
-    if (restart >= c_hi) fatal("core_reset: no command left after the reset point");
-    $display("core_reset: reset at word %0d of window %0d of list 0, subblock %0d done, restart at command %0d of %0d",
-             in_window, win_next[0] / WINDOW_WORDS, mv_next, restart, c_hi);
-    start_framed_segment(restart, c_hi);
-    core_cycles(20);
-    core_rst_n = 1'b1;
+    #(0.3 * core_period);
+    reset_mid_traffic(c_hi, $sformatf("pred beat %0d of subblock %0d with mv beat %0d waiting", beats_seen[pred_oldest], pred_oldest, mv_next));
+    mv_sink_hold = 1'b0;
+
     wait_segment("core_reset");
     quiet_period(1000);
     reg_expect(REG_STATUS, 32'h1, "STATUS after traffic");
@@ -1167,7 +1204,7 @@ module weaver_dmvr_tb;
   endtask
 
   // configuration reset in mid-access while traffic runs
-  task automatic cfg_reset_during_access(input int phase, input bit write);
+  task automatic cfg_reset_during_access(input int phase, input bit write, input int length);
     logic [15:0] address;
     address = write ? REG_CONTROL : REG_ID;
     cfg_edge();
@@ -1189,7 +1226,7 @@ module weaver_dmvr_tb;
     // The requester shares the configuration reset and drops its request.
     cfg_rst_n = 1'b0;
     cfg_req = 1'b0;
-    repeat (6) @(posedge cfg_clk);
+    repeat (length) @(posedge cfg_clk);
     #1.1;
     cfg_rst_n = 1'b1;
 
@@ -1215,11 +1252,13 @@ module weaver_dmvr_tb;
     register_work_done = 1'b0;
     fork
       begin
-        for (int phase = 0; phase < 5; phase++) begin
-          for (int write = 0; write < 2; write++) begin
-            cfg_reset_during_access(phase, write);
-            if (segment_done()) fail("cfg_reset: traffic ended before the configuration resets did");
+        // Each round shifts the clock phase by about a core cycle, so the
+        // eight rounds meet each access phase at different core phases.
+        for (int round = 0; round < 8; round++) begin
+          for (int phase = 0; phase < 5; phase++) begin
+            cfg_reset_during_access(phase, round % 2, round < 4 ? 2 : 6);
           end
+          if (segment_done()) fail("cfg_reset: traffic ended before the configuration resets did");
         end
         register_work_done = 1'b1;
       end
