@@ -1,0 +1,41 @@
+# Layout settings by stage; distances in um
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 4.0
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.270
+set macro_pitch_x 0.432
+set channel_width 10.368
+set centre_gap 43.2
+set macro_halo 2.16
+set row_min_width 14.0
+
+# pins
+set pin_layer_north_south M5
+set pin_layer_west M4
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# scan
+set core_chains 7
+set cfg_chain 7
+set async_inputs {core_rst_n cfg_rst_n}
+
+# ports that the functional SDC cuts on purpose
+set func_cut_inputs {core_rst_n cfg_rst_n}
+set func_cut_outputs {}
+
+# placement
+set place_density 0.62
+set place_seed 1
+set setup_margin 0

@@ -1,0 +1,334 @@
+# Floorplan and scan targets of weaver_dmvr, held against a placed DEF.
+# Usage: CHECK_DEF=placed.def CHECK_SDC=func.sdc PLATFORM_DIR=... openroad -exit scripts/check_floorplan.tcl
+
+set def_file $::env(CHECK_DEF)
+set sdc_file $::env(CHECK_SDC)
+set repo [file normalize [file join [file dirname [info script]] ..]]
+source $repo/flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach vt {RVT LVT} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] { read_liberty $file }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_def $def_file
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures {}
+proc fail {text} { lappend ::failures $text }
+proc um {value} { expr {$value / $::dbu} }
+
+# Tolerances: the outline within 1% of 4:1, utilization within 2 points of the target, chain
+# lengths within 1% of each other, positions within one site.
+set aspect_tolerance 0.01
+set utilization_tolerance 0.02
+set chain_tolerance 0.01
+set position_tolerance $site_width
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect / $aspect_ratio - 1) > $aspect_tolerance} {
+  fail [format "outline %.3f x %.3f um is %.3f:1, not %.1f:1" [um [$die dx]] [um [$die dy]] $aspect $aspect_ratio]
+}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set placed_utilization [expr {$used / $core_area}]
+if {abs($placed_utilization - $utilization) > $utilization_tolerance} {
+  fail [format "utilization %.1f%% is not within 2 points of %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+}
+
+# macro row
+# West to east: list 0 banks 0, 1, 2, its prediction buffer, then list 1 mirrored. Pins are on
+# a macro's west edge at R0 and its east edge at MY, and pairs face each other.
+set expected_order {
+  {0 bank 0} {0 bank 1} {0 bank 2} {0 pred -} {1 pred -} {1 bank 2} {1 bank 1} {1 bank 0}
+}
+set expected_orient {MY R0 MY R0 MY R0 MY R0}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_win_bank\[(\d)\]\.u_bank(\d)\.u_macro$} $name -> bank list]} {
+    set role [list $list bank $bank]
+  } elseif {[regexp {u_pred_bank(\d)\.u_macro$} $name -> list]} {
+    set role [list $list pred -]
+  } else {
+    fail "macro $name is not a window or prediction bank"
+    continue
+  }
+  lappend macros [list [[$inst getBBox] xMin] $inst $role]
+}
+set macros [lsort -integer -index 0 $macros]
+if {[llength $macros] != 8} { fail "[llength $macros] macros, not 8" }
+set core_top [$core yMax]
+for {set i 0} {$i < min(8, [llength $macros])} {incr i} {
+  lassign [lindex $macros $i] x inst role
+  set box [$inst getBBox]
+  if {$role ne [lindex $expected_order $i]} { fail "macro $i from the west is [$inst getName], not [lindex $expected_order $i]" }
+  if {[$inst getOrient] ne [lindex $expected_orient $i]} { fail "[$inst getName] is [$inst getOrient], not [lindex $expected_orient $i]" }
+  if {[$box yMax] != $core_top} { fail "[$inst getName] is not flush with the core's north edge" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "[$inst getName] is not fixed" }
+}
+set gap_west [[[lindex $macros 3 1] getBBox] xMax]
+set gap_east [[[lindex $macros 4 1] getBBox] xMin]
+set gap_centre [expr {($gap_west + $gap_east) / 2.0}]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+if {abs(($gap_centre - $core_centre) / $dbu) > $position_tolerance + $macro_pitch_x} {
+  fail [format "the centre gap is %.3f um off the core's centre" [um [expr {$gap_centre - $core_centre}]]]
+}
+
+# keep-outs
+# Every pin channel, and every sliver between two backs, is under a hard placement blockage
+# and holds no row.
+set channels {}
+for {set i 0} {$i < [llength $macros] - 1} {incr i} {
+  set west [[lindex $macros $i 1] getBBox]
+  set east [[lindex $macros [expr {$i + 1}] 1] getBBox]
+  set width [um [expr {[$east xMin] - [$west xMax]}]]
+  if {$width <= 0 || $width >= $row_min_width} continue
+  set x0 [$west xMax]
+  set x1 [$east xMin]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft]} continue
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= [$west yMin] && [$box yMax] >= $core_top} { set covered 1 }
+  }
+  if {!$covered} { fail [format "channel at x %.3f um (%.3f um wide) has no hard placement blockage" [um $x0] $width] }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $core_top && [$box yMax] > [$west yMin]} {
+      fail [format "a row lies in the channel at x %.3f um" [um $x0]]
+      break
+    }
+  }
+  lappend channels [list $x0 $x1]
+}
+if {[llength $channels] != 6} { fail "[llength $channels] narrow channels between macros, not 4 pin channels and 2 slivers" }
+
+# pins
+proc span {insts} {
+  set x0 [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $insts { [$inst getBBox] xMax }]]
+  list $x0 $x1
+}
+set list0_banks [lmap entry [lrange $macros 0 2] { lindex $entry 1 }]
+set list1_banks [lmap entry [lrange $macros 5 7] { lindex $entry 1 }]
+set centre_span [list $gap_west $gap_east]
+set south_half [expr {30 * $dbu}]
+set pin_rules [list \
+  {win0_*} top $pin_layer_north_south [span $list0_banks] \
+  {win1_*} top $pin_layer_north_south [span $list1_banks] \
+  {cmd_*} top $pin_layer_north_south $centre_span \
+  {pred_* mv_*} bottom $pin_layer_north_south [list [expr {$core_centre - $south_half}] [expr {$core_centre + $south_half}]] \
+  {core_clk core_rst_n cfg_* scan_* test_mode} left $pin_layer_west {}]
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set rule ""
+  foreach {patterns edge layer range} $pin_rules {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set rule [list $edge $layer $range] }
+    }
+    if {$rule ne ""} break
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {$rule eq ""} {
+    fail "port $name has no pin side"
+    continue
+  }
+  lassign $rule edge layer range
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    fail "port $name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [dict create left [expr {[$box xMin] == [$die xMin]}] bottom [expr {[$box yMin] == [$die yMin]}] \
+    top [expr {[$box yMax] == [$die yMax]}]]
+  if {![dict get $side $edge]} { fail "port $name is not on the $edge edge" }
+  if {[[$box getTechLayer] getName] ne $layer} { fail "port $name is on [[$box getTechLayer] getName], not $layer" }
+  if {[llength $range] && ($x < [lindex $range 0] || $x > [lindex $range 1])} {
+    fail [format "port %s at x %.3f um lies outside %.3f to %.3f um" $name [um $x] [um [lindex $range 0]] [um [lindex $range 1]]]
+  }
+  incr checked
+}
+
+# routing and supply layers
+set technology [[ord::get_db] getTech]
+set top_signal [$technology findLayer $top_signal_layer]
+lassign [split $signal_layers -] lowest highest
+if {$highest ne "M7" || $top_signal_layer ne "M7" || [lindex [split $clock_layers -] 1] ne "M7"} {
+  fail "signals and clocks must route on M1 to M7 (signal $signal_layers, clock $clock_layers)"
+}
+if {$top_supply_layer ne "M9"} { fail "the supply pins must be on M9, not $top_supply_layer" }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+      fail "net [$net getName] routes above $top_signal_layer"
+      break
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no $net_name net"
+    continue
+  }
+  set pin_layers [lsort -unique [lmap bpin [concat {*}[lmap bterm [$net getBTerms] { $bterm getBPins }]] {
+    [[lindex [$bpin getBoxes] 0] getTechLayer] getName
+  }]]
+  if {$pin_layers ne [list $top_supply_layer]} { fail "$net_name pins are on {$pin_layers}, not $top_supply_layer" }
+}
+
+# scan chains
+# Follow each chain from its scan_in port through SI and QN to its scan_out port.
+proc driven_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+set in_chain {}
+set chains {}
+for {set c 0} {$c <= $cfg_chain} {incr c} {
+  set port [$block findBTerm "scan_in\[$c\]"]
+  set chain {}
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set ended 0
+  while {$net ne "NULL" && !$ended} {
+    set next ""
+    foreach iterm [driven_loads $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {$next ne ""} { fail "chain $c forks at net [$net getName]" }
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      set ended 1
+      set reaches_port 0
+      foreach iterm [driven_loads $net] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [lsearch -exact [lmap b [$out getBTerms] { $b getName }] "scan_out\[$c\]"] >= 0} { set reaches_port 1 }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$c\]"} { set reaches_port 1 }
+      }
+      if {!$reaches_port} { fail "chain $c does not end on scan_out\[$c\]" }
+      break
+    }
+    if {[dict exists $in_chain $next]} {
+      fail "chain $c runs into [$next getName] twice"
+      break
+    }
+    dict set in_chain $next $c
+    lappend chain $next
+    set net [[$next findITerm QN] getNet]
+  }
+  lappend chains $chain
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {![dict exists $in_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { fail "flop [$inst getName] has no scan twin" }
+}
+
+set core_flops {}
+proc plain {name} { string map {\\ {}} $name }
+foreach cell [all_registers -cells -clock core_clk -edge_triggered] { dict set core_flops [plain [get_full_name $cell]] 1 }
+set cfg_flops {}
+foreach cell [all_registers -cells -clock cfg_clk -edge_triggered] { dict set cfg_flops [plain [get_full_name $cell]] 1 }
+set lengths {}
+for {set c 0} {$c <= $cfg_chain} {incr c} {
+  set chain [lindex $chains $c]
+  set clock [expr {$c == $cfg_chain ? "cfg_clk" : "core_clk"}]
+  set own [expr {$c == $cfg_chain ? $cfg_flops : $core_flops}]
+  foreach inst $chain {
+    if {![dict exists $own [plain [$inst getName]]]} { fail "chain $c holds [$inst getName], which is not on $clock" }
+  }
+  if {$c < $cfg_chain} { lappend lengths [llength $chain] }
+}
+if {[llength $lengths]} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > max(1, $chain_tolerance * $longest)} {
+    fail "core_clk chains range from $shortest to $longest flops"
+  }
+}
+
+# No chain may end on a synchronizer's first stage, whose output must feed only the second stage.
+set synchronizers 0
+foreach chain $chains {
+  if {![llength $chain]} continue
+  set last [lindex $chain end]
+  set d_net [[$last findITerm D] getNet]
+  foreach bterm [expr {$d_net eq "NULL" ? {} : [$d_net getBTerms]}] {
+    if {[$bterm getName] in $async_inputs} { fail "a chain ends on synchronizer stage [$last getName]" }
+  }
+}
+proc source_cell {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [plain [$inst getName]] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+foreach inst [dict keys $in_chain] {
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL"} continue
+  set foreign 0
+  foreach bterm [$d_net getBTerms] {
+    if {[$bterm getName] in $async_inputs} { set foreign 1 }
+  }
+  set driver [source_cell $d_net]
+  set mine [expr {[dict exists $core_flops [plain [$inst getName]]] ? $core_flops : $cfg_flops}]
+  if {([dict exists $core_flops $driver] || [dict exists $cfg_flops $driver]) && ![dict exists $mine $driver]} { set foreign 1 }
+  if {!$foreign} continue
+  incr synchronizers
+  set loads [lsort -unique [lmap iterm [driven_loads [[$inst findITerm QN] getNet]] { [$iterm getInst] getName }]]
+  if {[llength $loads] != 1} { fail "synchronizer stage [$inst getName] feeds [llength $loads] cells" }
+}
+
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), utilization %.1f%%, 8 macros, %d channels, %d pins" \
+  [um [$die dx]] [um [$die dy]] $aspect [expr {100 * $placed_utilization}] [llength $channels] $checked]
+puts "scan: $scan_flops flops in chains of [join [lmap chain $chains { llength $chain }] { }], $synchronizers synchronizer first stages"
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: all targets met"
