@@ -48,9 +48,7 @@ eqcheck: $(DESIGN_BUILD)/synth.v
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(DESIGN_BUILD)/eq_synth \
 	  $(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stages $(LANES) $(RTL_FILES)
 
-eqcheck-$(DESIGN_BUILD)/place.def $(DESIGN_BUILD)/place.v: $(DESIGN_BUILD)/place.odb ;
-
-place: $(DESIGN_BUILD)/place.odb
+eqcheck-place: $(DESIGN_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(DESIGN_BUILD)/eq_place \
 	  $(DESIGN_BUILD)/place.v $(DESIGN_BUILD)/stages $(LANES) $(RTL_FILES)
 
