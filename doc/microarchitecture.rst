@@ -113,9 +113,10 @@ asserts it.
 
 Between the search units, ``bil_data0``/``bil_data1`` carry half a
 bilinear row a cycle (12 samples of 10 bits per list) with ``bil_valid``
-and ``bil_last``, and ``sad_list`` carries the 25 costs of 17 bits with
-``sad_valid``. Their timing belongs to the search units. In the built
-design ``ref_done`` comes 9 cycles after ``sad_last`` and the search takes
+and ``bil_last``, and ``sad_list`` carries the 25 costs of 17 bits.
+``sad_valid`` pulses once for each final dy row, five times, two cycles
+apart. Their timing belongs to the search units. In the built
+design ``ref_done`` comes 8 cycles after ``sad_last`` and the search takes
 102 cycles from ``srch_start`` to ``sad_last``.
 
 Interpolation outputs
@@ -131,7 +132,7 @@ complement. ``ip_done`` pulses in the cycle after the last write.
 The refined vector is the merge vector plus the offset (list 0) or minus
 it (list 1), saturated at the 18-bit limits as the standard clips it. The
 first read request comes two cycles after ``ref_done``, so the
-refinement latency from ``sad_last`` to ``ird_req0`` is 11 cycles against
+refinement latency from ``sad_last`` to ``ird_req0`` is 10 cycles against
 the budget of 12. An interpolation takes 196 cycles from ``ref_done`` to
 ``ip_done`` at LANES = 2 (184 reads) and 149 at LANES = 3 (138 reads).
 

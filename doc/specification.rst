@@ -76,15 +76,15 @@ Stage                       Work per subblock                          LANES = 2
 ==========================  =========================================  ==========  ==========
 Window load                 135 words per list, both lists at once     135,        135,
                                                                        overlapped  overlapped
-Search                      8 even rows, 6 integer rows per list and   about 100   about 100
+Search                      8 even rows, 6 integer rows per list and   102         102
                             even row, 2 reads a row
-Refinement                  last SAD sample to first interpolation     12 at most  12 at most
+Refinement                  last SAD sample to first interpolation     10          10
                             read
-Interpolation               ceil(16 / LANES) strips of 23 rows per     184 + 8     138 + 8
+Interpolation               ceil(16 / LANES) strips of 23 rows per     184 + 12    138 + 11
                             list, one read a row
 BDOF and output             16 blocks of 4x4, 64 output beats          under 256,  under 256,
                                                                        overlapped  overlapped
-Serial total                search, refinement and interpolation       about 304   about 258
+Serial total                search, refinement and interpolation       308         261
 ==========================  =========================================  ==========  ==========
 
 At LANES = 2 the serial path takes about 304 cycles against the 512
@@ -94,11 +94,11 @@ even rows, and each bilinear row needs the integer rows y-2 to y+3 of its
 list (six rows). A search row spans 21 samples in four words, so it needs
 two reads, and the search makes 96 reads a subblock. An interpolation
 strip needs LANES + 7 samples of a row, which lie in at most three words,
-so it needs one read a row. The extra 8 cycles are the read latency and
+so it needs one read a row. The extra 12 cycles are the read latency and
 the filter pipeline.
 
 The ports have room to spare at this rate. A window stream carries 135
-words every 304 cycles (44% of its cycles), the prediction link 64 beats
+words every 308 cycles (44% of its cycles), the prediction link 64 beats
 (21%) and the vector link one beat.
 
 The testbench measures the rate in the workload run and prints
@@ -221,28 +221,28 @@ overlapped within one subblock. The count starts in the cycle when the
 last bilinear row pair enters the SAD unit (``sad_last``) and ends with
 the first interpolation read request of list 0.
 
-The 20 offsets with dy from -2 to 1 are complete up to eight cycles
-before the last five, so their minimum is taken ahead and only the last
-row of offsets is left on the critical path.
+The search finishes one dy row of five offsets every two cycles, and
+the refinement keeps a running minimum over the rows as they finish, so
+only the last row is left on the path to the decision. The built design
+splits the budget as follows.
 
 ======  ================================================================
 Cycles  Step
 ======  ================================================================
-3       finish the absolute differences, the row sum and the
-        accumulation of the last five offsets
-1       final minimum over the early minimum and the last five sums
-1       early exit test and edge test of the best offset
-4       the two error surface divisions, x and y in parallel
-2       vector update and first window address
-1       issue of the read request
-12      total
+1       register the last half-row pair at the SAD inputs
+1       absolute differences and pair sums
+1       accumulation of the last five offsets
+1       final minimum with the reduced centre, start of both divisions
+3       the two error surface divisions, x and y in parallel
+1       add integer and fraction, early exit and edge tests, BDOF enable
+2       vector update and first window address, registered as the
+        first read request
+10      total, against the budget of 12
 ======  ================================================================
 
-The three cycles at the start are needed because the difference, the
-16-sample sum and the accumulate take about 0.85 to 1.04 ns at SS, more
-than one cycle. The early exit only selects the result and never shortens
-the schedule. An assertion at the top level checks the budget on every
-subblock in simulation.
+The early exit only selects the result and never shortens the schedule.
+An assertion at the top level checks the budget on every subblock in
+simulation.
 
 Clocks, resets and modes
 ------------------------

@@ -568,6 +568,7 @@ module weaver_dmvr #(
     if (core_rst_sync_n) begin
       assert (ip_done0 == ip_done1) else $error("interpolation lists out of step");
       assert (bil_valid == bil_valid1) else $error("bilinear lists out of step");
+      assert (bil_last == bil_last1) else $error("bilinear rows out of step");
     end
   end
 
