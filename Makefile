@@ -22,7 +22,7 @@ cases:
 	python3 model/gen_cases.py
 
 cases-check:
-	python3 model/weaver_model.py --check tests/cases
+	python3 model/weaver_model.py --check $(sort $(dir $(wildcard tests/cases/*/count.hex)))
 	python3 model/crosscheck.py
 
 # testbench on the RTL
