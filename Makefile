@@ -21,9 +21,11 @@ help:
 cases:
 	python3 model/gen_cases.py
 
+CASE_DIRS := $(sort $(dir $(wildcard tests/cases/*/count.hex)))
+
 cases-check:
-	python3 model/weaver_model.py --check $(sort $(dir $(wildcard tests/cases/*/count.hex)))
-	python3 model/crosscheck.py
+	python3 model/weaver_model.py --check $(CASE_DIRS)
+	python3 model/crosscheck.py $(CASE_DIRS)
 
 # testbench on the RTL
 bench:
