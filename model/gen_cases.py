@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from types import SimpleNamespace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -131,10 +132,11 @@ class Case:
         self.windows1.extend(windows1)
         return word
 
-    def add_texture_cu(self, width, height, mode, dmvr, bdof, hpel, mv0=None, mv1=None):
-        texture0, texture1 = textures_for(self.rng, height, width, mode)
-        mv0 = mv0 or (random_mv(self.rng), random_mv(self.rng))
-        mv1 = mv1 or (random_mv(self.rng), random_mv(self.rng))
+    def add_texture_cu(self, width, height, mode, dmvr, bdof, hpel, mv0=None, mv1=None, rng=None):
+        rng = rng or self.rng
+        texture0, texture1 = textures_for(rng, height, width, mode)
+        mv0 = mv0 or (random_mv(rng), random_mv(rng))
+        mv1 = mv1 or (random_mv(rng), random_mv(rng))
         if mode == "same":
             mv1 = (mv1[0] - (mv1[0] & 15) + (mv0[0] & 15), mv1[1] - (mv1[1] & 15) + (mv0[1] & 15))
         return self.add_cu(width, height, mv0, mv1, dmvr, bdof, hpel,
@@ -172,11 +174,24 @@ def trial(command_fields, window0, window1):
     return command, sb
 
 
-def search(case, make, accept, tries, what):
+def search_trial(command_fields, window0, window1):
+    """Runs the search and the refinement only, which is all that a refinement aim looks at."""
+    mv0, mv1, dmvr, bdof, hpel = command_fields
+    command = wm.Command(wm.pack_command(mv0, mv1, 16, 16, dmvr, bdof, hpel, 0))
+    sb = SimpleNamespace(command=command, window0=window0, window1=window1)
+    sb.bilinear0 = wm.bilinear_block(window0, mv0[0] & 15, mv0[1] & 15)
+    sb.bilinear1 = wm.bilinear_block(window1, mv1[0] & 15, mv1[1] & 15)
+    sb.sads = wm.sad_list(sb.bilinear0, sb.bilinear1)
+    sb.refine = wm.refine(sb.sads, dmvr, bdof)
+    return command, sb
+
+
+def search(case, make, accept, tries, what, rng=None, run=trial):
     """Draws single-subblock candidates until one meets the aim, and stops the generator if none does."""
+    rng = rng or case.rng
     for _ in range(tries):
-        fields, window0, window1 = make(case.rng)
-        command, sb = trial(fields, window0, window1)
+        fields, window0, window1 = make(rng)
+        command, sb = run(fields, window0, window1)
         if accept(sb):
             return command, window0, window1
     raise SystemExit("%s: no candidate for %s in %d tries" % (case.name, what, tries))
@@ -248,6 +263,40 @@ def case_random():
     level = case.rng.randint(0, wm.SAMPLE_MAX)
     flat = [[level] * wm.WINDOW_SIZE for _ in range(wm.WINDOW_SIZE)]
     case.add_cu(16, 16, with_frac(case.rng, 5, 11), with_frac(case.rng, 9, 2), 0, 1, 0, [flat], [flat])
+
+    # The CUs below draw from a generator of their own, so the ones above and
+    # their window rings stay as they were.
+    more = random.Random(2021)
+
+    # the same clip on y
+    def make_for_y(low):
+        def make(rng):
+            shift = rng.choice((2, 4, 3))
+            window0, window1 = textured_pair(rng, rng.randint(-1, 1), shift, 6)
+            frac = rng.randint(0, 15)
+            near = wm.MV_MIN + rng.randint(0, 24) if low else wm.MV_MAX - rng.randint(0, 24)
+            mv0 = (random_mv(rng), random_mv(rng) if low else near)
+            mv1 = (random_mv(rng), near if low else random_mv(rng))
+            mv0 = (mv0[0], mv0[1] - (mv0[1] & 15) + frac)
+            mv1 = (mv1[0], mv1[1] - (mv1[1] & 15) + frac)
+            return (mv0, mv1, 1, 1, rng.randint(0, 1)), window0, window1
+        return make
+
+    def clipped_y(sb):
+        return (sb.refined0[1] != sb.command.mv0[1] + sb.refine.dy
+                or sb.refined1[1] != sb.command.mv1[1] - sb.refine.dy)
+
+    for low in (False, True):
+        case.add_subblock(search(case, make_for_y(low), clipped_y, 3000, "vector clip on y", more))
+
+    # a longer stream, so that the busy cycle counter carries into its upper half
+    added = 0
+    while added < 110:
+        width = more.choice(wm.SIZE_CODES[:3])
+        height = more.choice(wm.SIZE_CODES[:3])
+        case.add_texture_cu(width, height, more.choice(modes), more.randint(0, 1), more.randint(0, 1),
+                            more.randint(0, 1), rng=more)
+        added += (width // wm.SUBBLOCK) * (height // wm.SUBBLOCK)
     return case
 
 
@@ -373,6 +422,62 @@ def flat_vertical_pair(rng, raw_centre):
     return window0, window1
 
 
+def small_step_pair(rng, shift):
+    """Two-level pictures a few codes apart, so that the costs near the minimum differ by little."""
+    size = wm.WINDOW_SIZE + 2 * MARGIN
+    level = rng.choice((2, 3, 4, 6, 8, 16))
+    low = rng.randint(100, 900)
+    base = [[low + level * rng.randint(0, 1) for _ in range(size)] for _ in range(size)]
+    window0 = shifted(base, wm.WINDOW_SIZE, wm.WINDOW_SIZE, 0, 0, rng, 0)
+    window1 = shifted(base, wm.WINDOW_SIZE, wm.WINDOW_SIZE, shift[0], shift[1], rng, 0)
+    for _ in range(rng.randint(0, 30)):
+        row, column = rng.randint(3, 23), rng.randint(3, 23)
+        window1[row][column] = 2 * low + level - window1[row][column]
+    return window0, window1
+
+
+def moved_by(sb, sads):
+    other = wm.refine(sads, sb.command.dmvr, sb.command.bdof)
+    return (other.dx, other.dy) != (sb.refine.dx, sb.refine.dy)
+
+
+def sads_without_bit(sb, dx, columns, bit):
+    """SADs with the bit taken out of every non-negative difference list 0 minus list 1 at these
+    output columns of one dx, in every dy row."""
+    sads = list(sb.sads)
+    for dy in range(-wm.SEARCH_RANGE, wm.SEARCH_RANGE + 1):
+        for y in range(0, wm.SUBBLOCK, 2):
+            for x in columns:
+                sample0 = sb.bilinear0[y + dy + 2][x + dx + 2]
+                sample1 = sb.bilinear1[y - dy + 2][x - dx + 2]
+                if sample0 >= sample1 and (sample0 - sample1) & bit:
+                    sads[(dy + 2) * 5 + dx + 2] -= bit
+    return sads
+
+
+def sads_with_odd_lower_row(sb, terms):
+    """SADs when the list 1 sample of each (output column, dx) term takes the row below with bit 0 set."""
+    window = sb.window1
+    weight_x = wm.BILINEAR_FILTER[sb.command.mv1[0] & 15]
+    weight_y = wm.BILINEAR_FILTER[sb.command.mv1[1] & 15]
+
+    def horizontal(row, column):
+        return (weight_x[0] * window[row][column] + weight_x[1] * window[row][column + 1] + 8) >> 4
+
+    sads = list(sb.sads)
+    for dy in range(-wm.SEARCH_RANGE, wm.SEARCH_RANGE + 1):
+        for y in range(0, wm.SUBBLOCK, 2):
+            for x, dx in terms:
+                row = y - dy
+                column = x - dx
+                sample0 = sb.bilinear0[y + dy + 2][x + dx + 2]
+                sample1 = sb.bilinear1[row + 2][column + 2]
+                changed = (weight_y[0] * horizontal(5 + row, 5 + column)
+                           + weight_y[1] * (horizontal(6 + row, 5 + column) | 1) + 8) >> 4
+                sads[(dy + 2) * 5 + dx + 2] += abs(sample0 - changed) - abs(sample0 - sample1)
+    return sads
+
+
 def case_sadband():
     case = Case("sadband", 505)
 
@@ -458,6 +563,53 @@ def case_sadband():
     # BDOF off for the CU stays off above the threshold
     window0, window1 = exact_sad_pair(case.rng, 1200)
     case.add_cu(16, 16, with_frac(case.rng, 0, 0), with_frac(case.rng, 0, 0), 1, 0, 0, [window0], [window1])
+
+    # Results that a one-bit error inside the search or the error surface
+    # would move. They draw from a generator of their own, so the subblocks
+    # above and their window rings stay as they were.
+    more = random.Random(5051)
+
+    def make_small_steps(shift_of):
+        def make(rng):
+            window0, window1 = small_step_pair(rng, shift_of(rng))
+            fields = (with_frac(rng, rng.randint(0, 15), rng.randint(0, 15)),
+                      with_frac(rng, rng.randint(0, 15), rng.randint(0, 15)), 1, 1, 0)
+            return fields, window0, window1
+        return make
+
+    # 2|minus - plus| lies less than 8 below a denominator with bit 3 set
+    def first_step_on_bit3(sb):
+        refinement = sb.refine
+        if not searched(sb) or abs(refinement.int_x) == 2 or abs(refinement.int_y) == 2:
+            return False
+        best = 12 + refinement.int_x + 5 * refinement.int_y
+        minus, centre, plus = refinement.costs[best - 5], refinement.costs[best], refinement.costs[best + 5]
+        denominator = minus + plus - 2 * centre
+        twice = 2 * abs(minus - plus)
+        return minus != centre and plus != centre and denominator & 8 and denominator - 8 <= twice < denominator
+
+    def upper_right_bit2(sb):
+        refinement = sb.refine
+        if not searched(sb) or (refinement.int_x, refinement.int_y) != (0, -1):
+            return False
+        minus, centre, plus = refinement.costs[6:9]
+        return (plus ^ 4) > centre and wm.surface_offset(minus, centre, plus ^ 4) != refinement.sub_x
+
+    sensitive = (
+        ("first y division step on bit 3", lambda rng: (rng.randint(-2, 2), rng.choice((-2, 0, 2))),
+         first_step_on_bit3),
+        ("x offset at (0, -1) on bit 2 of the right cost", lambda rng: (0, -2), upper_right_bit2),
+        ("bit 1 of the dx = -2 differences at columns 4 and 12",
+         lambda rng: (rng.choice((-4, -3, -2)), rng.randint(-2, 2)),
+         lambda sb: moved_by(sb, sads_without_bit(sb, -2, (4, 12), 2))),
+        # sample 1 of each half row (column -1 or 7) enters only these four terms
+        ("list 1 bilinear sample 1 of each half from an odd lower row",
+         lambda rng: (rng.randint(0, 4), rng.randint(-2, 2)),
+         lambda sb: moved_by(sb, sads_with_odd_lower_row(sb, ((0, 1), (8, 1), (1, 2), (9, 2))))),
+    )
+    for what, shift_of, accept in sensitive:
+        for _ in range(2):
+            case.add_subblock(search(case, make_small_steps(shift_of), accept, 8000, what, more, search_trial))
     return case
 
 

@@ -682,6 +682,19 @@ def ranges():
     print("BDOF sample difference: %d to %d" % (-difference, difference))
 
 
+def case_folders(paths):
+    """Each path is a case folder, or a folder whose subfolders are cases."""
+    folders = []
+    for path in paths:
+        if os.path.isfile(os.path.join(path, "count.hex")) or not os.path.isdir(path):
+            folders.append(path)
+            continue
+        inside = sorted(os.path.join(path, name) for name in os.listdir(path)
+                        if os.path.isfile(os.path.join(path, name, "count.hex")))
+        folders.extend(inside or [path])
+    return folders
+
+
 def main():
     parser = argparse.ArgumentParser(description="weaver_dmvr reference model")
     parser.add_argument("--trace", metavar="CASE_DIR", help="print a case's intermediates")
@@ -694,7 +707,7 @@ def main():
         trace(args.trace, args.sb)
     elif args.check:
         failed = 0
-        for directory in args.check:
+        for directory in case_folders(args.check):
             try:
                 problems = check_case(directory)
             except (OSError, ValueError) as error:

@@ -1,0 +1,154 @@
+Mutant survivors and coverage, directed search cases
+====================================================
+
+The sign-off mutant check (``--only mutants -j 6``) on 2026-12-19 caught 25
+of the 30 mutants drawn over all modules, one short of the bar of 26, and
+19 of the 20 in control logic. Coverage (``--only coverage -j 6``) on the
+same sources already passed with 99.47% of lines and 98.69% of branches.
+We looked at why each survivor got through, added directed subblocks to
+the ``sadband`` case and more CUs to the ``random`` case, and ran both
+checks again.
+
+::
+
+   before  all      83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   after   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+           control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Why the search mutants survived
+-------------------------------
+
+Four survivors sit in the search and the refinement. Each changes a cost,
+or an input of the error surface, by a few codes. The earlier cases have
+costs that differ by tens to hundreds near the minimum, so an error of 2
+or 4 never moved the best offset or the quotient. We traced each mutant
+to the exact bits that it touches in the design as the check reads it,
+wrote the same error as a predicate on the model's costs, and drew
+candidates from two-level pictures a few codes apart until the predicate
+held. Two subblocks were kept for each mutant.
+
+======  ===========================================  =================================================
+Mutant  Place and error                              Subblock condition
+======  ===========================================  =================================================
+3       ``dmvr_refine.v:269``, bit 3 of the y        best offset inside the search, and twice the
+        divisor lost in the first division step      difference of the y neighbours less than 8 below
+                                                     a denominator with bit 3 set
+5       ``dmvr_sad.v:123``, bit 1 of ``a - b`` lost  clearing bit 1 of the non-negative differences of
+        in one absolute difference cell              dx = -2 at output columns 4 and 12 moves the offset
+12      ``dmvr_bilinear.v:198``, bit 10 of           list 1 sample 1 of each half row (columns -1 and
+        ``u_bilinear1.previous_half`` held at 1      7), rounded with bit 0 of the row below set,
+                                                     moves the offset
+20      ``dmvr_refine.v:201``, bit 2 of cost         best offset (0, -1), and flipping bit 2 of its
+        (1, -1) inverted on the way to the           right neighbour changes the x offset
+        error surface
+======  ===========================================  =================================================
+
+Mutant 12 is not a reset value, although the draw names the reset branch.
+It holds the output of the reset multiplexer, so bit 0 of horizontal
+sample 1 is 1 in every cycle. That sample is column -1 in the left half row
+and column 7 in the right one, and it enters only the SAD terms of output
+columns 0, 1, 8 and 9 at dx = 1 and 2. Our first predicate changed
+columns -1 and 7 of the whole list 1 block. Its two subblocks passed with
+the mutant on, because column 7 of the left half row is sample 9, a
+different bit. The predicate now changes only the four terms above.
+
+All four were confirmed first by running the mutant bench binary of the
+earlier check on the new case files, then by the whole check:
+
+::
+
+   3,all,caught,test=sadband,"rtl/dmvr_refine.v:269: u_refine.divisor_y[3] stuck at 0 ...
+   5,all,caught,test=sadband,"rtl/dmvr_sad.v:123: bit 1 of 'a - b' stuck at 0 ...
+   12,all,caught,test=sadband,"rtl/dmvr_bilinear.v:198: bit 10 of the value after ...
+   20,all,caught,test=sadband,"rtl/dmvr_refine.v:201: u_refine.surface_cost[138] inverted ...
+
+Survivors that no input reaches
+-------------------------------
+
+Mutant 28 (``interp_list.v:280`` in ``u_interp1``) inverts the compare of
+strip position 6 with read column 5. Position 6 of a strip is
+``clamp(lead_col + 6) - 6 * word_of(clamp(lead_col))``. The refined
+integer move is -2 to 2, so ``lead_col`` stays within 0 to 20, and the
+position is always 6 to 11. A later column of the select chain then always
+matches and overrides the inverted compare. The one exception is the
+reset value 0 of ``pick``, which lasts until the first enabled clock of
+the first interpolation. That row is a stale read, and the lane history
+shifts it out before the first column word is formed. Both lists and
+LANES = 3 give the same bounds.
+
+Mutant 102 (``interp_list.v:114`` in ``u_interp0``) keeps ``busy`` at 1
+after the first interpolation, so the clock gate of the list stays open
+while idle. ``busy`` feeds only that enable and an assertion, which the
+check leaves out. The registers behind the gate take stale window reads
+and flush them before use, as above, and the border registers load only on
+``take_*`` strobes, which are on the free clock and low while idle. No port
+shows the difference, and the bench cannot reach inside the design, so no
+case can catch it. The control bar passes without it.
+
+Coverage
+--------
+
+Two reachable points were open. ``interp_list.v:118`` (the refined vector
+clipped at the 18-bit limit on y) had no case, because the clip subblocks
+of ``random`` were all on x. Two subblocks now push list 0 past the top and
+list 1 past the bottom on y. ``cfg_regs.v:126`` (the carry of a counter
+into its upper 16 bits) needs 65,536 events without a clear. The
+``random`` case now has 219 subblocks, and its run counts 72,565 busy
+cycles, which the bench compares with its own count. The bench's
+``regs`` run now also holds a pred beat for 65,600 cycles and reaches the
+same carry, so this part of ``random`` (110 of its subblocks, about
+0.6 MB) can go if the bench change stays.
+
+==========  ===================  ===================  =====================
+Figure      Before               New cases            New cases and bench
+==========  ===================  ===================  =====================
+lines       99.47% (1501/1509)   99.60% (1503/1509)   99.60% (1503/1509)
+branches    98.69% (602/610)     99.18% (605/610)     99.34% (606/610)
+==========  ===================  ===================  =====================
+
+The last column adds the testbench's slow requester, which keeps
+``cfg_req`` high for up to two more ``cfg_clk`` cycles after the
+acknowledge and so reaches the else arm of ``cfg_bridge.v:88``.
+
+These points stay open:
+
+==============================  ===========================================================
+Point                           Reason
+==============================  ===========================================================
+``interp_list.v:154-155``       ``word_of`` returns word 4 only for column 24 or more. The
+(word 4)                        interpolation asks for the word of the clamped first column
+                                (0 to 4), the next strip's column (at most 18) and the lead
+                                column (at most 20), so no input reaches it.
+``bdof.v:296-299``              the stall replay ends in ``HOLD_REPLAY3``. Its last arm
+(replay end)                    needs ``busy`` low, and ``busy`` holds through the replay
+                                because the gated pipeline is frozen, so it is unreachable.
+                                The ``!o_ready`` arm needs ``pred_ready`` to fall in the
+                                three replay cycles while the output skid is full. That
+                                depends on the bench's stall draws, not on case data.
+``reset_sync.v:17`` (then)      ``test_mode`` is tied to 0 in the functional bench. The
+                                scan shift simulation drives it, outside this check.
+==============================  ===========================================================
+
+What was run and what was not
+-----------------------------
+
+All runs were on 2026-12-19 with these case files. The middle column of
+the coverage table and a first mutant run (29 of 30, 19 of 20) used the
+testbench of commit 520b5b4, on a copy of the working tree, because the
+working tree's testbench then failed its ``regs`` run with no mutant on
+(``no pred or mv beat for 40000 cycles``), which stops the mutant check.
+Once that testbench passed (bench check: 14 of 14 items), the mutant run
+quoted at the top and the last coverage column came from the working
+tree itself. Both mutant runs drew the same mutants and left the same
+two survivors. The figures must be taken again if the testbench changes
+before it is committed.
+
+``python3 model/weaver_model.py --check tests/cases`` and
+``python3 model/crosscheck.py tests/cases/*/`` pass on every case.
+``gen_cases.py`` writes the same files on a second run, and the existing
+subblocks of ``sadband`` and ``random`` are unchanged, because the new ones
+draw from generators of their own. The ten bench runs took 1.8 s together
+in Verilator in the mutant run without a mutant (``random`` 0.58 s). The
+cases hold 2.5 MB. The gate-level runs of the longer ``random`` case were
+not timed.
