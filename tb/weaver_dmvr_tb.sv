@@ -21,16 +21,18 @@ module weaver_dmvr_tb;
   localparam logic [15:0] REG_EARLY = 16'h0018;
   localparam logic [31:0] ID_VALUE = 32'h574D_0001;
 
-  // Acknowledge bounds in cfg_clk samples: the port promises 10 cycles,
-  // and the bench sees an edge's result one sample later.
+  // Acknowledge bounds in cfg_clk cycles, counted from the edge that first
+  // samples the request. The port promises 10.
   localparam int ACK_LIMIT = 11;
   localparam int ACK_LIMIT_AFTER_RESET = 14;
 
-  // The ports are low from the fourth core_clk edge of a core reset, which
-  // the monitor sees at its fifth sample; ready rises within 8 cycles after.
+  // The core ports are low from the fourth core_clk edge of a core reset,
+  // which the monitor sees at its fifth sample, and ready rises within 8
+  // cycles after. cfg_ack is low from the third cfg_clk edge of a
+  // configuration reset, which the monitor sees 0.2 ns after that edge.
   localparam int RESET_OUTPUT_SAMPLES = 5;
   localparam int READY_RISE_SAMPLES = 9;
-  localparam int CFG_RESET_ACK_SAMPLES = 4;
+  localparam int CFG_RESET_ACK_SAMPLES = 3;
 
   // clocks and resets
   real core_period = 1.0;
@@ -541,6 +543,7 @@ module weaver_dmvr_tb;
   int pred_hold = 0;
   int mv_hold = 0;
   bit mv_sink_hold = 1'b0;
+  bit pred_sink_hold = 1'b0;
 
   always @(posedge core_clk) begin
     rng_pred = xorshift(rng_pred);
@@ -558,7 +561,7 @@ module weaver_dmvr_tb;
       else if (rng_mv[31:22] == 10'd0) mv_hold = 100 + int'(rng_mv[8:0]);
 
       // One sink at a time may wait for the other link to finish a subblock.
-      pred_ready <= pred_hold == 0 && !stall_draw(rng_pred, pred_level) && !(pred_waits_for_mv && mv_next <= pred_oldest && mv_next < expect_hi);
+      pred_ready <= !pred_sink_hold && pred_hold == 0 && !stall_draw(rng_pred, pred_level) && !(pred_waits_for_mv && mv_next <= pred_oldest && mv_next < expect_hi);
       mv_ready <= !mv_sink_hold && mv_hold == 0 && !stall_draw(rng_mv, mv_level) && !(mv_waits_for_pred && pred_oldest <= mv_next && pred_oldest < expect_hi);
     end
   end
@@ -789,7 +792,11 @@ module weaver_dmvr_tb;
     cfg_req = 1'b1;
     wait_ack(1'b1, $sformatf("the request to %h", address));
     rdata = cfg_rdata;
+
+    // A slow requester keeps the request up for a few more cycles.
     rng_cfg = xorshift(rng_cfg);
+    repeat (int'(rng_cfg[25:24]) % 3) cfg_edge();
+    if (cfg_ack !== 1'b1 || cfg_rdata !== rdata) fail($sformatf("cfg_ack or cfg_rdata changed while the request to %h was high", address));
     cfg_req = 1'b0;
     cfg_addr = rng_cfg[15:0];
     cfg_we = rng_cfg[16];
@@ -947,7 +954,7 @@ module weaver_dmvr_tb;
 
     // enable 0 holds every command back, but windows are still taken
     load_case("hpel");
-    cycle_limit = cycle + 200000 + longint'(subblock_count) * 6000;
+    cycle_limit = cycle + 300000 + longint'(subblock_count) * 6000;
     reg_write(REG_CONTROL, 32'h0);
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after clearing enable");
     command_block_check = 1'b1;
@@ -980,6 +987,19 @@ module weaver_dmvr_tb;
       command_block_check = 1'b0;
       reg_write(REG_CONTROL, 32'h1);
       $display("regs: enable cleared after %0d commands, traffic resumed", first_part);
+    end
+
+    // A pred beat held back for 65,600 cycles carries STALL_CYCLES and
+    // BUSY_CYCLES into their upper halves.
+    if (!segment_done()) begin
+      while (pred_valid !== 1'b1 && !segment_done()) @(posedge core_clk);
+      #(0.3 * core_period);
+      progress_limit = 80000;
+      pred_sink_hold = 1'b1;
+      core_cycles(65600);
+      pred_sink_hold = 1'b0;
+      last_progress = cycle;
+      progress_limit = 40000;
     end
     wait_segment("regs");
     quiet_period(1000);
@@ -1243,7 +1263,7 @@ module weaver_dmvr_tb;
     int c_hi;
     bit register_work_done;
     load_case("workload");
-    c_hi = (command_count < 24) ? command_count : 24;
+    c_hi = command_count;
     cycle_limit = cycle + 200000 + longint'(first_subblock[c_hi]) * 3000;
     clear_counter_models();
     stalls_on = 1'b1;
