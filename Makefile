@@ -33,7 +33,7 @@ bench:
 
 # testbench, mutants and coverage
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: $(DESIGN_BUILD)/place_global.def
