@@ -19,7 +19,7 @@ FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(DESIGN_B
             NETLIST=$(DESIGN_BUILD)/synth.v SDC_FILE=$(SDC_FUNC)
 PNR := $(FLOW_ENV) laypnr -threads $(THREADS) -exit
 
-.PHONY: synth eqcheck eqcheck-place floorplan place ci-place ci-checks ci-checks-test eqcheck-ci check-floorplan check-floorplan-test FORCE
+.PHONY: synth equiv equiv-place floorplan place ci-place ci-checks ci-checks-test equiv-ci check-floorplan check-floorplan-test FORCE
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds the
 # hashes of the inputs and settings, and is rewritten only when these differ.
@@ -44,11 +44,11 @@ $(DESIGN_BUILD)/synth.v: $(DESIGN_BUILD)/synth.stamp
 synth: $(DESIGN_BUILD)/synth.v
 
 # equivalence of the synthesized and the placed netlist with the RTL, scan held off
-eqcheck: $(DESIGN_BUILD)/synth.v
+equiv: $(DESIGN_BUILD)/synth.v
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(DESIGN_BUILD)/eq_synth \
 	  $(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stages $(LANES) $(RTL_FILES)
 
-eqcheck-place: $(DESIGN_BUILD)/place.odb
+equiv-place: $(DESIGN_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(DESIGN_BUILD)/eq_place \
 	  $(DESIGN_BUILD)/place.v $(DESIGN_BUILD)/stages $(LANES) $(RTL_FILES)
 
@@ -97,11 +97,11 @@ ci-checks: $(DESIGN_BUILD)/place_global.odb
 	  > $(DESIGN_BUILD)/ci_shift.log 2>&1 || { tail -30 $(DESIGN_BUILD)/ci_shift.log; exit 1; }
 	python3 tools/scan_log.py $(addprefix $(DESIGN_BUILD)/,floorplan.log place_global.log ci_func.log ci_shift.log)
 
-eqcheck-ci: $(DESIGN_BUILD)/place_global.odb
+equiv-ci: $(DESIGN_BUILD)/place_global.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(DESIGN_BUILD)/eq_ci \
 	  $(DESIGN_BUILD)/place_global.v $(DESIGN_BUILD)/stages $(LANES) $(RTL_FILES)
 
-ci-place: ci-checks check-floorplan eqcheck-ci
+ci-place: ci-checks check-floorplan equiv-ci
 
 # The CI checks must fail on each kind of fault: a constraint that matches nothing, an
 # unconstrained endpoint, an overlapping macro and a cell cut off its supply.
