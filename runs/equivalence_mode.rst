@@ -1,7 +1,7 @@
 Equivalence of the netlists with the RTL
 ========================================
 
-``make eqcheck`` proves ``build/weaver_dmvr/synth.v`` against the RTL, and ``make eqcheck-place``
+``make equiv`` proves ``build/weaver_dmvr/synth.v`` against the RTL, and ``make equiv-place``
 and the CI target do the same for the placed netlists. Scan is held off (``scan_en`` at 0) and
 ``scan_out`` is taken off both sides, since the RTL ties it low and the layout stitches the
 chains.
