@@ -343,14 +343,18 @@ it sits between the reference cache and reconstruction. The outline
 follows from the area at 54% utilization, counting cells and macros over
 the core area.
 
-* Standard cells, about 7,400 um2 after scan (estimate).
+* Standard cells, about 7,400 um2 after scan in the plan's estimate, and
+  9,088 um2 after scan in the first synthesis (58,971 cells before scan).
 * Macros, 8 x 8.36 x 33.6 um = 2,247 um2.
-* Core area, (7,400 + 2,247) / 0.54 = about 17,900 um2.
-* A 4:1 rectangle of that area is about 267 x 67 um.
+* Core area at 54%, (9,088 + 2,247) / 0.54 = about 21,000 um2.
+* A 4:1 die of that area, with the core 2.16 um inside the die edge, is
+  302.4 x 75.6 um (264 rows of 0.27 um and 5,520 sites of 0.054 um in
+  the core).
 
-The plan's first estimate of the outline is 265 x 66 um. It is recomputed
-from the cell area of the first synthesis and then fixed at RTL freeze.
-Any later growth has to fit that outline.
+The plan's first estimate was 265 x 66 um, from the lower cell estimate.
+The outline above comes from the first synthesis and is fixed at RTL
+freeze (``CORE_ROWS`` = 264, ``CORE_SITES`` = 5520 in the flow). Any
+later growth has to fit it.
 
 Macro row
 ~~~~~~~~~
