@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each layout run that decided something, in the order they
+were made on 2026-12-19 and 2026-12-20. Slack is at SS in ``func``
+(setup) and at FF (hold) unless the row says otherwise. Overflow counts
+gcell edges over their adjusted capacity at global route, DRC counts the
+router's violations after detailed route, or markers of the kit's deck
+where the row says so. Area is the standard-cell area without fill and
+taps. A dash means the stage was not reached or the figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 9 9 9 9 9 18
+
+   * - Run
+     - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - first synthesis and placement
+     - placement
+     - +26.2 (ideal clocks)
+     - 0
+     - +32.9 (SS, ideal)
+     - \-
+     - \-
+     - 8,297 (synthesis)
+     - `first_placement <first_placement.rst>`_
+   * - macro row, first global route
+     - global route
+     - +21.7
+     - 0
+     - \-
+     - 161
+     - \-
+     - \-
+     - `route_macro_row <route_macro_row.rst>`_
+   * - macro row, M6/M7 reserve cut
+     - global route
+     - +16.5
+     - 0
+     - +11.5
+     - 1
+     - \-
+     - \-
+     - `route_macro_row <route_macro_row.rst>`_
+   * - pin columns, no M5 keep-out
+     - detailed route (probe)
+     - \-
+     - \-
+     - \-
+     - 1
+     - 795
+     - \-
+     - `route_macro_row <route_macro_row.rst>`_
+   * - pin columns, M5 keep-out
+     - detailed route (probe)
+     - \-
+     - \-
+     - \-
+     - 2
+     - 0
+     - \-
+     - `route_macro_row <route_macro_row.rst>`_
+   * - wmask tie cells shared
+     - global route
+     - +28.8 (tree)
+     - 0
+     - +14.3
+     - 1
+     - \-
+     - \-
+     - `route_tie_cells <route_tie_cells.rst>`_
+   * - first pass to GDS
+     - GDS, views
+     - +30.3
+     - 0
+     - +1.55
+     - 2
+     - 0
+     - \-
+     - `backend_first_pass <backend_first_pass.rst>`_
+
+Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
+count), `scan_port_constraints <scan_port_constraints.rst>`_,
+`equivalence_mode <equivalence_mode.rst>`_,
+`scan_and_xcheck <scan_and_xcheck.rst>`_ and
+`mutants_coverage <mutants_coverage.rst>`_.
