@@ -9,7 +9,7 @@ JOBS ?= 4
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: help cases cases-check bench function early ci signoff
+.PHONY: help cases cases-check bench function early ci signoff bench-lanes3
 
 help:
 	@echo "make ci        checks run on every landing (see README)"
@@ -40,4 +40,27 @@ early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # everything that runs on a landing
-ci: function cases-check ci-place check-floorplan-test ci-checks-test early
+ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
+
+# The testbench at LANES = 3. The bench may not override the top's
+# parameters, so it runs against a copy of the top with the other default.
+LANES3_DIR := build/lanes3
+LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset
+
+bench-lanes3:
+	mkdir -p $(LANES3_DIR)
+	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(LANES3_DIR)/weaver_dmvr.v
+	grep -q 'parameter LANES = 3' $(LANES3_DIR)/weaver_dmvr.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(LANES3_DIR)/obj \
+	  --top-module weaver_dmvr_tb -o bench tb/cells.v tb/models/fakeregfile_128x64.v \
+	  $(LANES3_RTL) $(LANES3_DIR)/weaver_dmvr.v tb/weaver_dmvr_tb.sv > $(LANES3_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LANES3_DIR)/build.log; exit 1; }
+	for run in $(LANES3_RUNS); do \
+	  $(LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=1 > $(LANES3_DIR)/$$run.log 2>&1; \
+	  grep -v '^- ' $(LANES3_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(LANES3_DIR)/$$run.log \
+	    || { echo "LANES = 3: $$run failed"; tail -5 $(LANES3_DIR)/$$run.log; exit 1; }; \
+	  grep -h 'FIGURE' $(LANES3_DIR)/$$run.log || true; \
+	done
+	@echo "LANES = 3: all runs pass"

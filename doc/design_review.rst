@@ -65,8 +65,9 @@ of the covering runs has been made yet.
      - low
      - Each lane after the first has a holding register, and the writes are
        staggered.
-     - assertion of one prediction buffer write a cycle, in every run at
-       LANES = 2 and 3
+     - assertion of one prediction buffer write a cycle, in every
+       testbench run at LANES = 2 (sign-off) and LANES = 3
+       (``make bench-lanes3``)
    * - R7
      - A 4 ns core reset while a read acknowledge is in the synchronizer.
        The reset cleared the core's acknowledge and data, the requester saw
