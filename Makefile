@@ -3,10 +3,16 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/weaver_dmvr.toml
+
+# Outline fixed at RTL freeze: 264 rows and 5,520 sites give a 302.4 x
+# 75.6 um die, 4:1, from the first synthesis at 54% utilization.
+export CORE_ROWS := 264
+export CORE_SITES := 5520
 SIGNOFF_OUT := build/signoff
 JOBS ?= 4
 
 include tools/tools.mk
+include tools/backend.mk
 include tools/sim.mk
 
 .PHONY: help cases cases-check bench function early ci signoff bench-lanes3
@@ -38,6 +44,13 @@ function:
 # constraints and taps on the placed design
 early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
+
+# the whole flow to GDS and the hand-off views, then the project's own
+# checks on the final netlist and the whole sign-off in both modes
+signoff: views picture backend-reports
+	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
+	$(MAKE) xcheck
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
 
 # everything that runs on a landing
 ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early

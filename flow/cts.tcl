@@ -1,0 +1,221 @@
+# Clock trees of core_clk and cfg_clk, then timing repair on the placed cells
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set stage_input $::env(BUILD_DIR)/place.odb
+source $flow_dir/corners.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# tree wires
+# Clock nets route on M5 and above, which have about a third of the resistance that the
+# platform assumes for clock wires.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage cts_start
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# macro write masks
+# Synthesis gives each write-mask pin of a macro a tie cell of its own, and the placer puts
+# these wherever rows are free, often beyond the next macro, whose row they then cross on M6.
+# One tie cell of each kind per macro, at the mouth of the macro's pin channel, drives them all.
+set dbu [$block getDbUnitsPerMicron]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set merged 0
+set kept_ties {}
+foreach inst $macros {
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    set tie [driver_inst $net]
+    if {$tie eq "NULL" || ![regexp {^TIE(HI|LO)} [[$tie getMaster] getName] -> kind]} continue
+    dict lappend ties $kind [list $tie $net $iterm]
+  }
+  dict for {kind entries} $ties {
+    lassign [lindex $entries 0] keeper keeper_net
+    foreach entry [lrange $entries 1 end] {
+      lassign $entry tie net iterm
+      $iterm disconnect
+      $iterm connect $keeper_net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr merged
+    }
+    set pin_box [[lindex [lindex $entries 0] 2] getBBox]
+    $keeper setLocation [$pin_box xMin] [expr {[[$inst getBBox] yMin] - round(2.5 * $dbu)}]
+    $keeper setPlacementStatus PLACED
+    lappend kept_ties $keeper $keeper_net
+  }
+}
+detailed_placement
+
+# Repair would split the shared tie cells again, one for each load.
+foreach {tie net} $kept_ties {
+  set_dont_touch [get_cells [$tie getName]]
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "tie cells: $merged merged into one of each kind per macro"
+
+# SRAM clock pins
+# The tree builder would put the sixteen macro clock pins on a tree of their own, clocked well
+# ahead of the registers. They are taken off before the tree is built and hung on the register
+# tree afterwards.
+set macro_clock_pins {}
+foreach inst $macros {
+  foreach pin_name {wclk rclk} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/$pin_name has no clock net" }
+    lappend macro_clock_pins [list $inst $pin_name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
+
+# LVT clock buffers, skew in ps
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf $clock_root_buffer \
+  -max_skew 40
+
+# registers of one wrapper, by name prefix
+proc wrapper_flops {prefix} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {![string equal -length [string length $prefix] $prefix [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    lappend flops $inst
+  }
+  return $flops
+}
+
+# late rising arrival of the clock at a pin, in ps, at the first scene
+proc clock_arrival {pin_name} {
+  with_output_to_variable text {report_arrival -scene [[lindex [get_scenes] 0] name] $pin_name}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin_name"
+  }
+  return $late
+}
+
+# Each macro's two clock pins get one buffer below the macro, fed from the tree that clocks
+# the macro's own pin registers. The feed climbs the tree until the macro is clocked at least
+# macro_clock_lead ps before those registers. An early macro clock costs little setup at this
+# period and spares hold buffers on the macro inputs, whose hold time is 50 ps.
+set macro_clock_lead 30
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set hung {}
+foreach entry $macro_clock_pins {
+  lassign $entry inst pin_name net_name
+  dict lappend hung $inst $pin_name
+}
+dict for {inst pin_names} $hung {
+  set macro_name [$inst getName]
+  set prefix [string range $macro_name 0 [string last . $macro_name]]
+  set leaf_count {}
+  set register_pins {}
+  foreach flop [wrapper_flops $prefix] {
+    set leaf [driver_inst [[$flop findITerm CLK] getNet]]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    dict incr leaf_count $leaf
+    lappend register_pins "[$flop getName]/CLK"
+  }
+  if {![dict size $leaf_count]} { error "no leaf buffer clocks the pin registers of $macro_name" }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+
+  # the feeds above the leaf, nearest first, up to the clock port
+  set feeds {}
+  set stage $leaf
+  while {1} {
+    set feed [[input_iterm $stage] getNet]
+    lappend feeds $feed
+    set stage [driver_inst $feed]
+    if {$stage eq "NULL"} break
+    set master [[$stage getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      error "$macro_name would be clocked through $master ([$stage getName])"
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "${macro_name}_clock_buffer"]
+  set macro_net [odb::dbNet_create $block "${macro_name}_clock"]
+  $macro_net setSigType CLOCK
+  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $macro_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $macro_net
+  }
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set below [expr {[[$inst getBBox] yMin] - round(2.5 * [$block getDbUnitsPerMicron])}]
+  $buffer setLocation [$pin_box xMin] $below
+  $buffer setPlacementStatus PLACED
+  global_connect
+
+  set register_mean 0.0
+  estimate_parasitics -placement
+  foreach pin $register_pins {
+    set register_mean [expr {$register_mean + [clock_arrival $pin]}]
+  }
+  set register_mean [expr {$register_mean / [llength $register_pins]}]
+  set buffer_input [input_iterm $buffer]
+  foreach feed $feeds {
+    $buffer_input connect $feed
+    estimate_parasitics -placement
+    set macro_arrival [clock_arrival "$macro_name/[lindex $pin_names 0]"]
+    if {$macro_arrival <= $register_mean - $macro_clock_lead} break
+  }
+  puts [format "clock tree: %s on %s, macro %.1f ps, its registers %.1f ps" \
+    $macro_name [$feed getName] $macro_arrival $register_mean]
+}
+
+# small trees
+# The tree builder can leave a clock of a few registers without a tree, which sign-off counts
+# as no tree at all. Such a clock gets one buffer at its port.
+foreach clock_port {core_clk cfg_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${clock_port}_root_buffer
+    puts "clock tree: $clock_port had $direct sinks on its port net, buffered"
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+reread_constraints
+report_stage cts_built
+
+# repair
+# Margins in ps are kept for the routes to come: setup at SS, hold at SS and FF.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+reread_constraints
+report_stage cts
+report_cts -out_file $build/reports/cts_tree.rpt
+
+write_db $build/cts.odb
+write_def $build/cts.def
