@@ -5,8 +5,12 @@ The plan was reviewed against the requirements before design work. Each
 row is a fault shown by a concrete case, with its fix, which is now part
 of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
-plan review and the last three rows from cases settled afterwards. None
-of the covering runs has been made yet.
+plan review and the last three rows from cases settled afterwards. Every
+covering run named here passed at commit ``cf5444f``: the ten testbench
+runs on the RTL and on both netlists in the whole sign-off, the same runs
+at LANES = 3 (``make bench-lanes3``), the four-state reset check, the
+early and the whole sign-off of the layout (taps, IR drop 1.86%) and the
+first synthesis counts in ``runs/``.
 
 .. list-table::
    :header-rows: 1

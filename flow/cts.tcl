@@ -116,9 +116,9 @@ proc clock_arrival {pin_name} {
 
 # Each macro's two clock pins get one buffer below the macro, fed from the tree that clocks
 # the macro's own pin registers. The feed climbs the tree until the macro is clocked at least
-# macro_clock_lead ps before those registers. An early macro clock costs little setup at this
+# macro_clock_early ps before those registers. An early macro clock costs little setup at this
 # period and spares hold buffers on the macro inputs, whose hold time is 50 ps.
-set macro_clock_lead 30
+set macro_clock_early 30
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hung {}
 foreach entry $macro_clock_pins {
@@ -177,7 +177,7 @@ dict for {inst pin_names} $hung {
     $buffer_input connect $feed
     estimate_parasitics -placement
     set macro_arrival [clock_arrival "$macro_name/[lindex $pin_names 0]"]
-    if {$macro_arrival <= $register_mean - $macro_clock_lead} break
+    if {$macro_arrival <= $register_mean - $macro_clock_early} break
   }
   puts [format "clock tree: %s on %s, macro %.1f ps, its registers %.1f ps" \
     $macro_name [$feed getName] $macro_arrival $register_mean]

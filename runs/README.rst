@@ -76,7 +76,7 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - \-
      - \-
      - `route_tie_cells <route_tie_cells.rst>`_
-   * - first pass to GDS
+   * - first pass to GDS (router's own extraction)
      - GDS, views
      - +30.3
      - 0
@@ -85,6 +85,33 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0
      - \-
      - `backend_first_pass <backend_first_pass.rst>`_
+   * - grid vias against cell vias
+     - GDS, sign-off DRC
+     - \-
+     - \-
+     - \-
+     - 1
+     - 47 deck markers, then 0
+     - \-
+     - `drc_grid_vias <drc_grid_vias.rst>`_
+   * - extraction in every scene
+     - ECO, sign-off slack
+     - +19.4 (router read +70.5)
+     - 0
+     - +12.8 (router read -8.3)
+     - 1
+     - 0
+     - \-
+     - `eco_extraction_scenes <eco_extraction_scenes.rst>`_
+   * - whole sign-off of ``cf5444f``
+     - sign-off, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 9,607.1
+     - `signoff_release <signoff_release.rst>`_
 
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,

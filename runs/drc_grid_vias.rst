@@ -17,7 +17,7 @@ rail. Two kinds of neighbour came too close, as a look at the GDS showed:
 
 * V1 cuts in the pins of cells next to the rail, above all the scan flops
   (``SDFHx1`` has pin cuts 36 nm from its edge), at 27 nm corner to corner
-  from a grid cut;
+  from a grid cut.
 * signal V1 cuts that the router landed on cell pins, also at 27 nm.
 
 Stock blocks have neither scan flops nor M1-to-M5 stacks, which explains
@@ -33,20 +33,21 @@ obstruction in a ring of 30 nm round each grid via keeps the router's cuts
 away. The rings are removed again before a database is written, since they
 would read as cut shorts against the cells' own cuts.
 
-=============================================  ============  =============
-Layout                                         Cells beside  V1.S.3 in 50
-                                               a grid via    windows
-=============================================  ============  =============
-no clearance                                   481           47
-cells moved within 3 rows, no rings            3             34
-cells moved within 3 rows, rings while routing 3             0
-23:28 placement, same steps                    10            0
-23:28 placement, pushes and swaps as well      0             see below
-=============================================  ============  =============
+===============================================  ============  =============
+Layout                                           Cells beside  V1.S.3 in 50
+                                                 a grid via    windows
+===============================================  ============  =============
+no clearance                                     481           47
+cells moved within 3 rows, no rings              3             34
+cells moved within 3 rows, rings while routing   3             0
+23:28 placement, same steps                      10            0
+23:28 placement, pushes and swaps as well        0             0 (2nd draw)
+===============================================  ============  =============
 
 The count of cells is by the 30 nm rule applied to every pair of cuts,
 which is stricter than the deck where an M2 end-cap is present. On the
 23:28 placement ten scan flops in the full rows round the pin channel of
 ``g_win_bank[2].u_bank0`` and in the centre gap found no free site within
 6.5 um and 15 rows. Pushing the run of abutting cells along by up to four
-sites cleared all ten on the saved global-route database.
+sites cleared all ten. The last layout was checked on a second draw of 50
+windows (``--seed 2``), which was clean too.

@@ -55,26 +55,33 @@ Results
 All figures at the slow corner in ``func`` unless named, from the reports of
 ``flow/route.tcl`` (``groute.rpt``) and the router's final iteration.
 
-=====================  ===========  ===========  ==========  ==========
-Run                    GR overflow  DR violat.   Setup (ps)  Hold FF
-                       (edges)                   at GR       at GR (ps)
-=====================  ===========  ===========  ==========  ==========
-a: 25% on M2 to M7     161          not run      +21.7       +10.8
-b: M6, M7 at 10%       1            not run      +16.5       +11.5
-c: b, M6/M7 0 on macros  130        not run      +18.2       +12.1
-d: M6, M7 at 5%        1            795 (probe)  +16.5       +11.5
-e: d, M5 pin columns   2            0 (probe)    +22.0       +12.1
-=====================  ===========  ===========  ==========  ==========
+=========================  ===========  ===========  ==========  ==========
+Run                        GR overflow  DR           Setup at    Hold FF
+                           (edges)      violations   GR (ps)     at GR (ps)
+=========================  ===========  ===========  ==========  ==========
+a: 25% on M2 to M7         161          not run      +21.7       +10.8
+b: M6, M7 at 10%           1            not run      +16.5       +11.5
+c: b, M6, M7 0 on macros   130          not run      +18.2       +12.1
+d: M6, M7 at 5%            1            795 (probe)  +16.5       +11.5
+e: d, M5 pin columns       2            0 (probe)    +22.0       +12.1
+f: M6, M7 at 0 (23:28)     0            0            +24.1       +5.5
+=========================  ===========  ===========  ==========  ==========
 
 Run e took 47 s of wall time for the whole stage on 8 threads.
+
+Run f is on the placement of the 23:28 build, with the shared tie cells of
+`route_tie_cells <route_tie_cells.rst>`_ and the cell moves of
+`drc_grid_vias <drc_grid_vias.rst>`_. Since the reserve of tracks serves the
+way into cell pins, and M6 and M7 reach none, they keep no tracks back. That
+removed the last edge, and the gate let detailed routing start.
 
 Not settled
 -----------
 
 The detailed routes of runs d and e were probes past the gate, since both
 global routes left one or two edges over their adjusted capacity, each by
-one track and each reported by the router as having free tracks. The gate
-in ``flow/route.tcl`` still counts these as overflow. The remaining edges
-are at the pin edges of ``g_win_bank[0].u_bank1`` and ``g_win_bank[0].u_bank0``
-and follow from where the wrapper registers are placed. Sign-off has not
-been run on any of these layouts.
+one track. The edges lay at the pin edges of ``g_win_bank[0].u_bank1`` and
+``g_win_bank[0].u_bank0`` and follow from the bank wrapper registers that
+the placer puts in the ends of the macro band, beyond the outer banks. With
+no reserve on M6 left, a denser placement there has no margin at global
+route.

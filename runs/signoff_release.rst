@@ -1,0 +1,77 @@
+Whole sign-off of commit cf5444f
+================================
+
+``make signoff`` ran on a clean checkout of commit ``cf5444f`` with an
+empty build folder, 8 threads, on 2026-12-20. It rebuilt the block from
+the RTL (synthesis 1 min, floorplan to GDS and views about 4 min), wrote
+the hand-off views and reports, ran the scan shift and four-state checks
+and then the whole sign-off. That checkout did not lie beside the locked
+limits, so the lock check was not applicable and the record check failed
+for want of ``runs/signoff.csv``. The same build was then signed off
+again, with ``--record``, from a checkout of the same commit beside the
+locked limits. Both runs gave the same figures. The second one ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 49 s
+  PASS  crossings    6 of 6 items passed, 188 s
+  PASS  equiv        6 of 6 items passed, 236 s
+  PASS  lvs          7 of 7 items passed, 263 s
+  PASS  slack        36 of 36 items passed, 323 s
+  PASS  bench        14 of 14 items passed, 328 s
+  PASS  routing      6 of 6 items passed, 580 s
+  PASS  power        4 of 4 items passed, 754 s
+  PASS  clocks       16 of 16 items passed, 761 s
+  PASS  gatesim      20 of 20 items passed, 802 s
+  PASS  ir           2 of 2 items passed, 804 s
+  PASS  drc          3 of 3 items passed, 804 s
+  PASS  rtl          7 of 7 items passed, 876 s
+  PASS  mutants      2 of 2 items passed, 899 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS weaver_dmvr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lines left out above (design, grid, size, structure, macros,
+electrical, parasitics, corners, coverage, constrained, exceptions, sdc,
+goals) passed too. ``runs/signoff.csv`` holds the recorded figures.
+
+Figures
+-------
+
+=============================  ====================================
+Figure                         Value
+=============================  ====================================
+Setup slack, worst mode/corner  +38.6 ps (``func``, SS)
+Hold slack, worst               +11.3 ps (FF), +34.8 ps at SS
+Clock latency, skew             254 ps, 28 ps
+Port skew                       13 ps
+Die, core                       302.4 x 75.6 um, 298.08 x 71.28 um
+Placed cells, cell area         64,606, 9,607 um2
+Utilization                     56.1% (cells, taps and macros)
+Wire length                     360,052 um, 618,196 vias
+Power, workload                 98.3 mW, of which 76.2 mW macros
+IR drop                         1.86% (13.0 mV)
+Throughput                      308 cycles a subblock
+Coverage                        99.6% lines, 99.3% branches
+Mutants                         29 of 30, 19 of 20 in control
+=============================  ====================================
+
+Power and IR drop rest on the SRAM abstract, whose Liberty power is
+charged on both clock pins and to which the limits add 4 mW a macro, so
+both are estimates. Paths through the macros use their typical view with
+a 10% derate and are estimates too.
+
+What the run left out
+---------------------
+
+The report's notes say what each check did not cover:
+
+* The DRC deck ran on 50 of the die's 248 windows of 10 um. 33,510
+  markers of 14 rules that stock blocks also break were not judged.
+* LVS traced the GDS's metal and vias to the cells' pins. ASAP7 has no LVS
+  deck, so no device was extracted, and the SRAMs are black boxes.
+* The equivalence with the RTL rests on random simulation for 1,599 of
+  33,245 compare points, mostly in the BDOF datapath.
+* Equivalence compares with ``scan_en`` held at 0, and crossings were
+  searched in ``func`` only.
+* Power comes from a run without cell delays, so glitch power is left
+  out.
+* Mutants 28 and 102 survive (see ``runs/mutants_coverage.rst``).
