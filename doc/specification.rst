@@ -309,28 +309,30 @@ resets synchronously and a closed gate would otherwise skip the reset.
 Size
 ----
 
-These figures are the plan's first estimate, before any synthesis. The
-count at the first synthesis sets LANES and replaces them.
+The plan's first estimate came before any synthesis. The first
+synthesis (SS corner, RVT and LVT, at LANES = 2) replaced it, and set
+LANES to 2, because LANES = 3 would add about 6,800 cells to a block
+already over the estimate (the choice is recorded in ``runs/lanes.rst``).
 
-==============================================  ==========  ==========
-Unit                                            LANES = 2   LANES = 3
-==============================================  ==========  ==========
-Bilinear, two units                             3,500       3,500
-SAD                                             6,000       6,000
-Refinement                                      2,000       2,000
-Interpolation, 3,500 a lane and 1,500 a list    17,000      24,000
-Border registers                                4,000       4,000
-BDOF                                            8,000       8,000
-Sequencer, window writers, output, registers    4,000       4,000
-Total before placement buffers                  44,500      51,500
-==============================================  ==========  ==========
+=================================================  ==========  ===============
+Unit                                               Estimate    First synthesis
+=================================================  ==========  ===============
+Bilinear, two units                                3,500       8,277
+SAD                                                6,000       5,611
+Refinement                                         2,000       2,645
+Interpolation with border registers, two lists     21,000      21,849
+BDOF                                               8,000       12,004
+Sequencer, window writers and read ports, output,  4,000       8,585
+macro wrappers, registers, top-level inverters
+Total                                              44,500      58,971
+=================================================  ==========  ===============
 
-Placement buffers, taps and hold repair bring LANES = 2 to about 48,000
-placed cells. The storage fixed by the plan (border registers, macro
-input and output registers, accumulators, filter histories, command FIFO
-and skid buffers) is about 5,800 flops, so with pipeline registers we
-expect about 11,000 flops and about 7,400 um2 of standard cells after
-scan at LANES = 2.
+The flops came out as the plan expected (10,637 against about 11,000).
+The cells came out 30% over, mostly in BDOF (the history carried between
+its four-row steps, the block sums and their pipeline registers) and in
+the bilinear units. Placement buffers, taps and hold repair bring the
+placed count to 64,606, against a ceiling of 96,000 in the limits. The
+standard cells take 9,088 um2 after scan.
 
 Floorplan
 ---------
