@@ -322,12 +322,14 @@ SAD                                                6,000       5,611
 Refinement                                         2,000       2,645
 Interpolation with border registers, two lists     21,000      21,849
 BDOF                                               8,000       12,004
-Sequencer, window writers and read ports, output,  4,000       8,585
-macro wrappers, registers, top-level inverters
+Control, window ports, output, wrappers, registers 4,000       8,585
 Total                                              44,500      58,971
 =================================================  ==========  ===============
 
-The flops came out as the plan expected (10,637 against about 11,000).
+The last row holds the sequencer, the window writers and read ports, the
+output stage, the macro wrappers, the registers and about 1,400
+inverters between units. The flops came out as the plan expected (10,637
+against about 11,000).
 The cells came out 30% over, mostly in BDOF (the history carried between
 its four-row steps, the block sums and their pipeline registers) and in
 the bilinear units. Placement buffers, taps and hold repair bring the
