@@ -322,7 +322,7 @@ SAD                                                6,000       5,611
 Refinement                                         2,000       2,645
 Interpolation with border registers, two lists     21,000      21,849
 BDOF                                               8,000       12,004
-Control, window ports, output, wrappers, registers 4,000       8,585
+Control, window ports, output, registers           4,000       8,585
 Total                                              44,500      58,971
 =================================================  ==========  ===============
 
