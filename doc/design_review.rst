@@ -6,10 +6,11 @@ row is a fault shown by a concrete case, with its fix, which is now part
 of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
 plan review and the last three rows from cases settled afterwards. Every
-covering run named here passed at commit ``cf5444f``: the ten testbench
+covering run named here passed at commit ``93570da``: the ten testbench
 runs on the RTL and on both netlists in the whole sign-off, the same runs
 at LANES = 3 (``make bench-lanes3``), the four-state reset check, the
-early and the whole sign-off of the layout (taps, IR drop 1.86%) and the
+early and the whole sign-off of the layout (taps, IR drop 1.86% at the
+window banks' supply pins) and the
 first synthesis counts in ``runs/``.
 
 .. list-table::
@@ -109,7 +110,9 @@ first synthesis counts in ``runs/``.
      - medium
      - The grid over the macro row is sized for about 10 mW a macro.
        Gating the macro clocks per access is allowed.
-     - IR drop check of the first whole sign-off run, recorded in ``runs/``
+     - IR drop check of the whole sign-off run, whose worst point of each
+       rail lies on a window bank in the macro row (1.86%), recorded in
+       ``runs/``
    * - R11
      - Eight separate 6 um pin channels, each 33.6 um tall, leave about 990
        row segments between macros with no tap, on exactly the sites that

@@ -112,6 +112,15 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 9,607.1
      - `signoff_release <signoff_release.rst>`_
+   * - release run of ``93570da``
+     - sign-off ``--release``, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 9,607.1
+     - `signoff_release <signoff_release.rst>`_
 
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,

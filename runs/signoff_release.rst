@@ -1,5 +1,5 @@
-Whole sign-off of commit cf5444f
-================================
+Whole sign-off of commits cf5444f and 93570da
+=============================================
 
 ``make signoff`` ran on a clean checkout of commit ``cf5444f`` with an
 empty build folder, 8 threads, on 2026-12-20. It rebuilt the block from
@@ -32,6 +32,32 @@ locked limits. Both runs gave the same figures. The second one ended::
 The lines left out above (design, grid, size, structure, macros,
 electrical, parasitics, corners, coverage, constrained, exceptions, sdc,
 goals) passed too. ``runs/signoff.csv`` holds the recorded figures.
+
+Release run of commit 93570da
+-----------------------------
+
+The commits after ``cf5444f`` change documents and one variable name in
+the clock tree script, so ``make signoff`` was run again on a clean
+checkout of commit ``93570da`` beside the locked limits, 8 threads, with
+an empty build folder. The whole flow took 4 minutes and the sign-off
+15.5. It ended in ``SIGNOFF PASS`` with 29 checks passed, the record
+check among them, and every figure equal to the one of ``cf5444f``. The
+same build was then signed off with ``--release``, which allows no open
+item::
+
+  PASS  ir           2 of 2 items passed, 825 s
+  PASS  mutants      2 of 2 items passed, 917 s
+  PASS  rtl          7 of 7 items passed, 1006 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst static drop of each rail lies on a window bank's supply pins in
+the macro row, which is where the grid was sized for about 10 mW a
+macro::
+
+  drop/VDD  1.7717 % (at most 2), 12.4 mV at g_win_bank[1].u_bank0.u_macro (97.87, 56.784)
+  drop/VSS  1.8589 % (at most 2), 13 mV at g_win_bank[2].u_bank0.u_macro (106.672, 56.4)
 
 Figures
 -------
