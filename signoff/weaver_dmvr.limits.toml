@@ -74,3 +74,19 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_subblock"
 max = 512
+
+# outline, fixed at RTL freeze: 4:1, 302.4 x 75.6 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22861.0
+max = 22862.0
+
+[[goal]]
+figure = "die_width_um"
+min = 302.39
+max = 302.41
+
+[[goal]]
+figure = "die_height_um"
+min = 75.59
+max = 75.61
