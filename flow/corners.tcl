@@ -53,9 +53,9 @@ foreach {mode sdc} $timing_modes {
   }
 }
 
-# Cells that repair may not use: no scan-less DFFHQx4, no asynchronous flops or latches, and
-# none of the smallest sizes that crowd pins.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFLQ* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+# cells that repair may not use
+source [file dirname [info script]]/dont_use.tcl
+set_dont_use $dont_use_cells
 
 # wire values
 # M8 and M9 carry only power and have no resistance in the kit's table, which stops drop

@@ -18,9 +18,8 @@ foreach vt {RVT LVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# SLVT stays out of placement because its Liberty is not read. Repair may not use the scan-less
-# DFFHQx4, asynchronous flops, latches, or the smallest sizes that crowd pins.
-set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFLQ* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+# SLVT stays out of placement because its Liberty is not read.
+source [file dirname [info script]]/dont_use.tcl
 
 # Layer resistance and capacitance are the kit's. M8 and M9 carry only power and have no
 # resistance in the kit's table, which stops drop analysis, so they get the extraction values.
