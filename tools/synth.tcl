@@ -23,9 +23,9 @@ read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
                $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $platform/lef/fakeregfile_128x64.lef]
 
-# DFFHQx4 has no scan twin, scan flops come in at the floorplan, and the
-# smallest drive strengths crowd the pins
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+# the flow's dont-use list, and no scan flops, which come in at the floorplan
+source [file dirname [info script]]/../flow/dont_use.tcl
+set_dont_use [concat $dont_use_cells {SDF*}]
 
 # registers stay as written, for the equivalence and netlist checks
 set_register_policy keep

@@ -14,7 +14,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SS_LIBERTY := $(foreach vt,RVT LVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
               $(LIB_DIR)/fakeregfile_128x64.lib
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/dont_use.tcl flow/load.tcl $(SDC_FUNC)
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(DESIGN_BUILD) \
             NETLIST=$(DESIGN_BUILD)/synth.v SDC_FILE=$(SDC_FUNC)
 PNR := $(FLOW_ENV) laypnr -threads $(THREADS) -exit
@@ -31,7 +31,7 @@ endef
 
 # synthesis
 $(DESIGN_BUILD)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(shell gatesyn --version))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl flow/dont_use.tcl $(SDC_FUNC),LANES=$(LANES) $(shell gatesyn --version))
 
 $(DESIGN_BUILD)/synth.v: $(DESIGN_BUILD)/synth.stamp
 	rm -rf $(DESIGN_BUILD)/stages
