@@ -1,0 +1,148 @@
+Routing margin over the macro row
+=================================
+
+Horizontal wires cross the macro row on M6 alone. The macros block M1 to
+M4, M5 runs north and south with straps over every macro, and M6 carries
+its own straps. The route stage keeps no M6 or M7 track back at global
+route, so the router's congestion report names only edges beyond their
+full capacity and says nothing about edges one track short of it.
+``scripts/route_margin.tcl`` measures how full those edges are at the last
+global route. ``make route-margin`` runs it on ``groute.odb`` and writes
+``reports/route_margin.rpt``, and ``make signoff`` makes it with the other
+back-end reports.
+
+How usage and capacity are counted
+----------------------------------
+
+Usage comes from the routing guides that the route stage stores in
+``groute.odb``, so nothing is routed again. A guide is a box of whole
+gcells on one layer. A net whose guides cover two neighbouring gcells uses
+the edge between them once. The eight clock nets are under the clock
+tree's non-default rule with double spacing, and each of their wires takes
+three tracks on M6 and M7.
+
+Capacity is the layer's tracks in the gcell row (or column, on a vertical
+layer) less the tracks that a supply shape or an obstruction blocks. With
+0.57 um gcells and a 64 nm M6 pitch, a row holds 8 or 9 M6 tracks. A track
+is blocked where a wire of the layer's width would come closer to the
+shape than the layer's spacing table allows, which is 72 nm from a strap
+on M6 and M7. Each pair of M6 straps (two 0.288 um straps, 0.096 um apart,
+every 5.4 um) covers one gcell row and part of the next, so 7 of the 59
+rows over a macro have no free M6 track. Such edges count as blocked and
+get no percentage. No layer adjustment is taken off, so 100% means no free
+track. On a 9-track edge, 8 wires make 88.9% and 9 make 100%, so there
+"above 80%" means one track left and "above 90%" means none.
+
+The macro row is found from the macro instances in the database. An edge
+is over a macro when the point where its two gcells meet lies inside the
+macro's outline. The north strip lies between the macro tops and the die
+edge, and the rest of the core is everything else inside the core.
+
+The script also compares the free tracks of every edge with the gcell
+usage that the router itself stores in the same database. They agree on
+all 69,828 M6 edges and all 69,430 M7 edges. On M5 the router's figure is
+lower by the quarter of the tracks that the route stage keeps back there
+(3 of 12 on most edges), which our count leaves out on purpose. The script
+fails if any M6 edge disagrees.
+
+Results
+-------
+
+The figures come from the build of commit ``93570da`` that was signed off,
+read from copies of its ``groute.odb`` and ``final.odb``. They should be
+taken again from the build of the release commit.
+
+================  ================  ======  =======  ======  ======  =====  =====  ====
+Layer             Region            Edges   Blocked  Max %   Mean %  >80%   >90%   Free
+================  ================  ======  =======  ======  ======  =====  =====  ====
+M6                over the macros   6,962   826      88.9    39.5    729    0      1
+M6                north strip       354     0        64.3    5.0     0      0      5
+M6                rest of the core  58,413  4,404    88.9    18.8    26     0      1
+M7                over the macros   6,962   177      66.7    5.3     0      0      1
+M7                rest of the core  58,413  1,565    66.7    6.0     0      0      1
+M5                over the macros   6,962   0        85.7    3.1     1      0      1
+M5                rest of the core  58,413  0        85.7    8.9     1      0      1
+================  ================  ======  =======  ======  ======  =====  =====  ====
+
+Max and mean are over the edges with a free track, and Free is the fewest
+free tracks left on one edge. Summed over the edges, the M6 edges over the
+macros use 40.6% of their tracks against 20.6% in the rest of the core.
+No edge on any of the three layers is full or over.
+
+=================================  ======  ======  =====  ======
+M6 over the macro                  Max %   Mean %  >80%   Column
+=================================  ======  ======  =====  ======
+list 0 bank 0 (slot 1)             88.9    53.9    235    186
+list 0 bank 1 (slot 2)             88.9    29.8    5      270
+list 0 bank 2 (slot 3)             88.9    30.4    5      259
+list 0 prediction buffer (slot 4)  88.9    45.3    113    228
+list 1 prediction buffer (slot 5)  88.9    52.9    156    196
+list 1 bank 2 (slot 6)             66.7    27.1    0      278
+list 1 bank 1 (slot 7)             66.7    21.3    0      324
+list 1 bank 0 (slot 8)             88.9    57.3    215    172
+=================================  ======  ======  =====  ======
+
+Column is the fewest free M6 tracks summed over one gcell column of the
+macro. The edges above 80% lie in the middle of the band, at y 52 to 63 um,
+over the two outer banks and the two prediction buffers. The outer banks
+are where the single overflowing edges of the earlier global routes lay
+(see the record "Routing across and into the macro row", section Not
+settled). We have not traced which nets fill the rows over the prediction
+buffers.
+
+Margin for an ECO
+-----------------
+
+=============  ===============  ===========  ================
+Free tracks    over the macros  north strip  rest of the core
+=============  ===============  ===========  ================
+0              0                0            0
+1              826              0            554
+2              453              0            2,149
+3              491              0            1,963
+4 or more      4,366            354          49,343
+=============  ===============  ===========  ================
+
+The worst M6 edges over the macros have one free track a gcell. There are
+826 of them, 729 at 8 of 9 tracks and 97 beside the straps with five
+tracks or fewer. An ECO can add one more wire through any of them. A second wire in
+the same row would overflow there, and the gate of the route stage stops
+on any overflow, unless the router moves the wire to another row by way of
+M7, which is 5.3% used over the macros. Across a whole gcell column there
+is far more room, at least 172 free M6 tracks over any macro (list 1
+bank 0, at x 220 um). So the row as a whole can take more wires, but the
+rows at y 52 to 63 um over the outer banks and the prediction buffers can
+each take only one.
+
+What was run
+------------
+
+``make route-margin`` on the copied databases took 2 s of wall time, on 4
+threads. The report of ``final.odb`` (``STAGE=final``) has the same
+figures, because the ECO stage made no repair round in that build and the
+guides are those of the last global route. The flow itself was not run.
+
+``make route-margin-test`` writes four bad copies of ``groute.odb`` and
+requires the report to fail on each with its own finding. It took 4 s and
+ended::
+
+  route_margin: groute.odb holds no routing guides, so there is no global route to measure
+  route_margin: groute.odb holds no macro, so there is no macro row to report
+  route_margin: groute.odb has no M6 tracks, so no capacity can be counted
+  route_margin: M6 free tracks differ from the router's on 108 edges, one of them by -1 at gcell x 120, y 92
+  route_margin refused all four bad databases
+
+The copies have, in order, every guide removed, the macro master made a
+core cell, the M6 track grid removed, and the guides of one net that
+crosses list 0 bank 0 on M6 removed.
+
+Limits of these figures:
+
+* Usage is the global router's demand, not the detailed routes. Vias are
+  not counted against any edge.
+* The check against the router's gcell data compares two readings of the
+  same database. It shows that our count matches the router's, not that
+  the router's model matches the detailed router.
+* M5 percentages leave out the quarter of the tracks kept back there.
+* The ECO stage sets no layer adjustment before its incremental global
+  route. We have not checked which capacities the router uses there.
