@@ -10,7 +10,8 @@ define backend_stage
 	$(3) $(BACKEND_PNR) $(1) > $(DESIGN_BUILD)/$(2).log 2>&1 || { tail -30 $(DESIGN_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: cts route eco finish views picture clock-report utilization vt-share backend-reports
+.PHONY: cts route eco finish views picture clock-report utilization vt-share route-margin route-margin-test \
+        backend-reports
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -81,4 +82,34 @@ utilization: $(DESIGN_BUILD)/final.gds
 vt-share: $(VIEW_DIR)/weaver_dmvr_ss.lib
 	tclsh scripts/vt_share.tcl $(VIEW_DIR)/weaver_dmvr.v $(DESIGN_BUILD)/reports/vt_share.rpt
 
-backend-reports: clock-report utilization vt-share
+# M6 usage over the macro row at the last global route, whose database the route stage writes
+# before detailed routing
+$(DESIGN_BUILD)/reports/route_margin.rpt: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl
+	rm -f $@
+	$(call backend_stage,scripts/route_margin.tcl,route_margin)
+
+route-margin: $(DESIGN_BUILD)/reports/route_margin.rpt
+	head -32 $<
+
+# Four databases that the report must refuse: no guides, no macros, no M6 tracks, and one net's
+# guides gone so that the usage no longer matches the router's own.
+MARGIN_TEST := $(DESIGN_BUILD)/route_margin_test
+MARGIN_FAULTS := no_guides:guides core_macros:macro no_m6_tracks:tracks lost_net:differ
+
+route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/route_margin_faults.tcl
+	rm -rf $(MARGIN_TEST) && mkdir -p $(MARGIN_TEST)
+	for entry in $(MARGIN_FAULTS); do \
+	  fault=$${entry%%:*}; finding=$${entry#*:}; \
+	  FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/groute.odb BUILD_DIR=$(MARGIN_TEST)/$$fault \
+	    laypnr -exit scripts/route_margin_faults.tcl > $(MARGIN_TEST)/$$fault.make.log 2>&1 \
+	    || { tail -5 $(MARGIN_TEST)/$$fault.make.log; exit 1; }; \
+	  if BUILD_DIR=$(MARGIN_TEST)/$$fault laypnr -threads $(THREADS) -exit scripts/route_margin.tcl \
+	       > $(MARGIN_TEST)/$$fault.log 2>&1; then \
+	    echo "$$fault: the report passed a bad database"; exit 1; \
+	  fi; \
+	  grep -m1 "route_margin: .*$$finding" $(MARGIN_TEST)/$$fault.log \
+	    || { echo "$$fault: the report failed for another reason"; tail -5 $(MARGIN_TEST)/$$fault.log; exit 1; }; \
+	done
+	@echo "route_margin refused all four bad databases"
+
+backend-reports: clock-report utilization vt-share route-margin
