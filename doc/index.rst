@@ -11,3 +11,5 @@ weaver_dmvr documents
   interpolation processes for 10-bit video
 * `Design review <design_review.rst>`_: faults found in the plan and their
   fixes
+* `Integration <integration.rst>`_: hand-off views, pins, power grid,
+  IR drop, clocks, port budgets, resets and scan for the chip team

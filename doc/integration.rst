@@ -1,0 +1,517 @@
+Integration
+===========
+
+``weaver_dmvr`` is handed over as a hard block of 302.4 x 75.6 um, one
+for each of the four decoding pipes. It sits between the reference cache
+on its north edge and reconstruction on its south edge, and takes its
+clocks, resets, register port and scan chains on the west edge. The
+east edge has no pins. Inside, the eight ``fakeregfile_128x64`` SRAMs
+stand in one row along the north edge and the standard cells fill the
+rest of the core. The block runs ``core_clk`` at 1.0 GHz and ``cfg_clk``
+at 200 MHz, and the two clocks are asynchronous.
+
+Every figure in these notes comes from the ``make signoff`` build of
+commit ``93570da``, either from the flow's own reports or from the whole
+sign-off run on that build. Figures that rest on the SRAM abstract,
+which has a typical view only, are marked as estimates.
+
+Hand-off views
+--------------
+
+``make views``, which ``make signoff`` runs, writes the views into
+``build/weaver_dmvr/views/``.
+
+============================  ==========================  ========================  =================================
+View                          File                        Corner                    Constraints
+============================  ==========================  ========================  =================================
+Layout, SRAMs as black boxes  ``weaver_dmvr.gds``         none                      none
+Abstract                      ``weaver_dmvr.lef``         none                      none
+Final netlist                 ``weaver_dmvr.v``           none                      ``weaver_dmvr_func.sdc``
+Parasitics                    ``weaver_dmvr.spef``        SS and FF (one RC set)    ``weaver_dmvr_func.sdc``
+Timing model, slow            ``weaver_dmvr_ss.lib``      SS, alone in session      ``weaver_dmvr_func_undriven.sdc``
+Timing model, fast            ``weaver_dmvr_ff.lib``      FF, alone in session      ``weaver_dmvr_func_undriven.sdc``
+Functional SDC                ``weaver_dmvr_func.sdc``    written at SS             none
+============================  ==========================  ========================  =================================
+
+Each Liberty model is written in a session with only its own corner
+loaded, because a model written with both corners loaded takes the slow
+clock-to-output at the fast corner. Both are timed from the functional
+constraints with the ``set_driving_cell`` lines left out
+(``weaver_dmvr_func_undriven.sdc``). A timing model counts the driving
+cell of the clock port into every arc, and the chip would count it a
+second time. The models carry the clock insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
+pin. Note that both models give 0.70 V and 25 C as their nominal
+conditions whatever their corner, so the chip must pick them by name.
+
+The functional SDC is written from the same constraint set in the SS
+session, so it has no driving cells either. The chip's flat timing
+supplies the real drivers. Each port budget in it refers to one named
+register, the one whose clock arrival lay nearest the mean at SS (see
+`Clocks`_). The SPEF was extracted in the SS session, and because one
+set of RC rules serves both corners it serves FF too. The netlist leaves
+out the fill cells.
+
+The GDS holds each SRAM as an empty cell named ``fakeregfile_128x64``.
+The chip's GDS merge must put the memory's own layout in its place.
+
+For the timing reports of each mode and corner, see the hand-off table in
+the README.
+
+Pins and blockages
+------------------
+
+The LEF has 435 signal pins and two supply pins. Every signal pin is a
+small rectangle that touches the die edge (0.024 x 0.084 um on M5,
+0.084 x 0.024 um on M4), and neighbouring pins stand at a pitch of at
+least 0.096 um. Positions are in um from the lower left corner of the die.
+
+=====  =====  ====  ========================  ====================
+Edge   Layer  Pins  Ports                     Position
+=====  =====  ====  ========================  ====================
+North  M5     66    ``win0_*``                x 74.988 to 110.796
+North  M5     98    ``cmd_*``                 x 131.628 to 170.796
+North  M5     66    ``win1_*``                x 191.532 to 227.340
+South  M5     66    ``pred_*``                x 121.260 to 146.316
+South  M5     34    ``mv_*``                  x 140.460 to 178.092
+West   M4     105   clocks, resets,           y 0.780 to 74.796
+                    ``cfg_*``, ``scan_*``,
+                    ``test_mode``
+East   none   0
+=====  =====  ====  ========================  ====================
+
+That is 230 pins on the north edge, 100 on the south edge and 105 on
+the west edge. The ``pred_*`` and ``mv_*`` pins interleave where their
+ranges overlap. On the west edge the clocks and resets lie together
+between y = 40.2 and 49.6 um (``core_rst_n`` 40.236, ``test_mode``
+40.620, ``cfg_rst_n`` 40.908, ``core_clk`` 41.580, ``cfg_clk``
+49.548), ``scan_in`` at the south end (0.780 to 1.452) and
+``scan_out`` from 28.236 to 29.388.
+
+The LEF obstructs every layer from M1 to M9 over the whole outline. The
+block routes its signals and clocks on M2 to M7 and its cell rails on
+M1, and M8 and M9 carry its power grid, so nothing of the chip may pass
+over it. Chip signals between the north and south neighbours and the
+chip's own M8 and M9 grid must go around the block, except where the
+grid lands on the supply pins from above.
+
+Supply pins
+-----------
+
+The block is powered through its M9 straps, which are its supply pins.
+Each of VDD and VSS has 14 vertical straps, 1.6 um wide, running from
+y = 2.151 to 73.449 um at a pitch of 21.6 um. The VSS straps start at
+x = 5.36 um and the VDD straps at x = 8.56 um (left edges), so every VDD
+strap lies 1.6 um east of a VSS strap. Under them the block's own grid
+has horizontal M8 straps 1.6 um wide and vertical M7 straps, both at a
+10.8 um pitch, an M5 and M6 mesh at 5.4 um, and the M1 rails.
+
+The chip grid must connect to all 28 straps. Because the M9 obstruction
+covers the whole outline and the straps stop 2.151 um short of the north
+and south edges, the chip cannot join them with M9 wires from outside.
+It meets them from the layer above (``Pad`` in the ASAP7 technology
+LEF) through V9 cuts, with horizontal straps that cross every block
+strap. The drop figures below assume every strap is held at the supply,
+so a strap that is left unfed or fed through a long path adds drop that
+those figures do not contain.
+
+IR drop
+-------
+
+The sign-off run on the ``make signoff`` build of ``93570da`` computes
+the static drop of each rail from the 14 M9 pin shapes of that rail,
+held at an ideal 0.70 V and 0 V, at the workload's activity (TT,
+``func``).
+
+=====  ==========  ===========  ============  ====================================================
+Rail   Worst drop  Share of 2%  Average drop  Worst point
+=====  ==========  ===========  ============  ====================================================
+VDD    12.4 mV     1.77%        1.30 mV       list 0 window bank 1
+                                              (``g_win_bank[1].u_bank0.u_macro``) at (97.87, 56.784)
+VSS    13.0 mV     1.86%        1.23 mV       list 0 window bank 2
+                                              (``g_win_bank[2].u_bank0.u_macro``) at (106.672, 56.4)
+=====  ==========  ===========  ============  ====================================================
+
+All the drops in the table are estimates, because they rest on the SRAM
+abstract's power. Both worst points lie on the supply pins of window
+banks in the macro row, where the grid was sized for about 10 mW a
+macro.
+
+Drops add from one level of the hierarchy to the next, so the chip's
+limit from its supply to a cell has to be divided between the chip's grid
+and the block. The specification gives the block 2% of the supply
+(14 mV at 0.70 V) measured from its own M9 pins, and the block takes
+12.4 mV of it on VDD and 13.0 mV on VSS. The chip's drop from its supply
+to the block's M9 pins comes on top. Until the memory's own views are in,
+we suggest the chip budget the block at its full 2% and hold its own
+drop to the block's pins within the chip limit less 2%.
+
+Power
+-----
+
+Power is taken at TT in ``func`` over the workload run of the testbench
+(34.8 us of sustained 16x16 subblocks with DMVR and BDOF on), in the
+power check of the sign-off run on the ``make signoff`` build of
+``93570da``.
+
+=============================================  ===================
+Part                                           Power
+=============================================  ===================
+Clock tree                                     3.9 mW
+Registers                                      10.9 mW
+Combinational logic                            7.3 mW
+Standard cells together                        22.1 mW
+Eight SRAMs, Liberty power                     44.2 mW (estimate)
+Eight SRAMs, the specification's 4 mW each     32.0 mW (estimate)
+Total                                          98.3 mW (estimate)
+=============================================  ===================
+
+The SRAMs take 76.2 mW of the 98.3 mW (estimate). Each draws 5.53 mW
+from its Liberty view, which charges 1.345 pJ on every edge of both clock
+pins, plus the 4 mW that the specification adds for the missing power
+view. Leakage at TT is 1.05 mW, of which 1.03 mW is in the SRAMs'
+Liberty view (estimate). The activity comes from a simulation without
+cell delays, so glitch power is left out. At 0.70 V the total is a
+current of about 140 mA on each rail (estimate).
+
+Clocks
+------
+
+The block has its own clock trees, one from ``core_clk`` and one from
+``cfg_clk``. The flow's clock report on the final layout of the
+``make signoff`` build of ``93570da`` gives the late
+arrival (with the 5% late derate) of each clock at every register. It
+covers the SS and FF scenes of ``func``.
+
+=============  ======  =========  ========  ========  ========  ========
+Clock          Corner  Registers  Min       Mean      Max       Spread
+=============  ======  =========  ========  ========  ========  ========
+``core_clk``   SS      10,577     253.6 ps  266.9 ps  282.8 ps  29.2 ps
+``core_clk``   FF      10,577     149.5 ps  162.3 ps  170.0 ps  20.4 ps
+``cfg_clk``    SS      60         55.6 ps   56.2 ps   56.9 ps   1.2 ps
+``cfg_clk``    FF      60         32.5 ps   33.0 ps   33.9 ps   1.4 ps
+=============  ======  =========  ========  ========  ========  ========
+
+The SRAM clock pins are reached earlier, 188.7 to 208.0 ps at SS and
+120.4 to 134.7 ps at FF.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The sign-off takes that mean as the
+midpoint of the early and late arrival over every register, and checks
+that the registers on port paths stay within 50 ps of it for ``core_clk``
+and 250 ps for ``cfg_clk``. Its figures, from the same run, are the ones
+the chip tree should balance against.
+
+=============  ======  ============  ==============  ===========================
+Clock          Corner  Mean arrival  Port registers  Worst distance from mean
+=============  ======  ============  ==============  ===========================
+``core_clk``   SS      253.7 ps      564             13.3 ps
+``core_clk``   TT      191.2 ps      564             11.4 ps
+``core_clk``   FF      156.6 ps      564             12.4 ps
+``cfg_clk``    SS      50.8 ps       55              0.6 ps
+``cfg_clk``    TT      37.4 ps       55              0.7 ps
+``cfg_clk``    FF      30.2 ps       55              0.8 ps
+=============  ======  ============  ==============  ===========================
+
+For example, a north input with its 400 ps budget may reach the pin
+400 ps after the ``core_clk`` edge reaches the block's registers on
+average. At SS that is 253.7 + 400 = 653.7 ps after the edge at the
+``core_clk`` pin. The chip's tree should therefore treat each clock pin
+of the block as a sink with the mean arrival above as its insertion
+delay, so that the cache and reconstruction registers on these links
+see the edge when the block's port registers do.
+
+Port budgets and slack
+----------------------
+
+A budget is the external delay that the block's constraints apply at the
+pin, from the clock edge at the block's registers. An input with a
+400 ps budget arrives 400 ps after the edge, and an output with a 450 ps
+budget must be at the pin 450 ps before the next edge. The minimum
+external delay is 0 on every port. In the table, setup slack is what the
+block's own paths leave beyond the budget at that corner, and hold slack
+is the margin with the chip's delay at 0. The figures are the worst
+boundary path of each group in the sign-off timing of the final layout,
+in ``func`` for the functional ports and in ``shift`` for the scan
+ports.
+
+.. list-table:: Boundary slack in ps, ``make signoff`` build of ``93570da``
+   :header-rows: 1
+   :widths: 34 6 10 10 10 10 10
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - North ``cmd_*``, ``win0_*``, ``win1_*`` data and valid
+     - in
+     - 400
+     - +111.2
+     - +323.5
+     - +37.6
+     - +14.2
+   * - North ``cmd_ready``, ``win0_ready``, ``win1_ready``
+     - out
+     - 400
+     - +221.9
+     - +408.9
+     - +139.5
+     - +52.8
+   * - South ``pred_ready``, ``mv_ready``
+     - in
+     - 450
+     - +50.4
+     - +278.4
+     - +80.5
+     - +34.1
+   * - South ``pred_*``, ``mv_*`` data and valid
+     - out
+     - 450
+     - +260.4
+     - +399.7
+     - +138.6
+     - +54.8
+   * - West ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 2,500
+     - +2,062.1
+     - +2,274.2
+     - +53.7
+     - +18.1
+   * - West ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 2,500
+     - +2,279.9
+     - +2,383.7
+     - +121.5
+     - +53.1
+   * - Scan ``scan_in[6:0]``, in ``shift``
+     - in
+     - 2,500
+     - +7,222.5
+     - +7,351.0
+     - +86.3
+     - +25.8
+   * - Scan ``scan_out[6:0]``, in ``shift``
+     - out
+     - 2,500
+     - +7,264.9
+     - +7,371.3
+     - +119.9
+     - +52.0
+   * - Scan ``scan_in[7]``, in ``shift``
+     - in
+     - 2,500
+     - +7,347.2
+     - +7,411.0
+     - +48.7
+     - +15.4
+   * - Scan ``scan_out[7]``, in ``shift``
+     - out
+     - 2,500
+     - +7,280.4
+     - +7,382.5
+     - +151.2
+     - +66.8
+
+The tightest boundary path is ``pred_ready`` into the output skid buffer
+(``u_out.skid_last``), with 50.4 ps left at SS, so the chip should not
+let that input run past its 450 ps. The north inputs keep only 14.2 ps
+of hold at FF, and that margin shrinks by however much earlier than the
+block's mean arrival the cache's launching registers are clocked. No boundary path
+passes through an SRAM, so none of these figures rests on the abstract.
+In ``func`` the scan ports carry no traffic and are held to 400 ps
+against their chain's clock, so that they are not left unconstrained.
+
+Register port and clock crossing
+--------------------------------
+
+Every ``cfg_*`` pin is synchronous to ``cfg_clk`` and is timed at the
+boundary like any other port, with the 2.5 ns budgets above. The
+crossing into ``core_clk`` lies inside the block. The request level and
+the acknowledge level each pass a two-stage synchronizer, and the
+address, direction, write data and read data are held stable while the
+level that qualifies them crosses.
+
+The chip must give ``cfg_clk`` and ``core_clk`` no timing relation. They
+may come from unrelated sources, and the chip must not time any path of
+the block between them as synchronous. In flat timing with the netlist,
+keep the block's own bound instead of declaring the clocks as
+asynchronous groups. The block bounds every path between the two clocks
+to one ``core_clk`` period with no hold check, and a clock group would
+remove that bound. The Liberty models have no arc between the two clocks,
+so a chip timed with the models needs nothing here.
+
+The requester on the chip must keep the four-phase handshake of the
+`interface specification <interface.rst>`_ (section Register port):
+
+#. It drives ``cfg_addr``, ``cfg_we`` and, for a write, ``cfg_wdata``,
+   and raises ``cfg_req``, but only while ``cfg_ack`` is low. It keeps
+   all three stable while ``cfg_req`` is high.
+#. It drops ``cfg_req`` only after it has seen ``cfg_ack`` high. For a
+   read, ``cfg_rdata`` is valid from the edge at which ``cfg_ack`` rises
+   until it falls.
+#. It starts the next access only after ``cfg_ack`` has fallen.
+
+While both domains are out of reset, ``cfg_ack`` follows ``cfg_req``
+within 10 ``cfg_clk`` cycles in each direction. The requester must not
+rely on an exact latency.
+
+Resets
+------
+
+Each domain has its own reset pin, asynchronous and active low. Each
+pin passes a two-stage reset synchronizer in its own domain, after which
+every flop resets synchronously. The synchronized core reset is
+registered again near each unit.
+
+==============  ==========================  ==================================
+Pin             Held low for at least       Synchronized on
+==============  ==========================  ==================================
+``core_rst_n``  4 ``core_clk`` cycles       ``core_clk``
+``cfg_rst_n``   2 ``cfg_clk`` cycles        ``cfg_clk``
+==============  ==========================  ==================================
+
+Both clocks must run while either reset is held.
+
+A core reset alone empties the pipeline, drops partial windows, held
+windows, held commands and beats that have not left, clears the
+counters and the framing error, and sets the enable bit, so traffic
+restarts without a register write. The ready and valid outputs go low within 4 ``core_clk``
+cycles of the assertion, and the ready outputs rise within 8 ``core_clk``
+cycles of the release. The ``cfg_clk`` side keeps running, and an access
+that the core has not served waits until the reset ends.
+
+A configuration reset alone drops the ``cfg_clk`` side of an access in
+flight. ``cfg_ack`` goes low within 4 ``cfg_clk`` cycles and the
+requester, reset with the port, repeats the access. Core traffic, the
+registers and the counters carry on unchanged.
+
+No order is required between the two. Each may be asserted and released
+alone or with the other, and an access whose request rises in the first
+``cfg_clk`` cycle after either release completes normally. The one rule
+for the chip concerns the neighbours. ``core_rst_n`` is the decoding
+pipe's core-domain reset and must be asserted together for the reference
+cache, this block and reconstruction, so that every stream restarts at a
+command boundary. The interface specification (sections Core reset alone
+and Configuration reset alone) gives the full behaviour.
+
+In ``func`` the block bounds every path from each reset pin to one
+``core_clk`` period, with 808.6 ps left at SS
+on ``core_rst_n`` and 884.0 ps on ``cfg_rst_n``, so the chip's reset
+network needs no timing to the clocks. With ``test_mode`` at 1 the pins
+bypass the synchronizers, and in ``shift`` the two resets are timed as
+ordinary inputs of their own clocks with the 2.5 ns budget.
+
+Scan
+----
+
+Full scan uses eight chains with no chain that mixes clocks. The
+lengths and polarities below are those that the chain trace found in
+the final netlist of the hand-off views of the ``make signoff`` build of
+``93570da``, and the shift simulation of that
+netlist passed 400 bits through every chain with no mismatch.
+
+=====  ================================  ============  ======  =========
+Chain  Pins                              Clock         Flops   Polarity
+=====  ================================  ============  ======  =========
+0      ``scan_in[0]``, ``scan_out[0]``   ``core_clk``  1,511   inverted
+1      ``scan_in[1]``, ``scan_out[1]``   ``core_clk``  1,510   plain
+2      ``scan_in[2]``, ``scan_out[2]``   ``core_clk``  1,511   inverted
+3      ``scan_in[3]``, ``scan_out[3]``   ``core_clk``  1,511   inverted
+4      ``scan_in[4]``, ``scan_out[4]``   ``core_clk``  1,512   plain
+5      ``scan_in[5]``, ``scan_out[5]``   ``core_clk``  1,511   inverted
+6      ``scan_in[6]``, ``scan_out[6]``   ``core_clk``  1,511   inverted
+7      ``scan_in[7]``, ``scan_out[7]``   ``cfg_clk``   60      plain
+=====  ================================  ============  ======  =========
+
+All 10,637 flops are on a chain. An ASAP7 scan flop has only a QN
+output, so every stage inverts, and an inverted chain returns the
+complement of the bits shifted in.
+
+===============  =========  =========  ==============================================
+Pin              ``func``   ``shift``  Role
+===============  =========  =========  ==============================================
+``scan_en``      0          1          shift enable of every scan flop and test
+                                       enable of every clock gate
+``test_mode``    0          1          takes the reset pins past their synchronizers
+``core_clk``     1 GHz      100 MHz
+``cfg_clk``      200 MHz    100 MHz
+===============  =========  =========  ==============================================
+
+In ``shift`` every port has 2.5 ns in and out. Only shift has been
+simulated, at zero delay. Capture cycles and test patterns have not been
+simulated, and the equivalence of the netlists was checked with
+``scan_en`` at 0 only.
+
+CUs sent to the block
+---------------------
+
+The block predicts bi-predicted luma CUs. The decoder sends a command
+for a CU when all of the following hold, and predicts every other CU
+elsewhere:
+
+* it is bi-predicted (uni-predicted CUs and chroma never come here)
+* both its sides are at least 16 samples
+* its two lists have equal bi-prediction weights
+* neither reference picture is scaled
+
+The DMVR and BDOF enables, as the parser decided them, may each be on or
+off. The command's size codes hold only 16, 32, 64 and 128, so the first
+size rule cannot be broken at the port. The command carries no weights
+and no scaling, so the block cannot see the other two rules, and the
+decoder must keep them. The command format is in the
+`interface specification <interface.rst>`__ (section CU command), and
+the rules in the `specification <specification.rst>`_ (section
+Function).
+
+Two further rules of the interface specification bind the reference
+cache. It pads the reference picture at its boundaries before it sends a
+window (section Window streams), and it offers a command without waiting
+for that CU's windows to be accepted, because a cache that holds
+commands back can deadlock the block (section Valid/ready links).
+
+Replacing the SRAM abstract
+---------------------------
+
+The kit's ``fakeregfile_128x64`` is an abstract with a LEF, a typical
+timing view and no layout. The figures that rest on it are estimates:
+
+* power, 76.2 mW of the 98.3 mW in the SRAMs, from their Liberty power
+  and the specification's 4 mW each
+* IR drop, 1.77% on VDD and 1.86% on VSS, whose worst points lie on
+  window banks
+* timing of paths into and out of the macros, which use the typical view
+  with a 10% derate in both SDCs
+
+The port budgets and slacks, the scan figures and the worst internal
+setup path (+38.6 ps at SS, inside BDOF) do not pass through a macro,
+because each macro has a register on every input and on its read data.
+The clock insertion delays depend on the macros only through the load of
+their clock pins. DRC and LVS took the SRAMs as black boxes, checked at
+their LEF pins.
+
+When the memory compiler's LEF, Liberty and GDS replace the abstract,
+the whole ``make signoff`` must be run again, from synthesis through the
+layout and the hand-off views to the whole sign-off. A change of outline
+or pins moves the macro row and its pin channels, and a change of clock
+pin load changes the trees. Even with a matching LEF, timing, power, IR
+drop, DRC and LVS must be repeated with the real views, and the views
+and every figure in these notes taken again. The specification's 4 mW a
+macro and the 10% macro derate both stand in for the missing views and
+are revisited at the same time. If a compiled macro draws much more than
+about 10 mW, the grid over the macro row, which was sized for that, is
+the first place to look.
+
+Not covered
+-----------
+
+* The Liberty models have not been compared with flat timing of the
+  netlist and SPEF.
+* The sign-off DRC ran on 50 of the die's 248 windows of 10 um, and LVS
+  traced metal and vias to the cell pins without device extraction,
+  since ASAP7 has no LVS deck.
+* Scan capture and test patterns are not simulated (see `Scan`_).
