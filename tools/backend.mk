@@ -10,8 +10,8 @@ define backend_stage
 	$(3) $(BACKEND_PNR) $(1) > $(DESIGN_BUILD)/$(2).log 2>&1 || { tail -30 $(DESIGN_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: cts route eco finish views picture clock-report utilization vt-share route-margin route-margin-test \
-        backend-reports
+.PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
+        route-margin route-margin-test model-check model-check-test backend-reports
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -58,9 +58,34 @@ $(VIEW_DIR)/weaver_dmvr_ss.lib: $(DESIGN_BUILD)/final.gds flow/views.tcl $(BACKE
 $(VIEW_DIR)/weaver_dmvr_ff.lib: $(DESIGN_BUILD)/final.gds flow/views.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow/views.tcl,views_ff,VIEW_CORNER=FF)
 
-views: $(VIEW_DIR)/weaver_dmvr_ss.lib $(VIEW_DIR)/weaver_dmvr_ff.lib
+# Hand-off timing reports, each mode at SS and at FF in a session of its own. A report that
+# misses a group is removed, so that make runs it again.
+HANDOFF_REPORTS := $(VIEW_DIR)/reports
+TIMING_REPORTS := $(foreach scene,func_ss func_ff shift_ss shift_ff,$(HANDOFF_REPORTS)/timing_$(scene).rpt)
+
+$(HANDOFF_REPORTS)/timing_%.rpt: $(DESIGN_BUILD)/final.gds scripts/timing_report.tcl scripts/port_groups.tcl $(BACKEND_COMMON)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) REPORT_DIR=$(HANDOFF_REPORTS) \
+	  $(BACKEND_PNR) scripts/timing_report.tcl > $(DESIGN_BUILD)/timing_$*.log 2>&1 \
+	  || { rm -f $@; tail -30 $(DESIGN_BUILD)/timing_$*.log; exit 1; }
+
+timing-reports: $(TIMING_REPORTS)
+
+# The timing report must fail on a port group without paths: here the north outputs, with their
+# output delays taken out of a copy of the functional SDC.
+TIMING_TEST := $(DESIGN_BUILD)/timing_report_test
+timing-report-test: $(DESIGN_BUILD)/final.gds scripts/timing_report.tcl scripts/port_groups.tcl
+	rm -rf $(TIMING_TEST) && mkdir -p $(TIMING_TEST)
+	ln -s $(DESIGN_BUILD)/final.odb $(TIMING_TEST)/final.odb
+	sed '/set_output_delay .*north_out/d' $(SDC_FUNC) > $(TIMING_TEST)/open_north.sdc
+	! cmp -s $(TIMING_TEST)/open_north.sdc $(SDC_FUNC)
+	! $(BACKEND_ENV) BUILD_DIR=$(TIMING_TEST) FUNC_SDC=$(TIMING_TEST)/open_north.sdc TIMING_MODE=func TIMING_CORNER=ss \
+	  REPORT_DIR=$(TIMING_TEST) laypnr -threads $(THREADS) -exit scripts/timing_report.tcl > $(TIMING_TEST)/open_north.log 2>&1
+	grep 'north outputs: no setup path' $(TIMING_TEST)/open_north.log
+	@echo "the timing report refused a port group without paths"
+
+views: $(VIEW_DIR)/weaver_dmvr_ss.lib $(VIEW_DIR)/weaver_dmvr_ff.lib timing-reports vt-share
 	cp $(DESIGN_BUILD)/final.gds $(VIEW_DIR)/weaver_dmvr.gds
-	ls -l $(VIEW_DIR)
+	ls -l $(VIEW_DIR) $(HANDOFF_REPORTS)
 
 # layout picture, drawn by openroad since the router draws none
 $(DESIGN_BUILD)/layout.png: $(DESIGN_BUILD)/final.gds flow/picture.tcl
@@ -80,7 +105,50 @@ utilization: $(DESIGN_BUILD)/final.gds
 	cat $(DESIGN_BUILD)/reports/utilization_final.rpt
 
 vt-share: $(VIEW_DIR)/weaver_dmvr_ss.lib
-	tclsh scripts/vt_share.tcl $(VIEW_DIR)/weaver_dmvr.v $(DESIGN_BUILD)/reports/vt_share.rpt
+	mkdir -p $(HANDOFF_REPORTS)
+	tclsh scripts/vt_share.tcl $(VIEW_DIR)/weaver_dmvr.v $(HANDOFF_REPORTS)/vt_share.rpt
+
+# each corner's Liberty view in a one-instance top, against the flat timing of the same corner
+MODEL_CHECK_ENV := $(BACKEND_ENV) VIEW_DIR=$(VIEW_DIR) MODEL_WORK=$(DESIGN_BUILD)/model_check
+
+model-check: $(VIEW_DIR)/weaver_dmvr_ss.lib $(VIEW_DIR)/weaver_dmvr_ff.lib \
+             $(HANDOFF_REPORTS)/timing_func_ss.rpt $(HANDOFF_REPORTS)/timing_func_ff.rpt scripts/model_check.tcl
+	status=0; \
+	for corner in ss ff; do \
+	  $(MODEL_CHECK_ENV) MODEL_CORNER=$$corner MODEL_LIB=$(VIEW_DIR)/weaver_dmvr_$$corner.lib \
+	    FLAT_REPORT=$(HANDOFF_REPORTS)/timing_func_$$corner.rpt MODEL_REPORT=$(HANDOFF_REPORTS)/model_check_$$corner.rpt \
+	    laypnr -threads $(THREADS) -exit scripts/model_check.tcl > $(DESIGN_BUILD)/model_check_$$corner.log 2>&1 \
+	    || { tail -30 $(DESIGN_BUILD)/model_check_$$corner.log; status=1; }; \
+	  tail -1 $(HANDOFF_REPORTS)/model_check_$$corner.rpt; \
+	done; \
+	exit $$status
+
+# The model check must refuse two bad views: the SS view with the setup arc of the worst north
+# input 50 ps off, and an FF view written with both corners loaded.
+MODEL_TEST := $(DESIGN_BUILD)/model_check_test
+model-check-test: $(VIEW_DIR)/weaver_dmvr_ss.lib $(HANDOFF_REPORTS)/timing_func_ss.rpt \
+                  $(HANDOFF_REPORTS)/timing_func_ff.rpt scripts/model_check.tcl scripts/shift_arc.py
+	rm -rf $(MODEL_TEST) && mkdir -p $(MODEL_TEST)
+	port=$$(awk '/^Port groups without/ {found = 1} found && $$1 == "north" && $$2 == "input" {print $$5; exit}' \
+	  $(HANDOFF_REPORTS)/timing_func_ss.rpt); \
+	  test -n "$$port" && python3 scripts/shift_arc.py $(VIEW_DIR)/weaver_dmvr_ss.lib $(MODEL_TEST)/shifted_ss.lib "$$port" setup_rising 50
+	printf '%s\n' 'source flow/settings.tcl' 'set stage_input $$::env(BUILD_DIR)/final.odb' 'set timing_corners {SS FF}' \
+	  'set timing_modes [list func $(VIEW_DIR)/weaver_dmvr_func_undriven.sdc]' 'source flow/corners.tcl' \
+	  'extract_stage $(MODEL_TEST)/both_corners.spef' \
+	  'write_timing_model -scene func_ff -library_name weaver_dmvr_ff -cell_name weaver_dmvr $(MODEL_TEST)/both_corners_ff.lib' \
+	  > $(MODEL_TEST)/both_corners.tcl
+	$(BACKEND_PNR) $(MODEL_TEST)/both_corners.tcl > $(MODEL_TEST)/both_corners.make.log 2>&1 \
+	  || { tail -20 $(MODEL_TEST)/both_corners.make.log; exit 1; }
+	! $(MODEL_CHECK_ENV) MODEL_WORK=$(MODEL_TEST) MODEL_CORNER=ss MODEL_LIB=$(MODEL_TEST)/shifted_ss.lib \
+	  FLAT_REPORT=$(HANDOFF_REPORTS)/timing_func_ss.rpt MODEL_REPORT=$(MODEL_TEST)/shifted_ss.rpt \
+	  laypnr -threads $(THREADS) -exit scripts/model_check.tcl > $(MODEL_TEST)/shifted_ss.log 2>&1
+	grep 'north inputs setup differs' $(MODEL_TEST)/shifted_ss.rpt
+	! $(MODEL_CHECK_ENV) MODEL_WORK=$(MODEL_TEST) MODEL_CORNER=ff MODEL_LIB=$(MODEL_TEST)/both_corners_ff.lib \
+	  FLAT_REPORT=$(HANDOFF_REPORTS)/timing_func_ff.rpt MODEL_REPORT=$(MODEL_TEST)/both_corners_ff.rpt \
+	  laypnr -threads $(THREADS) -exit scripts/model_check.tcl > $(MODEL_TEST)/both_corners_ff.log 2>&1
+	grep 'core_clk least period differs' $(MODEL_TEST)/both_corners_ff.rpt
+	@echo "the model check refused both bad views"
+
 
 # M6 usage over the macro row at the last global route, whose database the route stage writes
 # before detailed routing
@@ -112,4 +180,4 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	done
 	@echo "route_margin refused all four bad databases"
 
-backend-reports: clock-report utilization vt-share route-margin
+backend-reports: clock-report utilization vt-share route-margin timing-report-test model-check model-check-test
