@@ -167,6 +167,34 @@ of a subblock leaves on ``pred_*``, and ``stall`` is high one cycle after
 a cycle in which a valid output beat on ``pred_*`` or ``mv_*`` was not
 taken. Both are registered.
 
+Clock gates
+-----------
+
+A gated unit works from its start until a fixed cycle after its done
+pulse, both given in the table. From that cycle up to the cycle before
+its next start the unit is idle, and its gated clock must not tick. The
+gate is open while the unit's registered reset is low, and ``scan_en``
+opens every gate. Each unit asserts this rule in simulation.
+
+=================  ===========================  ===========================================
+Unit               Start                        Idle from
+=================  ===========================  ===========================================
+``dmvr_bilinear``  ``srch_start``               the cycle after ``bil_last``
+``dmvr_sad``       ``srch_start``               the third cycle after ``sad_last``
+``dmvr_refine``    ``srch_start``               the cycle after ``ref_done``
+``interp_list``    ``ref_done``                 the cycle after ``ip_done0`` (``ip_done1``)
+``bdof``           ``bdof_start``               the cycle after the last beat (``bo_valid``
+                                                with ``bo_last``) of every started subblock
+``cfg_regs``       ``acc_valid``, or the cycle  the second cycle after the last access or
+                   after an event input         event
+=================  ===========================  ===========================================
+
+The SAD unit stays open two cycles past ``sad_last`` because its last
+row of costs leaves then. BDOF may take the next subblock before the
+previous one has left, so it is idle only when every started subblock
+has sent its last beat. The events of ``cfg_regs`` include ``busy`` of
+the sequencer, so its gate is open whenever the block has work.
+
 Registers
 ---------
 

@@ -305,6 +305,8 @@ Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
 for each unit's idle state, with the test enable on ``scan_en``. Each
 gate's enable includes its unit's registered reset, because every flop
 resets synchronously and a closed gate would otherwise skip the reset.
+The cycles in which each unit counts as idle, and its gate must be
+closed, are given in the section Clock gates of the microarchitecture.
 
 Size
 ----

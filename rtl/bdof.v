@@ -847,4 +847,25 @@ module bdof (
     end
   end
 
+  // A job lasts from its start to its last beat, and the next one may start
+  // before that. The gate is closed while no job is open, up to a start.
+  wire      last_beat = o_valid && o_last;
+  reg [1:0] open_jobs;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      open_jobs <= 2'd0;
+    end else if (start && !last_beat) begin
+      open_jobs <= open_jobs + 2'd1;
+    end else if (last_beat && !start) begin
+      open_jobs <= open_jobs - 2'd1;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (open_jobs != 2'd0 || start) else $error("BDOF clock running while idle");
+    end
+  end
+
 endmodule

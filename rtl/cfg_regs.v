@@ -70,6 +70,23 @@ module cfg_regs (
     .gclk        (gclk)
   );
 
+  // gate closed unless an access is on or an access or event came last cycle
+  reg gate_recent;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      gate_recent <= 1'b0;
+    end else begin
+      gate_recent <= acc_valid || ev_busy || ev_subblock || ev_stall || ev_early_exit || ev_frame_error;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (acc_valid || gate_recent) else $error("register clock running while idle");
+    end
+  end
+
   // writes
   wire write_status = acc_valid && acc_we && (acc_addr == ADDR_STATUS);
   wire clear_error = write_status && acc_wdata[1];

@@ -156,6 +156,25 @@ module dmvr_bilinear #(
     .gclk        (gclk)
   );
 
+  // gate closed from the cycle after bil_last to the next start
+  reg gate_idle;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      gate_idle <= 1'b1;
+    end else if (start) begin
+      gate_idle <= 1'b0;
+    end else if (bil_last) begin
+      gate_idle <= 1'b1;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (!gate_idle || start) else $error("search clock running while idle");
+    end
+  end
+
   // phase of the merge vector
   reg [3:0] phase_x;
   reg [3:0] phase_y;

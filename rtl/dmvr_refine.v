@@ -84,6 +84,25 @@ module dmvr_refine (
     .gclk        (gclk)
   );
 
+  // gate closed from the cycle after done to the next start
+  reg gate_idle;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      gate_idle <= 1'b1;
+    end else if (start) begin
+      gate_idle <= 1'b0;
+    end else if (done) begin
+      gate_idle <= 1'b1;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (!gate_idle || start) else $error("refinement clock running while idle");
+    end
+  end
+
   // subblock flags
   reg dmvr_on;
   reg bdof_on;

@@ -99,6 +99,31 @@ module dmvr_sad (
     .gclk        (gclk)
   );
 
+  // The last costs leave two cycles after sad_last, so the gate is closed
+  // from the third cycle after it to the next start.
+  reg [1:0] last_delay;
+  reg       gate_idle;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      last_delay <= 2'd0;
+      gate_idle <= 1'b1;
+    end else begin
+      last_delay <= {last_delay[0], sad_last};
+      if (start) begin
+        gate_idle <= 1'b0;
+      end else if (last_delay[1]) begin
+        gate_idle <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (!gate_idle || start) else $error("SAD clock running while idle");
+    end
+  end
+
   // input registers, next to the long wires from both bilinear units
   reg [119:0] sample0;
   reg [119:0] sample1;

@@ -555,4 +555,40 @@ module interp_list #(
     end
   end
 
+  // Lane k reads strip positions min(k, 6) to k + 5. The refined move stays
+  // within two samples and every column is clamped to 2 to 24, so no other
+  // value reaches a row that the lanes use.
+  genvar place;
+  generate
+    for (place = 0; place < WIDTH; place = place + 1) begin : g_position_check
+      localparam [3:0] LOWEST = (place < 6) ? place : 6;
+      localparam [3:0] HIGHEST = place + 5;
+
+      always @(posedge clk) begin
+        if (rst_n_q && data_valid) begin
+          assert (pick[4*place +: 4] >= LOWEST && pick[4*place +: 4] <= HIGHEST) else $error("strip position outside the read");
+        end
+      end
+    end
+  endgenerate
+
+  // gate closed from the cycle after done to the next start
+  reg gate_idle;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      gate_idle <= 1'b1;
+    end else if (start) begin
+      gate_idle <= 1'b0;
+    end else if (done) begin
+      gate_idle <= 1'b1;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (rst_n_q && !scan_en) begin
+      assert (!gate_idle || start) else $error("interpolation clock running while idle");
+    end
+  end
+
 endmodule

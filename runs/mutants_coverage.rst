@@ -75,7 +75,8 @@ matches and overrides the inverted compare. The one exception is the
 reset value 0 of ``pick``, which lasts until the first enabled clock of
 the first interpolation. That row is a stale read, and the lane history
 shifts it out before the first column word is formed. Both lists and
-LANES = 3 give the same bounds.
+LANES = 3 give the same bounds. We list it as an equivalent mutant. The
+position range is now asserted in the RTL, see below.
 
 Mutant 102 (``interp_list.v:114`` in ``u_interp0``) keeps ``busy`` at 1
 after the first interpolation, so the clock gate of the list stays open
@@ -83,8 +84,10 @@ while idle. ``busy`` feeds only that enable and an assertion, which the
 check leaves out. The registers behind the gate take stale window reads
 and flush them before use, as above, and the border registers load only on
 ``take_*`` strobes, which are on the free clock and low while idle. No port
-shows the difference, and the bench cannot reach inside the design, so no
-case can catch it. The control bar passes without it.
+shows the difference, and the bench cannot reach inside the design. The
+clock gate assertion added below fails on it in every bench run of the
+RTL, but the mutant check does not see RTL assertions, so it stays a
+survivor. The control bar passes without it.
 
 Coverage
 --------
@@ -152,3 +155,152 @@ draw from generators of their own. The ten bench runs took 1.8 s together
 in Verilator in the mutant run without a mutant (``random`` 0.58 s). The
 cases hold 2.5 MB. The gate-level runs of the longer ``random`` case were
 not timed.
+
+Clock gate and strip position assertions
+----------------------------------------
+
+Clock gating is part of the specification, so on 2026-12-20 we gave each
+of the eight gates an assertion that its gated clock does not tick while
+the unit is idle. Idle is taken from the start and done handshakes and
+the fixed cycles in the section Clock gates of the microarchitecture,
+never from the gate enable, and the check is off while the unit's
+registered reset is low or ``scan_en`` is high. The few flops that
+follow the handshakes run on the free clock and are read by the
+assertions alone, like the refinement latency counter of the top level,
+so synthesis removes them. ``interp_list`` also asserts the strip
+position range behind mutant 28 on every row that returns from the
+window (``data_valid``).
+
+=================  ========  ===============================================
+Module             Line      Check
+=================  ========  ===============================================
+``interp_list``    569       lane k reads positions min(k, 6) to k + 5,
+                             so position 6 never takes 0 to 5 or 12 to 15
+``interp_list``    590       no gated clock from the cycle after ``done``
+                             to the next ``start``
+``dmvr_bilinear``  174       the same, from the cycle after ``bil_last``
+``dmvr_sad``       123       the same, from the third cycle after ``sad_last``
+``dmvr_refine``    102       the same, from the cycle after ``done``
+``bdof``           867       no gated clock while every started job has
+                             sent its last beat, up to a ``start``
+``cfg_regs``       86        no gated clock unless ``acc_valid`` is high or
+                             an access or event came in the cycle before
+=================  ========  ===============================================
+
+The position bounds were first listed for every reachable ``lead_col``
+(0 to 18 at LANES = 2, 0 to 19 at LANES = 3, all five moves) and then
+checked by the bench runs at both widths.
+
+``make synth`` before and after the edit wrote the same netlist, byte
+for byte (SHA-256 ``3facaa58...cf51fb``), which also equals the
+synthesis of commit ``93570da`` in the release build. The register
+record gains 12 rows, the new flops, each ``removed`` as ``unused``.
+
+Failing once
+~~~~~~~~~~~~
+
+Each assertion was seen to fail on a copy of the RTL outside the
+checkout with one line changed. The bench was built as the
+``bench-lanes3`` target builds it, at LANES = 2, and all ten runs were
+started. Every copy failed in all ten runs on its own assertion, which
+was also the first error of each run. The lines below come from the
+workload run.
+
+===============  ===================================================  ==========
+Copy             Change                                               First at
+===============  ===================================================  ==========
+mutant 102       ``busy <= 1'b0`` after ``done`` held at 1 in list 0  591 ns
+offset           list 1 ``off_x`` tied to 48 (three samples)          400 ns
+bilinear         ``busy`` clear after ``half_last`` held at 1,        387 ns
+                 list 0
+SAD              ``busy`` clear after the last costs held at 1        389 ns
+refinement       ``busy`` clear on ``finish_step[3]`` held at 1       395 ns
+BDOF             ``busy`` left out of ``advance``                     45 ns
+registers        ``busy_q`` held at 1                                 45 ns
+===============  ===================================================  ==========
+
+::
+
+   [591000] %Error: interp_list.v:590: Assertion failed in weaver_dmvr_tb.dut.u_interp0: interpolation clock running while idle
+   [400000] %Error: interp_list.v:569: Assertion failed in weaver_dmvr_tb.dut.u_interp1.g_position_check[3]: strip position outside the read
+   [387000] %Error: dmvr_bilinear.v:174: Assertion failed in weaver_dmvr_tb.dut.u_bilinear0: search clock running while idle
+   [389000] %Error: dmvr_sad.v:123: Assertion failed in weaver_dmvr_tb.dut.u_sad: SAD clock running while idle
+   [395000] %Error: dmvr_refine.v:102: Assertion failed in weaver_dmvr_tb.dut.u_refine: refinement clock running while idle
+   [45000] %Error: bdof.v:867: Assertion failed in weaver_dmvr_tb.dut.u_bdof: BDOF clock running while idle
+   [45000] %Error: cfg_regs.v:86: Assertion failed in weaver_dmvr_tb.dut.u_cfg_regs: register clock running while idle
+
+The simulator stops at the first error. With the limit raised to 40, the
+offset copy fails for positions 3, 4, 5 and 6 on each of its first
+rows (``g_position_check[6]`` at 400 ns too), because a move of -3 puts
+``lead_col`` at -1. Mutant 28, applied by hand in the same way (the
+compare of position 6 with column 5 inverted in list 1 only), passed all
+ten runs, so no run reaches the values that it needs. The four-state reset
+simulation of the RTL also stops on the mutant 102 copy
+(``interpolation clock running while idle`` at 852.5 ns), and passes on
+the checkout.
+
+Function sign-off
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/weaver_dmvr.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/signoff/function``
+on the edited tree took 5 min 42 s (bench 72 s, coverage 74 s, mutants
+340 s)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        14 of 14 items passed, 72 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 340 s
+           note: survivor 28 (all): rtl/interp_list.v:280: 'pick[4*k +: 4] == c[3:0]' inverted ...
+           note: survivor 102 (control): rtl/interp_list.v:114: u_interp0.busy stuck at 1 in 'busy <= 1'b0;' ...
+   lines pass 99.615 % (at least 90), 1553 of 1559 covered
+   branches pass 99.375 % (at least 90), 636 of 640 covered
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+==============  =============================  =============================
+Figure          2026-12-19 (without)           2026-12-20 (with assertions)
+==============  =============================  =============================
+mutants, all    29 of 30, survivor 28          29 of 30, survivor 28
+mutants,        19 of 20, survivor 102         19 of 20, survivor 102
+control
+lines           99.60% (1503/1509)             99.62% (1553/1559)
+branches        99.34% (606/610)               99.38% (636/640)
+==============  =============================  =============================
+
+The new lines are all reached, and the open points are those listed
+above. The scores and the survivors are those of 2026-12-19. The control
+mutant proved equivalent in this run is 103 (the reset of
+``u_interp1.take_top`` held off).
+
+Mutant 102 is not caught because the mutant check never runs the RTL's
+assertions. Its bench is built from ``mutated.v``, which Yosys writes
+from its own reading of the RTL as one flat ``weaver_dmvr`` with every
+mutant behind a select, and that module takes the place of the RTL top.
+The file holds no ``assert`` and no ``$error`` (the RTL holds 23
+assertions), and none of the new flops. The last run of mutant 102
+(``test=random,seed=1``, ``+signoff_mutant=102``) ends in ``BENCH PASS``.
+The bench and coverage checks compile the RTL itself and do see the
+assertions. This holds for every assertion of the design, the older ones
+included, so an RTL assertion can stop a bench run but can never catch a
+mutant. We left it so. Mutant 102 stays a survivor that only the RTL
+assertion sees, and mutant 28 stays a survivor that we count as
+equivalent.
+
+Left open:
+
+* The bilinear and refinement gates close in the done cycle itself. The
+  assertions allow one cycle more, as the table in the microarchitecture
+  does.
+* The register rule counts any access, while the gate opens the cycle
+  after an access only for a CONTROL write.
+* The position check covers only rows that return from the window, so
+  the reset value of ``pick`` before the first interpolation is outside
+  it.
+* The gate assertions are off with ``scan_en`` high, and the gate-level
+  runs carry no assertions.
+* ``make bench-lanes3`` passed all ten runs with the assertions
+  (``FIGURE cycles_per_subblock 261.0``). No layout, equivalence or
+  gate-level run was made for this change, since the netlist is
+  unchanged.
