@@ -19,9 +19,11 @@ SEQ_MODEL := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
 VT_MODELS := $(foreach vt,L SL,$(foreach model,$(KIT_MODELS),$(SIM_BUILD)/models/$(basename $(notdir $(model)))_$(vt).v))
 NETLIST_MODELS := $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODEL)
 
-POPPY := poppy sim --threads $(SIM_THREADS) --timescale 1ns/10ps -nospecify
+# A build thread runs beside the simulation threads, so more than one would
+# take the run past SIM_THREADS cores.
+POPPY := poppy sim --threads $(SIM_THREADS) --build-threads 1 --timescale 1ns/10ps -nospecify
 
-.PHONY: scan-sim scan-sim-test xcheck xcheck-rtl xcheck-netlist xcheck-test sim-models
+.PHONY: scan-sim scan-sim-test xcheck xcheck-rtl xcheck-netlist xcheck-final xcheck-test sim-models
 
 sim-models: $(VT_MODELS)
 	@test $(words $(KIT_MODELS)) -eq 6 || { echo "sim-models: expected 5 cell model files and empty.v in $(CELL_MODEL_DIR)"; exit 1; }
@@ -68,9 +70,19 @@ scan-sim-test: scan-sim
 	@grep -A 9 "^chain  length" $(SCAN_DIR)/broken_shift.log
 	@echo "scan-sim-test: PASS, both checks fail on the broken chain"
 
-# four-state reset check on the RTL and on the synthesized netlist
+# four-state reset check on the RTL, the synthesized netlist and the final netlist
 XCHECK_DIR := $(SIM_BUILD)/xcheck
 XCHECK_TB := $(CURDIR)/tb/xcheck/xcheck_tb.sv
+XCHECK_FINAL ?= $(VIEW_DIR)/weaver_dmvr.v
+
+# The bench must find a state probe on every sequential cell that this
+# pattern counts in the netlist.
+XCHECK_CELLS := ^[[:space:]]*(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]
+
+# $(call xcheck_gates,NETLIST,RUN) writes RUN.f and RUN.log and ends with the simulator's status
+xcheck_gates = flops=$$(grep -cE '$(XCHECK_CELLS)' $(1)) || { echo "$@: no sequential cells in $(1)"; exit 1; }; \
+  printf '%s\n' $(NETLIST_MODELS) $(1) $(XCHECK_TB) > $(2).f; \
+  $(POPPY) +define+GATE_LEVEL -f $(2).f --top xcheck_tb +flops=$$flops > $(2).log 2>&1
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -79,21 +91,32 @@ xcheck-rtl:
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(SEQ_MODEL) $(MACRO_MODEL) $(SIM_RTL) $(XCHECK_TB) > $(XCHECK_DIR)/rtl.f
 	$(POPPY) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -30 $(XCHECK_DIR)/rtl.log; exit 1; }
+	@grep -A 8 "^group without reset" $(XCHECK_DIR)/rtl.log
 	@grep "^XCHECK PASS" $(XCHECK_DIR)/rtl.log || { echo "xcheck-rtl: no pass line in $(XCHECK_DIR)/rtl.log"; exit 1; }
 
 xcheck-netlist: sim-models
 	@test -f $(XCHECK_NETLIST) || { echo "xcheck-netlist: netlist $(XCHECK_NETLIST) not found"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(NETLIST_MODELS) $(XCHECK_NETLIST) $(XCHECK_TB) > $(XCHECK_DIR)/netlist.f
-	$(POPPY) -f $(XCHECK_DIR)/netlist.f --top xcheck_tb > $(XCHECK_DIR)/netlist.log 2>&1 || { tail -30 $(XCHECK_DIR)/netlist.log; exit 1; }
+	$(call xcheck_gates,$(XCHECK_NETLIST),$(XCHECK_DIR)/netlist) || { tail -30 $(XCHECK_DIR)/netlist.log; exit 1; }
+	@grep -A 9 "^group without reset" $(XCHECK_DIR)/netlist.log
 	@grep "^XCHECK PASS" $(XCHECK_DIR)/netlist.log || { echo "xcheck-netlist: no pass line in $(XCHECK_DIR)/netlist.log"; exit 1; }
 
+# the netlist of the hand-off views, with scan, clock tree, taps and fill
+xcheck-final: sim-models
+	@test -f $(XCHECK_FINAL) || { echo "xcheck-final: netlist $(XCHECK_FINAL) not found"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	$(call xcheck_gates,$(XCHECK_FINAL),$(XCHECK_DIR)/final) || { tail -30 $(XCHECK_DIR)/final.log; exit 1; }
+	@grep -A 9 "^group without reset" $(XCHECK_DIR)/final.log
+	@grep "^XCHECK PASS" $(XCHECK_DIR)/final.log || { echo "xcheck-final: no pass line in $(XCHECK_DIR)/final.log"; exit 1; }
+
 # A copy of the RTL whose register clock gate lacks the reset term must fail,
-# as RTL and as its synthesized netlist.
+# as RTL and as its synthesized netlist. So must a copy of the final netlist
+# in which the sequencer's registered reset is tied high.
 XCHECK_BAD := $(XCHECK_DIR)/bad
 BAD_RTL := $(foreach file,$(SIM_RTL),$(XCHECK_BAD)/rtl/$(notdir $(file)))
 
 xcheck-test: sim-models
+	@test -f $(XCHECK_FINAL) || { echo "xcheck-test: netlist $(XCHECK_FINAL) not found"; exit 1; }
 	rm -rf $(XCHECK_BAD)
 	mkdir -p $(XCHECK_BAD)/rtl $(XCHECK_BAD)/synth
 	cp $(SIM_RTL) $(XCHECK_BAD)/rtl/
@@ -109,10 +132,17 @@ xcheck-test: sim-models
 	cd $(XCHECK_BAD)/synth && PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(SIM_THREADS) SDC=$(CURDIR)/constraints/weaver_dmvr_func.sdc \
 	  gatesyn $(CURDIR)/tools/synth.tcl $(XCHECK_BAD)/synth $(or $(LANES),2) $(BAD_RTL) > $(XCHECK_BAD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(XCHECK_BAD)/synth/synth.log; exit 1; }
-	printf '%s\n' $(NETLIST_MODELS) $(XCHECK_BAD)/synth/synth.v $(XCHECK_TB) > $(XCHECK_BAD)/netlist.f
-	@if $(POPPY) -f $(XCHECK_BAD)/netlist.f --top xcheck_tb > $(XCHECK_BAD)/netlist.log 2>&1; then \
+	@if $(call xcheck_gates,$(XCHECK_BAD)/synth/synth.v,$(XCHECK_BAD)/netlist); then \
 	  echo "xcheck-test: the netlist check passed the bad copy"; exit 1; fi
-	@grep "XCHECK FAIL" $(XCHECK_BAD)/netlist.log | head -3
+	@grep "XCHECK FAIL" $(XCHECK_BAD)/netlist.log | grep -v "is unknown in reset" | head -3
 	@grep -q "unknown control output" $(XCHECK_BAD)/netlist.log \
 	  || { echo "xcheck-test: the netlist check failed for another reason"; exit 1; }
-	@echo "xcheck-test: PASS, both runs fail on the bad copy"
+	sed '/\\u_seq\.rst_n_q\$$_DFF_P_ /,/;/ s/\.D([^)]*)/.D(1\x27b1)/' $(XCHECK_FINAL) > $(XCHECK_BAD)/final.v
+	@test $$(diff $(XCHECK_FINAL) $(XCHECK_BAD)/final.v | grep -c "^> *\.D(1'b1)") -eq 1 \
+	  || { echo "xcheck-test: the reset of u_seq.rst_n_q was not tied off in the final netlist"; exit 1; }
+	@if $(call xcheck_gates,$(XCHECK_BAD)/final.v,$(XCHECK_BAD)/final); then \
+	  echo "xcheck-test: the final netlist check passed the bad copy"; exit 1; fi
+	@grep -m 1 "unknown control output: cmd_ready x" $(XCHECK_BAD)/final.log \
+	  && grep "flops outside the groups without reset are unknown in reset" $(XCHECK_BAD)/final.log \
+	  || { echo "xcheck-test: the final netlist check failed for another reason"; exit 1; }
+	@echo "xcheck-test: PASS, all three runs fail on their bad copy"
