@@ -49,7 +49,7 @@ early: $(DESIGN_BUILD)/place_global.def
 # checks on the final netlist and the whole sign-off in both modes
 signoff: views picture backend-reports
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
-	$(MAKE) xcheck
+	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
 
 # everything that runs on a landing

@@ -272,10 +272,11 @@ Resets
 
 Each reset pin is asynchronous and active low. It passes a two-stage
 reset synchronizer in its own domain (``reset_sync``), and every flop
-then resets synchronously. The synchronized core reset is registered
-again near each unit, so that no reset net fans out across the die at
-1 GHz. With ``test_mode`` at 1 the pin bypasses the synchronizer, so the
-scan test controls the reset directly.
+then resets synchronously, except the registers listed below. The
+synchronized core reset is registered again near each unit, so that no
+reset net fans out across the die at 1 GHz. With ``test_mode`` at 1 the
+pin bypasses the synchronizer, so the scan test controls the reset
+directly.
 
 The core reset is the decoding pipe's core-domain reset. It is asserted
 together for the reference cache, this block and reconstruction, so the
@@ -284,6 +285,61 @@ alone does at the ports is given in the interface specification. In
 short, a core reset empties the pipeline and the counters and sets the
 enable bit, and a configuration reset drops only the ``cfg_clk`` side of
 a register access.
+
+The registers in the table below have no reset. Each of them is read only
+while a qualifier that does reset says that its content is valid, so no
+output or control signal depends on its value after a reset. The macro
+wrappers have no reset input at all. Their enables follow the units that
+drive them, and from the sixth ``core_clk`` edge after ``core_rst_n``
+falls no macro is written or read. In the first edges of a reset a macro
+can be written at an unknown address. This does no harm, because the
+sequencer marks every window and prediction slot empty in reset, and a
+slot is always written before it is read.
+
+====================================  ======================  ==========  ==================  ==================================================
+Registers                             Module                  Bits        Qualified by        Why nothing depends on them after reset
+====================================  ======================  ==========  ==================  ==================================================
+Registered resets (``rst_n_q``,       14 units, and           16          none                Each one loads the synchronized reset and is
+``cfg_rst_n_q``)                      ``cfg_bridge`` once                                     therefore low one edge after it.
+                                      per clock
+Synchronizer stages (``u_stage1``,    ``sync_2ff`` (four)     8           none                The reset synchronizers load the pin. The request
+``u_stage2``)                                                                                 and acknowledge synchronizers load ``request`` and
+                                                                                              ``core_ack``, which the resets clear, and follow
+                                                                                              them two edges later.
+Macro enables (``we_q``, ``re_q``,    ``win_bank`` (six),     24          their drivers       ``bw_en``, ``br_en``, ``pw_en`` and ``pr_en`` are
+``read_valid_q``)                     ``pred_bank`` (two)                                     0 from the fourth ``core_clk`` edge after
+                                                                                              ``core_rst_n`` falls, ``we_q`` and ``re_q`` from
+                                                                                              the fifth and ``read_valid_q`` from the sixth.
+Macro address and write data          ``win_bank``,           624         ``we_q``, ``re_q``  The macro samples them only while its enable is
+(``waddr_q``, ``wdata_q``,            ``pred_bank``                                           high. The window banks' write data follows the
+``raddr_q``)                                                                                  stream, which is unknown while its valid is low.
+Macro read data (``rdata``)           ``win_bank``,           512 (488)   ``read_valid_q``    It loads only after a read, so it stays unknown
+                                      ``pred_bank``                                           until the first one. The read ports and BDOF use
+                                                                                              it only in the cycles that their own read
+                                                                                              pipelines mark.
+Window read data (``rd_data``)        ``win_read`` (two)      360         ``rd_valid``        It loads every cycle. The bank select carries the
+                                                                                              reset, so it holds 0 in reset and the banks'
+                                                                                              unknown read data after it.
+Request fields (``hold_we``,          ``cfg_bridge``,         49 (19)     ``acc_valid``       They load only when a request is launched. Clearing
+``hold_addr``, ``hold_wdata``)        ``cfg_clk`` side                                        them in a configuration reset could corrupt a
+                                                                                              write that the core is still serving.
+Core side of the register port        ``cfg_bridge``,         37          ``request_sync``    They clear while the synchronized request is low,
+(``served``, ``acc_valid``,           ``core_clk`` side                                       not in a core reset, so that an access served
+``capture``, ``captured``,                                                                    before a core reset completes once. They are 0
+``core_ack``, ``core_rdata``)                                                                 three ``core_clk`` edges after the configuration
+                                                                                              reset clears ``request``.
+====================================  ======================  ==========  ==================  ==================================================
+
+Synthesis removes bits 60 to 63 of the window banks' read data and the
+30 write data bits that no register uses, so the netlists hold the
+number of bits in parentheses. Because the core side of the register
+port follows the request level, both resets must be asserted after
+power-up.
+
+Once both resets have been held for six edges of each clock, every flop
+outside these registers must be known. The registers in the table may
+stay unknown, and every ready and valid output and ``cfg_ack`` must be
+known regardless.
 
 Modes
 ~~~~~

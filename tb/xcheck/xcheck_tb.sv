@@ -1,9 +1,19 @@
 // Four-state reset check: no control output is unknown after reset
 `timescale 1ns/1ps
 
+// groups of registers without a reset
+package xcheck_groups;
+  typedef enum int {
+    RESET_COPIES, SYNCHRONIZERS, MACRO_ENABLES, MACRO_PINS, MACRO_READ_DATA,
+    WINDOW_READ_DATA, REQUEST_FIELDS, CORE_SIDE, GROUPS
+  } group_t;
+endpackage
+
 module xcheck_tb;
 
-  localparam int RESET_CORE_CYCLES = 20;
+  import xcheck_groups::*;
+
+  localparam int RESET_CORE_CYCLES = 30;
   localparam int IDLE_CYCLES = 300;
   localparam int BURST_SUBBLOCKS = 3;
   localparam int WINDOW_WORDS = 135;
@@ -99,9 +109,137 @@ module xcheck_tb;
   int errors = 0;
   int gate_checkers = 0;
 
-  task automatic fail(input string message);
+  // A netlist with an unknown output fails on every cycle and would run into
+  // the time-out at gate level, so the run ends after 100 errors.
+  task automatic fail(input string message, input bit always_print = 1'b0);
     errors++;
-    if (errors <= 20) $display("XCHECK FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors <= 20 || always_print) $display("XCHECK FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors == 100) begin
+      $error("XCHECK FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // Registers without a reset. The netlists lack the bits that synthesis
+  // removed as unused (bits 60 to 63 of the window banks' read data and 30
+  // bits of the register write data).
+  string group_name [GROUPS] = '{"reset copies", "synchronizers", "macro enables", "macro address and data",
+                                 "macro read data", "window read data", "register request fields",
+                                 "register core side"};
+`ifdef GATE_LEVEL
+  int    expected_bits [GROUPS] = '{16, 8, 24, 624, 488, 360, 19, 37};
+`else
+  int    expected_bits [GROUPS] = '{16, 8, 24, 624, 512, 360, 49, 37};
+`endif
+  int    group_bits [GROUPS];
+  int    group_unknown [2][GROUPS];
+  int    other_flops = 0;
+  int    other_unknown [2];
+  int    probes = 0;
+  int    probes_sampled = 0;
+  int    sample = 0;
+  event  sample_state;
+
+  // glob match with * and ?, as in the names of the flattened netlists
+  function automatic bit name_matches(string pattern, string name);
+    int p = 0;
+    int n = 0;
+    int star = -1;
+    int resume = 0;
+    while (n < name.len()) begin
+      if (p < pattern.len() && (pattern[p] == "?" || pattern[p] == name[n])) begin
+        p++;
+        n++;
+      end else if (p < pattern.len() && pattern[p] == "*") begin
+        star = p++;
+        resume = n;
+      end else if (star >= 0) begin
+        p = star + 1;
+        n = ++resume;
+      end else begin
+        return 1'b0;
+      end
+    end
+    while (p < pattern.len() && pattern[p] == "*") p++;
+    return p == pattern.len();
+  endfunction
+
+  // Synthesis names a flop after its register and the flat hierarchy
+  // (g_win_bank[0].u_bank0.we_q$_DFF_P_), and the layout keeps the names.
+  function automatic int group_of(string name);
+    if (name_matches("*rst_n_q$_*", name)) return RESET_COPIES;
+    if (name_matches("*_sync.u_stage?.*", name)) return SYNCHRONIZERS;
+    if (name_matches("*bank?.we_q$_*", name) || name_matches("*bank?.re_q$_*", name)
+        || name_matches("*bank?.read_valid_q$_*", name)) return MACRO_ENABLES;
+    if (name_matches("*bank?.waddr_q[*", name) || name_matches("*bank?.wdata_q[*", name)
+        || name_matches("*bank?.raddr_q[*", name)) return MACRO_PINS;
+    if (name_matches("*bank?.rdata[*", name)) return MACRO_READ_DATA;
+    if (name_matches("*u_win_read?.rd_data[*", name)) return WINDOW_READ_DATA;
+    if (name_matches("*u_cfg_bridge.hold_*", name)) return REQUEST_FIELDS;
+    if (name_matches("*u_cfg_bridge.served$_*", name) || name_matches("*u_cfg_bridge.acc_valid$_*", name)
+        || name_matches("*u_cfg_bridge.capture$_*", name) || name_matches("*u_cfg_bridge.captured$_*", name)
+        || name_matches("*u_cfg_bridge.core_ack$_*", name) || name_matches("*u_cfg_bridge.core_rdata[*", name))
+      return CORE_SIDE;
+    return -1;
+  endfunction
+
+  function automatic void add_probe(input int group, input int width);
+    probes++;
+    if (group >= 0) group_bits[group] += width;
+    else other_flops += width;
+  endfunction
+
+  // Sample 0 is taken in the last cycle of both resets and sample 1 after
+  // the idle stretch. Outside the groups, only sample 1 may find unknown
+  // flops, which then hold data taken from the unknown inputs.
+  task automatic count_unknown(input int group, input int unknown, input string name);
+    probes_sampled++;
+    if (group >= 0) begin
+      group_unknown[sample][group] += unknown;
+    end else begin
+      if (sample == 0 && unknown != 0 && other_unknown[0] < 5)
+        fail($sformatf("flop %s is unknown in reset and is not in a group without reset", name));
+      other_unknown[sample] += unknown;
+    end
+  endtask
+
+  task automatic check_probes();
+    int flops;
+`ifdef GATE_LEVEL
+    if (!$value$plusargs("flops=%d", flops)) $fatal(1, "XCHECK FAIL: +flops=N, the sequential cells of the netlist, is missing");
+    if (probes != flops) fail($sformatf("%0d of the %0d sequential cells carry a state probe", probes, flops));
+`endif
+    foreach (group_name[group])
+      if (group_bits[group] != expected_bits[group])
+        fail($sformatf("%0d bits found in group %s, expected %0d", group_bits[group], group_name[group],
+                       expected_bits[group]));
+  endtask
+
+  task automatic sample_unknown(input int index);
+    sample = index;
+    probes_sampled = 0;
+    -> sample_state;
+    wait (probes_sampled == probes);
+    if (index == 0 && other_unknown[0] != 0)
+      fail($sformatf("%0d %s outside the groups without reset %s unknown in reset", other_unknown[0],
+                     other_unknown[0] == 1 ? "flop" : "flops", other_unknown[0] == 1 ? "is" : "are"), 1'b1);
+  endtask
+
+  function automatic string padded(input string text);
+    string result = text;
+    while (result.len() < 26) result = {result, " "};
+    return result;
+  endfunction
+
+  // unknown bits in reset and after it, by group
+  task automatic report_unknown();
+    $display("%s %6s %9s %12s", padded("group without reset"), "bits", "in reset", "after reset");
+    foreach (group_name[group])
+      $display("%s %6d %9d %12d", padded(group_name[group]), group_bits[group], group_unknown[0][group],
+               group_unknown[1][group]);
+`ifdef GATE_LEVEL
+    $display("%s %6d %9d %12d", padded("other flops"), other_flops, other_unknown[0], other_unknown[1]);
+`endif
   endtask
 
   // reset phase tracking, in edges of each clock since its reset pin last moved
@@ -318,12 +456,14 @@ module xcheck_tb;
     load_burst(case_folder);
     #0.1;
     if (gate_checkers != CLOCK_GATES) fail($sformatf("%0d clock gates carry the reset checker, expected %0d", gate_checkers, CLOCK_GATES));
+    check_probes();
     $display("burst: %0d CUs, %0d subblocks from %s", burst_commands.size(), burst_subblocks, case_folder);
 
     // both resets from X, both clocks running
     fork
       begin
         repeat (RESET_CORE_CYCLES) @(negedge core_clk);
+        sample_unknown(0);
         core_rst_n = 1'b1;
         core_in_reset = 1'b0;
       end
@@ -335,6 +475,8 @@ module xcheck_tb;
     join
     repeat (IDLE_CYCLES) @(negedge core_clk);
     if ({cmd_ready, win0_ready, win1_ready} !== 3'b111) fail("ready outputs not high after the reset");
+    sample_unknown(1);
+    report_unknown();
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_STATUS, 32'h1);
 
@@ -403,7 +545,120 @@ module gate_reset_check (
 
 endmodule
 
+// State of one register or flop. A probe with no group takes the group
+// from its own instance name.
+module state_probe #(
+  parameter int GROUP = -1,
+  parameter int WIDTH = 1
+) (
+  input [WIDTH-1:0] state
+);
+
+  int group;
+
+  initial begin
+    group = (GROUP >= 0) ? GROUP : xcheck_tb.group_of($sformatf("%m"));
+    xcheck_tb.add_probe(group, WIDTH);
+  end
+
+  always @(xcheck_tb.sample_state) xcheck_tb.count_unknown(group, $countbits(state, 'x, 'z), $sformatf("%m"));
+
+endmodule
+
+`ifdef GATE_LEVEL
+
+// every clock gate and sequential cell of the three Vt flavours
+`define BIND_CELLS(vt) \
+  bind ICGx1_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx2_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx2p67DC_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx3_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx4DC_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx4_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx5_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx5p33DC_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx6p67DC_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind ICGx8DC_ASAP7_75t_``vt gate_reset_check u_gate_reset_check (.clock(CLK), .enable(ENA)); \
+  bind DFFASRHQNx1_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFHQNx1_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFHQNx2_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFHQNx3_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFHQx4_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DFFLQNx1_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFLQNx2_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFLQNx3_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind DFFLQx4_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DHLx1_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DHLx2_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DHLx3_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DLLx1_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DLLx2_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind DLLx3_ASAP7_75t_``vt state_probe u_state_probe (.state(Q)); \
+  bind SDFHx1_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFHx2_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFHx3_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFHx4_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFLx1_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFLx2_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFLx3_ASAP7_75t_``vt state_probe u_state_probe (.state(QN)); \
+  bind SDFLx4_ASAP7_75t_``vt state_probe u_state_probe (.state(QN));
+
+`BIND_CELLS(R)
+`BIND_CELLS(L)
+`BIND_CELLS(SL)
+
+`else
+
 bind ICGx1_ASAP7_75t_R gate_reset_check u_gate_reset_check (
   .clock  (CLK),
   .enable (ENA)
 );
+
+// registers without a reset, by module
+bind win_bank state_probe #(.GROUP(xcheck_groups::MACRO_ENABLES), .WIDTH(3)) u_enable_probe (
+  .state ({we_q, re_q, read_valid_q})
+);
+bind win_bank state_probe #(.GROUP(xcheck_groups::MACRO_PINS), .WIDTH(78)) u_pin_probe (
+  .state ({waddr_q, wdata_q, raddr_q})
+);
+bind win_bank state_probe #(.GROUP(xcheck_groups::MACRO_READ_DATA), .WIDTH(64)) u_read_probe (
+  .state (rdata)
+);
+bind pred_bank state_probe #(.GROUP(xcheck_groups::MACRO_ENABLES), .WIDTH(3)) u_enable_probe (
+  .state ({we_q, re_q, read_valid_q})
+);
+bind pred_bank state_probe #(.GROUP(xcheck_groups::MACRO_PINS), .WIDTH(78)) u_pin_probe (
+  .state ({waddr_q, wdata_q, raddr_q})
+);
+bind pred_bank state_probe #(.GROUP(xcheck_groups::MACRO_READ_DATA), .WIDTH(64)) u_read_probe (
+  .state (rdata)
+);
+bind win_read state_probe #(.GROUP(xcheck_groups::WINDOW_READ_DATA), .WIDTH(180)) u_read_probe (
+  .state (rd_data)
+);
+bind cfg_bridge state_probe #(.GROUP(xcheck_groups::REQUEST_FIELDS), .WIDTH(49)) u_request_probe (
+  .state ({hold_we, hold_addr, hold_wdata})
+);
+bind cfg_bridge state_probe #(.GROUP(xcheck_groups::CORE_SIDE), .WIDTH(37)) u_core_probe (
+  .state ({served, acc_valid, capture, captured, core_ack, core_rdata})
+);
+bind sync_2ff state_probe #(.GROUP(xcheck_groups::SYNCHRONIZERS), .WIDTH(2)) u_stage_probe (
+  .state ({stage1_n, q})
+);
+
+// registered copies of the unit resets
+bind cfg_bridge state_probe #(.GROUP(xcheck_groups::RESET_COPIES), .WIDTH(2)) u_reset_probe (
+  .state ({cfg_rst_n_q, rst_n_q})
+);
+bind bdof state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind bipred_out state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind cfg_regs state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind dmvr_bilinear state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind dmvr_refine state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind dmvr_sad state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind interp_list state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind weaver_seq state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind win_read state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+bind win_write state_probe #(.GROUP(xcheck_groups::RESET_COPIES)) u_reset_probe (.state (rst_n_q));
+
+`endif
