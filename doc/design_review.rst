@@ -5,13 +5,16 @@ The plan was reviewed against the requirements before design work. Each
 row is a fault shown by a concrete case, with its fix, which is now part
 of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
-plan review and the last three rows from cases settled afterwards. Every
+plan review and the L rows from cases settled afterwards. Every
 covering run named here passed at commit ``93570da``: the ten testbench
 runs on the RTL and on both netlists in the whole sign-off, the same runs
 at LANES = 3 (``make bench-lanes3``), the four-state reset check, the
 early and the whole sign-off of the layout (taps, IR drop 1.86% at the
 window banks' supply pins) and the
-first synthesis counts in ``runs/``.
+first synthesis counts in ``runs/``. The directed resets and the assertion
+that cover L4 came later. They passed in the ten testbench runs on the
+same RTL logic, which has not changed since ``12a9fbe`` (later commits
+to the RTL add assertions only), and are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +169,20 @@ first synthesis counts in ``runs/``.
        when an unflagged word arrives at count 0, until the next flag. Only
        the subblock with the short window is spoiled.
      - ``+test=misframe``, which checks every later subblock
+   * - L4
+     - A 2-cycle configuration reset asserted 1.1 ns after the third
+       ``cfg_clk`` edge of a read, just after the core raised its
+       acknowledge, with the requester dropping ``cfg_req`` as the reset
+       asserts. The first bridge kept waiting for that acknowledge and
+       raised ``cfg_ack`` with no request three edges later, after the pin
+       had risen and before its own synchronized reset acted. A request
+       raised with the release would have taken it, with the data of the
+       dropped read.
+     - high
+     - The ``cfg_clk`` side drops an access when it samples ``cfg_req``
+       low, before it looks at the acknowledge, and forwards a new request
+       only after its own reset and with the acknowledge low.
+     - ``+test=cfg_reset`` with resets two and one edges before ``cfg_ack``
+       and just after ``cfg_req`` falls, and the assertion that
+       ``cfg_ack`` rises only while ``cfg_req`` is high and once for each
+       request, in every testbench run

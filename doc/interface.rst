@@ -359,14 +359,22 @@ Configuration reset alone
   until the reset ends, and the request that the core sees falls.
 * The core side returns to idle when it sees the request low. A write
   that the core served before that takes effect, and one that it had not
-  served is lost. The requester, reset with the port, repeats the access.
+  served is lost. The requester, reset with the port, drops ``cfg_req``
+  when ``cfg_rst_n`` falls and repeats the access after the reset.
 * Core traffic, the registers and the counters carry on unchanged.
+
+The ``cfg_clk`` side drops an access as soon as it samples ``cfg_req``
+low, before it looks at the core side's acknowledge. The acknowledge of a
+dropped access therefore never reaches ``cfg_ack``, during the reset or
+after it, even when the core had served the access and its acknowledge is
+still on its way back. An access whose ``cfg_ack`` rose before the reset
+was served, so a write has taken effect.
 
 To avoid taking the stale acknowledge of a dropped access for a new one,
 the ``cfg_clk`` side forwards a new request only once it sees the core
 side's acknowledge low. An access whose request rises in the first
-``cfg_clk`` cycle after ``cfg_rst_n`` rises therefore completes exactly
-once with its own data.
+``cfg_clk`` cycle after ``cfg_rst_n`` rises, or together with it,
+therefore completes exactly once with its own data.
 
 Window framing errors
 ---------------------

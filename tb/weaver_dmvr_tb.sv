@@ -719,6 +719,10 @@ module weaver_dmvr_tb;
   bit     ack_last = 1'b0;
   int     cfg_reset_samples = 0;
   longint ack_rises = 0;
+  longint request_rises = 0;
+  longint acked_request = -1;
+
+  always @(posedge cfg_req) request_rises++;
 
   // The monitor samples 0.2 ns after the edge and the requester drives at
   // 0.5 ns, so the two never race and the monitor sees the request of the
@@ -737,10 +741,17 @@ module weaver_dmvr_tb;
           fail("cfg_ack unknown");
         end else begin
           if (cfg_ack && !ack_last) ack_rises++;
-          if (cfg_ack && !ack_last && !cfg_req) fail($sformatf("cfg_ack rose with no request (address %h)", cfg_addr));
           if (!cfg_ack && ack_last && cfg_req) fail($sformatf("cfg_ack fell while the request was high (address %h)", cfg_addr));
         end
       end
+    end
+
+    // These two also hold inside a configuration reset, where the stale
+    // acknowledge of a dropped access would show first.
+    if (cfg_checks_on && cfg_ack === 1'b1 && !ack_last) begin
+      assert (cfg_req === 1'b1) else fail($sformatf("cfg_ack rose with no request (address %h)", cfg_addr));
+      assert (acked_request != request_rises) else fail($sformatf("cfg_ack rose twice for one request (address %h)", cfg_addr));
+      acked_request = request_rises;
     end
     ack_last = cfg_ack === 1'b1;
   end
@@ -785,6 +796,11 @@ module weaver_dmvr_tb;
 
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
     cfg_edge();
+    cfg_handshake(write, address, wdata, rdata);
+  endtask
+
+  // one access from now, without waiting for the next edge
+  task automatic cfg_handshake(input bit write, input logic [15:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
     if (cfg_ack !== 1'b0) fatal($sformatf("cfg_ack %b before a new request", cfg_ack));
     cfg_addr = address;
     cfg_we = write;
@@ -1259,6 +1275,103 @@ module weaver_dmvr_tb;
     reg_expect(REG_ID, ID_VALUE, "ID read after a configuration reset");
   endtask
 
+  // Configuration resets around the core acknowledge. The bench cannot see
+  // the core side, so it places each reset by the latency of the access
+  // before it. The core's acknowledge is up from before the second cfg_clk
+  // edge ahead of the cfg_ack rise until two or three core cycles after
+  // that rise. Kinds 0 and 1 reset two and one edges ahead of the rise,
+  // with the request still up, and kind 2 resets 0.6 ns after the requester
+  // has dropped its request on seeing cfg_ack. In every kind the request
+  // has reached the core, so a write must have taken effect. After a
+  // 2-cycle reset of kind 0 or 1 the acknowledge synchronizer still holds
+  // a 1 when the reset ends.
+  localparam int ACK_CASE_KINDS = 3;
+
+  realtime core_edge_time = 0;
+  realtime cfg_phase = 0;
+  int      ack_case_count [0:ACK_CASE_KINDS-1] = '{default: 0};
+  int      ack_case_writes [0:ACK_CASE_KINDS-1] = '{default: 0};
+  int      ack_case_short [0:ACK_CASE_KINDS-1] = '{default: 0};
+  int      ack_case_early [0:ACK_CASE_KINDS-1] = '{default: 0};
+  int      ack_case_missed [0:ACK_CASE_KINDS-1] = '{default: 0};
+  bit      ack_case_tenth [0:ACK_CASE_KINDS-1][0:9] = '{default: '{default: 1'b0}};
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge cfg_clk) cfg_phase = $realtime - core_edge_time;
+
+  function automatic string ack_case_name(input int kind);
+    case (kind)
+      0: return "two edges before cfg_ack, request up";
+      1: return "one edge before cfg_ack, request up";
+      default: return "request down, cfg_ack up";
+    endcase
+  endfunction
+
+  task automatic cfg_reset_around_ack(input int kind, input bit write, input int length, input bit request_at_release);
+    logic [15:0] address;
+    logic [31:0] value;
+    int          latency;
+    int          tenth;
+    string       what;
+
+    latency = ack_wait_last;
+    if (latency < 4) fatal($sformatf("cfg_reset: acknowledge latency %0d is too short to place a reset ahead of it", latency));
+    address = write ? REG_CONTROL : REG_ID;
+    what = $sformatf("%s, %s, %0d-cycle configuration reset", write ? "write" : "read", ack_case_name(kind), length);
+    cfg_edge();
+    if (cfg_ack !== 1'b0) fatal($sformatf("cfg_ack %b before a new request", cfg_ack));
+    cfg_addr = address;
+    cfg_we = write;
+    cfg_wdata = 32'h0;
+    cfg_req = 1'b1;
+    if (kind < 2) begin
+      repeat (latency - 2 + kind) cfg_edge();
+      if (cfg_ack !== 1'b0) ack_case_missed[kind]++;
+    end else begin
+      wait_ack(1'b1, what);
+      if (!write && cfg_rdata !== ID_VALUE) fail($sformatf("%s: read %h, expected %h", what, cfg_rdata, ID_VALUE));
+      cfg_req = 1'b0;
+    end
+    #0.6;
+
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    tenth = int'($floor(cfg_phase / core_period * 10.0));
+    ack_case_tenth[kind][tenth > 9 ? 9 : tenth] = 1'b1;
+    ack_case_count[kind]++;
+    if (write) ack_case_writes[kind]++;
+    if (length == 2) ack_case_short[kind]++;
+    if (request_at_release) ack_case_early[kind]++;
+    repeat (length) @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b1;
+
+    // first access with the release or in the next cycle
+    if (request_at_release) cfg_handshake(1'b0, REG_CONTROL, 32'd0, value);
+    else reg_read(REG_CONTROL, value);
+    if (value !== (write ? 32'h0 : 32'h1)) fail($sformatf("%s: CONTROL read %h after the reset, expected %h", what, value, write ? 32'h0 : 32'h1));
+
+    // the requester repeats the access
+    if (write) begin
+      reg_write(REG_CONTROL, 32'h0);
+      reg_expect(REG_CONTROL, 32'h0, {what, ", CONTROL after the repeated write"});
+      reg_write(REG_CONTROL, 32'h1);
+      reg_expect(REG_CONTROL, 32'h1, {what, ", CONTROL after enabling again"});
+    end else begin
+      reg_expect(REG_ID, ID_VALUE, {what, ", repeated ID read"});
+    end
+  endtask
+
+  task automatic report_ack_cases();
+    int tenths;
+    for (int kind = 0; kind < ACK_CASE_KINDS; kind++) begin
+      tenths = 0;
+      for (int t = 0; t < 10; t++) tenths += ack_case_tenth[kind][t];
+      $display("cfg_reset: %s: %0d resets (%0d writes, %0d of 2 cycles, %0d with the request at the release), %0d of 10 tenths of the core_clk period, %0d placed late",
+               ack_case_name(kind), ack_case_count[kind], ack_case_writes[kind], ack_case_short[kind], ack_case_early[kind], tenths, ack_case_missed[kind]);
+    end
+  endtask
+
   task automatic run_cfg_reset_test();
     int c_hi;
     bit register_work_done;
@@ -1278,6 +1391,12 @@ module weaver_dmvr_tb;
           for (int phase = 0; phase < 5; phase++) begin
             cfg_reset_during_access(phase, round % 2, round < 4 ? 2 : 6);
           end
+
+          // Over the eight rounds each kind meets every combination of
+          // read or write, reset length and request timing once.
+          for (int kind = 0; kind < ACK_CASE_KINDS; kind++) begin
+            cfg_reset_around_ack(kind, (round + kind) % 2 == 1, round % 4 < 2 ? 2 : 6, round >= 4);
+          end
           if (segment_done()) fail("cfg_reset: traffic ended before the configuration resets did");
         end
         register_work_done = 1'b1;
@@ -1285,6 +1404,7 @@ module weaver_dmvr_tb;
       wait_segment("cfg_reset");
     join
     if (!register_work_done) fail("cfg_reset: register sequence incomplete");
+    report_ack_cases();
     quiet_period(1000);
     reg_expect(REG_STATUS, 32'h1, "STATUS after traffic");
     check_counters("cfg_reset");
