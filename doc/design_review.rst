@@ -6,15 +6,12 @@ row is a fault shown by a concrete case, with its fix, which is now part
 of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
 plan review and the L rows from cases settled afterwards. Every
-covering run named here passed at commit ``93570da``: the ten testbench
-runs on the RTL and on both netlists in the whole sign-off, the same runs
-at LANES = 3 (``make bench-lanes3``), the four-state reset check, the
-early and the whole sign-off of the layout (taps, IR drop 1.86% at the
-window banks' supply pins) and the
-first synthesis counts in ``runs/``. The directed resets and the assertion
-that cover L4 came later. They passed in the ten testbench runs on the
-same RTL logic, which has not changed since ``12a9fbe`` (later commits
-to the RTL add assertions only), and are recorded in ``runs/``.
+covering run named here passed in the release 1.0 run of commit
+``dcba245``: the ten testbench runs on the RTL and on both netlists in the
+whole sign-off, the same runs at LANES = 3 (``make bench-lanes3`` in CI),
+the four-state reset check, the early and the whole sign-off of the layout
+(taps, IR drop 1.86% at the window banks' supply pins) and the first
+synthesis counts in ``runs/``.
 
 .. list-table::
    :header-rows: 1

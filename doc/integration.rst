@@ -11,8 +11,11 @@ rest of the core. The block runs ``core_clk`` at 1.0 GHz and ``cfg_clk``
 at 200 MHz, and the two clocks are asynchronous.
 
 Every figure in these notes comes from the ``make signoff`` build of
-commit ``93570da``, either from the flow's own reports or from the whole
-sign-off run on that build. Figures that rest on the SRAM abstract,
+release 1.0 (commit ``dcba245``), either from the flow's own reports or
+from the whole sign-off run on that build. The notes were first written
+from the build of commit ``93570da``, whose layout, views, reports and
+sign-off figures are the same, and the release build was compared with it
+file by file. Figures that rest on the SRAM abstract,
 which has a typical view only, are marked as estimates.
 
 Hand-off views
@@ -55,8 +58,29 @@ out the fill cells.
 The GDS holds each SRAM as an empty cell named ``fakeregfile_128x64``.
 The chip's GDS merge must put the memory's own layout in its place.
 
-For the timing reports of each mode and corner, see the hand-off table in
-the README.
+``make views`` also writes the hand-off reports into
+``build/weaver_dmvr/views/reports/``: a timing report for each mode at SS
+and at FF (``timing_func_ss.rpt`` and so on), each timed in a session of
+its own on the final database with extracted wires, the Vt shares of the
+final netlist (``vt_share.rpt``), and the model check of each corner
+(``model_check_ss.rpt``, ``model_check_ff.rpt``).
+
+The model check loads each Liberty model in a top with one instance of
+the block, under the functional SDC, and compares the worst slack of every
+port group and the least period of each clock with the flat timing of the
+routed block at the same corner. It must agree within 5 ps, and agreed
+within 0.9 ps on the release build. To get there the top gives the
+block's clock pins a latency of the chip's own arrival at the pin less
+the arrival at the register that the budgets count from (about -261 ps
+early and -219 ps late for ``core_clk`` at SS). This is what a chip
+clock tree does when it balances the block's insertion delay, as
+described in `Clocks`_. Without it every port group is off by about the
+insertion delay. The output slacks of a model are lower than the flat
+ones by the clock reconvergence credit of the flat run, at most 11.9 ps
+at SS and 15.4 ps at FF, which is on the safe side. The reset pins are
+not compared, because their bound ignores clock latency and the models
+cannot. The record "Timing models against the flat layout" in
+``runs/`` has the tables.
 
 Pins and blockages
 ------------------
@@ -118,7 +142,7 @@ those figures do not contain.
 IR drop
 -------
 
-The sign-off run on the ``make signoff`` build of ``93570da`` computes
+The sign-off run on the release build computes
 the static drop of each rail from the 14 M9 pin shapes of that rail,
 held at an ideal 0.70 V and 0 V, at the workload's activity (TT,
 ``func``).
@@ -151,8 +175,7 @@ Power
 
 Power is taken at TT in ``func`` over the workload run of the testbench
 (34.8 us of sustained 16x16 subblocks with DMVR and BDOF on), in the
-power check of the sign-off run on the ``make signoff`` build of
-``93570da``.
+power check of the sign-off run on the release build.
 
 =============================================  ===================
 Part                                           Power
@@ -179,7 +202,7 @@ Clocks
 
 The block has its own clock trees, one from ``core_clk`` and one from
 ``cfg_clk``. The flow's clock report on the final layout of the
-``make signoff`` build of ``93570da`` gives the late
+release build gives the late
 arrival (with the 5% late derate) of each clock at every register. It
 covers the SS and FF scenes of ``func``.
 
@@ -235,7 +258,7 @@ boundary path of each group in the sign-off timing of the final layout,
 in ``func`` for the functional ports and in ``shift`` for the scan
 ports.
 
-.. list-table:: Boundary slack in ps, ``make signoff`` build of ``93570da``
+.. list-table:: Boundary slack in ps, release build
    :header-rows: 1
    :widths: 34 6 10 10 10 10 10
 
@@ -411,8 +434,7 @@ Scan
 
 Full scan uses eight chains with no chain that mixes clocks. The
 lengths and polarities below are those that the chain trace found in
-the final netlist of the hand-off views of the ``make signoff`` build of
-``93570da``, and the shift simulation of that
+the final netlist of the hand-off views of the release build, and the shift simulation of that
 netlist passed 400 bits through every chain with no mismatch.
 
 =====  ================================  ============  ======  =========
@@ -509,8 +531,9 @@ the first place to look.
 Not covered
 -----------
 
-* The Liberty models have not been compared with flat timing of the
-  netlist and SPEF.
+* The Liberty models are compared with the flat timing at the worst port
+  of each group only, in ``func``, at SS and FF. There is no model for
+  ``shift`` or TT.
 * The sign-off DRC ran on 50 of the die's 248 windows of 10 um, and LVS
   traced metal and vias to the cell pins without device extraction,
   since ASAP7 has no LVS deck.

@@ -122,8 +122,39 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 9,607.1
      - `signoff_release <signoff_release.rst>`_
 
+   * - M6 margin over the macro row (``93570da``)
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `route_margin <route_margin.rst>`_
+   * - Liberty models against flat timing (``93570da``)
+     - hand-off views, model check
+     - +29.2 (layout tool)
+     - 0
+     - +10.5 (layout tool)
+     - \-
+     - \-
+     - \-
+     - `timing_models <timing_models.rst>`_
+   * - release 1.0, ``dcba245``
+     - sign-off ``--release``, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 9,607.1
+     - `signoff_release <signoff_release.rst>`_
+
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
 `equivalence_mode <equivalence_mode.rst>`_,
-`scan_and_xcheck <scan_and_xcheck.rst>`_ and
-`mutants_coverage <mutants_coverage.rst>`_.
+`scan_and_xcheck <scan_and_xcheck.rst>`_ (with the four-state check on
+the final netlist), `mutants_coverage <mutants_coverage.rst>`_ (with the
+clock gate and strip position assertions) and
+`register_port <register_port.rst>`_ (the stale acknowledge after a
+configuration reset).

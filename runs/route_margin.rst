@@ -49,8 +49,8 @@ Results
 -------
 
 The figures come from the build of commit ``93570da`` that was signed off,
-read from copies of its ``groute.odb`` and ``final.odb``. They should be
-taken again from the build of the release commit.
+read from copies of its ``groute.odb`` and ``final.odb``. The release 1.0
+build of commit ``dcba245`` wrote the same report, line for line.
 
 ================  ================  ======  =======  ======  ======  =====  =====  ====
 Layer             Region            Edges   Blocked  Max %   Mean %  >80%   >90%   Free

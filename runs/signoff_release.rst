@@ -62,23 +62,23 @@ macro::
 Figures
 -------
 
-=============================  ====================================
-Figure                         Value
-=============================  ====================================
-Setup slack, worst mode/corner  +38.6 ps (``func``, SS)
-Hold slack, worst               +11.3 ps (FF), +34.8 ps at SS
-Clock latency, skew             254 ps, 28 ps
-Port skew                       13 ps
-Die, core                       302.4 x 75.6 um, 298.08 x 71.28 um
-Placed cells, cell area         64,606, 9,607 um2
-Utilization                     56.1% (cells, taps and macros)
-Wire length                     360,052 um, 618,196 vias
-Power, workload                 98.3 mW, of which 76.2 mW macros
-IR drop                         1.86% (13.0 mV)
-Throughput                      308 cycles a subblock
-Coverage                        99.6% lines, 99.3% branches
-Mutants                         29 of 30, 19 of 20 in control
-=============================  ====================================
+================================  ====================================
+Figure                            Value
+================================  ====================================
+Setup slack, worst mode/corner    +38.6 ps (``func``, SS)
+Hold slack, worst                 +11.3 ps (FF), +34.8 ps at SS
+Clock latency, skew               254 ps, 28 ps
+Port skew                         13 ps
+Die, core                         302.4 x 75.6 um, 298.08 x 71.28 um
+Placed cells, cell area           64,606, 9,607 um2
+Utilization                       56.1% (cells, taps and macros)
+Wire length                       360,052 um, 618,196 vias
+Power, workload                   98.3 mW, of which 76.2 mW macros
+IR drop                           1.86% (13.0 mV)
+Throughput                        308 cycles a subblock
+Coverage                          99.6% lines, 99.3% branches
+Mutants                           29 of 30, 19 of 20 in control
+================================  ====================================
 
 Power and IR drop rest on the SRAM abstract, whose Liberty power is
 charged on both clock pins and to which the limits add 4 mW a macro, so
@@ -101,3 +101,53 @@ The report's notes say what each check did not cover:
 * Power comes from a run without cell delays, so glitch power is left
   out.
 * Mutants 28 and 102 survive (see ``runs/mutants_coverage.rst``).
+
+Release 1.0: commit dcba245
+---------------------------
+
+The locked limits now hold the outline fixed at RTL freeze, as goals on
+the die's area, width and height. The commits after ``93570da`` add those
+goals, keep the dont-use list in one file, add assertions to the RTL,
+directed configuration resets and an acknowledge assertion to the
+testbench, the four-state check on the final netlist, and the hand-off
+timing reports, the model check and the routing margin report. The
+synthesized netlist and the DEF of every stage are byte for byte those of
+``93570da``.
+
+``make signoff`` ran on a clean checkout of commit ``dcba245`` beside the
+locked limits, 8 threads, with an empty build folder, on 2026-12-20. It
+took 25.5 minutes: the flow to GDS and the views about 4, the reports,
+model check, scan shift and four-state checks about 6, and the sign-off
+15. The same build was then signed off with ``--release`` in 16.7
+minutes. Both gave ``SIGNOFF PASS`` with every figure equal to the run
+above, and the goals check held the three outline goals::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  bench_cycles_per_subblock pass 308 (at most 512)
+  die_area_um2/min pass 22861 (at least 22861)
+  die_area_um2/max pass 22861 (at most 22862)
+  die_width_um/min pass 302.4 (at least 302.39)
+  die_width_um/max pass 302.4 (at most 302.41)
+  die_height_um/min pass 75.6 (at least 75.59)
+  die_height_um/max pass 75.6 (at most 75.61)
+
+Coverage reads 1553 of 1559 lines (99.6%) and 636 of 640 branches
+(99.4%), with the assertions added to the RTL. The mutants are those of
+the earlier runs, 29 of 30 and 19 of 20, with survivors 28 and 102. The
+project's own checks in the same ``make signoff`` passed::
+
+  PASS: SLVT at most 35%, RVT at least 30%
+  PASS: every port group and least period within 5.0 ps of the flat run
+  PASS: every port group and least period within 5.0 ps of the flat run
+  XCHECK PASS: outputs known after reset, 3 subblocks of traffic, 192 pred and 3 mv beats matched
+
+with the scan shift through all eight chains, the four-state check on the
+RTL, the synthesized and the final netlist, the timing reports of both
+modes at SS and FF, and the routing margin report, whose figures equal
+those of ``93570da`` in `route_margin <route_margin.rst>`_. The model
+check's two bad views and the timing report's bad SDC were refused as
+intended (``FAIL: north inputs setup differs by -50.13 ps``, ``FAIL:
+core_clk least period differs by +431.73 ps``).

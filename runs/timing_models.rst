@@ -11,7 +11,8 @@ says how we checked that, what differed and why.
 Every figure below comes from the final database, GDS and views of the ``make signoff`` build of
 commit ``93570da``, which were not rebuilt, timed by ``make views``, ``make model-check`` and
 ``make model-check-test`` with the report and check scripts that came after that commit, on
-4 threads. The figures will be taken again on the release commit.
+4 threads. The release 1.0 build of commit ``dcba245`` (``make signoff``, 8 threads) wrote the same
+reports, compared file by file.
 
 The check
 ---------
