@@ -150,6 +150,16 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 9,607.1
      - `signoff_release <signoff_release.rst>`_
 
+   * - release 1.0, tag ``v1.0`` (``1603bf7``)
+     - sign-off ``--release``, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 9,607.1
+     - `signoff_release <signoff_release.rst>`_
+
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
 `equivalence_mode <equivalence_mode.rst>`_,

@@ -151,3 +151,19 @@ those of ``93570da`` in `route_margin <route_margin.rst>`_. The model
 check's two bad views and the timing report's bad SDC were refused as
 intended (``FAIL: north inputs setup differs by -50.13 ps``, ``FAIL:
 core_clk least period differs by +431.73 ps``).
+
+The tagged commit
+~~~~~~~~~~~~~~~~~
+
+Commit ``1603bf7``, which adds only documents to ``dcba245``, was built
+and signed off in the same way on 2026-12-20 and tagged ``v1.0``.
+``make signoff`` took 31.4 minutes (the machine was running CI beside it)
+and ended in ``SIGNOFF PASS`` with 29 checks passed. The ``--release`` run
+on the same build took 16.3 minutes::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 91 figures of the report equal those of ``dcba245`` except the RTL
+simulation time.
