@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work. Each
 row is a fault shown by a concrete case, with its fix, which is now part
 of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
-plan review and the L rows from cases settled afterwards. Every
+plan review and the L rows from cases settled afterwards. S1 to S4 come
+from the review of the release 1.1 plan, which adds the CUs with a side
+of 8. Every
 covering run named here passed in the release 1.0 run of commit
 ``dcba245``: the ten testbench runs on the RTL and on both netlists in the
 whole sign-off, the same runs at LANES = 3 (``make bench-lanes3`` in CI),
@@ -142,10 +144,13 @@ synthesis counts in ``runs/``.
      - A CU with a side below 16 samples (for example 32x8), which DMVR and
        BDOF would otherwise have to handle with smaller subblocks.
      - medium
-     - None in the block. The decoder predicts every CU with either side
-       below 16 elsewhere, as the specification states.
+     - None in release 1.0. The decoder predicts every CU with either side
+       below 16 elsewhere, as the specification states. Release 1.1 takes
+       these CUs (rows S1 to S4), and only CUs with a side of 4 stay
+       outside the block.
      - the command format, whose size codes cannot express such a CU,
-       ``+test=random`` over every size code
+       ``+test=random`` over every size code, and in release 1.1
+       ``+test=shapes`` over every size from 8x8 to 128x128
    * - L2
      - After a core reset, traffic stops until software rewrites the enable
        bit, although the reset is shared with the cache and reconstruction
@@ -183,3 +188,52 @@ synthesis counts in ``runs/``.
        and just after ``cfg_req`` falls, and the assertion that
        ``cfg_ack`` rises only while ``cfg_req`` is high and once for each
        request, in every testbench run
+   * - S1
+     - A refined 16x8 subblock (offset +17, -5, BDOF on) followed by an 8x8
+       CU. With no search there is no refinement result, so interpolation
+       never starts and the block hangs, or it starts with the held offset
+       and BDOF enable and all 64 samples are wrong. The CU also gets no
+       vector beat, and a beat pushed beside the queue's room check
+       overflows the vector queue while the south ready signals are low.
+     - high
+     - An 8x8 CU passes through the refinement unit with a forced result
+       (offset 0, not refined, BDOF off), which starts its interpolation,
+       resets the held offset and pushes its vector beat behind the same
+       room check as a searched subblock. The latency bound applies to
+       searched subblocks only.
+     - ``+test=small_after_refined``, 8x8 CUs back to back after refined
+       16x8, 8x16 and 16x16 subblocks with ``mv_ready`` and
+       ``pred_ready`` held low for long stretches
+   * - S2
+     - An 8x16 subblock with BDOF on, in a prediction slot just used by a
+       16x16 subblock. The 6x6 window of 4x4 block (1, 0) reads column 8
+       from the slot, which is stale, where the standard clamps to column
+       7, and the gradient at column 7 takes slot column 8 instead of the
+       border column. Every sample of the block is wrong. A 16x8 subblock
+       fails the same way at row 7.
+     - high
+     - The neighbours of column sbW - 1 and row sbH - 1 come from the
+       border registers, and the window clamps are 0 to sbW - 1 and 0 to
+       sbH - 1.
+     - ``+test=slot_reuse``, each narrow shape with BDOF on in a slot just
+       used by a 16x16 subblock whose samples differ
+   * - S3
+     - Under the release 1.0 map (64 words a slot, 4 a column, then the
+       quad), a 16x8 subblock uses words 0, 1, 4, 5 and so on up to 61,
+       not the first 32 words. Column 5, rows 4 to 7 is word 21 under the
+       map and word 11 under a packed layout, so a writer and a reader
+       that follow different rules put samples in the wrong columns.
+     - medium
+     - The release 1.0 address map holds for every shape, and a smaller
+       subblock leaves words of its slot unused.
+     - ``+test=workload_16x8``, ``+test=workload_8x16``,
+       ``+test=workload_8x8`` and ``+test=shapes``, compared sample by
+       sample with the model
+   * - S4
+     - The index y(W/16) + x of release 1.0. For an 8x32 CU W/16 is 0, so
+       both 8x16 subblocks get index 0, and reconstruction places them on
+       top of each other.
+     - medium
+     - The index is y(W/sbW) + x with sbW = min(W, 16).
+     - tag checks of 8x16 to 8x128 CUs in ``+test=shapes`` and
+       ``+test=workload_8x16``

@@ -4,8 +4,8 @@ Interface
 ``weaver_dmvr`` sits between the reference cache on its north edge and
 reconstruction on its south edge. The cache sends one CU command and two
 streams of reference windows, one per list. The block returns the 10-bit
-bi-predicted luma samples of every 16x16 subblock and the refined vector
-offset of every subblock. Clocks, resets, scan and a register port enter
+bi-predicted luma samples of every subblock and the refined vector offset
+of every subblock. Clocks, resets, scan and a register port enter
 on the west edge. Every data link is valid/ready on ``core_clk``. The
 register port uses a four-phase handshake on ``cfg_clk``, which is
 asynchronous to ``core_clk``.
@@ -106,14 +106,37 @@ Bits          Field   Meaning
 77            bdof    BDOF enabled for the CU
 78            hpel    half-sample interpolation filter index
 86:79         tag     CU tag, copied to every output beat of the CU
-95:87         zero    must be 0, ignored by the block
+87            w8      CU width is 8
+88            h8      CU height is 8
+95:89         zero    must be 0, ignored by the block
 ============  ======  =====================================================
 
-A CU with a side below 16 samples is never sent, because the decoder
-predicts it elsewhere, and the size codes cannot express one. The CU tag
-need not be unique. A CU of width W and height H holds (W/16)(H/16)
-subblocks, at most 64, numbered in raster order: the subblock in subblock
-row y and subblock column x has the index y(W/16) + x.
+The block takes every bi-predicted luma CU whose sides are both 8 or
+more. A CU with a side of 4 is never sent, because neither DMVR nor BDOF
+applies to it and the decoder predicts it elsewhere. Bit 87 gives a width
+of 8 and bit 88 a height of 8, each with its size code at 0. Release 1.0
+streams have both bits at 0, so every release 1.0 command means the same
+as before.
+
+A command that sets bit 87 with a non-zero width code, or bit 88 with a
+non-zero height code, sets the error bit in STATUS when it is accepted.
+The CU is then predicted with the side that the bit gives, 8, and the
+size code of that side is ignored.
+
+The block splits a CU of width W and height H into subblocks of sbW by
+sbH samples, with sbW = min(W, 16) and sbH = min(H, 16), so there are
+three subblock shapes: 16x16, 16x8 and 8x16. An 8x8 CU is one 8x8
+subblock. A CU holds (W/sbW)(H/sbH) subblocks, at most 64, numbered in
+raster order: the subblock in subblock row y and subblock column x has
+the index y(W/sbW) + x. For example, an 8x32 CU holds two 8x16
+subblocks with the indices 0 and 1, and a 32x8 CU two 16x8 subblocks,
+also 0 and 1. The CU tag need not be unique.
+
+An 8x8 CU has no DMVR and no BDOF, because both need 128 samples or
+more. The block ignores its ``dmvr`` and ``bdof`` bits, sets no error for
+them, and sends the plain average of the two lists at the merge vectors.
+The 16x8 and 8x16 subblocks follow the command's enables like a 16x16
+subblock.
 
 With ``dmvr`` at 0 the block still runs its search schedule but applies
 no offset. With ``bdof`` at 1 the block can still turn BDOF off for a
@@ -124,17 +147,19 @@ minimum SAD. The processes themselves are given in the
 Window streams
 --------------
 
-For every subblock the cache sends one 27x27 window of reference samples
-on ``win0_data`` (list 0) and one on ``win1_data`` (list 1), whether or
-not DMVR is enabled. The windows follow the subblocks in raster order
+For every subblock the cache sends one window of reference samples on
+``win0_data`` (list 0) and one on ``win1_data`` (list 1), whether or
+not DMVR is enabled. A window is sbW + 11 samples wide and sbH + 11
+tall: 27x27 for a 16x16 subblock, 27x19 for 16x8, 19x27 for 8x16 and
+19x19 for an 8x8 CU. The windows follow the subblocks in raster order
 within the CU and the CUs in command order. The n-th window of each
 stream belongs to the n-th subblock, so the block pairs the lists by
 their position in the streams alone.
 
 The window of a subblock starts 5 samples above and 5 samples left of the
 subblock's top-left sample displaced by the integer part of the merge
-vector, floor(mv/16) on each axis. The 27 samples on each axis are the 16
-of the subblock, 7 more for the 8-tap filter and 2 on each side for the
+vector, floor(mv/16) on each axis. The samples on each axis are the 16 or
+8 of the subblock, 7 more for the 8-tap filter and 2 on each side for the
 search. The block has no picture coordinates, so the cache pads the
 reference picture at its boundaries before it sends a window.
 
@@ -143,8 +168,20 @@ For example, subblock 1 of a 32x16 CU with a list 0 merge vector of
 -3 and 1, so the window origin is at (8, -4) relative to the CU's
 top-left sample, and the fractional phases are 11 and 4.
 
-A window is 135 words. Row r (0 to 26) takes words 5r to 5r+4, and word w
-of a row holds columns 6w to 6w+5. Word 4 holds columns 24 to 26 only.
+A row takes ceil((sbW + 11) / 6) words, five for a 27-sample row and
+four for a 19-sample row, and word w of a row holds columns 6w to 6w+5.
+The last word of a row holds columns 24 to 26 of a 27-sample row, or
+column 18 alone of a 19-sample row, and its other fields are 0. Row r
+takes words 5r to 5r+4 or 4r to 4r+3.
+
+=======  ======  =============================  =========
+Shape    Window  Words per row                  Words
+=======  ======  =============================  =========
+16x16    27x27   5                              135
+16x8     27x19   5                              95
+8x16     19x27   4                              108
+8x8      19x19   4                              76
+=======  ======  =============================  =========
 
 =====  ======  ========================================================
 Bits   Field   Meaning
@@ -152,15 +189,22 @@ Bits   Field   Meaning
 9:0    s0      sample in column 6w
 19:10  s1      column 6w+1
 29:20  s2      column 6w+2
-39:30  s3      column 6w+3, zero in word 4
-49:40  s4      column 6w+4, zero in word 4
-59:50  s5      column 6w+5, zero in word 4
-62:60  zero    must be 0
+39:30  s3      column 6w+3, zero in the last word of a row
+49:40  s4      column 6w+4, zero in the last word of a row
+59:50  s5      column 6w+5, zero in the last word of a row
+60     zero    must be 0
+61     h8      on word 0, the subblock is 8 tall; 0 on other words
+62     w8      on word 0, the subblock is 8 wide; 0 on other words
 63     first   1 on word 0 of a window, 0 on every other word
 =====  ======  ========================================================
 
-For example, the sample in row 3, column 20 is in word 18 of the window
-(word 3 of row 3), in bits 29:20.
+The shape flags on word 0 let each window writer frame its stream
+without waiting for the command. A release 1.0 window has both flags at
+0 and is a 27x27 window as before.
+
+For example, the sample in row 3, column 20 of a 27x27 window is in word
+18 (word 3 of row 3), in bits 29:20. In a 19x27 window, the sample in
+row 3, column 18 is in word 15 (word 3 of row 3), in bits 9:0.
 
 Each writer can accept one word a cycle while it has a free window
 slot. Each list has two slots, and a slot is free again
@@ -169,8 +213,9 @@ once the interpolation of the subblock that used it has finished.
 Prediction beats
 ----------------
 
-A subblock leaves as 64 beats on ``pred_data``, each with four
-horizontally adjacent samples and a tag that gives their position.
+A subblock leaves as sbW·sbH/4 beats on ``pred_data`` (64 for 16x16,
+32 for 16x8 and 8x16, 16 for an 8x8 CU), each with four horizontally
+adjacent samples and a tag that gives their position.
 
 =====  ========  ====================================================
 Bits   Field     Meaning
@@ -181,8 +226,8 @@ Bits   Field     Meaning
 39:30  p3        column 4q+3
 47:40  tag       CU tag
 53:48  index     subblock index, raster within the CU
-57:54  row       row within the subblock, 0 to 15
-59:58  quad      column quad q, columns 4q to 4q+3
+57:54  row       row within the subblock, 0 to sbH - 1
+59:58  quad      column quad q, columns 4q to 4q+3, q from 0 to sbW/4 - 1
 63:60  zero      0
 =====  ========  ====================================================
 
@@ -194,7 +239,10 @@ the order of its BDOF unit, which works on the left eight columns (quads
 rows come in bands 0 to 2, 3 to 6, 7 to 10, 11 to 14 and 15, and within
 a band the left quad gives its rows from top to bottom, then the right
 quad. The last beat is row 15 of quad 3. A subblock that BDOF skips
-leaves in the same order.
+leaves in the same order. An 8-wide subblock has only the left half, and
+an 8-tall subblock has the bands 0 to 2, 3 to 6 and 7, so the last beat
+of a 16x8 subblock is row 7 of quad 3, and that of an 8x16 subblock or
+an 8x8 CU is row sbH - 1 of quad 1.
 
 Vector beats
 ------------
@@ -207,7 +255,7 @@ Bits   Field     Meaning
 =====  ========  ====================================================
 7:0    tag       CU tag
 13:8   index     subblock index, raster within the CU
-14     refined   1 when DMVR is enabled for the CU
+14     refined   1 when DMVR is enabled for the CU, 0 for an 8x8 CU
 21:15  dx        list 0 offset in x, 1/16 sample, two's complement
 28:22  dy        list 0 offset in y
 31:29  zero      0
@@ -262,9 +310,10 @@ and ignore writes.
 ==========  ==============  ======  ==========  ===========================================
 Address     Name            Access  Reset       Content
 ==========  ==============  ======  ==========  ===========================================
-``0x0000``  ID              RO      0x574D0001  block identifier
+``0x0000``  ID              RO      0x574D0002  block code 0x574D in bits 31:16,
+                                                revision in bits 15:0
 ``0x0004``  CONTROL         RW      0x00000001  bit 0 enable, bit 1 counter clear
-``0x0008``  STATUS          RO/W1C  0x00000001  bit 0 idle, bit 1 framing error
+``0x0008``  STATUS          RO/W1C  0x00000001  bit 0 idle, bit 1 error
 ``0x000C``  SUBBLOCKS       RO      0           subblocks whose last pred beat has left
 ``0x0010``  BUSY_CYCLES     RO      0           core cycles in which the block was not idle
 ``0x0014``  STALL_CYCLES    RO      0           core cycles in which a valid pred or mv beat
@@ -293,8 +342,14 @@ STATUS fields:
 Bit    Field          Access  Reset  Meaning
 =====  =============  ======  =====  ====================================================
 0      idle           RO      1      no command is held and no subblock is in flight
-1      framing error  W1C     0      set by a framing error on either window stream
+1      error          W1C     0      set by a framing error on either window stream, by a
+                                     window whose shape flags differ from its subblock's,
+                                     and by a command that sets bit 87 or 88 with a
+                                     non-zero size code
 =====  =============  ======  =====  ====================================================
+
+The revision is 1 in release 1.0 and 2 in release 1.1, so software can
+tell the releases apart.
 
 A command is held from its acceptance until its last subblock starts. A
 subblock is in flight from the start of its search until its last pred
@@ -332,7 +387,7 @@ Core reset alone
   falls, and stay low until the reset has passed the synchronizer after
   ``core_rst_n`` rises. The ready outputs rise within 8 ``core_clk``
   cycles after ``core_rst_n`` rises.
-* The counters and the framing error are cleared and the enable bit is
+* The counters and the error bit are cleared and the enable bit is
   set, so STATUS reads 0x00000001 and CONTROL 0x00000001 after the reset.
   A control write served before the reset is lost.
 * The core serves no register access while it is in reset. A request that
@@ -376,13 +431,15 @@ side's acknowledge low. An access whose request rises in the first
 ``cfg_clk`` cycle after ``cfg_rst_n`` rises, or together with it,
 therefore completes exactly once with its own data.
 
-Window framing errors
----------------------
+Window framing and shape errors
+-------------------------------
 
 Each window writer counts the words of the window it is filling, from 0
-to 134, and returns to 0 after word 134. The first-word flag (bit 63) must
-be 1 exactly when that count is 0. Every word that breaks this rule sets
-the framing error in STATUS, and the writer recovers as follows.
+to N - 1, and returns to 0 after word N - 1. N is the window length that
+the shape flags of word 0 give (135, 95, 108 or 76). The first-word flag
+(bit 63) must be 1 exactly when that count is 0. Every word that breaks
+this rule sets the error bit in STATUS, and the writer recovers as
+follows.
 
 * A flagged word that arrives while the count is not 0 (an early flag)
   ends the short window. The slot is marked complete, so its missing words
@@ -393,8 +450,8 @@ the framing error in STATUS, and the writer recovers as follows.
   word, which starts a window normally.
 
 A short window spoils only its own subblock. That subblock still gives
-its 64 pred beats and its mv beat with the right tags, but their samples
-and offset are not defined. Every later subblock pairs its list 0 and
+its sbW·sbH/4 pred beats and its mv beat with the right tags, but their
+samples and offset are not defined. Every later subblock pairs its list 0 and
 list 1 windows correctly. Extra words after a complete window are dropped
 and spoil nothing.
 
@@ -409,6 +466,16 @@ with the subblock after its own until the next core reset. In a
 four-state simulation, the stale words of a short window in a slot that
 was never written are unknown, and so are the outputs of its subblock.
 
+When a subblock starts, the shape flags of its two windows are compared
+with the shape that its command gives. A window whose flags differ sets
+the error bit. The subblock is still computed with the command's shape,
+so it gives the command's number of pred beats and its mv beat with the
+right tags, but their samples and offset are not defined. The writer has
+framed the window by its own flags, so every later subblock is correct.
+For example, a 19x19 window (76 words, both flags set) sent for a 16x16
+subblock leaves 59 words of the slot stale, and the next window of that
+list starts a new window normally.
+
 Simultaneous requests
 ---------------------
 
@@ -421,13 +488,13 @@ Counter clear and a counter event in one cycle      The counter is 0 after that 
                                                     counted.
 Counter clear and a core reset in one cycle         The counters are 0.
 Counter event and a core reset in one cycle         The counter is 0.
-Write 1 to the framing error in the cycle that an   The error wins and stays set.
-error sets it
+Write 1 to the error bit as an error sets it        The error wins and stays set.
 Framing errors on both lists in one cycle           The one error bit is set.
+Framing, shape and size errors in one cycle         The one error bit is set.
 A read and an event in one cycle                    The read returns the value before that cycle's event.
 A CONTROL write with enable 0 and counter clear 1   Both take effect in the same cycle.
-A CONTROL write that clears enable, and an offered  A command can still be accepted in the few core cycles
-command                                             before ``cmd_ready`` falls, and none after the write's
+Enable cleared while a command is offered           A command can still be accepted in the few core cycles
+                                                    before ``cmd_ready`` falls, and none after the write's
                                                     ``cfg_ack`` rises.
 An access arriving during a core reset              It waits and is served after the reset ends.
 An access in flight during a configuration reset    Its ``cfg_clk`` side is dropped and the requester
@@ -437,6 +504,8 @@ Beats of one subblock on ``pred_data``              The order is free. The block
 Beats of successive subblocks                       Subblock order, never interleaved, on both south links.
 ``pred_data`` and ``mv_data`` beats                 No order between the two links.
 A command and window words in one cycle             Independent, each accepted when its own ready is high.
+A window whose shape flags differ from its command  The error bit is set, and the subblock is computed with
+                                                    the command's shape.
 SUBBLOCKS and EARLY_EXITS events in one cycle       Both count.
 Stall on ``pred_*`` and ``mv_*`` in one cycle       STALL_CYCLES counts 1.
 ==================================================  =======================================================

@@ -25,11 +25,11 @@ Function
 
 The block takes one command per CU, carrying both merge vectors, the CU
 size, the DMVR and BDOF enables decided by the parser, the half-sample
-filter index and a CU tag. It splits the CU into 16x16 subblocks and, for
-each one, does the following.
+filter index and a CU tag. It splits the CU into subblocks of
+min(W, 16) by min(H, 16) samples and, for each one, does the following.
 
-#. It stores the 27x27 reference window of each list as the reference
-   cache sends it.
+#. It stores the reference window of each list as the reference cache
+   sends it.
 #. The search forms bilinear samples at the merge vectors' fractional
    phase and computes the SAD on alternate rows for the 25 mirrored
    integer offsets within two samples (list 0 moves by +d, list 1 by -d).
@@ -49,13 +49,54 @@ processes for 10-bit video.
 Some CUs never come to this block, because the decoder predicts them
 elsewhere:
 
-* a CU with either side below 16 samples (for example 32x8 or 8x16)
+* a CU with a side of 4 samples, to which neither DMVR nor BDOF applies
 * a CU with unequal bi-prediction weights
 * a CU whose reference pictures are scaled
 
-The command's size codes hold only 16, 32, 64 and 128, so the first rule
-cannot be broken on the port. Every CU that does come is bi-predicted,
-and its DMVR and BDOF enables may each be on or off.
+The command's size codes and its two 8-sample bits hold only 8, 16, 32,
+64 and 128, so the first rule cannot be broken on the port. Every CU that
+does come is bi-predicted, and its DMVR and BDOF enables may each be on
+or off.
+
+Release 1.0 took only CUs whose sides are all 16 or more. Release 1.1
+adds the CUs with a side of 8, at the same outline, clocks, modes, ports,
+macros and limits, and every release 1.0 command and window stream gives
+the same output beats as before.
+
+Subblock shapes
+---------------
+
+The standard divides a CU of width W and height H into subblocks of
+sbW = min(W, 16) by sbH = min(H, 16), so three shapes exist, and an 8x8
+CU is a single 8x8 subblock. DMVR and BDOF both need at least 128
+samples, so an 8x8 CU gets the plain average of its two lists at the
+merge vectors. Everything that scales with the subblock follows from sbW
+and sbH, as the table shows.
+
+=========================  ==========  ==========  ==========  ==========
+Item                       16x16       16x8        8x16        8x8 CU
+=========================  ==========  ==========  ==========  ==========
+window per list            27x27       27x19       19x27       19x19
+window words per list      135         95          108         76
+search rows, columns       8, 16       4, 16       8, 8        none
+early exit below           256         128         128         none
+BDOF off below             512         256         256         always off
+interpolation read clamp   2 to 24     rows 2-16,  rows 2-24,  2 to 16
+                                       cols 2-24   cols 2-16
+strips x rows, LANES 2     8 x 23      8 x 15      4 x 23      4 x 15
+BDOF 4x4 blocks            16          8           8           none
+pred beats                 64          32          32          16
+=========================  ==========  ==========  ==========  ==========
+
+The thresholds apply to the weighted minimum cost as before, and are
+sbW·sbH and 2·sbW·sbH, because the SAD runs over sbH/2 rows of sbW
+samples. The algorithm description gives every rule per shape.
+
+The 8x8 CU has no search, but it still passes through the refinement
+unit, which gives it a forced result (offset 0, not refined, BDOF off).
+That result starts its interpolation, resets the offset held from the
+subblock before, and pushes its vector beat behind the same check for
+room in the vector queue as a searched subblock.
 
 Throughput
 ----------
@@ -104,6 +145,27 @@ words every 308 cycles (44% of its cycles), the prediction link 64 beats
 The testbench measures the rate in the workload run and prints
 ``FIGURE cycles_per_subblock N``, the mean over the steady state.
 Sign-off compares it with the 512 cycle target.
+
+The same budget of about 2 cycles a sample gives the targets of the
+smaller shapes. Each is measured in a sustained workload of that shape,
+with DMVR and BDOF on where they apply, and checked by the testbench,
+which fails the run above the target.
+
+=========  ==========  ============================  ===================
+Shape      Target      Serial path, LANES = 2        Figure
+=========  ==========  ============================  ===================
+16x16      512         102 + 10 + 196 = 308          ``cycles_per_subblock``
+16x8       256         54 + 10 + 132 = 196           ``cycles_per_subblock_16x8``
+8x16       256         54 + 10 + 104 = 168           ``cycles_per_subblock_8x16``
+8x8 CU     128         about 5 + 72 = 77             ``cycles_per_cu_8x8``
+=========  ==========  ============================  ===================
+
+An 8-wide search row needs one read instead of two, and an 8-tall
+subblock has four even rows instead of eight, so the search of either
+narrow shape takes about half the 16x16 schedule. The interpolation
+scales with the strips and rows in the table above. BDOF and the output
+run beside the next subblock, as for 16x16. Measured figures are in the
+README with the run that gave them.
 
 Units and pipeline
 ------------------
@@ -168,7 +230,9 @@ Window banks
 Six banks hold the windows, three per list, two windows deep. Window
 word i = 5r + w (row r from 0 to 26, word w from 0 to 4) of slot s goes to
 bank i mod 3 at address 64s + floor(i/3). A window fills 45 addresses of
-each bank, so a slot uses addresses 64s to 64s + 44.
+each bank, so a slot uses addresses 64s to 64s + 44. A narrow window
+keeps the same rule with its own row length, i = 4r + w for a 19-sample
+row, so it fills fewer addresses of its slot (32, 36 or 26).
 
 Because consecutive words go to different banks, any three consecutive
 words of a row come out in one read cycle, giving up to 18 contiguous
@@ -181,7 +245,11 @@ merge vector's own interpolation would read, and pads around it. Every
 interpolation and border read is therefore clamped to window rows and
 columns 2 to 24. The outer ring of the window (rows and columns 0, 1,
 25 and 26) is stored but never read, because the search only reads rows
-and columns 3 to 23.
+and columns 3 to 23. For the other shapes the block is (sbW + 7) by
+(sbH + 7), and the clamp is rows 2 to sbH + 8 and columns 2 to sbW + 8.
+
+An 8-wide search row spans 13 samples (columns 3 to 15), which lie in
+words 0 to 2 of the row, so it takes one read.
 
 Prediction buffers
 ~~~~~~~~~~~~~~~~~~
@@ -189,7 +257,10 @@ Prediction buffers
 Two macros hold the interpolated 16x16 samples of each list at 16 bits,
 two subblocks deep. Address 64p + 4x + q of slot p holds column x, rows
 4q to 4q+3, with row 4q+k in bits 16k+15 to 16k. A slot is exactly 64
-words.
+words. The same map holds for every shape, so a smaller subblock leaves
+the words of its slot with x of sbW or more, or q of sbH/4 or more,
+unwritten. Those words can hold an earlier subblock's samples, and no
+unit reads them for the smaller subblock.
 
 The intermediate samples of the 8-tap filter span -16,880 to 33,247,
 which does not fit 16-bit two's complement. Each sample is therefore
@@ -203,19 +274,26 @@ and the writes are staggered.
 Border samples
 ~~~~~~~~~~~~~~
 
-BDOF needs one sample beyond each side of the subblock (columns -1 and 16,
-rows -1 and 16), 64 per list. The standard takes these from the integer
-sample nearest the refined position, at the integer position plus
-(phase >> 3), not from the 8-tap filter. The interpolation captures them
-from its own window reads into registers, two slots deep like the
-prediction buffer. They always lie inside the reads of the first and last
-strips.
+BDOF needs one sample beyond each side of the subblock (columns -1 and
+sbW, rows -1 and sbH), 64 per list for 16x16. The standard takes these
+from the integer sample nearest the refined position, at the integer
+position plus (phase >> 3), not from the 8-tap filter. The interpolation
+captures them from its own window reads into registers, two slots deep
+like the prediction buffer. They always lie inside the reads of the
+first and last strips. A narrow subblock uses the first sbW or sbH
+entries of each side, and its right column and bottom row sit where
+column 16 and row 16 sit for 16x16.
+
+BDOF takes the neighbours of column sbW - 1 and row sbH - 1 from these
+registers, never from the prediction buffer, because the words beyond
+the subblock can hold an earlier subblock's samples.
 
 Refinement budget
 -----------------
 
 From the subblock's last SAD sample to its first window read for the
-interpolation takes at most 12 cycles. The interpolation needs the
+interpolation takes at most 12 cycles, for every searched shape. An 8x8
+CU is not searched, so the bound does not apply to it. The interpolation needs the
 refined vector before it can address the window, so this step cannot be
 overlapped within one subblock. The count starts in the cycle when the
 last bilinear row pair enters the SAD unit (``sad_last``) and ends with
@@ -553,6 +631,36 @@ cfg_reset      configuration reset alone in mid-access, core traffic
                carrying on, an access in the first cycle after the reset
 =============  ==========================================================
 
+Every one of these runs is kept as it was in release 1.0 and must pass
+unchanged, except that the ID register reads the new revision. This
+shows that a release 1.0 stream gives the same output. Release 1.1 adds
+the runs below.
+
+====================  ===================================================
+Run                   What it drives and checks
+====================  ===================================================
+workload_16x8         sustained 16x8 subblocks with DMVR and BDOF on, no
+                      stalls, prints the cycles per subblock
+workload_8x16         the same with 8x16 subblocks
+workload_8x8          sustained 8x8 CUs, prints the cycles per CU
+shapes                random CUs of every size from 8x8 to 128x128,
+                      random stalls on every port, the tags of 8-wide
+                      CUs
+border_narrow         border and phase cases of the narrow windows, outer
+                      rings that differ from the padding
+sadband_narrow        the SAD band between the early exit and BDOF
+                      thresholds for 16x8 and 8x16
+slot_reuse            each narrow shape with BDOF on in a prediction slot
+                      just used by a 16x16 subblock with other samples
+small_after_refined   8x8 CUs back to back after a refined subblock, with
+                      ``mv_ready`` and ``pred_ready`` held low
+shape_error           windows whose shape flags differ from their
+                      command, and commands with a size bit and a
+                      non-zero size code
+narrow_reset          a core reset in the middle of a narrow window, and
+                      an access in the first cycle after it
+====================  ===================================================
+
 Assertions in the RTL check the refinement budget, that the two lists
 stay in step, and one prediction buffer write a cycle. The testbench runs
 at LANES = 2 and 3.
@@ -565,6 +673,6 @@ rest: a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the Vt
 shares, and the floorplan and scan targets.
 
-None of these runs has been made yet. The figures in this document are
-the plan's estimates until the first synthesis and the first sign-off
-run, whose results are recorded in ``runs/``.
+Estimates in this document are marked as such. Measured figures are
+recorded in ``runs/`` with the run that gave them, and the README keeps
+the current ones.
