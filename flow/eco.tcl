@@ -8,6 +8,13 @@ source $flow_dir/corners.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The router keeps the routing stage's layer adjustments in the database that it writes, so an
+# incremental route here would use them anyway. We set them again so that the ECO does not
+# depend on that, and a fresh session on route.odb reports the same capacities either way.
+foreach {layers share} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+
 extract_stage $build/eco.spef
 report_stage eco_start
 file delete $build/reports/eco_drc.rpt

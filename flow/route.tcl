@@ -15,8 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The macros block M1 to M4, so horizontal wires cross the macro row on M6 alone, beside its
 # straps. M6 and M7 reach no cell pins and keep back none of their tracks: with a twentieth
 # kept back, list 0's bank wrapper nets overflowed one M6 edge over g_win_bank[0].u_bank0.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
+foreach {layers share} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
 
 # macro pin columns
 # Where a macro's pin column lies on an M5 track, the router lands every pin by a via on that

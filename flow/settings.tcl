@@ -26,6 +26,9 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set top_supply_layer M9
 
+# share of each layer's tracks that global routing keeps back, for the routing and ECO stages
+set groute_adjustments {M2-M5 0.25 M6-M7 0.0}
+
 # scan
 set core_chains 7
 set cfg_chain 7
