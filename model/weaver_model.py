@@ -12,17 +12,19 @@ WINDOW_SIZE = 27
 WINDOW_WORDS = 135
 WORD_SAMPLES = 6
 FIRST_WORD_FLAG = 1 << 63
+WIDTH8_FLAG = 1 << 62
+HEIGHT8_FLAG = 1 << 61
 SUBBLOCK = 16
+NARROW = 8
 SEARCH_RANGE = 2
 PAD_LOW = 2
-PAD_HIGH = 24
+PAD_BEYOND = 8
 PRED_OFFSET = 8192
-EARLY_EXIT_THRESHOLD = SUBBLOCK * SUBBLOCK
-BDOF_THRESHOLD = 2 * SUBBLOCK * SUBBLOCK
 BDOF_LIMIT = 15
 MV_MIN = -(1 << 17)
 MV_MAX = (1 << 17) - 1
 SIZE_CODES = (16, 32, 64, 128)
+SHAPES = ((16, 16), (16, 8), (8, 16), (8, 8))
 
 # 8-tap luma filter, one row per 1/16 phase
 LUMA_FILTER = (
@@ -62,6 +64,21 @@ def floor_log2(value):
     return value.bit_length() - 1
 
 
+# Subblock shapes: sbW x sbH with windows of (sbW + 11) x (sbH + 11) samples
+
+def words_per_row(sb_width):
+    return (sb_width + 11 + WORD_SAMPLES - 1) // WORD_SAMPLES
+
+
+def window_length(sb_width, sb_height):
+    return words_per_row(sb_width) * (sb_height + 11)
+
+
+def flag_shape(word):
+    """Subblock shape that the flags of a window's first word announce."""
+    return (NARROW if word & WIDTH8_FLAG else SUBBLOCK, NARROW if word & HEIGHT8_FLAG else SUBBLOCK)
+
+
 # Command
 
 class Command:
@@ -69,25 +86,40 @@ class Command:
         self.word = word
         self.mv0 = (signed(word, 18), signed(word >> 18, 18))
         self.mv1 = (signed(word >> 36, 18), signed(word >> 54, 18))
-        self.width = SIZE_CODES[(word >> 72) & 3]
-        self.height = SIZE_CODES[(word >> 74) & 3]
+        width_code = (word >> 72) & 3
+        height_code = (word >> 74) & 3
+        width8 = (word >> 87) & 1
+        height8 = (word >> 88) & 1
+        self.width = NARROW if width8 else SIZE_CODES[width_code]
+        self.height = NARROW if height8 else SIZE_CODES[height_code]
         self.dmvr = (word >> 76) & 1
         self.bdof = (word >> 77) & 1
         self.hpel = (word >> 78) & 1
         self.tag = (word >> 79) & 0xFF
-        self.columns = self.width // SUBBLOCK
-        self.rows = self.height // SUBBLOCK
+
+        # the size bits win over the code, and a non-zero code beside them sets the sticky error
+        self.size_error = bool((width8 and width_code) or (height8 and height_code))
+
+        self.sb_width = min(self.width, SUBBLOCK)
+        self.sb_height = min(self.height, SUBBLOCK)
+        self.shape = (self.sb_width, self.sb_height)
+        self.searched = self.shape != (NARROW, NARROW)
+        self.columns = self.width // self.sb_width
+        self.rows = self.height // self.sb_height
         self.subblocks = self.columns * self.rows
 
 
-def pack_command(mv0, mv1, width, height, dmvr, bdof, hpel, tag):
+def pack_command(mv0, mv1, width, height, dmvr, bdof, hpel, tag, width_code=0, height_code=0):
+    """Width or height 8 sets bit 87 or 88 beside the given code, which is 0 for a well-formed command."""
     mask = (1 << 18) - 1
     word = mv0[0] & mask
     word |= (mv0[1] & mask) << 18
     word |= (mv1[0] & mask) << 36
     word |= (mv1[1] & mask) << 54
-    word |= SIZE_CODES.index(width) << 72
-    word |= SIZE_CODES.index(height) << 74
+    word |= (width_code if width == NARROW else SIZE_CODES.index(width)) << 72
+    word |= (height_code if height == NARROW else SIZE_CODES.index(height)) << 74
+    word |= (width == NARROW) << 87
+    word |= (height == NARROW) << 88
     word |= (dmvr & 1) << 76
     word |= (bdof & 1) << 77
     word |= (hpel & 1) << 78
@@ -98,26 +130,30 @@ def pack_command(mv0, mv1, width, height, dmvr, bdof, hpel, tag):
 # Window stream framing
 
 class Window:
-    def __init__(self, words, short, slot):
+    def __init__(self, words, short, slot, shape):
         self.words = words
         self.short = short
         self.slot = slot
+        self.shape = shape
 
 
 class WindowWriter:
-    """Follows one list's stream as win_write does: two slots used in turn, count 0 to 134."""
+    """Follows one list's stream as win_write does: two slots used in turn, each window framed
+    by the length that its first word's flags give."""
 
     def __init__(self):
         self.slots = [[None] * WINDOW_WORDS, [None] * WINDOW_WORDS]
         self.slot = 0
         self.count = 0
+        self.length = WINDOW_WORDS
+        self.shape = (SUBBLOCK, SUBBLOCK)
         self.short = False
         self.dropped = 0
         self.error = False
         self.windows = []
 
     def _complete(self):
-        self.windows.append(Window(list(self.slots[self.slot]), self.short, self.slot))
+        self.windows.append(Window(list(self.slots[self.slot]), self.short, self.slot, self.shape))
         self.slot ^= 1
         self.count = 0
         self.short = False
@@ -136,9 +172,12 @@ class WindowWriter:
             self.error = True
             return
 
+        if self.count == 0:
+            self.shape = flag_shape(word)
+            self.length = window_length(*self.shape)
         self.slots[self.slot][self.count] = word
         self.count += 1
-        if self.count == WINDOW_WORDS:
+        if self.count == self.length:
             self._complete()
 
 
@@ -151,44 +190,58 @@ def frame_windows(words):
 
 # Stage 1: window words to samples
 
-def window_samples(words):
-    samples = [[0] * WINDOW_SIZE for _ in range(WINDOW_SIZE)]
-    for row in range(WINDOW_SIZE):
-        for word_index in range(5):
-            word = words[5 * row + word_index]
+def window_samples(words, sb_width=SUBBLOCK, sb_height=SUBBLOCK):
+    width = sb_width + 11
+    height = sb_height + 11
+    per_row = words_per_row(sb_width)
+    samples = [[0] * width for _ in range(height)]
+    for row in range(height):
+        for word_index in range(per_row):
+            word = words[per_row * row + word_index]
             if word is None:
                 word = 0
             for lane in range(WORD_SAMPLES):
                 column = WORD_SAMPLES * word_index + lane
-                if column < WINDOW_SIZE:
+                if column < width:
                     samples[row][column] = (word >> (10 * lane)) & SAMPLE_MAX
     return samples
 
 
 def window_words(samples, first=True):
+    """Words of a window, with the shape flags on the first word taken from the window's size."""
+    height = len(samples)
+    width = len(samples[0])
+    shape = (width - 11, height - 11)
+    if shape not in SHAPES:
+        raise ValueError("no subblock shape has a %dx%d window" % (width, height))
+    per_row = words_per_row(shape[0])
     words = []
-    for row in range(WINDOW_SIZE):
-        for word_index in range(5):
+    for row in range(height):
+        for word_index in range(per_row):
             word = 0
             for lane in range(WORD_SAMPLES):
                 column = WORD_SAMPLES * word_index + lane
-                if column < WINDOW_SIZE:
+                if column < width:
                     word |= (samples[row][column] & SAMPLE_MAX) << (10 * lane)
             words.append(word)
     if first:
         words[0] |= FIRST_WORD_FLAG
+        if shape[0] == NARROW:
+            words[0] |= WIDTH8_FLAG
+        if shape[1] == NARROW:
+            words[0] |= HEIGHT8_FLAG
     return words
 
 
-# Stage 2: bilinear search samples, rows and columns -2 to 17 of the subblock
+# Stage 2: bilinear search samples, rows -2 to sbH + 1 and columns -2 to sbW + 1 of the subblock
 
-def bilinear_block(window, frac_x, frac_y):
+def bilinear_block(window, frac_x, frac_y, sb_width=SUBBLOCK, sb_height=SUBBLOCK):
     coef_x = BILINEAR_FILTER[frac_x]
     coef_y = BILINEAR_FILTER[frac_y]
     block = []
-    for y in range(-2, 18):
+    for y in range(-2, sb_height + 2):
         row = []
-        for x in range(-2, 18):
+        for x in range(-2, sb_width + 2):
             base_row = 5 + y
             base_column = 5 + x
             if frac_x == 0 and frac_y == 0:
@@ -210,17 +263,17 @@ def bilinear_block(window, frac_x, frac_y):
     return block
 
 
-# Stage 3: SAD on rows 0, 2, ... 14 for the 25 mirrored offsets
+# Stage 3: SAD on rows 0, 2, ... sbH - 2 for the 25 mirrored offsets
 
-def sad_list(block0, block1):
+def sad_list(block0, block1, sb_width=SUBBLOCK, sb_height=SUBBLOCK):
     sads = []
     for dy in range(-SEARCH_RANGE, SEARCH_RANGE + 1):
         for dx in range(-SEARCH_RANGE, SEARCH_RANGE + 1):
             total = 0
-            for y in range(0, SUBBLOCK, 2):
+            for y in range(0, sb_height, 2):
                 row0 = block0[y + 2 + dy]
                 row1 = block1[y + 2 - dy]
-                for x in range(SUBBLOCK):
+                for x in range(sb_width):
                     total += abs(row0[x + 2 + dx] - row1[x + 2 - dx])
             sads.append(total)
     return sads
@@ -254,7 +307,9 @@ def surface_offset(minus, centre, plus):
     return -quotient if negative else quotient
 
 
-def refine(raw_sads, dmvr_enable, bdof_enable):
+def refine(raw_sads, dmvr_enable, bdof_enable, sb_width=SUBBLOCK, sb_height=SUBBLOCK):
+    early_exit_threshold = sb_width * sb_height
+    bdof_threshold = 2 * sb_width * sb_height
     result = SimpleNamespace()
     costs = list(raw_sads)
     costs[12] = centre_cost(raw_sads[12])
@@ -272,7 +327,7 @@ def refine(raw_sads, dmvr_enable, bdof_enable):
         result.bdof = bdof_enable
         return result
 
-    if costs[12] < EARLY_EXIT_THRESHOLD:
+    if costs[12] < early_exit_threshold:
         result.early_exit = 1
     else:
         best = 12
@@ -290,7 +345,20 @@ def refine(raw_sads, dmvr_enable, bdof_enable):
 
     result.dx = 16 * result.int_x + result.sub_x
     result.dy = 16 * result.int_y + result.sub_y
-    result.bdof = bdof_enable if result.min_cost >= BDOF_THRESHOLD else 0
+    result.bdof = bdof_enable if result.min_cost >= bdof_threshold else 0
+    return result
+
+
+def forced_result():
+    """8x8 CU: not searched, offset 0, no BDOF, whatever the command's enables say."""
+    result = SimpleNamespace()
+    result.costs = None
+    result.int_x = result.int_y = 0
+    result.sub_x = result.sub_y = 0
+    result.early_exit = 0
+    result.min_cost = None
+    result.dx = result.dy = 0
+    result.bdof = 0
     return result
 
 
@@ -300,11 +368,12 @@ def refined_vector(merge, dx, dy):
     return (clip(MV_MIN, MV_MAX, merge[0] + dx), clip(MV_MIN, MV_MAX, merge[1] + dy))
 
 
-def pad(index):
-    return clip(PAD_LOW, PAD_HIGH, index)
+def pad(index, size=SUBBLOCK):
+    """Clamp to rows or columns 2 to size + 8 of the window."""
+    return clip(PAD_LOW, size + PAD_BEYOND, index)
 
 
-def interpolate(window, merge, refined, hpel):
+def interpolate(window, merge, refined, hpel, sb_width=SUBBLOCK, sb_height=SUBBLOCK):
     offset_x = (refined[0] >> 4) - (merge[0] >> 4)
     offset_y = (refined[1] >> 4) - (merge[1] >> 4)
     frac_x = refined[0] & 15
@@ -312,11 +381,11 @@ def interpolate(window, merge, refined, hpel):
     coef_x = ALT_HALF_FILTER if hpel and frac_x == 8 else LUMA_FILTER[frac_x]
     coef_y = ALT_HALF_FILTER if hpel and frac_y == 8 else LUMA_FILTER[frac_y]
 
-    pred = [[0] * SUBBLOCK for _ in range(SUBBLOCK)]
-    for y in range(SUBBLOCK):
-        rows = [window[pad(5 + offset_y + y + tap - 3)] for tap in range(8)]
-        for x in range(SUBBLOCK):
-            columns = [pad(5 + offset_x + x + tap - 3) for tap in range(8)]
+    pred = [[0] * sb_width for _ in range(sb_height)]
+    for y in range(sb_height):
+        rows = [window[pad(5 + offset_y + y + tap - 3, sb_height)] for tap in range(8)]
+        for x in range(sb_width):
+            columns = [pad(5 + offset_x + x + tap - 3, sb_width) for tap in range(8)]
             if frac_x == 0 and frac_y == 0:
                 value = rows[3][columns[3]] << 4
             elif frac_y == 0:
@@ -331,15 +400,16 @@ def interpolate(window, merge, refined, hpel):
     # border samples at the integer position nearest the refined one
     base_x = 5 + offset_x + (frac_x >> 3)
     base_y = 5 + offset_y + (frac_y >> 3)
+    # in the order column -1, column sbW, row -1, row sbH
     border = []
-    for y in range(SUBBLOCK):
-        border.append(window[pad(base_y + y)][pad(base_x - 1)] << 4)
-    for y in range(SUBBLOCK):
-        border.append(window[pad(base_y + y)][pad(base_x + SUBBLOCK)] << 4)
-    for x in range(SUBBLOCK):
-        border.append(window[pad(base_y - 1)][pad(base_x + x)] << 4)
-    for x in range(SUBBLOCK):
-        border.append(window[pad(base_y + SUBBLOCK)][pad(base_x + x)] << 4)
+    for y in range(sb_height):
+        border.append(window[pad(base_y + y, sb_height)][pad(base_x - 1, sb_width)] << 4)
+    for y in range(sb_height):
+        border.append(window[pad(base_y + y, sb_height)][pad(base_x + sb_width, sb_width)] << 4)
+    for x in range(sb_width):
+        border.append(window[pad(base_y - 1, sb_height)][pad(base_x + x, sb_width)] << 4)
+    for x in range(sb_width):
+        border.append(window[pad(base_y + sb_height, sb_height)][pad(base_x + x, sb_width)] << 4)
 
     interp = SimpleNamespace()
     interp.offset_x = offset_x
@@ -356,24 +426,29 @@ def interpolate(window, merge, refined, hpel):
 # Stage 6: BDOF
 
 def extended_block(pred, border):
-    """18x18 array indexed [y + 1][x + 1] for x, y from -1 to 16; corners stay None."""
-    block = [[None] * (SUBBLOCK + 2) for _ in range(SUBBLOCK + 2)]
-    for y in range(SUBBLOCK):
-        for x in range(SUBBLOCK):
+    """Array indexed [y + 1][x + 1] for x from -1 to sbW and y from -1 to sbH; corners stay None."""
+    height = len(pred)
+    width = len(pred[0])
+    block = [[None] * (width + 2) for _ in range(height + 2)]
+    for y in range(height):
+        for x in range(width):
             block[y + 1][x + 1] = pred[y][x]
-    for index in range(SUBBLOCK):
+    for index in range(height):
         block[index + 1][0] = border[index]
-        block[index + 1][SUBBLOCK + 1] = border[SUBBLOCK + index]
-        block[0][index + 1] = border[2 * SUBBLOCK + index]
-        block[SUBBLOCK + 1][index + 1] = border[3 * SUBBLOCK + index]
+        block[index + 1][width + 1] = border[height + index]
+    for index in range(width):
+        block[0][index + 1] = border[2 * height + index]
+        block[height + 1][index + 1] = border[2 * height + width + index]
     return block
 
 
 def gradients(block):
-    grad_x = [[0] * SUBBLOCK for _ in range(SUBBLOCK)]
-    grad_y = [[0] * SUBBLOCK for _ in range(SUBBLOCK)]
-    for y in range(SUBBLOCK):
-        for x in range(SUBBLOCK):
+    height = len(block) - 2
+    width = len(block[0]) - 2
+    grad_x = [[0] * width for _ in range(height)]
+    grad_y = [[0] * width for _ in range(height)]
+    for y in range(height):
+        for x in range(width):
             grad_x[y][x] = (block[y + 1][x + 2] >> 6) - (block[y + 1][x] >> 6)
             grad_y[y][x] = (block[y + 2][x + 1] >> 6) - (block[y][x + 1] >> 6)
     return grad_x, grad_y
@@ -388,11 +463,13 @@ def bdof(pred0, border0, pred1, border1):
     block1 = extended_block(pred1, border1)
     grad_x0, grad_y0 = gradients(block0)
     grad_x1, grad_y1 = gradients(block1)
+    height = len(pred0)
+    width = len(pred0[0])
 
     flows = []
-    correction = [[0] * SUBBLOCK for _ in range(SUBBLOCK)]
-    for block_y in range(4):
-        for block_x in range(4):
+    correction = [[0] * width for _ in range(height)]
+    for block_y in range(height // 4):
+        for block_x in range(width // 4):
             sum_gx2 = 0
             sum_gy2 = 0
             sum_gxdi = 0
@@ -402,8 +479,8 @@ def bdof(pred0, border0, pred1, border1):
             # 6x6 window, positions outside the subblock take the nearest inside one
             for y in range(4 * block_y - 1, 4 * block_y + 5):
                 for x in range(4 * block_x - 1, 4 * block_x + 5):
-                    cx = clip(0, SUBBLOCK - 1, x)
-                    cy = clip(0, SUBBLOCK - 1, y)
+                    cx = clip(0, width - 1, x)
+                    cy = clip(0, height - 1, y)
                     temp_h = (grad_x0[cy][cx] + grad_x1[cy][cx]) >> 1
                     temp_v = (grad_y0[cy][cx] + grad_y1[cy][cx]) >> 1
                     diff = (pred1[cy][cx] >> 4) - (pred0[cy][cx] >> 4)
@@ -446,9 +523,11 @@ def bdof(pred0, border0, pred1, border1):
 # Stage 7: average
 
 def average(pred0, pred1, correction):
-    output = [[0] * SUBBLOCK for _ in range(SUBBLOCK)]
-    for y in range(SUBBLOCK):
-        for x in range(SUBBLOCK):
+    height = len(pred0)
+    width = len(pred0[0])
+    output = [[0] * width for _ in range(height)]
+    for y in range(height):
+        for x in range(width):
             corr = correction[y][x] if correction else 0
             output[y][x] = clip(0, SAMPLE_MAX, (pred0[y][x] + pred1[y][x] + corr + 16) >> 5)
     return output
@@ -457,22 +536,29 @@ def average(pred0, pred1, correction):
 # Subblock and stream
 
 def run_subblock(command, index, words0, words1):
+    width, height = command.shape
     sb = SimpleNamespace()
     sb.command = command
     sb.index = index
     sb.tag = (index << 8) | command.tag
-    sb.window0 = window_samples(words0)
-    sb.window1 = window_samples(words1)
+    sb.window0 = window_samples(words0, width, height)
+    sb.window1 = window_samples(words1, width, height)
 
-    sb.bilinear0 = bilinear_block(sb.window0, command.mv0[0] & 15, command.mv0[1] & 15)
-    sb.bilinear1 = bilinear_block(sb.window1, command.mv1[0] & 15, command.mv1[1] & 15)
-    sb.sads = sad_list(sb.bilinear0, sb.bilinear1)
-    sb.refine = refine(sb.sads, command.dmvr, command.bdof)
+    if command.searched:
+        sb.bilinear0 = bilinear_block(sb.window0, command.mv0[0] & 15, command.mv0[1] & 15, width, height)
+        sb.bilinear1 = bilinear_block(sb.window1, command.mv1[0] & 15, command.mv1[1] & 15, width, height)
+        sb.sads = sad_list(sb.bilinear0, sb.bilinear1, width, height)
+        sb.refine = refine(sb.sads, command.dmvr, command.bdof, width, height)
+        sb.refined_flag = command.dmvr
+    else:
+        sb.bilinear0 = sb.bilinear1 = sb.sads = None
+        sb.refine = forced_result()
+        sb.refined_flag = 0
 
     sb.refined0 = refined_vector(command.mv0, sb.refine.dx, sb.refine.dy)
     sb.refined1 = refined_vector(command.mv1, -sb.refine.dx, -sb.refine.dy)
-    sb.interp0 = interpolate(sb.window0, command.mv0, sb.refined0, command.hpel)
-    sb.interp1 = interpolate(sb.window1, command.mv1, sb.refined1, command.hpel)
+    sb.interp0 = interpolate(sb.window0, command.mv0, sb.refined0, command.hpel, width, height)
+    sb.interp1 = interpolate(sb.window1, command.mv1, sb.refined1, command.hpel, width, height)
 
     sb.bdof = None
     if sb.refine.bdof:
@@ -495,7 +581,7 @@ def pred_beat(tag, row, quad, samples):
 
 def mv_beat(sb):
     word = sb.tag & 0x3FFF
-    word |= sb.command.dmvr << 14
+    word |= sb.refined_flag << 14
     word |= (sb.refine.dx & 0x7F) << 15
     word |= (sb.refine.dy & 0x7F) << 22
     return word
@@ -516,6 +602,14 @@ def run_stream(command_words, words0, words1):
     result.mv = []
     result.skip = []
     result.writers = (writer0, writer1)
+
+    # causes of the sticky error (STATUS bit 1) that the stream should leave set
+    result.errors = []
+    if writer0.error or writer1.error:
+        result.errors.append("window framing")
+    if any(command.size_error for command in commands):
+        result.errors.append("size bits with a non-zero size code")
+
     number = 0
     for command in commands:
         for index in range(command.subblocks):
@@ -523,15 +617,18 @@ def run_stream(command_words, words0, words1):
             window1 = writer1.windows[number]
             sb = run_subblock(command, index, window0.words, window1.words)
             sb.number = number
-            sb.spoiled = window0.short or window1.short
+            sb.mismatched = window0.shape != command.shape or window1.shape != command.shape
+            sb.spoiled = window0.short or window1.short or sb.mismatched
             result.subblocks.append(sb)
             number += 1
 
+            if sb.mismatched and "window shape" not in result.errors:
+                result.errors.append("window shape")
             if sb.spoiled:
                 result.skip.append(sb.tag)
                 continue
-            for row in range(SUBBLOCK):
-                for quad in range(4):
+            for row in range(command.sb_height):
+                for quad in range(command.sb_width // 4):
                     samples = sb.output[row][4 * quad:4 * quad + 4]
                     result.pred.append(pred_beat(sb.tag, row, quad, samples))
             result.mv.append(mv_beat(sb))
@@ -591,7 +688,7 @@ def check_case(directory):
         problems.append("mv differs")
     if result.skip != case["skip"]:
         problems.append("skip differs")
-    return problems
+    return problems, result.errors
 
 
 # Trace
@@ -613,20 +710,30 @@ def trace(directory, number):
 def print_subblock(sb):
     command = sb.command
     refinement = sb.refine
-    print("=== subblock %d: tag %04x (CU tag %02x, index %d)%s"
-          % (sb.number, sb.tag, command.tag, sb.index, "  SPOILED WINDOW, not checked" if sb.spoiled else ""))
-    print("command %024x: %dx%d mv0 (%d, %d) mv1 (%d, %d) dmvr %d bdof %d hpel %d"
+    width, height = command.shape
+    notes = ""
+    if sb.mismatched:
+        notes += "  WINDOW SHAPE DIFFERS FROM THE COMMAND"
+    if sb.spoiled:
+        notes += "  SPOILED WINDOW, not checked"
+    print("=== subblock %d: tag %04x (CU tag %02x, index %d), %dx%d subblock%s"
+          % (sb.number, sb.tag, command.tag, sb.index, width, height, notes))
+    print("command %024x: %dx%d mv0 (%d, %d) mv1 (%d, %d) dmvr %d bdof %d hpel %d%s"
           % (command.word, command.width, command.height, command.mv0[0], command.mv0[1],
-             command.mv1[0], command.mv1[1], command.dmvr, command.bdof, command.hpel))
-    for name, block in (("list 0", sb.bilinear0), ("list 1", sb.bilinear1)):
-        print("\nbilinear %s, rows and columns -2 to 17:" % name)
-        print(format_grid(block, 5))
-    print("\nSAD, index (dy+2)*5+(dx+2), rows dy = -2..2, centre raw %d, with its weight %d:"
-          % (sb.sads[12], refinement.costs[12]))
-    print(format_grid([refinement.costs[5 * r:5 * r + 5] for r in range(5)], 8))
-    print("\nrefine: integer (%d, %d) sub (%d, %d) dx %d dy %d early exit %d min cost %d subblock bdof %d"
-          % (refinement.int_x, refinement.int_y, refinement.sub_x, refinement.sub_y, refinement.dx,
-             refinement.dy, refinement.early_exit, refinement.min_cost, refinement.bdof))
+             command.mv1[0], command.mv1[1], command.dmvr, command.bdof, command.hpel,
+             "  SIZE BITS WITH A NON-ZERO CODE" if command.size_error else ""))
+    if command.searched:
+        for name, block in (("list 0", sb.bilinear0), ("list 1", sb.bilinear1)):
+            print("\nbilinear %s, rows -2 to %d, columns -2 to %d:" % (name, height + 1, width + 1))
+            print(format_grid(block, 5))
+        print("\nSAD, index (dy+2)*5+(dx+2), rows dy = -2..2, centre raw %d, with its weight %d:"
+              % (sb.sads[12], refinement.costs[12]))
+        print(format_grid([refinement.costs[5 * r:5 * r + 5] for r in range(5)], 8))
+        print("\nrefine: integer (%d, %d) sub (%d, %d) dx %d dy %d early exit %d min cost %d subblock bdof %d"
+              % (refinement.int_x, refinement.int_y, refinement.sub_x, refinement.sub_y, refinement.dx,
+                 refinement.dy, refinement.early_exit, refinement.min_cost, refinement.bdof))
+    else:
+        print("\n8x8 CU: not searched, offset 0, BDOF off")
     for name, vector, interp in (("list 0", sb.refined0, sb.interp0), ("list 1", sb.refined1, sb.interp1)):
         print("\n%s refined vector (%d, %d): window offset (%d, %d) phase (%d, %d) alternative filter x %d y %d"
               % (name, vector[0], vector[1], interp.offset_x, interp.offset_y, interp.frac_x,
@@ -634,10 +741,11 @@ def print_subblock(sb):
         print("intermediate samples (stored less 8192 in the prediction buffer):")
         print(format_grid(interp.pred, 6))
         border = interp.border
-        print("border column -1: " + " ".join(str(v) for v in border[0:16]))
-        print("border column 16: " + " ".join(str(v) for v in border[16:32]))
-        print("border row -1:    " + " ".join(str(v) for v in border[32:48]))
-        print("border row 16:    " + " ".join(str(v) for v in border[48:64]))
+        parts = (("column -1", 0, height), ("column %d" % width, height, 2 * height),
+                 ("row -1", 2 * height, 2 * height + width),
+                 ("row %d" % height, 2 * height + width, 2 * height + 2 * width))
+        for label, start, end in parts:
+            print("border %-10s " % (label + ":") + " ".join(str(v) for v in border[start:end]))
     if sb.bdof:
         print("\nBDOF per 4x4 block (raster):")
         for position, flow in enumerate(sb.bdof.flows):
@@ -671,7 +779,8 @@ def ranges():
         for _, coef_y in filters:
             v_low, v_high = pass_range(coef_y, h_low, h_high)
             both = (min(both[0], v_low >> 6), max(both[1], v_high >> 6))
-    print("SAD of one offset: 0 to %d" % (64 * 2 * SAMPLE_MAX))
+    for width, height in SHAPES[:3]:
+        print("SAD of one offset, %dx%d: 0 to %d" % (width, height, width * height // 2 * SAMPLE_MAX))
     print("one pass (horizontal or vertical only): %d to %d" % horizontal)
     print("two passes: %d to %d" % both)
     print("integer position: 0 to %d" % (SAMPLE_MAX << 4))
@@ -708,12 +817,14 @@ def main():
     elif args.check:
         failed = 0
         for directory in case_folders(args.check):
+            errors = []
             try:
-                problems = check_case(directory)
+                problems, errors = check_case(directory)
             except (OSError, ValueError) as error:
                 problems = [str(error)]
             status = "FAIL" if problems else "PASS"
-            print("%s %s %s" % (status, directory, "; ".join(problems)))
+            note = "sticky error expected (%s)" % ", ".join(errors) if errors else ""
+            print("%s %s %s" % (status, directory, "; ".join(problems + ([note] if note else []))))
             failed += bool(problems)
         sys.exit(1 if failed else 0)
     elif args.ranges:
