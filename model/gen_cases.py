@@ -731,6 +731,322 @@ def case_workload_8x8():
     return case
 
 
+def case_shapes():
+    case = Case("shapes", 1104)
+    sides = (8, 16, 32, 64, 128)
+    sizes = [(width, height) for width in sides for height in sides]
+    sizes += [(8, 32), (8, 64), (8, 128), (16, 8), (8, 16), (8, 8), (8, 8), (8, 8)]
+    while len(sizes) < 40:
+        sizes.append((case.rng.choice(sides[:3]), case.rng.choice(sides[:3])))
+    case.rng.shuffle(sizes)
+    modes = ("textured", "textured", "textured", "same", "same", "noise", "flat")
+    for number, (width, height) in enumerate(sizes):
+        mode = case.rng.choice(modes)
+        near = number % 5 == 2
+        mv0 = (random_mv(case.rng, near), random_mv(case.rng))
+        mv1 = (random_mv(case.rng), random_mv(case.rng, near))
+        case.add_texture_cu(width, height, mode, case.rng.randint(0, 1), case.rng.randint(0, 1),
+                            case.rng.randint(0, 1), mv0, mv1)
+    return case
+
+
+def case_border_narrow():
+    case = Case("border_narrow", 1105)
+
+    def make_for(shape, axis, offset):
+        def make(rng):
+            shift = [rng.randint(-1, 1), rng.randint(-1, 1)]
+            shift[axis] = 2 * offset
+            window0, window1 = textured_pair(rng, shift[0], shift[1], rng.choice((14, 20, 28)), shape=shape)
+            frac0 = [rng.randint(0, 15), rng.randint(0, 15)]
+            frac1 = [rng.randint(0, 15), rng.randint(0, 15)]
+            frac0[axis] = rng.randint(8, 15)
+            frac1[axis] = rng.randint(8, 15)
+            fields = (with_frac(rng, *frac0), with_frac(rng, *frac1), 1, 1, rng.randint(0, 1))
+            return fields, window0, window1
+        return make
+
+    def accept_for(axis, offset):
+        def accept(sb):
+            integer = (sb.refine.int_x, sb.refine.int_y)[axis]
+            frac0 = (sb.interp0.frac_x, sb.interp0.frac_y)[axis]
+            frac1 = (sb.interp1.frac_x, sb.interp1.frac_y)[axis]
+            return integer == offset and frac0 >= 8 and frac1 >= 8 and sb.refine.bdof
+        return accept
+
+    for shape in ((16, 8), (8, 16)):
+        for axis in (0, 1):
+            for offset in (-2, -1, 1, 2):
+                for _ in range(2):
+                    case.add_subblock(search(case, make_for(shape, axis, offset), accept_for(axis, offset),
+                                             4000, "%dx%d axis %d offset %d" % (shape + (axis, offset))))
+
+    # 8x8 CUs at merge phases 8 to 15, enables set or clear
+    for _ in range(8):
+        window0, window1 = textured_pair(case.rng, 1, 1, 20, shape=(8, 8))
+        case.add_cu(8, 8, with_frac(case.rng, case.rng.randint(8, 15), case.rng.randint(8, 15)),
+                    with_frac(case.rng, case.rng.randint(8, 15), case.rng.randint(8, 15)),
+                    case.rng.randint(0, 1), case.rng.randint(0, 1), case.rng.randint(0, 1), [window0], [window1])
+    return case
+
+
+def exact_sad_shape(rng, raw_centre, shape):
+    """exact_sad_pair for any searched shape."""
+    width, height = shape
+    window0 = smooth_texture(rng, height + 11, width + 11, 2, 0, wm.SAMPLE_MAX, 0)
+    window1 = [list(row) for row in window0]
+    positions = [(5 + y, 5 + x) for y in range(0, height, 2) for x in range(width)]
+    rng.shuffle(positions)
+    add_difference(rng, window1, positions, raw_centre)
+    return window0, window1
+
+
+def two_level_shape(rng, shape):
+    width, height = shape
+    level = rng.choice((8, 16, 40))
+    base = [[level * rng.randint(0, 1) for _ in range(width + 11 + 2 * MARGIN)]
+            for _ in range(height + 11 + 2 * MARGIN)]
+    if rng.random() < 0.5:
+        base = [[row[x - x % 2] for x in range(len(row))] for row in base]
+    shift = (rng.randint(-3, 3), rng.randint(-3, 3))
+    window0 = shifted(base, height + 11, width + 11, 0, 0, rng, 0)
+    window1 = shifted(base, height + 11, width + 11, shift[0], shift[1], rng, 0)
+    for _ in range(rng.randint(0, 20)):
+        row, column = rng.randint(3, height + 7), rng.randint(3, width + 7)
+        window1[row][column] = level - window1[row][column]
+    return window0, window1
+
+
+def threshold_centre_pair(rng, raw_centre, shape):
+    """Integer vectors where offset (1, 0) costs 0 and the raw centre SAD is exact, so that a centre
+    cost right at the early exit threshold is searched and moves the offset.
+
+    List 1 is list 0 two columns on, which makes every difference of offset (1, 0) zero. The SAD rows
+    of list 0 are flat but for a few bumps: a bump of d in column k adds d to the centre terms of
+    columns k and k - 2 that lie inside the subblock.
+    """
+    width, height = shape
+    level = rng.randint(200, 800)
+    texture = smooth_texture(rng, height + 11, width + 13, 2, 0, wm.SAMPLE_MAX, 0)
+    for y in range(0, height, 2):
+        texture[5 + y] = [level] * (width + 13)
+    bumps = [(0, raw_centre & 1)] if raw_centre & 1 else []
+    bumps.append((5, raw_centre // 2))
+    for column, step in bumps:
+        texture[5 + rng.randrange(0, height, 2)][5 + column] += step
+    window0 = [row[:width + 11] for row in texture]
+    window1 = [row[2:] for row in texture]
+    return window0, window1
+
+
+def case_sadband_narrow():
+    case = Case("sadband_narrow", 1106)
+    for shape in ((16, 8), (8, 16)):
+        area = shape[0] * shape[1]
+
+        # weighted centre costs 126 to 129 and 254 to 257, around 128 and 256
+        for raw in (0, 168, 169, 170, 171, 338, 339, 340, 341, 342, 600):
+            window0, window1 = exact_sad_shape(case.rng, raw, shape)
+            command, sb = trial((with_frac(case.rng, 0, 0), with_frac(case.rng, 0, 0), 1, 1, 0),
+                                window0, window1)
+            if sb.refine.costs[12] != raw - (raw >> 2) or sb.refine.min_cost != sb.refine.costs[12]:
+                raise SystemExit("sadband_narrow: centre SAD %d did not come out exact" % raw)
+            case.add_subblock((command, window0, window1))
+
+        def make_for(shift, noise):
+            def make(rng):
+                window0, window1 = textured_pair(rng, shift[0], shift[1], rng.randint(*noise), shape=shape)
+                frac = (rng.randint(0, 15), rng.randint(0, 15))
+                fields = (with_frac(rng, *frac), with_frac(rng, *frac), 1, 1, 0)
+                return fields, window0, window1
+            return make
+
+        bands = (
+            ("below early exit", (0, 0), (2, 4),
+             lambda sb: sb.refine.early_exit and sb.refine.costs[12] > area // 2),
+            ("band off centre", (2, 0), (2, 6),
+             lambda sb: area <= sb.refine.min_cost < 2 * area and sb.refine.dx != 0),
+            ("band off centre", (0, -4), (2, 6),
+             lambda sb: area <= sb.refine.min_cost < 2 * area and sb.refine.dy != 0),
+            ("above both off centre", (-2, 2), (4, 8),
+             lambda sb: 2 * area <= sb.refine.min_cost < 3 * area and sb.refine.dx != 0),
+        )
+        for what, shift, noise, accept in bands:
+            case.add_subblock(search(case, make_for(shift, noise), accept, 4000,
+                                     "%dx%d %s" % (shape + (what,)), run=search_trial))
+
+        def make_two_level(rng):
+            window0, window1 = two_level_shape(rng, shape)
+            return (with_frac(rng, 0, 0), with_frac(rng, 0, 0), 1, 1, 0), window0, window1
+
+        def searched(sb):
+            return not sb.refine.early_exit
+
+        def tied(sb):
+            costs = sb.refine.costs
+            return searched(sb) and costs.count(sb.refine.min_cost) > 1 and costs[12] != sb.refine.min_cost
+
+        surfaces = (
+            ("offset -8 on x", lambda sb: searched(sb) and sb.refine.sub_x == -8),
+            ("offset 8 on x", lambda sb: searched(sb) and sb.refine.sub_x == 8),
+            ("offset -8 on y", lambda sb: searched(sb) and sb.refine.sub_y == -8),
+            ("offset 8 on y", lambda sb: searched(sb) and sb.refine.sub_y == 8),
+            ("inner offset on both axes", lambda sb: searched(sb) and 0 < abs(sb.refine.sub_x) < 8
+             and 0 < abs(sb.refine.sub_y) < 8),
+            ("tie between offsets", tied),
+        )
+        for what, accept in surfaces:
+            case.add_subblock(search(case, make_two_level, accept, 8000, "%dx%d %s" % (shape + (what,)),
+                                     run=search_trial))
+
+        # centre cost exactly at the early exit threshold, with a smaller cost at (1, 0)
+        for raw in (170, 171):
+            window0, window1 = threshold_centre_pair(case.rng, raw, shape)
+            command, sb = trial((with_frac(case.rng, 0, 0), with_frac(case.rng, 0, 0), 1, 1, 0),
+                                window0, window1)
+            if sb.refine.costs[12] not in (area, area + 1) or sb.refine.early_exit or not sb.refine.dx:
+                raise SystemExit("sadband_narrow: centre at the threshold did not come out for raw %d" % raw)
+            case.add_subblock((command, window0, window1))
+
+    # the same for 16x16, whose release 1.0 case has its threshold centres at the minimum
+    for raw in (341, 342):
+        window0, window1 = threshold_centre_pair(case.rng, raw, (16, 16))
+        command, sb = trial((with_frac(case.rng, 0, 0), with_frac(case.rng, 0, 0), 1, 1, 0), window0, window1)
+        if sb.refine.costs[12] not in (256, 257) or sb.refine.early_exit or not sb.refine.dx:
+            raise SystemExit("sadband_narrow: 16x16 centre at the threshold did not come out for raw %d" % raw)
+        case.add_subblock((command, window0, window1))
+    return case
+
+
+def case_shape_error():
+    case = Case("shape_error", 1107)
+
+    def pair(shape):
+        return textured_pair(case.rng, case.rng.randint(-3, 3), case.rng.randint(-3, 3), 10, shape=shape)
+
+    def vectors():
+        return (random_mv(case.rng), random_mv(case.rng)), (random_mv(case.rng), random_mv(case.rng))
+
+    def add(width, height, shape0=None, shape1=None, width_code=0, height_code=0):
+        own = subblock_shape(width, height)
+        count = (width // own[0]) * (height // own[1])
+        pairs0 = [pair(shape0 or own) for _ in range(count)]
+        pairs1 = [pair(shape1 or own) for _ in range(count)]
+        mv0, mv1 = vectors()
+        case.add_cu(width, height, mv0, mv1, 1, 1, 0, [p[0] for p in pairs0], [p[1] for p in pairs1],
+                    width_code, height_code, other_shape=bool(shape0 or shape1))
+
+    add(16, 16)
+
+    # size bits beside a non-zero size code: the bits give the size, and the error is set
+    add(8, 32, width_code=1, height_code=1)
+    add(32, 8, width_code=1, height_code=2)
+    add(8, 8, width_code=3, height_code=1)
+
+    # window shape flags that differ from the command: list 0 only, then both lists
+    add(16, 16, shape0=(16, 8))
+    add(16, 8, shape0=(16, 16), shape1=(16, 16))
+    add(8, 16, shape0=(8, 8), shape1=(16, 16))
+
+    # every later subblock is checked
+    for width, height in ((16, 16), (16, 8), (8, 16), (8, 8), (32, 16), (8, 32), (16, 16)):
+        add(width, height)
+    return case
+
+
+def case_slot_reuse():
+    """Subblocks at stream positions n and n + 2 share a prediction slot. Each group of four puts
+    two 16x16 subblocks of bright pictures ahead of two narrow ones of full-range pictures."""
+    case = Case("slot_reuse", 1108)
+
+    def bright(rng):
+        size = 27 + 2 * MARGIN
+        base = smooth_texture(rng, size, size, 4, 600, wm.SAMPLE_MAX, 2)
+        return (shifted(base, 27, 27, 0, 0, rng, 0), shifted(base, 27, 27, rng.randint(-3, 3), 1, rng, 10))
+
+    def refined_narrow(shape):
+        def make(rng):
+            window0, window1 = textured_pair(rng, rng.randint(-3, 3), rng.randint(-3, 3), rng.choice((8, 16)),
+                                             shape=shape)
+            fields = (with_frac(rng, rng.randint(0, 15), rng.randint(0, 15)),
+                      with_frac(rng, rng.randint(0, 15), rng.randint(0, 15)), 1, 1, 0)
+            return fields, window0, window1
+
+        def accept(sb):
+            return (sb.refine.dx or sb.refine.dy) and sb.refine.bdof and sb.refine.dx % 16 and sb.refine.dy % 16
+        return search(case, make, accept, 4000, "refined %dx%d with BDOF" % shape, run=search_trial)
+
+    def refined_cu(width, height):
+        # every subblock of the CU refined with BDOF on
+        for _ in range(400):
+            texture0, texture1 = textures_for(case.rng, height, width, "textured")
+            mv0 = (random_mv(case.rng), random_mv(case.rng))
+            mv1 = (random_mv(case.rng), random_mv(case.rng))
+            command = wm.Command(wm.pack_command(mv0, mv1, width, height, 1, 1, 0, 0))
+            windows0 = cut_windows(texture0, width, height)
+            windows1 = cut_windows(texture1, width, height)
+            results = [search_trial((mv0, mv1, 1, 1, 0), w0, w1)[1] for w0, w1 in zip(windows0, windows1)]
+            if all((sb.refine.dx or sb.refine.dy) and sb.refine.bdof for sb in results):
+                case.add_cu(width, height, mv0, mv1, 1, 1, 0, windows0, windows1)
+                return command
+        raise SystemExit("slot_reuse: no refined %dx%d CU" % (width, height))
+
+    def plain():
+        window0, window1 = textured_pair(case.rng, 1, -1, 20, shape=(8, 8))
+        case.add_cu(8, 8, with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                    with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                    1, 1, 0, [window0], [window1])
+
+    def large():
+        window0, window1 = bright(case.rng)
+        case.add_cu(16, 16, with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                    with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                    1, 1, case.rng.randint(0, 1), [window0], [window1])
+
+    narrow = {
+        "16x8": lambda: case.add_subblock(refined_narrow((16, 8))),
+        "8x16": lambda: case.add_subblock(refined_narrow((8, 16))),
+        "8x8": plain,
+        "32x8": lambda: refined_cu(32, 8),
+        "8x32": lambda: refined_cu(8, 32),
+    }
+    groups = (("16x8", "8x16"), ("8x16", "16x8"), ("8x8", "8x8"), ("16x8", "8x8"), ("8x8", "8x16"),
+              ("32x8",), ("8x32",), ("16x8", "16x8"), ("8x16", "8x16"))
+    for group in groups:
+        large()
+        large()
+        for name in group:
+            narrow[name]()
+    return case
+
+
+def case_small_after_refined():
+    case = Case("small_after_refined", 1109)
+
+    def make_for(shape):
+        def make(rng):
+            window0, window1 = textured_pair(rng, rng.choice((2, 3)), rng.choice((-2, -1, 0)),
+                                             rng.choice((4, 10, 20)), shape=shape)
+            frac = (rng.randint(0, 15), rng.randint(0, 15))
+            return (with_frac(rng, *frac), with_frac(rng, *frac), 1, 1, 0), window0, window1
+        return make
+
+    def aimed(sb):
+        return (sb.refine.dx, sb.refine.dy) == (17, -5) and sb.refine.bdof
+
+    for shape in ((16, 8), (8, 16), (16, 16)):
+        case.add_subblock(search(case, make_for(shape), aimed, 20000, "%dx%d offset (17, -5)" % shape,
+                                 run=search_trial))
+        for _ in range(12):
+            window0, window1 = textured_pair(case.rng, case.rng.randint(-2, 2), case.rng.randint(-2, 2), 10,
+                                             shape=(8, 8))
+            case.add_cu(8, 8, with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                        with_frac(case.rng, case.rng.randint(0, 15), case.rng.randint(0, 15)),
+                        case.rng.randint(0, 1), case.rng.randint(0, 1), case.rng.randint(0, 1),
+                        [window0], [window1])
+    return case
+
+
 # Writing
 
 def write_hex(path, values, digits):
@@ -774,6 +1090,12 @@ CASES = {
     "workload_16x8": case_workload_16x8,
     "workload_8x16": case_workload_8x16,
     "workload_8x8": case_workload_8x8,
+    "shapes": case_shapes,
+    "border_narrow": case_border_narrow,
+    "sadband_narrow": case_sadband_narrow,
+    "shape_error": case_shape_error,
+    "slot_reuse": case_slot_reuse,
+    "small_after_refined": case_small_after_refined,
 }
 
 
@@ -785,7 +1107,7 @@ def summary(name, result):
     moved = sum(1 for sb in subblocks if sb.refine.dx or sb.refine.dy)
     edge = sum(1 for sb in subblocks if abs(sb.refine.int_x) == 2 or abs(sb.refine.int_y) == 2)
     clamped = sum(1 for sb in subblocks for i in (sb.interp0, sb.interp1) if abs(i.offset_x) == 2 or abs(i.offset_y) == 2)
-    print("%-13s %4d subblocks: %3d with DMVR, %3d early exit, %3d moved, %3d on the search edge, "
+    print("%-19s %4d subblocks: %3d with DMVR, %3d early exit, %3d moved, %3d on the search edge, "
           "%3d with BDOF, %3d list reads at window offset 2, %d skipped"
           % (name, len(subblocks), refined, early, moved, edge, bdof, clamped, len(result.skip)))
 
