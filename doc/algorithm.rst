@@ -1,14 +1,16 @@
 Algorithm
 =========
 
-For every 16x16 subblock the block reproduces, bit for bit, what an H.266
+For every subblock the block reproduces, bit for bit, what an H.266
 decoder computes for 10-bit luma with equal bi-prediction weights. It
 searches the 25 integer offsets around the merge vectors with bilinear
 samples, refines the best one to 1/16 sample with a parametric error
 surface, interpolates both lists with the 8-tap filter at the refined
 vectors, applies bi-directional optical flow (BDOF) and averages the two
 lists. This page restates those processes in the block's own coordinates,
-with every shift, rounding and threshold that verification needs.
+with every shift, rounding and threshold that verification needs. They are
+written for the 16x16 subblock. CUs with a side of 8 use smaller subblocks,
+and the rules that change for them are given under Subblock shapes.
 
 The processes are those of ITU-T H.266 | ISO/IEC 23090-3, Versatile video
 coding, clause 8.5.3 (decoder-side motion vector refinement process),
@@ -38,7 +40,7 @@ by stage, with the same intermediate forms as the hardware.
 Coordinates
 -----------
 
-The reference cache sends one 27x27 window per list and subblock. Its
+The reference cache sends one 27x27 window per list and 16x16 subblock. Its
 origin is 5 samples above and left of the subblock's top-left sample at
 the merge vector's integer position, ``floor(mv / 16)``. In this page
 ``W[r][c]`` is the window sample in row ``r`` and column ``c``, and
@@ -53,8 +55,8 @@ infinity. ``Clip3(a, b, v)`` limits ``v`` to the range ``a`` to ``b``.
 Refinement search
 -----------------
 
-The search runs for every subblock, but its result is used only when the
-command's DMVR enable is set.
+The search runs for every subblock except an 8x8 CU, but its result is
+used only when the command's DMVR enable is set.
 
 Bilinear samples
 ~~~~~~~~~~~~~~~~
@@ -369,6 +371,111 @@ with ``b = 0`` when BDOF is off for the subblock. For example,
 intermediates of 33,247 and -16,880 average to
 ``(33247 - 16880 + 16) >> 5 = 511``.
 
+Subblock shapes
+---------------
+
+A CU of width W and height H is split into subblocks of ``sbW = min(W, 16)``
+by ``sbH = min(H, 16)`` samples. Besides 16x16 this gives 16x8 subblocks
+(CUs 16x8 to 128x8), 8x16 subblocks (CUs 8x16 to 8x128) and the 8x8 CU,
+which is one subblock. The standard allows DMVR and BDOF on a CU with both
+sides at least 8 and at least 128 samples, so 16x8 and 8x16 subblocks are
+searched and take BDOF exactly as a 16x16 subblock does, and an 8x8 CU
+takes neither.
+
+=============  ==========  ===============  ================  ===============
+Subblock       Window      SAD differences  Early exit below  BDOF off below
+=============  ==========  ===============  ================  ===============
+16x16          27x27       128              256               512
+16x8           27x19       64               128               256
+8x16           19x27       64               128               256
+8x8 CU         19x19       not searched
+=============  ==========  ===============  ================  ===============
+
+The processes above keep their form. Only the sizes, the clamp and the
+thresholds below depend on the shape, and every other rule (weights,
+rounding, tie order, error surface, vector clip, 8-tap filter, BDOF sums
+and average) is the same for every shape.
+
+Windows
+~~~~~~~
+
+The window is ``sbW + 11`` samples wide and ``sbH + 11`` tall, with its
+origin 5 samples above and left of the subblock at the merge vector's
+integer position as before, so subblock sample ``(x, y)`` is still
+``W[5 + y][5 + x]``. The packing into words and the flags that give a
+window's shape are in the Interface document, under Window streams.
+
+SAD rows and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bilinear block covers ``x`` from -2 to ``sbW + 1`` and ``y`` from -2 to
+``sbH + 1``, which reads window rows 3 to ``sbH + 7`` and columns 3 to
+``sbW + 7``. The SAD sums subblock rows 0, 2 to ``sbH - 2`` and columns 0
+to ``sbW - 1``, which is ``sbW x sbH / 2`` differences (at most 65,472 for
+16x8 and 8x16).
+
+The search exits early when ``cost[12]`` is below ``sbW x sbH``, and BDOF
+is turned off when the minimum cost is below ``2 x sbW x sbH``. For 16x8
+and 8x16 a raw centre SAD of 169 gives a weighted cost of 127 and exits
+early, while 170 gives 128 and is searched.
+
+Padding clamp
+~~~~~~~~~~~~~
+
+Every interpolation and border read clamps its column to 2 to ``sbW + 8``
+and its row to 2 to ``sbH + 8``:
+
+::
+
+   pad_x(i) = Clip3(2, sbW + 8, i)
+   pad_y(i) = Clip3(2, sbH + 8, i)
+
+On a side of 8 the window's rows or columns 0, 1, 17 and 18 are never
+read.
+
+Border samples
+~~~~~~~~~~~~~~
+
+The border samples are columns -1 and ``sbW`` for rows 0 to ``sbH - 1`` and
+rows -1 and ``sbH`` for columns 0 to ``sbW - 1``, which is
+``2 x (sbW + sbH)`` per list (48 for 16x8 and 8x16). They are taken with
+the same nearest-integer rule:
+
+::
+
+   column -1,  row y:     W[pad_y(by + y)][pad_x(bx - 1)] << 4
+   column sbW, row y:     W[pad_y(by + y)][pad_x(bx + sbW)] << 4
+   row -1,  column x:     W[pad_y(by - 1)][pad_x(bx + x)] << 4
+   row sbH, column x:     W[pad_y(by + sbH)][pad_x(bx + x)] << 4
+
+BDOF edges and clamps
+~~~~~~~~~~~~~~~~~~~~~
+
+Gradients are formed for ``x`` from 0 to ``sbW - 1`` and ``y`` from 0 to
+``sbH - 1``, and their neighbours at -1, ``sbW`` and ``sbH`` are the
+border samples. A 16x8 or 8x16 subblock has eight 4x4 blocks, and a
+position of a 6x6 window outside the subblock takes the nearest one
+inside, ``(Clip3(0, sbW - 1, x), Clip3(0, sbH - 1, y))``.
+
+Note that the prediction buffer slot of a 16x8 subblock can still hold
+rows 8 to 15 of an earlier 16x16 subblock. Row 8 of a 16x8 subblock is its
+border row, so it must come from the window and never from the buffer.
+
+8x8 CU
+~~~~~~
+
+An 8x8 CU is not searched and takes no BDOF, whatever its DMVR and BDOF
+enables say. Both lists are interpolated at their merge vectors with the
+8-tap filter (the half-sample filter index applies), and the output is the
+plain average
+
+::
+
+   out = Clip3(0, 1023, (P0 + P1 + 16) >> 5)
+
+Its ``mv_data`` beat has ``refined = 0`` and ``dx = dy = 0``. The border
+samples are not needed.
+
 Value ranges
 ------------
 
@@ -441,6 +548,13 @@ be read two ways. The model and the test cases follow the choice given here.
 * A subblock with a short window is left out of the expected beats and
   listed in ``skip.hex``. Its samples depend on stale buffer contents,
   which the model does not follow across a reset.
+* A subblock whose window shape flags differ from its command's shape on
+  either list is treated the same way. The model frames that window by its
+  own flags, as the writer does, and processes the subblock with the
+  command's shape.
+* A command that sets a size bit beside a non-zero size code takes the
+  size of the bit, so its subblocks are checked. The model reports that
+  the sticky error is expected for such a stream.
 
 Checking the model
 ------------------
@@ -448,14 +562,17 @@ Checking the model
 ``model/crosscheck.py`` recomputes every case with a second
 implementation written apart from the model. It works on flat buffers,
 holds the intermediates less 8192 from the first pass on as VVdeC does,
-reads a padded 27x27 copy of the 23x23 block for refined subblocks, uses
-the closed-form quotient instead of the three-step division and follows
-VVdeC's order of BDOF steps. It also shows that the model's beats do not
-change when the outer ring of every window is overwritten. Both
+reads a padded copy of the ``(sbW + 7) x (sbH + 7)`` block for refined
+subblocks, uses the closed-form quotient instead of the three-step
+division and follows VVdeC's order of BDOF steps. It also shows that the
+model's beats do not change when the outer ring of every window is
+overwritten, and that every ring sample of every complete window in the
+case files differs from the padded sample it would replace. Both
 implementations rest on the same reading of the standard, so this check
 finds coding faults in either one, not a misreading of the standard.
 
 ``python3 model/weaver_model.py --trace tests/cases/NAME --sb N`` prints
 the bilinear blocks, the 25 costs, the refinement result, the
 intermediate and border samples of both lists, the BDOF sums and offsets
-per 4x4 block and the output samples of subblock ``N``.
+per 4x4 block and the output samples of subblock ``N``. For an 8x8 CU it
+skips the search part.
