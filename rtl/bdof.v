@@ -1,17 +1,19 @@
-// BDOF of one 16x16 subblock at a time.
-// We sweep the subblock in two groups of eight columns, one buffer word (four
-// rows) per column and step. A first pass over a group builds the 6x6 sums and
-// the flow (vx, vy) of its eight 4x4 blocks, and a second pass reads the group
-// again and hands bipred_out columns of four sums (list 0 plus list 1 plus the
-// offset). Step q works on rows 4q-1 to 4q+2, so only two rows per column are
-// carried from one step to the next, and a fifth step without reads finishes
-// row 15.
+// BDOF of one subblock at a time, 16 or 8 samples on each side.
+// We sweep the subblock in groups of eight columns (two, or one for a width
+// of 8), one buffer word (four rows) per column and step. A first pass over a
+// group builds the 6x6 sums and the flow (vx, vy) of its 4x4 blocks, and a
+// second pass reads the group again and hands bipred_out columns of four sums
+// (list 0 plus list 1 plus the offset). Step q works on rows 4q-1 to 4q+2, so
+// only two rows per column are carried from one step to the next, and a final
+// step without reads finishes row sbH - 1.
 module bdof (
   input              clk,
   input              rst_n,
   input              scan_en,
 
   input              start,
+  input              w8,
+  input              h8,
   input              slot,
   input              bdof_en,
   input      [13:0]  tag,
@@ -32,6 +34,7 @@ module bdof (
   output reg [71:0]  o_sum,
   output reg [3:0]   o_column,
   output reg [2:0]   o_step,
+  output reg         o_final,
   output     [13:0]  o_tag,
   output reg         o_last
 );
@@ -46,9 +49,13 @@ module bdof (
   localparam CTX_PARITY = 11;
   localparam CTX_LAST = 12;
   localparam CTX_SLOT = 13;
-  localparam CW = 14;
+  localparam CTX_NARROW = 14;
+  localparam CTX_FINAL = 15;
+  localparam CTX_SHALLOW = 16;
+  localparam CW = 17;
 
-  // column of a position: group 0 covers -1 to 9, group 1 covers 6 to 16
+  // Column of a position: group 0 covers -1 to 9, group 1 covers 6 to 16.
+  // A narrow job stops group 0 at column 8.
   function automatic [4:0] column_of;
     input [CW-1:0] ctx;
     begin
@@ -60,13 +67,18 @@ module bdof (
     end
   endfunction
 
-  // buffer read for a context, {enable, address}
-  function automatic [7:0] read_of;
+  // Buffer read for a context, {enable, shape, address}. Columns -1 and sbW
+  // come from the border registers, never from the buffer, whose words right
+  // of a narrow subblock may be an older subblock's.
+  function automatic [9:0] read_of;
     input [CW-1:0] ctx;
     reg [4:0] column;
+    reg       edge_column;
     begin
       column = column_of(ctx);
-      read_of = {ctx[CTX_VALID] && !ctx[CTX_STEP + 2] && !column[4],
+      edge_column = column[4] || (ctx[CTX_NARROW] && column[3]);
+      read_of = {ctx[CTX_VALID] && !ctx[CTX_FINAL] && !edge_column,
+                 ctx[CTX_SHALLOW], ctx[CTX_NARROW],
                  ctx[CTX_SLOT], column[3:0], ctx[CTX_STEP +: 2]};
     end
   endfunction
@@ -108,6 +120,8 @@ module bdof (
   reg        pending_slot;
   reg        pending_enable;
   reg        pending_parity;
+  reg        pending_narrow;
+  reg        pending_shallow;
   reg        job_parity;
   reg [13:0] tag_even;
   reg [13:0] tag_odd;
@@ -162,6 +176,8 @@ module bdof (
       pending_slot <= 1'b0;
       pending_enable <= 1'b0;
       pending_parity <= 1'b0;
+      pending_narrow <= 1'b0;
+      pending_shallow <= 1'b0;
       job_parity <= 1'b0;
       tag_even <= 14'd0;
       tag_odd <= 14'd0;
@@ -172,6 +188,8 @@ module bdof (
         pending_slot <= slot;
         pending_enable <= bdof_en;
         pending_parity <= job_parity;
+        pending_narrow <= w8;
+        pending_shallow <= h8;
         job_parity <= !job_parity;
         border_slot <= slot;
         if (job_parity) begin
@@ -185,7 +203,9 @@ module bdof (
     end
   end
 
-  // slot generator, pass 0 sums and pass 1 output, group 0 then group 1
+  // Slot generator, pass 0 sums and pass 1 output, group 0 then group 1. A
+  // step has 11 positions, or 10 for a narrow job, and a job of height 8
+  // ends at step 2.
   reg       generator_pass;
   reg       generator_group;
   reg [2:0] generator_step;
@@ -193,11 +213,18 @@ module bdof (
   reg       generator_enable;
   reg       generator_parity;
   reg       generator_slot;
+  reg       generator_narrow;
+  reg       generator_shallow;
+  reg [2:0] generator_last_step;
+  reg [3:0] generator_last_position;
+  reg       generator_final;
 
-  wire generator_last = generator_pass && generator_group && generator_step == 3'd4 &&
-                        generator_position == 4'd10;
+  wire generator_end = generator_position == generator_last_position;
+  wire generator_last = generator_pass && (generator_group || generator_narrow) && generator_final &&
+                        generator_end;
 
-  wire [CW-1:0] generator_ctx = {generator_slot, generator_last, generator_parity,
+  wire [CW-1:0] generator_ctx = {generator_shallow, generator_final, generator_narrow,
+                                 generator_slot, generator_last, generator_parity,
                                  generator_enable, generator_position, generator_step,
                                  generator_group, generator_pass, generator_active};
 
@@ -211,6 +238,11 @@ module bdof (
       generator_enable <= 1'b0;
       generator_parity <= 1'b0;
       generator_slot <= 1'b0;
+      generator_narrow <= 1'b0;
+      generator_shallow <= 1'b0;
+      generator_last_step <= 3'd4;
+      generator_last_position <= 4'd10;
+      generator_final <= 1'b0;
     end else if (!generator_active) begin
       if (pending) begin
         generator_active <= 1'b1;
@@ -221,18 +253,24 @@ module bdof (
         generator_enable <= pending_enable;
         generator_parity <= pending_parity;
         generator_slot <= pending_slot;
+        generator_narrow <= pending_narrow;
+        generator_shallow <= pending_shallow;
+        generator_last_step <= pending_shallow ? 3'd2 : 3'd4;
+        generator_last_position <= pending_narrow ? 4'd9 : 4'd10;
       end
-    end else if (generator_position != 4'd10) begin
+    end else if (!generator_end) begin
       generator_position <= generator_position + 4'd1;
-    end else if (generator_step != 3'd4) begin
+    end else if (!generator_final) begin
       generator_position <= 4'd0;
       generator_step <= generator_step + 3'd1;
+      generator_final <= generator_step + 3'd1 == generator_last_step;
     end else begin
       generator_position <= 4'd0;
       generator_step <= 3'd0;
+      generator_final <= 1'b0;
       if (!generator_pass) begin
         generator_pass <= 1'b1;
-      end else if (!generator_group) begin
+      end else if (!generator_group && !generator_narrow) begin
         generator_group <= 1'b1;
         generator_pass <= !generator_enable;
       end else begin
@@ -257,11 +295,11 @@ module bdof (
   end
 
   // read port and stall replay
-  reg [7:0] read_next;
+  reg [9:0] read_next;
   reg [2:0] hold_next;
 
   always @(*) begin
-    read_next = 8'd0;
+    read_next = 10'd0;
     hold_next = hold_state;
     case (hold_state)
       HOLD_RUN: begin
@@ -302,25 +340,32 @@ module bdof (
     endcase
   end
 
+  reg [1:0] read_shape;
+
   always @(posedge clk) begin
     if (!rst_n_q) begin
       hold_state <= HOLD_RUN;
       pr_en <= 1'b0;
       pr_addr <= 7'd0;
+      read_shape <= 2'd0;
       free <= 1'b0;
     end else begin
       hold_state <= hold_next;
-      pr_en <= read_next[7];
+      pr_en <= read_next[9];
       pr_addr <= read_next[6:0];
+      read_shape <= read_next[8:7];
       free <= advance && flight3_ctx[CTX_VALID] && flight3_ctx[CTX_LAST];
     end
   end
 
-  // capture of buffer words and border samples
+  // Capture of buffer words and border samples. The edge at position 0 is
+  // column -1 and the one at the last position column sbW, so position bit 3
+  // picks the right column entries.
   wire [4:0] flight3_column = column_of(flight3_ctx);
-  wire       flight3_edge = flight3_column[4];
-  wire [5:0] edge_entry = {1'b0, flight3_ctx[CTX_GROUP], flight3_ctx[CTX_STEP +: 2], 2'd0};
-  wire [5:0] row_entry = {1'b1, flight3_ctx[CTX_STEP + 2], flight3_column[3:0]};
+  wire       flight3_edge = flight3_column[4] || (flight3_ctx[CTX_NARROW] && flight3_column[3]);
+  wire       flight3_right = flight3_ctx[CTX_POSITION + 3];
+  wire [5:0] edge_entry = {1'b0, flight3_right, flight3_ctx[CTX_STEP +: 2], 2'd0};
+  wire [5:0] row_entry = {1'b1, flight3_ctx[CTX_FINAL], flight3_column[3:0]};
 
   wire [63:0] edge_word0 = border_data0[{edge_entry, 4'd0} +: 64];
   wire [63:0] edge_word1 = border_data1[{edge_entry, 4'd0} +: 64];
@@ -405,7 +450,9 @@ module bdof (
   reg signed [10:0] center_row;
   reg signed [10:0] left_pair[0:2];
 
-  // history entry: pair of row 4q+2, pair of row 4q+3, level of row 4q+3
+  // History entry: pair of row 4q+2, pair of row 4q+3, level of row 4q+3.
+  // Entry 10 holds the same column one step back. A narrow job has ten
+  // positions a step, so its entries skip entry 1.
   reg [38:0]        history[0:10];
   reg signed [10:0] history_left;
 
@@ -435,7 +482,9 @@ module bdof (
         left_pair[k] <= center_pair[k];
       end
       history[0] <= {center_pair[2], center_pair[3], center_level[3]};
-      for (k = 1; k < 11; k = k + 1) begin
+      history[1] <= history[0];
+      history[2] <= center_ctx[CTX_NARROW] ? history[0] : history[1];
+      for (k = 3; k < 11; k = k + 1) begin
         history[k] <= history[k-1];
       end
       history_left <= history[10][27:17];
@@ -448,6 +497,7 @@ module bdof (
   wire signed [16:0] carried_level3 = history[10][16:0];
   wire signed [10:0] right_carried = history[9][27:17];
   wire        [2:0]  center_step = center_ctx[CTX_STEP +: 3];
+  wire               center_final = center_ctx[CTX_FINAL];
 
   reg signed [11:0] lane_horizontal[0:3];
   reg signed [11:0] lane_vertical[0:3];
@@ -465,7 +515,7 @@ module bdof (
       lane_ctx <= center_ctx;
 
       lane_horizontal[0] <= right_carried - history_left;
-      if (center_step == 3'd4) begin
+      if (center_final) begin
         lane_vertical[0] <= center_row - carried_pair2;
       end else begin
         lane_vertical[0] <= center_pair[0] - carried_pair2;
@@ -494,6 +544,8 @@ module bdof (
   wire [2:0] lane_step = lane_ctx[CTX_STEP +: 3];
   wire [3:0] lane_position = lane_ctx[CTX_POSITION +: 4];
   wire       lane_group = lane_ctx[CTX_GROUP];
+  wire       lane_final = lane_ctx[CTX_FINAL];
+  wire       lane_narrow = lane_ctx[CTX_NARROW];
 
   reg        [1:0]  source;
   reg signed [10:0] row_h[0:3];
@@ -509,12 +561,12 @@ module bdof (
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      // rows outside the subblock repeat rows 0 and 15
+      // rows outside the subblock repeat rows 0 and sbH - 1
       source = k[1:0];
       if (k == 0 && lane_step == 3'd0) begin
         source = 2'd1;
       end
-      if (k == 1 && lane_step == 3'd4) begin
+      if (k == 1 && lane_final) begin
         source = 2'd0;
       end
       row_h[k] = lane_horizontal[source][11:1];
@@ -544,8 +596,9 @@ module bdof (
     end
   end
 
-  // column -1 repeats column 0 and column 16 repeats column 15
-  wire lane_double = lane_group ? lane_position == 4'd9 : lane_position == 4'd1;
+  // column -1 repeats column 0 and column sbW repeats column sbW - 1
+  wire lane_double = lane_group ? lane_position == 4'd9 :
+                     lane_position == 4'd1 || (lane_narrow && lane_position == 4'd8);
 
   // Rows 4q-1 and 4q also belong to the block row above, so we keep their sum
   // apart. The narrower fields of the term register hold it exactly.
@@ -594,15 +647,54 @@ module bdof (
     end
   end
 
+  // Block controls of the sums pass, index {set, right block}. They are
+  // decoded from the lane context and registered with the term, so that the
+  // accumulators see only flops on their selects.
+  wire lane_sums = lane_ctx[CTX_VALID] && !lane_ctx[CTX_PASS];
+  wire lane_left = lane_position >= 4'd1 && (lane_group ? lane_position <= 4'd6 : lane_position <= 4'd5);
+  wire lane_right = lane_position <= (lane_narrow ? 4'd8 : 4'd9) &&
+                    (lane_group ? lane_position >= 4'd5 : lane_position >= 4'd4);
+  wire lane_first_left = lane_position == 4'd1;
+  wire lane_first_right = lane_group ? lane_position == 4'd5 : lane_position == 4'd4;
+
+  reg [3:0] load_next;
+  reg [3:0] add_next;
+  reg [3:0] upper_next;
+  reg       in_block;
+  reg       first_column;
+  reg       current;
+  integer   b;
+
+  // rows 4q-1 to 4q+2 go to block row q, rows 4q-1 and 4q also to q-1
+  always @(*) begin
+    for (b = 0; b < 4; b = b + 1) begin
+      in_block = (b % 2 == 1) ? lane_right : lane_left;
+      first_column = (b % 2 == 1) ? lane_first_right : lane_first_left;
+      current = (b / 2 == 1) == lane_step[0];
+      load_next[b] = lane_sums && in_block && current && !lane_final && first_column;
+      add_next[b] = lane_sums && in_block && current && !lane_final && !first_column;
+      upper_next[b] = lane_sums && in_block && !current && lane_step != 3'd0;
+    end
+  end
+
   // term register, shared by the two passes
   reg [138:0] term;
+  reg [3:0]   block_load;
+  reg [3:0]   block_add;
+  reg [3:0]   block_upper;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
       term_ctx <= {CW{1'b0}};
       term <= 139'd0;
+      block_load <= 4'd0;
+      block_add <= 4'd0;
+      block_upper <= 4'd0;
     end else begin
       term_ctx <= lane_ctx;
+      block_load <= load_next;
+      block_add <= add_next;
+      block_upper <= upper_next;
       if (lane_ctx[CTX_PASS]) begin
         term <= {3'd0, part_y[3], part_y[2], part_y[1], part_y[0],
                  part_x[3], part_x[2], part_x[1], part_x[0]};
@@ -636,22 +728,15 @@ module bdof (
   wire [2:0] term_step = term_ctx[CTX_STEP +: 3];
   wire [3:0] term_position = term_ctx[CTX_POSITION +: 4];
   wire       term_group = term_ctx[CTX_GROUP];
+  wire       term_final = term_ctx[CTX_FINAL];
+  wire       term_narrow = term_ctx[CTX_NARROW];
   wire       term_sums = term_ctx[CTX_VALID] && !term_ctx[CTX_PASS];
-  wire       in_left = term_position >= 4'd1 && (term_group ? term_position <= 4'd6 : term_position <= 4'd5);
-  wire       in_right = term_position <= 4'd9 && (term_group ? term_position >= 4'd5 : term_position >= 4'd4);
-  wire       first_left = term_position == 4'd1;
-  wire       first_right = term_group ? term_position == 4'd5 : term_position == 4'd4;
   wire       current_set = term_step[0];
 
   genvar block;
 
   generate
     for (block = 0; block < 4; block = block + 1) begin : g_block
-      wire in_block = block % 2 == 1 ? in_right : in_left;
-      wire first = block % 2 == 1 ? first_right : first_left;
-      wire current = (block / 2 == 1) == current_set;
-
-      // rows 4q-1 to 4q+2 go to block row q, rows 4q-1 and 4q also to q-1
       always @(posedge gclk) begin
         if (!rst_n_q) begin
           sum_gx2[block] <= 15'd0;
@@ -659,21 +744,19 @@ module bdof (
           sum_gxdi[block] <= 18'sd0;
           sum_gydi[block] <= 18'sd0;
           sum_gxgy[block] <= 16'sd0;
-        end else if (term_sums && in_block && current && term_step != 3'd4) begin
-          if (first) begin
-            sum_gx2[block] <= all_gx2;
-            sum_gy2[block] <= all_gy2;
-            sum_gxdi[block] <= all_gxdi;
-            sum_gydi[block] <= all_gydi;
-            sum_gxgy[block] <= all_gxgy;
-          end else begin
-            sum_gx2[block] <= sum_gx2[block] + all_gx2;
-            sum_gy2[block] <= sum_gy2[block] + all_gy2;
-            sum_gxdi[block] <= sum_gxdi[block] + all_gxdi;
-            sum_gydi[block] <= sum_gydi[block] + all_gydi;
-            sum_gxgy[block] <= sum_gxgy[block] + all_gxgy;
-          end
-        end else if (term_sums && in_block && !current && term_step != 3'd0) begin
+        end else if (block_load[block]) begin
+          sum_gx2[block] <= all_gx2;
+          sum_gy2[block] <= all_gy2;
+          sum_gxdi[block] <= all_gxdi;
+          sum_gydi[block] <= all_gydi;
+          sum_gxgy[block] <= all_gxgy;
+        end else if (block_add[block]) begin
+          sum_gx2[block] <= sum_gx2[block] + all_gx2;
+          sum_gy2[block] <= sum_gy2[block] + all_gy2;
+          sum_gxdi[block] <= sum_gxdi[block] + all_gxdi;
+          sum_gydi[block] <= sum_gydi[block] + all_gydi;
+          sum_gxgy[block] <= sum_gxgy[block] + all_gxgy;
+        end else if (block_upper[block]) begin
           sum_gx2[block] <= sum_gx2[block] + upper_gx2;
           sum_gy2[block] <= sum_gy2[block] + upper_gy2;
           sum_gxdi[block] <= sum_gxdi[block] + upper_gxdi;
@@ -686,7 +769,7 @@ module bdof (
 
   // flow derivation, one block at a time, after its last column
   wire take_left = term_sums && term_step != 3'd0 && term_position == (term_group ? 4'd7 : 4'd6);
-  wire take_right = term_sums && term_step != 3'd0 && term_position == 4'd10;
+  wire take_right = term_sums && term_step != 3'd0 && term_position == (term_narrow ? 4'd9 : 4'd10);
   wire [1:0] take_index = {!current_set, take_right};
 
   reg        [1:0]  flow1_row;
@@ -815,24 +898,29 @@ module bdof (
                            (term_group ? term_position >= 4'd2 && term_position <= 4'd9
                                        : term_position >= 4'd1 && term_position <= 4'd8);
   reg        out_parity;
+  reg [1:0]  out_shape;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
       out_valid <= 1'b0;
       out_parity <= 1'b0;
+      out_shape <= 2'd0;
       o_sum <= 72'd0;
       o_column <= 4'd0;
       o_step <= 3'd0;
+      o_final <= 1'b0;
       o_last <= 1'b0;
     end else begin
       out_valid <= term_output;
       out_parity <= term_ctx[CTX_PARITY];
+      out_shape <= {term_ctx[CTX_SHALLOW], term_narrow};
       for (k = 0; k < 4; k = k + 1) begin
         o_sum[18*k +: 18] <= term[18*k +: 18] + {{2{term[72+16*k+15]}}, term[72+16*k +: 16]};
       end
       o_column <= term_column;
       o_step <= term_step;
-      o_last <= term_output && term_group && term_step == 3'd4 && term_position == 4'd9;
+      o_final <= term_final;
+      o_last <= term_output && term_final && (term_narrow ? term_position == 4'd8 : term_group && term_position == 4'd9);
     end
   end
 
@@ -844,6 +932,40 @@ module bdof (
   always @(posedge clk) begin
     if (rst_n_q) begin
       assert (!(start && (pending || generator_active))) else $error("bdof started while busy");
+    end
+  end
+
+  // buffer words and border entries stay inside the job's shape
+  always @(posedge clk) begin
+    if (rst_n_q && pr_en) begin
+      assert (!(read_shape[0] && pr_addr[5])) else $error("prediction word read right of the subblock");
+      assert (!(read_shape[1] && pr_addr[1])) else $error("prediction word read below the subblock");
+    end
+    if (rst_n_q && advance && flight3_ctx[CTX_VALID]) begin
+      if (flight3_edge && !flight3_ctx[CTX_FINAL]) begin
+        assert (!(flight3_ctx[CTX_SHALLOW] && edge_entry[3])) else $error("border column entry below the subblock");
+      end
+      if (!flight3_edge) begin
+        assert (!(flight3_ctx[CTX_NARROW] && row_entry[3])) else $error("border row entry right of the subblock");
+      end
+    end
+  end
+
+  // every job gives sbW beats for each of its sbH / 4 + 1 steps
+  reg  [6:0] job_beats;
+  wire [6:0] shape_beats = out_shape[0] ? (out_shape[1] ? 7'd24 : 7'd40) : (out_shape[1] ? 7'd48 : 7'd80);
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      job_beats <= 7'd0;
+    end else if (o_valid) begin
+      job_beats <= o_last ? 7'd0 : job_beats + 7'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_q && o_valid && o_last) begin
+      assert (job_beats + 7'd1 == shape_beats) else $error("BDOF job beats do not match its shape");
     end
   end
 

@@ -4,9 +4,10 @@
 // and read it out row by row as pred beats. The vector
 // beats pass through a two-entry queue of their own.
 //
-// Beat order within a subblock: columns 0-7 first, then 8-15. Within each half
-// the rows come in bands 0-2, 3-6, 7-10, 11-14 and 15, and within a band the
-// left quad gives its rows top to bottom before the right quad.
+// Beat order within a subblock: columns 0-7 first, then 8-15 if the subblock
+// is 16 wide. Within each half the rows come in bands 0-2, 3-6 and so on to a
+// final band of row sbH - 1 alone, and within a band the left quad gives its
+// rows top to bottom before the right quad.
 module bipred_out (
   input             clk,
   input             rst_n,
@@ -16,6 +17,7 @@ module bipred_out (
   input      [71:0] i_sum,
   input      [3:0]  i_column,
   input      [2:0]  i_step,
+  input             i_final,
   input      [13:0] i_tag,
   input             i_last,
 
@@ -70,7 +72,8 @@ module bipred_out (
   reg        read_active;
   reg        read_across;
   reg [1:0]  read_row;
-  reg [2:0]  read_step;
+  reg [1:0]  read_step;
+  reg        read_final;
   reg [1:0]  read_quad;
   reg [13:0] read_tag;
   reg        read_tile_last;
@@ -78,11 +81,11 @@ module bipred_out (
   wire write_fire = i_valid && i_ready;
   wire write_end = write_fire && write_count == 2'd3;
 
-  // tile rows: band 0 has no row -1, band 4 holds only row 15
-  wire [1:0] final_row = read_step == 3'd4 ? 2'd0 : 2'd3;
+  // tile rows: band 0 has no row -1, the final band holds only row sbH - 1
+  wire [1:0] final_row = read_final ? 2'd0 : 2'd3;
   wire       read_end = read_row == final_row;
   wire       read_last = read_tile_last && read_end;
-  wire [3:0] read_image_row = {read_step[1:0], read_row} - 4'd1;
+  wire [3:0] read_image_row = {read_step, read_row} - 4'd1;
 
   reg [39:0] read_samples;
 
@@ -145,7 +148,8 @@ module bipred_out (
       read_active <= 1'b0;
       read_across <= 1'b0;
       read_row <= 2'd0;
-      read_step <= 3'd0;
+      read_step <= 2'd0;
+      read_final <= 1'b0;
       read_quad <= 2'd0;
       read_tag <= 14'd0;
       read_tile_last <= 1'b0;
@@ -172,7 +176,8 @@ module bipred_out (
       if (write_end) begin
         write_across <= !write_across;
         read_across <= write_across;
-        read_step <= i_step;
+        read_step <= i_step[1:0];
+        read_final <= i_final;
         read_quad <= i_column[3:2];
         read_tag <= i_tag;
         read_tile_last <= i_last;
@@ -250,6 +255,7 @@ module bipred_out (
     if (rst_n_q) begin
       assert (!(mv_push && mv_valid && mv_second_valid && !mv_pop)) else $error("vector queue overflow");
       assert (!write_fire || i_column[1:0] == write_count) else $error("tile columns out of order");
+      assert (!(write_fire && i_last && !i_final)) else $error("last beat of a subblock outside the final band");
       assert (!(write_end && read_active && !(read_fire && read_end))) else $error("tile written over unread rows");
     end
   end

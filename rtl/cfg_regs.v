@@ -17,7 +17,7 @@ module cfg_regs (
   input             ev_subblock,
   input             ev_stall,
   input             ev_early_exit,
-  input             ev_frame_error
+  input             ev_error
 );
 
   localparam [15:0] ADDR_ID = 16'h0000;
@@ -27,7 +27,7 @@ module cfg_regs (
   localparam [15:0] ADDR_BUSY_CYCLES = 16'h0010;
   localparam [15:0] ADDR_STALL_CYCLES = 16'h0014;
   localparam [15:0] ADDR_EARLY_EXITS = 16'h0018;
-  localparam [31:0] ID_VALUE = 32'h574D0001;
+  localparam [31:0] ID_VALUE = 32'h574D0002;
 
   reg rst_n_q;
 
@@ -41,7 +41,7 @@ module cfg_regs (
   reg subblock_q;
   reg stall_q;
   reg early_exit_q;
-  reg frame_error_q;
+  reg error_q;
   reg control_write;
 
   always @(posedge clk) begin
@@ -50,17 +50,17 @@ module cfg_regs (
       subblock_q <= 1'b0;
       stall_q <= 1'b0;
       early_exit_q <= 1'b0;
-      frame_error_q <= 1'b0;
+      error_q <= 1'b0;
     end else begin
       busy_q <= ev_busy;
       subblock_q <= ev_subblock;
       stall_q <= ev_stall;
       early_exit_q <= ev_early_exit;
-      frame_error_q <= ev_frame_error;
+      error_q <= ev_error;
     end
   end
 
-  wire gate_enable = !rst_n_q || acc_valid || control_write || busy_q || subblock_q || stall_q || early_exit_q || frame_error_q;
+  wire gate_enable = !rst_n_q || acc_valid || control_write || busy_q || subblock_q || stall_q || early_exit_q || error_q;
   wire gclk;
 
   clock_gate u_clock_gate (
@@ -77,7 +77,7 @@ module cfg_regs (
     if (!rst_n_q) begin
       gate_recent <= 1'b0;
     end else begin
-      gate_recent <= acc_valid || ev_busy || ev_subblock || ev_stall || ev_early_exit || ev_frame_error;
+      gate_recent <= acc_valid || ev_busy || ev_subblock || ev_stall || ev_early_exit || ev_error;
     end
   end
 
@@ -105,17 +105,17 @@ module cfg_regs (
 
   wire clear_counters = control_write && acc_wdata[1];
 
-  reg frame_error;
+  reg sticky_error;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
       enable <= 1'b1;
-      frame_error <= 1'b0;
+      sticky_error <= 1'b0;
     end else begin
       if (control_write) begin
         enable <= acc_wdata[0];
       end
-      frame_error <= frame_error_q || (frame_error && !clear_error);
+      sticky_error <= error_q || (sticky_error && !clear_error);
     end
   end
 
@@ -157,7 +157,7 @@ module cfg_regs (
     case (acc_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, enable};
-      ADDR_STATUS: read_value = {30'd0, frame_error, idle};
+      ADDR_STATUS: read_value = {30'd0, sticky_error, idle};
       ADDR_SUBBLOCKS: read_value = count_value[0];
       ADDR_BUSY_CYCLES: read_value = count_value[1];
       ADDR_STALL_CYCLES: read_value = count_value[2];

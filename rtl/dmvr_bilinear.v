@@ -4,7 +4,9 @@
 // each read into half a row of 12 horizontal samples. The vertical filter
 // pairs each half with the same half of the row before, so one half-row of
 // bilinear samples (x = -2..9, then x = 6..17) leaves every cycle from the
-// second row of a group on, and both lists stay in lockstep.
+// second row of a group on, and both lists stay in lockstep. An 8-wide
+// subblock reads word 0 only, so its rows pair with the read one cycle
+// before, and an 8-tall one has four row groups instead of eight.
 module dmvr_bilinear #(
   parameter LIST = 0
 ) (
@@ -12,6 +14,8 @@ module dmvr_bilinear #(
   input              rst_n,
   input              scan_en,
   input              start,
+  input              w8,
+  input              h8,
   input              slot,
   input      [3:0]   frac_x,
   input      [3:0]   frac_y,
@@ -46,13 +50,29 @@ module dmvr_bilinear #(
     rst_n_q <= rst_n;
   end
 
+  // subblock shape
+  reg w8_q;
+  reg h8_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      w8_q <= 1'b0;
+      h8_q <= 1'b0;
+    end else if (start) begin
+      w8_q <= w8;
+      h8_q <= h8;
+    end
+  end
+
   // read schedule
   reg       busy;
   reg       word;
   reg [2:0] row_in_group;
   reg [2:0] group;
 
-  wire last_read = word && row_in_group == 3'd5 && group == 3'd7;
+  wire       row_done = word || w8_q;
+  wire [2:0] last_group = h8_q ? 3'd3 : 3'd7;
+  wire       last_read = row_done && row_in_group == 3'd5 && group == last_group;
 
   assign rd_word = {2'b00, word};
 
@@ -72,13 +92,13 @@ module dmvr_bilinear #(
       row_in_group <= 3'd0;
       group <= 3'd0;
     end else if (rd_req) begin
-      word <= !word;
-      if (word) begin
+      word <= !word && !w8_q;
+      if (row_done) begin
         if (row_in_group == 3'd5) begin
           row_in_group <= 3'd0;
           group <= group + 3'd1;
           rd_row <= (LIST == 0) ? rd_row - 5'd3 : rd_row + 5'd7;
-          if (group == 3'd7) begin
+          if (group == last_group) begin
             rd_req <= 1'b0;
           end
         end else begin
@@ -209,6 +229,8 @@ module dmvr_bilinear #(
   // Vertical filter. The two registers behind the horizontal one shift every
   // cycle, so the second one holds the same half of the row before. That
   // needs the reads of a search back to back, as the schedule issues them.
+  // With one read a row the second register loads the horizontal one
+  // directly, which keeps the shape select off the filter.
   reg [119:0] previous_half;
   reg [119:0] previous_row;
   integer j;
@@ -220,7 +242,7 @@ module dmvr_bilinear #(
       bil_data <= 120'd0;
     end else begin
       previous_half <= horizontal;
-      previous_row <= previous_half;
+      previous_row <= w8_q ? horizontal : previous_half;
       for (j = 0; j < 12; j = j + 1) begin
         if (LIST == 0) begin
           bil_data[10*j +: 10] <= bilinear_tap(previous_row[10*j +: 10], horizontal[10*j +: 10], phase_y);

@@ -1,15 +1,20 @@
 // DMVR decision from the 25 mirrored costs.
-// The costs arrive one dy row at a time, two cycles apart, and we keep a
-// running minimum over them in raster order. The centre cost is reduced by a
-// quarter and takes priority over every other offset, and the early exit
-// keeps the centre when that cost is below 16 x 16. The error surface of the
-// best candidate before the dy = 2 row starts in the cycle that row arrives,
-// because a minimum found in that row lies on the edge and needs no division.
+// The costs arrive one dy row at a time, two cycles apart (one for an 8-wide
+// subblock), and we keep a running minimum over them in raster order. The
+// centre cost is reduced by a quarter and takes priority over every other
+// offset, and the early exit keeps the centre when that cost is below the
+// subblock's sample count. The error surface of the best candidate before the
+// dy = 2 row starts in the cycle that row arrives, because a minimum found in
+// that row lies on the edge and needs no division. An 8x8 CU is not searched
+// and gets the forced result (no offset, no BDOF) five cycles after start.
 module dmvr_refine (
   input            clk,
   input            rst_n,
   input            scan_en,
   input            start,
+  input            w8,
+  input            h8,
+  input            forced,
   input            dmvr_en,
   input            bdof_en,
   input            sad_valid,
@@ -30,26 +35,23 @@ module dmvr_refine (
   // control
   reg [2:0] cost_row;
   reg       busy;
-  reg       centre_step;
   reg [3:0] finish_step;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
       cost_row <= 3'd0;
       busy <= 1'b0;
-      centre_step <= 1'b0;
       finish_step <= 4'd0;
       done <= 1'b0;
     end else begin
-      centre_step <= sad_valid && cost_row == 3'd2;
-      finish_step <= {finish_step[2:0], sad_valid && cost_row == 3'd4};
+      finish_step <= {finish_step[2:0], (sad_valid && cost_row == 3'd4) || (start && forced)};
       done <= finish_step[3];
       if (start) begin
         cost_row <= 3'd0;
       end else if (sad_valid) begin
         cost_row <= cost_row + 3'd1;
       end
-      if (sad_valid) begin
+      if (sad_valid || (start && forced)) begin
         busy <= 1'b1;
       end else if (finish_step[3]) begin
         busy <= 1'b0;
@@ -67,10 +69,29 @@ module dmvr_refine (
     end
   end
 
+  // subblock shape and the forced result
+  reg w8_q;
+  reg narrow;
+  reg forced_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      w8_q <= 1'b0;
+      narrow <= 1'b0;
+      forced_q <= 1'b0;
+    end else if (start) begin
+      w8_q <= w8;
+      narrow <= w8 || h8;
+      forced_q <= forced;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n_q) begin
-      assert (!(sad_valid && sad_valid_q)) else $error("cost rows closer than two cycles");
+      assert (!(sad_valid && sad_valid_q && !w8_q)) else $error("cost rows closer than two cycles");
       assert (!(sad_valid && cost_row > 3'd4)) else $error("more than five cost rows");
+      assert (!(sad_valid && forced_q)) else $error("costs for a forced result");
+      assert (!(start && forced && !(w8 && h8))) else $error("forced result for a searched shape");
     end
   end
 
@@ -112,8 +133,8 @@ module dmvr_refine (
       dmvr_on <= 1'b0;
       bdof_on <= 1'b0;
     end else if (start) begin
-      dmvr_on <= dmvr_en;
-      bdof_on <= bdof_en;
+      dmvr_on <= dmvr_en && !forced;
+      bdof_on <= bdof_en && !forced;
     end
   end
 
@@ -130,8 +151,11 @@ module dmvr_refine (
   end
 
   // Running minimum. Candidate 0 is the best so far and wins ties, and the
-  // new row follows in dx order. The centre joins in a step of its own, so
-  // its place in the dy = 0 row holds the largest value.
+  // new row follows in dx order. The centre's place in the dy = 0 row holds
+  // the largest value, and the centre joins with the dy = 1 row instead,
+  // where it wins when it is no larger than all six candidates. Its compares
+  // run beside the others because the rows of an 8-wide subblock leave no
+  // cycle between them.
   reg  [84:0]  new_row;
   reg  [101:0] candidate;
   reg  [16:0]  best_cost;
@@ -141,6 +165,8 @@ module dmvr_refine (
   reg  [5:0]   wins;
   reg  [16:0]  winner_cost;
   reg  [2:0]   winner_dx;
+  reg  [5:0]   centre_lower;
+  reg          centre_wins;
   integer      p;
   integer      q;
   integer      pair;
@@ -184,6 +210,11 @@ module dmvr_refine (
     end
     winner_dx = ({3{wins[0]}} & best_dx) | ({3{wins[2]}} & 3'd1) | ({3{wins[3]}} & 3'd2)
               | ({3{wins[4]}} & 3'd3) | ({3{wins[5]}} & 3'd4);
+
+    for (q = 0; q < 6; q = q + 1) begin
+      centre_lower[q] = centre <= candidate[17*q +: 17];
+    end
+    centre_wins = cost_row == 3'd3 && (&centre_lower);
   end
 
   always @(posedge gclk) begin
@@ -191,16 +222,16 @@ module dmvr_refine (
       best_cost <= 17'h1ffff;
       best_dx <= 3'd0;
       best_dy <= 3'd0;
+    end else if (sad_valid && centre_wins) begin
+      best_cost <= centre;
+      best_dx <= 3'd2;
+      best_dy <= 3'd2;
     end else if (sad_valid) begin
       best_cost <= winner_cost;
       best_dx <= winner_dx;
       if (!wins[0]) begin
         best_dy <= cost_row;
       end
-    end else if (centre_step && centre <= best_cost) begin
-      best_cost <= centre;
-      best_dx <= 3'd2;
-      best_dy <= 3'd2;
     end
   end
 
@@ -364,14 +395,14 @@ module dmvr_refine (
     end
   end
 
-  // result
-  wire       exit_early = centre < 17'd256;
+  // result, thresholds sbW*sbH and 2*sbW*sbH
+  wire       exit_early = centre[16:8] == 9'd0 && !(narrow && centre[7]);
   wire       interior = best_dx >= 3'd1 && best_dx <= 3'd3 && best_dy >= 3'd1 && best_dy <= 3'd3;
   wire [6:0] whole_x = {best_dx - 3'd2, 4'd0};
   wire [6:0] whole_y = {best_dy - 3'd2, 4'd0};
   wire [6:0] part_x = interior ? {{2{fraction_x[4]}}, fraction_x} : 7'd0;
   wire [6:0] part_y = interior ? {{2{fraction_y[4]}}, fraction_y} : 7'd0;
-  wire       below_bdof = exit_early || best_cost < 17'd512;
+  wire       below_bdof = exit_early || (best_cost[16:9] == 8'd0 && !(narrow && best_cost[8]));
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin

@@ -3,13 +3,16 @@
 // row y-dy for eight output columns. We form the 40 absolute differences of
 // the five dx offsets, add them per dx and accumulate into the five costs of
 // that dy. The pairs arrive in the order dy = -2..2 for every even row y, so
-// during the last row y = 14 each dy row of costs becomes final in turn and
-// sad_valid marks it.
+// during the last even row each dy row of costs becomes final in turn and
+// sad_valid marks it. An 8-wide subblock sends only the left half of a row,
+// so its final rows come one a cycle instead of every second cycle.
 module dmvr_sad (
   input          clk,
   input          rst_n,
   input          scan_en,
   input          start,
+  input          w8,
+  input          h8,
   input          bil_valid,
   input          bil_last,
   input  [119:0] bil_data0,
@@ -27,10 +30,27 @@ module dmvr_sad (
 
   assign sad_last = bil_valid && bil_last;
 
+  // subblock shape
+  reg w8_q;
+  reg h8_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      w8_q <= 1'b0;
+      h8_q <= 1'b0;
+    end else if (start) begin
+      w8_q <= w8;
+      h8_q <= h8;
+    end
+  end
+
   // order of the half-row pairs
   reg       half;
   reg [2:0] pair_dy;
   reg [2:0] group;
+
+  wire       row_done = half || w8_q;
+  wire [2:0] last_group = h8_q ? 3'd3 : 3'd7;
 
   always @(posedge clk) begin
     if (!rst_n_q || start) begin
@@ -38,8 +58,8 @@ module dmvr_sad (
       pair_dy <= 3'd0;
       group <= 3'd0;
     end else if (bil_valid) begin
-      half <= !half;
-      if (half) begin
+      half <= !half && !w8_q;
+      if (row_done) begin
         if (pair_dy == 3'd4) begin
           pair_dy <= 3'd0;
           group <= group + 3'd1;
@@ -52,7 +72,7 @@ module dmvr_sad (
 
   always @(posedge clk) begin
     if (rst_n_q && bil_valid) begin
-      assert (bil_last == (half && pair_dy == 3'd4 && group == 3'd7)) else $error("bilinear pairs out of order");
+      assert (bil_last == (row_done && pair_dy == 3'd4 && group == last_group)) else $error("bilinear pairs out of order");
     end
   end
 
@@ -72,7 +92,7 @@ module dmvr_sad (
       sad_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[0], bil_valid};
-      stage_final <= {stage_final[0], bil_valid && half && group == 3'd7};
+      stage_final <= {stage_final[0], bil_valid && row_done && group == last_group};
       input_dy <= pair_dy;
       sum_dy <= input_dy;
       sad_valid <= stage_valid[1] && stage_final[1];

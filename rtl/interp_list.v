@@ -1,10 +1,11 @@
 // 8-tap interpolation of one reference list at its refined vector.
-// On start we add the refinement offset to the merge vector's phase, then
-// read the window one row a cycle, 23 rows for each strip of LANES columns,
-// with every row and column clamped to the 23x23 block of the merge vector.
-// The lanes filter their columns and the words go to the prediction buffer
-// one a cycle. The border samples for BDOF are picked from the same reads
-// into registers two slots deep.
+// On start we add the refinement offset to the merge vector's phase and take
+// the subblock shape, then read the window one row a cycle, sbH + 7 rows for
+// each strip of LANES columns, with every row and column clamped to the block
+// that the merge vector's own interpolation reads. The lanes filter their
+// columns and the words go to the prediction buffer one a cycle. The border
+// samples for BDOF are picked from the same reads into registers two slots
+// deep.
 module interp_list #(
   parameter LIST  = 0,
   parameter LANES = 2
@@ -13,6 +14,8 @@ module interp_list #(
   input               rst_n,
   input               scan_en,
   input               start,
+  input               w8,
+  input               h8,
   input      [17:0]   mv_x,
   input      [17:0]   mv_y,
   input      [6:0]    off_x,
@@ -35,9 +38,12 @@ module interp_list #(
 );
 
   localparam STRIPS = (16 + LANES - 1) / LANES;
+  localparam NARROW_STRIPS = (8 + LANES - 1) / LANES;
   localparam WIDTH = LANES + 7;
   localparam LAST_LANE = 15 - LANES * (STRIPS - 1);
+  localparam NARROW_LAST_LANE = 7 - LANES * (NARROW_STRIPS - 1);
   localparam [2:0] LAST_STRIP = STRIPS[2:0] - 3'd1;
+  localparam [2:0] NARROW_LAST_STRIP = NARROW_STRIPS[2:0] - 3'd1;
   localparam signed [6:0] STRIP_STEP = LANES[6:0];
   localparam [3:0] LANE_STEP = LANES[3:0];
   localparam PIPE = LANES + 3;
@@ -123,6 +129,47 @@ module interp_list #(
     end
   end
 
+  // Shape of the job and the limits that follow from it, all taken on start
+  // so that no shape decode sits in the read or write paths.
+  reg                narrow;
+  reg                shallow;
+  reg [4:0]          column_limit;
+  reg [4:0]          row_limit;
+  reg [4:0]          last_step;
+  reg [2:0]          last_strip;
+  reg [1:0]          last_quad;
+  reg [LANES-1:0]    last_lanes;
+  reg [LANES-1:0]    last_lane;
+  reg [15:0]         column_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      narrow <= 1'b0;
+      shallow <= 1'b0;
+      column_limit <= 5'd24;
+      row_limit <= 5'd24;
+      last_step <= 5'd22;
+      last_strip <= LAST_STRIP;
+      last_quad <= 2'd3;
+      last_lanes <= {LANES{1'b0}};
+      last_lane <= {LANES{1'b0}};
+      column_mask <= 16'hffff;
+    end else if (start) begin
+      narrow <= w8;
+      shallow <= h8;
+      column_limit <= w8 ? 5'd16 : 5'd24;
+      row_limit <= h8 ? 5'd16 : 5'd24;
+      last_step <= h8 ? 5'd14 : 5'd22;
+      last_strip <= w8 ? NARROW_LAST_STRIP : LAST_STRIP;
+      last_quad <= h8 ? 2'd1 : 2'd3;
+      for (j = 0; j < LANES; j = j + 1) begin
+        last_lanes[j] <= j <= (w8 ? NARROW_LAST_LANE : LAST_LANE);
+        last_lane[j] <= j == (w8 ? NARROW_LAST_LANE : LAST_LANE);
+      end
+      column_mask <= w8 ? 16'h00ff : 16'hffff;
+    end
+  end
+
   // The sum holds the refined vector less the merge vector's integer part, so
   // its upper bits are the integer move and its lower bits the new phase.
   wire signed [3:0] move_x = sum_x[7:4];
@@ -137,11 +184,12 @@ module interp_list #(
 
   function automatic [4:0] clamp_window;
     input signed [6:0] value;
+    input        [4:0] limit;
     begin
       if (value < 7'sd2) begin
         clamp_window = 5'd2;
-      end else if (value > 7'sd24) begin
-        clamp_window = 5'd24;
+      end else if (value > $signed({2'b00, limit})) begin
+        clamp_window = limit;
       end else begin
         clamp_window = value[4:0];
       end
@@ -187,28 +235,28 @@ module interp_list #(
     end else if (start_q) begin
       rd_req <= 1'b1;
       rd_slot <= win_slot_q;
-      rd_row <= clamp_window(first_row);
-      rd_word <= word_of(clamp_window(first_col));
+      rd_row <= clamp_window(first_row, row_limit);
+      rd_word <= word_of(clamp_window(first_col, column_limit));
       issue_step <= 5'd0;
       issue_strip <= 3'd0;
       issue_row <= first_row;
       issue_col <= first_col;
     end else if (rd_req) begin
-      if (issue_step == 5'd22) begin
+      if (issue_step == last_step) begin
         issue_step <= 5'd0;
         issue_row <= first_row;
-        rd_row <= clamp_window(first_row);
-        if (issue_strip == LAST_STRIP) begin
+        rd_row <= clamp_window(first_row, row_limit);
+        if (issue_strip == last_strip) begin
           rd_req <= 1'b0;
         end else begin
           issue_strip <= issue_strip + 3'd1;
           issue_col <= next_col;
-          rd_word <= word_of(clamp_window(next_col));
+          rd_word <= word_of(clamp_window(next_col, column_limit));
         end
       end else begin
         issue_step <= issue_step + 5'd1;
         issue_row <= next_row;
-        rd_row <= clamp_window(next_row);
+        rd_row <= clamp_window(next_row, row_limit);
       end
     end
   end
@@ -234,21 +282,21 @@ module interp_list #(
         return_strip <= 3'd0;
         lead_col <= first_col;
       end else if (data_valid) begin
-        if (return_step == 5'd22) begin
+        if (return_step == last_step) begin
           return_step <= 5'd0;
           return_strip <= return_strip + 3'd1;
         end else begin
           return_step <= return_step + 5'd1;
         end
         // The strip positions are registered, so they move on one row early.
-        if (return_step == 5'd21) begin
+        if (return_step == (shallow ? 5'd13 : 5'd21)) begin
           lead_col <= lead_col + STRIP_STEP;
         end
       end
     end
   end
 
-  // strip positions within the read, fixed for the 23 rows of a strip
+  // strip positions within the read, fixed for the rows of a strip
   reg [4:0]         lead_first;
   reg [3:0]         lead_base;
   // Positions within a read are at most 14, so they are taken modulo 16.
@@ -259,10 +307,10 @@ module interp_list #(
   reg [4*WIDTH-1:0] pick_next;
 
   always @(*) begin
-    lead_first = clamp_window(lead_col);
+    lead_first = clamp_window(lead_col, column_limit);
     lead_base = 4'd6 * {1'b0, word_of(lead_first)};
     for (j = 0; j < WIDTH; j = j + 1) begin
-      column = clamp_window(lead_col + j[6:0]);
+      column = clamp_window(lead_col + j[6:0], column_limit);
       position = column[3:0] - lead_base;
       pick_next[4*j +: 4] = position;
     end
@@ -368,10 +416,22 @@ module interp_list #(
   reg        take_right;
   reg [15:0] take_column;
 
+  reg [4:0] bottom_step;
+  reg [4:0] last_border_row;
+
+  // row sbH below and the last row of the subblock, in return steps
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      bottom_step <= 5'd19;
+      last_border_row <= 5'd18;
+    end else if (start_q) begin
+      bottom_step <= (shallow ? 5'd11 : 5'd19) + {4'd0, round_y};
+      last_border_row <= (shallow ? 5'd10 : 5'd18) + {4'd0, round_y};
+    end
+  end
+
   wire [4:0] top_step = 5'd2 + {4'd0, round_y};
-  wire [4:0] bottom_step = 5'd19 + {4'd0, round_y};
   wire [4:0] first_border_row = 5'd3 + {4'd0, round_y};
-  wire [4:0] last_border_row = 5'd18 + {4'd0, round_y};
   wire in_border_rows = return_step >= first_border_row && return_step <= last_border_row;
 
   reg [15:0] strip_columns;
@@ -400,15 +460,17 @@ module interp_list #(
       take_top <= data_valid && return_step == top_step;
       take_bottom <= data_valid && return_step == bottom_step;
       take_left <= data_valid && in_border_rows && return_strip == 3'd0;
-      take_right <= data_valid && in_border_rows && return_strip == LAST_STRIP;
-      take_column <= strip_columns;
+      take_right <= data_valid && in_border_rows && return_strip == last_strip;
+      take_column <= strip_columns & column_mask;
     end
   end
 
   // Border samples are kept as the sample less 512 in ten bits, which is
   // the stored value (sample << 4) - 8192 without its constant bits.
   wire [9:0] left_sample = round_x ? strip[30 +: 10] : strip[20 +: 10];
-  wire [9:0] right_sample = round_x ? strip[10*(LAST_LANE + 5) +: 10] : strip[10*(LAST_LANE + 4) +: 10];
+  wire [9:0] wide_right = round_x ? strip[10*(LAST_LANE + 5) +: 10] : strip[10*(LAST_LANE + 4) +: 10];
+  wire [9:0] narrow_right = round_x ? strip[10*(NARROW_LAST_LANE + 5) +: 10] : strip[10*(NARROW_LAST_LANE + 4) +: 10];
+  wire [9:0] right_sample = narrow ? narrow_right : wide_right;
   wire [9:0] left_code = {~left_sample[9], left_sample[8:0]};
   wire [9:0] right_code = {~right_sample[9], right_sample[8:0]};
 
@@ -421,8 +483,9 @@ module interp_list #(
     end
   endgenerate
 
-  // border registers, entries 0-15 column -1, 16-31 column 16,
-  // 32-47 row -1, 48-63 row 16
+  // Border registers, entries 0-15 column -1, 16-31 column sbW, 32-47 row -1
+  // and 48-63 row sbH. The columns shift in from entry sbH - 1, so a shape
+  // of height 8 fills entries 0-7 and 16-23 and leaves the rest alone.
   wire [1279:0] border_view;
 
   genvar slot;
@@ -440,11 +503,19 @@ module interp_list #(
           store <= 640'd0;
         end else if (write_slot) begin
           if (take_left) begin
-            store[149:0] <= store[159:10];
+            store[69:0] <= store[79:10];
+            store[79:70] <= shallow ? left_code : store[89:80];
+          end
+          if (take_left && !shallow) begin
+            store[149:80] <= store[159:90];
             store[159:150] <= left_code;
           end
           if (take_right) begin
-            store[309:160] <= store[319:170];
+            store[229:160] <= store[239:170];
+            store[239:230] <= shallow ? right_code : store[249:240];
+          end
+          if (take_right && !shallow) begin
+            store[309:240] <= store[319:250];
             store[319:310] <= right_code;
           end
           for (e = 0; e < 16; e = e + 1) begin
@@ -480,14 +551,16 @@ module interp_list #(
   reg [LANES-1:0] lane_turn;
   reg [3:0]       lane_x;
 
-  // A word of four rows is complete at steps 10, 14, 18 and 22 of a strip.
+  // A word of four rows is complete at steps 10, 14, 18 and 22 of a strip,
+  // of which a strip of 15 rows reaches the first two.
   wire word_ready = data_valid && return_step >= 5'd10 && return_step[1:0] == 2'b10;
-  wire last_strip_write = write_strip == LAST_STRIP;
+  wire last_strip_write = write_strip == last_strip;
 
-  // With three lanes the last strip holds column 15 alone.
+  // The last strip may hold fewer columns than lanes, for example column 15
+  // alone with three lanes, or columns 6 and 7 of a narrow shape.
   always @(*) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      lane_turn[m] = word_pipe[3 + m] && (m <= LAST_LANE || !last_strip_write);
+      lane_turn[m] = word_pipe[3 + m] && (last_lanes[m] || !last_strip_write);
     end
     lane_x = write_x0;
     for (m = 0; m < LANES; m = m + 1) begin
@@ -513,7 +586,7 @@ module interp_list #(
       pw_en <= |lane_turn;
       pw_addr <= {pred_slot_q, lane_x, write_quad};
       write_lane <= lane_turn;
-      write_last <= lane_turn[LAST_LANE] && last_strip_write && write_quad == 2'd3;
+      write_last <= |(lane_turn & last_lane) && last_strip_write && write_quad == last_quad;
       done <= pw_en && write_last;
       if (start_q) begin
         write_x0 <= 4'd0;
@@ -521,7 +594,8 @@ module interp_list #(
         write_strip <= 3'd0;
       end else if (word_pipe[PIPE-1]) begin
         write_quad <= write_quad + 2'd1;
-        if (write_quad == 2'd3) begin
+        if (write_quad == last_quad) begin
+          write_quad <= 2'd0;
           write_x0 <= write_x0 + LANE_STEP;
           write_strip <= write_strip + 3'd1;
         end
@@ -552,21 +626,89 @@ module interp_list #(
       if (start) begin
         assert (!busy) else $error("interpolation started while busy");
       end
+      if (rd_req) begin
+        assert (rd_row >= 5'd2 && rd_row <= (shallow ? 5'd16 : 5'd24)) else $error("window row outside the clamp");
+        assert (rd_word <= (narrow ? 3'd2 : 3'd4)) else $error("window word outside the clamp");
+      end
+      if (pw_en) begin
+        assert (pw_addr[6] == pred_slot_q) else $error("prediction word written to the wrong slot");
+        assert (!(narrow && pw_addr[5])) else $error("prediction word written right of the subblock");
+        assert (!(shallow && pw_addr[1])) else $error("prediction word written below the subblock");
+      end
+    end
+  end
+
+  // Every border entry inside the shape is written exactly once per job,
+  // and none outside it.
+  reg [4:0]  left_count;
+  reg [4:0]  right_count;
+  reg [15:0] top_written;
+  reg [15:0] bottom_written;
+
+  always @(posedge clk) begin
+    if (!rst_n_q || start) begin
+      left_count <= 5'd0;
+      right_count <= 5'd0;
+      top_written <= 16'd0;
+      bottom_written <= 16'd0;
+    end else begin
+      if (take_left) begin
+        left_count <= left_count + 5'd1;
+      end
+      if (take_right) begin
+        right_count <= right_count + 5'd1;
+      end
+      if (take_top) begin
+        top_written <= top_written | take_column;
+      end
+      if (take_bottom) begin
+        bottom_written <= bottom_written | take_column;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_q) begin
+      if (take_top) begin
+        assert ((top_written & take_column) == 16'd0) else $error("top border entry written twice");
+      end
+      if (take_bottom) begin
+        assert ((bottom_written & take_column) == 16'd0) else $error("bottom border entry written twice");
+      end
+      if (done) begin
+        assert (left_count == (shallow ? 5'd8 : 5'd16)) else $error("left border column not filled to the shape");
+        assert (right_count == (shallow ? 5'd8 : 5'd16)) else $error("right border column not filled to the shape");
+        assert (top_written == column_mask) else $error("top border row not filled to the shape");
+        assert (bottom_written == column_mask) else $error("bottom border row not filled to the shape");
+      end
     end
   end
 
   // Lane k reads strip positions min(k, 6) to k + 5. The refined move stays
-  // within two samples and every column is clamped to 2 to 24, so no other
-  // value reaches a row that the lanes use.
+  // within two samples and every column is clamped to 2 to sbW + 8, so no
+  // other value reaches a row that the lanes use.
+  reg [2:0] pick_word;
+
+  always @(posedge gclk) begin
+    if (!rst_n_q) begin
+      pick_word <= 3'd0;
+    end else begin
+      pick_word <= word_of(lead_first);
+    end
+  end
+
   genvar place;
   generate
     for (place = 0; place < WIDTH; place = place + 1) begin : g_position_check
       localparam [3:0] LOWEST = (place < 6) ? place : 6;
       localparam [3:0] HIGHEST = place + 5;
 
+      wire [5:0] place_column = 6'd6 * {3'd0, pick_word} + {2'd0, pick[4*place +: 4]};
+
       always @(posedge clk) begin
         if (rst_n_q && data_valid) begin
           assert (pick[4*place +: 4] >= LOWEST && pick[4*place +: 4] <= HIGHEST) else $error("strip position outside the read");
+          assert (place_column >= 6'd2 && place_column <= (narrow ? 6'd16 : 6'd24)) else $error("strip column outside the clamp");
         end
       end
     end

@@ -72,6 +72,7 @@ module weaver_dmvr #(
   wire        ev_early_exit;
   wire        frame_error0;
   wire        frame_error1;
+  wire        shape_error;
 
   cfg_bridge u_cfg_bridge (
     .cfg_clk   (cfg_clk),
@@ -106,7 +107,7 @@ module weaver_dmvr #(
     .ev_subblock    (ev_subblock),
     .ev_stall       (ev_stall),
     .ev_early_exit  (ev_early_exit),
-    .ev_frame_error (frame_error0 | frame_error1)
+    .ev_error       (frame_error0 | frame_error1 | shape_error)
   );
 
   // sequencer and subblock descriptor
@@ -114,8 +115,10 @@ module weaver_dmvr #(
   wire [1:0]  win_free1;
   wire        wr_done0;
   wire        wr_done_slot0;
+  wire [1:0]  wr_done_shape0;
   wire        wr_done1;
   wire        wr_done_slot1;
+  wire [1:0]  wr_done_shape1;
   wire        srch_start;
   wire        sb_win_slot;
   wire        sb_pred_slot;
@@ -127,6 +130,9 @@ module weaver_dmvr #(
   wire        sb_bdof_en;
   wire        sb_hpel_idx;
   wire [13:0] sb_tag;
+  wire        sb_w8;
+  wire        sb_h8;
+  wire        srch_search;
   wire        sad_last;
   wire        ref_done;
   wire [6:0]  ref_dx;
@@ -139,6 +145,8 @@ module weaver_dmvr #(
   wire        bdof_slot;
   wire        bdof_en;
   wire [13:0] bdof_tag;
+  wire        bdof_w8;
+  wire        bdof_h8;
   wire        bdof_free;
   wire        mv_push;
   wire [31:0] mv_push_data;
@@ -156,8 +164,10 @@ module weaver_dmvr #(
     .win_free1      (win_free1),
     .wr_done0       (wr_done0),
     .wr_done_slot0  (wr_done_slot0),
+    .wr_done_shape0 (wr_done_shape0),
     .wr_done1       (wr_done1),
     .wr_done_slot1  (wr_done_slot1),
+    .wr_done_shape1 (wr_done_shape1),
     .srch_start     (srch_start),
     .sb_win_slot    (sb_win_slot),
     .sb_pred_slot   (sb_pred_slot),
@@ -169,6 +179,9 @@ module weaver_dmvr #(
     .sb_bdof_en     (sb_bdof_en),
     .sb_hpel_idx    (sb_hpel_idx),
     .sb_tag         (sb_tag),
+    .sb_w8          (sb_w8),
+    .sb_h8          (sb_h8),
+    .srch_search    (srch_search),
     .ref_done       (ref_done),
     .ref_dx         (ref_dx),
     .ref_dy         (ref_dy),
@@ -179,6 +192,8 @@ module weaver_dmvr #(
     .bdof_slot      (bdof_slot),
     .bdof_en        (bdof_en),
     .bdof_tag       (bdof_tag),
+    .bdof_w8        (bdof_w8),
+    .bdof_h8        (bdof_h8),
     .bdof_free      (bdof_free),
     .mv_push        (mv_push),
     .mv_push_data   (mv_push_data),
@@ -188,7 +203,8 @@ module weaver_dmvr #(
     .idle           (seq_idle),
     .busy           (seq_busy),
     .ev_subblock    (ev_subblock),
-    .ev_early_exit  (ev_early_exit)
+    .ev_early_exit  (ev_early_exit),
+    .shape_error    (shape_error)
   );
 
   // window writers and banks
@@ -214,6 +230,7 @@ module weaver_dmvr #(
     .slot_free    (win_free0),
     .wr_done      (wr_done0),
     .wr_done_slot (wr_done_slot0),
+    .wr_done_shape(wr_done_shape0),
     .frame_error  (frame_error0),
     .bw_en        (bw_en0),
     .bw_addr      (bw_addr0),
@@ -229,6 +246,7 @@ module weaver_dmvr #(
     .slot_free    (win_free1),
     .wr_done      (wr_done1),
     .wr_done_slot (wr_done_slot1),
+    .wr_done_shape(wr_done_shape1),
     .frame_error  (frame_error1),
     .bw_en        (bw_en1),
     .bw_addr      (bw_addr1),
@@ -285,6 +303,7 @@ module weaver_dmvr #(
   win_read u_win_read0 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .narrow    (sb_w8),
     .srch_req  (srd_req0),
     .srch_slot (srd_slot0),
     .srch_row  (srd_row0),
@@ -303,6 +322,7 @@ module weaver_dmvr #(
   win_read u_win_read1 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .narrow    (sb_w8),
     .srch_req  (srd_req1),
     .srch_slot (srd_slot1),
     .srch_row  (srd_row1),
@@ -318,7 +338,9 @@ module weaver_dmvr #(
     .rd_data   (rd_data1)
   );
 
-  // refinement search
+  // Refinement search. An 8x8 CU skips the bilinear and SAD units and gets
+  // a forced result from the refinement.
+  wire         search_start = srch_start && srch_search;
   wire         bil_valid;
   wire         bil_last;
   wire [119:0] bil_data0;
@@ -330,7 +352,9 @@ module weaver_dmvr #(
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
-    .start    (srch_start),
+    .start    (search_start),
+    .w8       (sb_w8),
+    .h8       (sb_h8),
     .slot     (sb_win_slot),
     .frac_x   (sb_mv0_x[3:0]),
     .frac_y   (sb_mv0_y[3:0]),
@@ -349,7 +373,9 @@ module weaver_dmvr #(
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
-    .start    (srch_start),
+    .start    (search_start),
+    .w8       (sb_w8),
+    .h8       (sb_h8),
     .slot     (sb_win_slot),
     .frac_x   (sb_mv1_x[3:0]),
     .frac_y   (sb_mv1_y[3:0]),
@@ -371,7 +397,9 @@ module weaver_dmvr #(
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),
-    .start     (srch_start),
+    .start     (search_start),
+    .w8        (sb_w8),
+    .h8        (sb_h8),
     .bil_valid (bil_valid),
     .bil_last  (bil_last),
     .bil_data0 (bil_data0),
@@ -386,6 +414,9 @@ module weaver_dmvr #(
     .rst_n      (core_rst_sync_n),
     .scan_en    (scan_en),
     .start      (srch_start),
+    .w8         (sb_w8),
+    .h8         (sb_h8),
+    .forced     (!srch_search),
     .dmvr_en    (sb_dmvr_en),
     .bdof_en    (sb_bdof_en),
     .sad_valid  (sad_valid),
@@ -417,6 +448,8 @@ module weaver_dmvr #(
     .mv_y        (sb_mv0_y),
     .off_x       (ref_dx),
     .off_y       (ref_dy),
+    .w8          (sb_w8),
+    .h8          (sb_h8),
     .hpel_idx    (sb_hpel_idx),
     .win_slot    (sb_win_slot),
     .pred_slot   (sb_pred_slot),
@@ -443,6 +476,8 @@ module weaver_dmvr #(
     .mv_y        (sb_mv1_y),
     .off_x       (ref_dx),
     .off_y       (ref_dy),
+    .w8          (sb_w8),
+    .h8          (sb_h8),
     .hpel_idx    (sb_hpel_idx),
     .win_slot    (sb_win_slot),
     .pred_slot   (sb_pred_slot),
@@ -494,6 +529,7 @@ module weaver_dmvr #(
   wire [2:0]   bo_step;
   wire [13:0]  bo_tag;
   wire         bo_last;
+  wire         bo_final;
 
   bdof u_bdof (
     .clk          (core_clk),
@@ -501,6 +537,8 @@ module weaver_dmvr #(
     .scan_en      (scan_en),
     .start        (bdof_start),
     .slot         (bdof_slot),
+    .w8           (bdof_w8),
+    .h8           (bdof_h8),
     .bdof_en      (bdof_en),
     .tag          (bdof_tag),
     .pr_en        (pr_en),
@@ -517,7 +555,8 @@ module weaver_dmvr #(
     .o_column     (bo_column),
     .o_step       (bo_step),
     .o_tag        (bo_tag),
-    .o_last       (bo_last)
+    .o_last       (bo_last),
+    .o_final      (bo_final)
   );
 
   bipred_out u_out (
@@ -530,6 +569,7 @@ module weaver_dmvr #(
     .i_step       (bo_step),
     .i_tag        (bo_tag),
     .i_last       (bo_last),
+    .i_final      (bo_final),
     .pred_valid   (pred_valid),
     .pred_data    (pred_data),
     .pred_ready   (pred_ready),
@@ -558,6 +598,71 @@ module weaver_dmvr #(
       lat_run <= 1'b0;
     end else if (lat_run) begin
       lat_count <= lat_count + 5'd1;
+    end
+  end
+
+  // Search schedule: sad_last 102 cycles after srch_start for 16x16 and 54
+  // for 16x8 and 8x16. An 8x8 CU has no search and its forced result gives
+  // ref_done 5 cycles after srch_start.
+  reg       search_run;
+  reg       forced_run;
+  reg [6:0] search_count;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      search_run <= 1'b0;
+      forced_run <= 1'b0;
+      search_count <= 7'd0;
+    end else if (srch_start) begin
+      search_run <= srch_search;
+      forced_run <= !srch_search;
+      search_count <= 7'd1;
+    end else begin
+      if (sad_last) begin
+        search_run <= 1'b0;
+      end
+      if (ref_done) begin
+        forced_run <= 1'b0;
+      end
+      if (search_count != 7'd127) begin
+        search_count <= search_count + 7'd1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && sad_last) begin
+      assert (search_run) else $error("search ended without a start");
+      assert (search_count == ((sb_w8 || sb_h8) ? 7'd54 : 7'd102)) else $error("search schedule length wrong for the subblock shape");
+    end
+    if (core_rst_sync_n && ref_done) begin
+      assert (!search_run) else $error("refinement done before the search ended");
+    end
+    if (core_rst_sync_n && ref_done && forced_run) begin
+      assert (search_count == 7'd5) else $error("forced refinement result not 5 cycles after its start");
+    end
+  end
+
+  // Window reads stay inside the subblock's window: the search on rows 3 to
+  // sbH+6 and the left two words (one when 8 wide), the interpolation on
+  // rows 2 to sbH+8 and up to the word of column sbW+8.
+  wire [4:0] search_last_row = sb_h8 ? 5'd14 : 5'd22;
+  wire [4:0] interp_last_row = sb_h8 ? 5'd16 : 5'd24;
+  wire [2:0] search_last_word = sb_w8 ? 3'd0 : 3'd1;
+  wire [2:0] interp_last_word = sb_w8 ? 3'd2 : 3'd4;
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && srd_req0) begin
+      assert (srd_row0 >= 5'd3 && srd_row0 <= search_last_row && srd_word0 <= search_last_word) else $error("list 0 search read outside the window");
+    end
+    if (core_rst_sync_n && srd_req1) begin
+      assert (srd_row1 >= 5'd3 && srd_row1 <= search_last_row && srd_word1 <= search_last_word) else $error("list 1 search read outside the window");
+    end
+    if (core_rst_sync_n && ird_req0) begin
+      assert (ird_row0 >= 5'd2 && ird_row0 <= interp_last_row && ird_word0 <= interp_last_word) else $error("list 0 interpolation read outside the window");
+    end
+    if (core_rst_sync_n && ird_req1) begin
+      assert (ird_row1 >= 5'd2 && ird_row1 <= interp_last_row && ird_word1 <= interp_last_word) else $error("list 1 interpolation read outside the window");
     end
   end
 

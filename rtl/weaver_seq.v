@@ -1,9 +1,10 @@
 // Command FIFO and subblock sequencer. CUs wait in a FIFO of two and are cut
-// into 16x16 subblocks in raster order. A subblock starts its search once both
-// lists hold its window, its prediction slot is free and the vector FIFO has
-// room, and only one subblock searches or interpolates at a time. Window and
-// prediction slots are used in the order 0, 1, 0, 1, so one pointer serves
-// both, and BDOF takes the prediction slots in the same order.
+// into subblocks of up to 16x16 in raster order. A subblock starts its search
+// once both lists hold its window, its prediction slot is free and the vector
+// FIFO has room, and only one subblock searches or interpolates at a time.
+// Window and prediction slots are used in the order 0, 1, 0, 1, so one pointer
+// serves both, and BDOF takes the prediction slots in the same order. An 8x8
+// CU is not searched and passes the refinement with a forced result.
 module weaver_seq (
   input         clk,
   input         rst_n,
@@ -17,8 +18,10 @@ module weaver_seq (
   output [1:0]  win_free1,
   input         wr_done0,
   input         wr_done_slot0,
+  input  [1:0]  wr_done_shape0,
   input         wr_done1,
   input         wr_done_slot1,
+  input  [1:0]  wr_done_shape1,
 
   output reg    srch_start,
   output        sb_win_slot,
@@ -31,6 +34,9 @@ module weaver_seq (
   output        sb_bdof_en,
   output        sb_hpel_idx,
   output [13:0] sb_tag,
+  output        sb_w8,
+  output        sb_h8,
+  output        srch_search,
 
   input         ref_done,
   input  [6:0]  ref_dx,
@@ -43,6 +49,8 @@ module weaver_seq (
   output        bdof_slot,
   output        bdof_en,
   output [13:0] bdof_tag,
+  output        bdof_w8,
+  output        bdof_h8,
   input         bdof_free,
 
   output        mv_push,
@@ -54,7 +62,8 @@ module weaver_seq (
   output reg    idle,
   output        busy,
   output reg    ev_subblock,
-  output reg    ev_early_exit
+  output reg    ev_early_exit,
+  output reg    shape_error
 );
 
   reg rst_n_q;
@@ -64,15 +73,22 @@ module weaver_seq (
   end
 
   // Command FIFO. The head stays in the FIFO until the interpolation of its
-  // last subblock is done, so it doubles as the descriptor.
-  reg [86:0] entry0;
-  reg [86:0] entry1;
+  // last subblock is done, so it doubles as the descriptor. A size code under
+  // a set width-8 or height-8 bit is stored as 0, which gives the subblock
+  // count of the 8-sample side.
+  reg [88:0] entry0;
+  reg [88:0] entry1;
   reg        write_pointer;
   reg        read_pointer;
   reg [1:0]  fill;
   reg        ready_q;
 
-  wire [86:0] head = read_pointer ? entry1 : entry0;
+  wire [88:0] head = read_pointer ? entry1 : entry0;
+
+  wire [1:0]  width_code = cmd_data[87] ? 2'd0 : cmd_data[73:72];
+  wire [1:0]  height_code = cmd_data[88] ? 2'd0 : cmd_data[75:74];
+  wire [88:0] entry_data = {cmd_data[88:76], height_code, width_code, cmd_data[71:0]};
+  wire        size_error = (cmd_data[87] && cmd_data[73:72] != 2'd0) || (cmd_data[88] && cmd_data[75:74] != 2'd0);
 
   // subblock position in the head CU
   reg  [5:0] sb_index;
@@ -138,23 +154,25 @@ module weaver_seq (
   wire entry_open0 = (fill == 2'd0) || ((fill == 2'd1) && read_pointer);
   wire entry_open1 = (fill == 2'd0) || ((fill == 2'd1) && !read_pointer);
 
-  // Ready drops in the first cycle of the unit reset.
-  assign cmd_ready = ready_q && rst_n_q;
+  // Ready drops in the first cycle of the unit reset. Its register samples
+  // the reset input ahead of rst_n_q, so that the port is driven by the
+  // flop alone and the unit's reset fan-out stays off the port path.
+  assign cmd_ready = ready_q;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      entry0 <= 87'd0;
-      entry1 <= 87'd0;
+      entry0 <= 89'd0;
+      entry1 <= 89'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       fill <= 2'd0;
       ready_q <= 1'b0;
     end else begin
       if (entry_open0) begin
-        entry0 <= cmd_data[86:0];
+        entry0 <= entry_data;
       end
       if (entry_open1) begin
-        entry1 <= cmd_data[86:0];
+        entry1 <= entry_data;
       end
       if (push) begin
         write_pointer <= !write_pointer;
@@ -163,7 +181,7 @@ module weaver_seq (
         read_pointer <= !read_pointer;
       end
       fill <= fill_next;
-      ready_q <= enable && (fill_next != 2'd2);
+      ready_q <= rst_n && enable && (fill_next != 2'd2);
     end
   end
 
@@ -178,6 +196,28 @@ module weaver_seq (
   assign sb_bdof_en = head[77];
   assign sb_hpel_idx = head[78];
   assign sb_tag = {sb_index, head[86:79]};
+
+  // Shape of the subblock, taken at its start and held to the next start,
+  // so that the units far from the FIFO see a flop.
+  reg w8_q;
+  reg h8_q;
+  reg search_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      w8_q <= 1'b0;
+      h8_q <= 1'b0;
+      search_q <= 1'b1;
+    end else if (start) begin
+      w8_q <= head[87];
+      h8_q <= head[88];
+      search_q <= !(head[87] && head[88]);
+    end
+  end
+
+  assign sb_w8 = w8_q;
+  assign sb_h8 = h8_q;
+  assign srch_search = search_q;
 
   // subblock start, and the step to the next subblock after interpolation
   always @(posedge clk) begin
@@ -231,6 +271,53 @@ module weaver_seq (
   assign win_free0 = window_free0;
   assign win_free1 = window_free1;
 
+  // Shape flags of each window slot, {w8, h8}. A record holds from wr_done
+  // until the slot is freed after its subblock, so it is steady at the start.
+  reg [1:0] window_shape0 [0:1];
+  reg [1:0] window_shape1 [0:1];
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      window_shape0[0] <= 2'd0;
+      window_shape0[1] <= 2'd0;
+      window_shape1[0] <= 2'd0;
+      window_shape1[1] <= 2'd0;
+    end else begin
+      if (wr_done0 && !wr_done_slot0) begin
+        window_shape0[0] <= wr_done_shape0;
+      end
+      if (wr_done0 && wr_done_slot0) begin
+        window_shape0[1] <= wr_done_shape0;
+      end
+      if (wr_done1 && !wr_done_slot1) begin
+        window_shape1[0] <= wr_done_shape1;
+      end
+      if (wr_done1 && wr_done_slot1) begin
+        window_shape1[1] <= wr_done_shape1;
+      end
+    end
+  end
+
+  // Shape errors: a window whose flags differ from its command, checked in
+  // the cycle after the start, and a size bit over a non-zero size code,
+  // flagged at acceptance.
+  wire [1:0] subblock_shape = {w8_q, h8_q};
+  wire       window_mismatch = (window_shape0[slot] != subblock_shape) || (window_shape1[slot] != subblock_shape);
+  reg        size_error_q;
+  reg        mismatch_q;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      size_error_q <= 1'b0;
+      mismatch_q <= 1'b0;
+      shape_error <= 1'b0;
+    end else begin
+      size_error_q <= push && size_error;
+      mismatch_q <= srch_start && window_mismatch;
+      shape_error <= size_error_q || mismatch_q;
+    end
+  end
+
   // Prediction slots and their records. A record is written at ref_done and
   // read by BDOF after ip_done, and it cannot change again before bdof_free
   // frees its slot, so the BDOF descriptor is taken from it directly.
@@ -238,6 +325,8 @@ module weaver_seq (
   reg [13:0] slot_tag1;
   reg        slot_bdof_en0;
   reg        slot_bdof_en1;
+  reg [1:0]  slot_shape0;
+  reg [1:0]  slot_shape1;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
@@ -247,6 +336,8 @@ module weaver_seq (
       slot_tag1 <= 14'd0;
       slot_bdof_en0 <= 1'b0;
       slot_bdof_en1 <= 1'b0;
+      slot_shape0 <= 2'd0;
+      slot_shape1 <= 2'd0;
       bdof_busy <= 1'b0;
       bdof_pointer <= 1'b0;
       bdof_start <= 1'b0;
@@ -267,10 +358,12 @@ module weaver_seq (
       if (ref_done && !slot) begin
         slot_tag0 <= sb_tag;
         slot_bdof_en0 <= ref_bdof_en;
+        slot_shape0 <= subblock_shape;
       end
       if (ref_done && slot) begin
         slot_tag1 <= sb_tag;
         slot_bdof_en1 <= ref_bdof_en;
+        slot_shape1 <= subblock_shape;
       end
 
       if (ip_done && !slot) begin
@@ -299,11 +392,13 @@ module weaver_seq (
   assign bdof_slot = bdof_pointer;
   assign bdof_en = bdof_pointer ? slot_bdof_en1 : slot_bdof_en0;
   assign bdof_tag = bdof_pointer ? slot_tag1 : slot_tag0;
+  assign bdof_w8 = bdof_pointer ? slot_shape1[1] : slot_shape0[1];
+  assign bdof_h8 = bdof_pointer ? slot_shape1[0] : slot_shape0[0];
 
   // The refinement holds its offset until the next search, so the vector
-  // beat leaves with ref_done.
+  // beat leaves with ref_done. An 8x8 CU is never refined.
   assign mv_push = ref_done;
-  assign mv_push_data = {3'd0, ref_dy, ref_dx, sb_dmvr_en, sb_tag};
+  assign mv_push_data = {3'd0, ref_dy, ref_dx, sb_dmvr_en && search_q, sb_tag};
 
   // events and status
   reg [2:0] in_flight;
@@ -327,5 +422,11 @@ module weaver_seq (
   end
 
   assign busy = !idle;
+
+  always @(posedge clk) begin
+    if (rst_n_q && running) begin
+      assert ({head[88], head[87]} == {h8_q, w8_q}) else $error("subblock shape changed before its interpolation ended");
+    end
+  end
 
 endmodule

@@ -2,10 +2,12 @@
 // A request names a window row and a word. We read that word and the next two
 // from the three banks in one cycle, each bank at its own address, and rotate
 // the three words into order so that the requester sees 18 samples starting
-// at column 6*word, four cycles after its request.
+// at column 6*word, four cycles after its request. A row of an 8-wide window
+// takes four words instead of five.
 module win_read (
   input              clk,
   input              rst_n,
+  input              narrow,
   input              srch_req,
   input              srch_slot,
   input      [4:0]   srch_row,
@@ -33,23 +35,25 @@ module win_read (
   wire [4:0] row = srch_req ? srch_row : ip_row;
   wire [2:0] word = srch_req ? srch_word : ip_word;
 
-  // Word 5*row lies at address row_base and bank row_bank. Both come from a
-  // table to keep the division by three off the path to the bank registers.
-  wire [5:0] row_base_table [0:31];
-  wire [1:0] row_bank_table [0:31];
+  // Word 5*row (4*row when narrow) lies at address row_base and bank
+  // row_bank. Both come from a table to keep the division by three off the
+  // path to the bank registers.
+  wire [5:0] row_base_table [0:63];
+  wire [1:0] row_bank_table [0:63];
 
   genvar entry;
   generate
-    for (entry = 0; entry < 32; entry = entry + 1) begin : g_row_table
-      localparam integer BASE = (5 * entry) / 3;
-      localparam integer BANK = (5 * entry) % 3;
+    for (entry = 0; entry < 64; entry = entry + 1) begin : g_row_table
+      localparam integer WORDS = (entry >= 32) ? 4 : 5;
+      localparam integer BASE = (WORDS * (entry % 32)) / 3;
+      localparam integer BANK = (WORDS * (entry % 32)) % 3;
       assign row_base_table[entry] = BASE[5:0];
       assign row_bank_table[entry] = BANK[1:0];
     end
   endgenerate
 
-  wire [5:0] row_base = row_base_table[row];
-  wire [2:0] position = {1'b0, row_bank_table[row]} + word;
+  wire [5:0] row_base = row_base_table[{narrow, row}];
+  wire [2:0] position = {1'b0, row_bank_table[{narrow, row}]} + word;
 
   // Bank k holds the first of the three words at or after the start position
   // that is k mod 3, so its address is row_base plus ceil((position - k) / 3).

@@ -1,10 +1,11 @@
 // Window writer of one list. Words of the reference window stream go to the
 // three banks in turn, word i of a window to bank i mod 3 at address
 // 64*slot + i/3, and slots fill in the order 0, 1, 0, 1 as the sequencer
-// frees them. Bit 63 flags the first word of a window. A flagged word that
-// arrives early closes the short window and starts the next one, and an
-// unflagged word at the start of a window is dropped with the words after it
-// until the next flagged word.
+// frees them. Bit 63 flags the first word of a window, and bits 62 and 61 of
+// that word (width 8, height 8) set its length to 135, 95, 108 or 76 words.
+// A flagged word that arrives early closes the short window and starts the
+// next one, and an unflagged word at the start of a window is dropped with
+// the words after it until the next flagged word.
 module win_write (
   input              clk,
   input              rst_n,
@@ -14,6 +15,7 @@ module win_write (
   input      [1:0]   slot_free,
   output reg         wr_done,
   output reg         wr_done_slot,
+  output reg [1:0]   wr_done_shape,
   output reg         frame_error,
   output     [2:0]   bw_en,
   output     [20:0]  bw_addr,
@@ -38,8 +40,35 @@ module win_write (
 
   wire accept = s_valid && s_ready;
   wire first_flag = s_data[63];
+  // Shape of the window being filled, {w8, h8}, from its first word. Its
+  // last word is 3*last_address + last_bank.
+  reg [1:0] shape;
+  reg [1:0] last_bank;
+  reg [5:0] last_address;
+
+  always @(*) begin
+    case (shape)
+      2'b00: begin
+        last_bank = 2'd2;
+        last_address = 6'd44;
+      end
+      2'b01: begin
+        last_bank = 2'd1;
+        last_address = 6'd31;
+      end
+      2'b10: begin
+        last_bank = 2'd2;
+        last_address = 6'd35;
+      end
+      default: begin
+        last_bank = 2'd0;
+        last_address = 6'd25;
+      end
+    endcase
+  end
+
   wire at_start = (bank == 2'd0) && (address == 6'd0);
-  wire at_last = (bank == 2'd2) && (address == 6'd44);
+  wire at_last = (bank == last_bank) && (address == last_address);
   wire target_free = slot ? slot_free[1] : slot_free[0];
 
   // An early flag closes the window and holds the flagged word until the
@@ -107,7 +136,11 @@ module win_write (
       address <= 6'd0;
       pending <= 1'b0;
       ready_q <= 1'b0;
+      shape <= 2'd0;
     end else begin
+      if (accept && first_flag) begin
+        shape <= s_data[62:61];
+      end
       slot <= slot_next;
       bank <= bank_next;
       address <= address_next;
@@ -150,26 +183,37 @@ module win_write (
 
   // Done is delayed one more cycle so that it leaves with the last word's
   // write into the macro.
-  reg done_q;
-  reg done_slot_q;
+  reg       done_q;
+  reg       done_slot_q;
+  reg [1:0] done_shape_q;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
       done_q <= 1'b0;
       done_slot_q <= 1'b0;
+      done_shape_q <= 2'd0;
       wr_done <= 1'b0;
       wr_done_slot <= 1'b0;
+      wr_done_shape <= 2'd0;
       frame_error <= 1'b0;
     end else begin
       done_q <= window_done;
       if (window_done) begin
         done_slot_q <= slot;
+        done_shape_q <= shape;
       end
       wr_done <= done_q;
       if (done_q) begin
         wr_done_slot <= done_slot_q;
+        wr_done_shape <= done_shape_q;
       end
       frame_error <= early_flag || drop_word;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_q && write_word) begin
+      assert (address < last_address || (address == last_address && bank <= last_bank)) else $error("window word past the length of its shape");
     end
   end
 

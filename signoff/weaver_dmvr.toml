@@ -74,5 +74,5 @@ reason = "the writable registers use bits 0 and 1 only; the other write data bit
 
 [[allow]]
 what = "unread_input"
-names = ["cmd_data[87]", "cmd_data[88]", "cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]"]
+names = ["cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]"]
 reason = "reserved bits of the CU command, zero by the interface"
