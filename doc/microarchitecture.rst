@@ -3,8 +3,8 @@ Microarchitecture
 
 This page fixes the signals between the units of ``weaver_dmvr`` and the
 cycle on which each one is valid. The top level (``rtl/weaver_dmvr.v``)
-instantiates every unit and holds no logic beyond wiring and two
-assertions. Every name below is a wire of the top level.
+instantiates every unit and holds no logic beyond wiring, one AND gate
+for the search start and its assertions. Every name below is a wire of the top level.
 
 All units run on ``core_clk`` except the ``cfg_clk`` half of
 ``cfg_bridge``. Each unit takes the synchronized core reset ``rst_n``
@@ -21,16 +21,23 @@ Subblock flow
 -------------
 
 #. ``win_write`` (one per list) fills a free window slot (``win_free0``,
-   ``win_free1``) and pulses ``wr_done`` with the slot when the window
-   is complete.
+   ``win_free1``) and pulses ``wr_done`` with the slot and the window's
+   shape flags (``wr_done_shape``, ``{w8, h8}``) when the window is
+   complete. The flags of the first word set the window's length.
 #. ``weaver_seq`` pulses ``srch_start`` when a command is pending, both
    lists have a full window in the next slot, the next prediction slot is
    free, ``mv_full`` is low and no search or interpolation is running.
-   The descriptor (``sb_*``) is then held until ``ip_done0``.
-#. The two ``dmvr_bilinear`` units read their window rows in lockstep,
-   ``dmvr_sad`` accumulates the 25 costs and ``dmvr_refine`` pulses
-   ``ref_done`` with the offset. The search always runs its full
-   schedule, also for a CU without DMVR.
+   The descriptor (``sb_*``) is then held until ``ip_done0``. In the
+   cycle after ``srch_start`` it compares both windows' shape flags with
+   the subblock's shape and pulses ``shape_error`` on a difference.
+#. For a searched subblock (``srch_search`` high, every shape but the
+   8x8 CU) the two ``dmvr_bilinear`` units read their window rows in
+   lockstep, ``dmvr_sad`` accumulates the 25 costs and ``dmvr_refine``
+   pulses ``ref_done`` with the offset. The search always runs its full
+   schedule for the shape, also for a CU without DMVR. For an 8x8 CU
+   only ``dmvr_refine`` starts, with ``forced`` high, and pulses
+   ``ref_done`` five cycles later with a zero offset, BDOF off and no
+   early exit.
 #. The two ``interp_list`` units start on ``ref_done`` and write their
    prediction slot, then pulse ``ip_done0``/``ip_done1`` together.
    ``weaver_seq`` then frees the window slot and marks the prediction
@@ -56,11 +63,12 @@ of the subblock that used it, and a prediction slot after its
 Window banks
 ------------
 
-Window word ``i = 5r + w`` (row ``r`` 0 to 26, word ``w`` 0 to 4) of
-slot ``s`` is stored in bank ``i mod 3`` at address
-``64*s + floor(i/3)``. Word bit 63 flags the first word of a window,
-bits 59:0 hold six samples, sample 0 in bits 9:0. The whole 64-bit word
-is written.
+Window word ``i = 5r + w`` (row ``r`` 0 to sbH + 10, word ``w`` 0 to 4)
+of slot ``s`` is stored in bank ``i mod 3`` at address
+``64*s + floor(i/3)``. An 8-wide window has four words a row, so there
+``i = 4r + w``. Word bit 63 flags the first word of a window, bits 62
+and 61 of that word give its shape, and bits 59:0 hold six samples,
+sample 0 in bits 9:0. The whole 64-bit word is written.
 
 ``win_bank`` and ``pred_bank`` wrap one ``fakeregfile_128x64`` each and
 own a register on every macro input and on the read data:
@@ -79,7 +87,9 @@ A requester drives ``req``, ``slot``, ``row`` (window row 0 to 26) and
 ``word`` (0 to 4) from registers. ``win_read`` returns ``rd_valid`` and
 ``rd_data`` exactly four cycles after the request, with window row
 ``row``, columns ``6*word + j`` in ``rd_data[10j+9:10j]`` for j = 0 to
-17. Columns past 26 belong to the next row and are not used. The search
+17. Columns past the row's end belong to the next row and are not used.
+The input ``narrow`` (``sb_w8``) selects four words a row for the row's
+first address. The search
 (``srch_*``) and the interpolation (``ip_*``) never request in the same
 cycle, and ``win_read`` asserts that.
 
@@ -97,7 +107,15 @@ Signal             Width  Meaning
 ``sb_bdof_en``     1      BDOF enabled for the CU
 ``sb_hpel_idx``    1      half-sample interpolation filter index
 ``sb_tag``         14     ``{subblock index[5:0], CU tag[7:0]}``
+``sb_w8``          1      the subblock is 8 wide
+``sb_h8``          1      the subblock is 8 tall
+``srch_search``    1      the subblock is searched (not an 8x8 CU)
 =================  =====  ==========================================
+
+``sb_w8``, ``sb_h8`` and ``srch_search`` are registered at the start and
+held to the next one. The bilinear and SAD units start on
+``srch_start && srch_search``, and ``dmvr_refine`` on ``srch_start`` with
+``forced = !srch_search``.
 
 Search outputs
 --------------
@@ -115,50 +133,73 @@ Between the search units, ``bil_data0``/``bil_data1`` carry half a
 bilinear row a cycle (12 samples of 10 bits per list) with ``bil_valid``
 and ``bil_last``, and ``sad_list`` carries the 25 costs of 17 bits.
 ``sad_valid`` pulses once for each final dy row, five times, two cycles
-apart. Their timing belongs to the search units. In the built
-design ``ref_done`` comes 8 cycles after ``sad_last`` and the search takes
-102 cycles from ``srch_start`` to ``sad_last``.
+apart, or one cycle apart for an 8-wide subblock, whose bilinear rows
+take one read each. Their timing belongs to the search units. In the
+built design ``ref_done`` comes 8 cycles after ``sad_last``, and the
+search takes 102 cycles from ``srch_start`` to ``sad_last`` for 16x16 and
+54 for 16x8 and 8x16. The top level asserts both lengths and the
+forced result's five cycles.
 
 Interpolation outputs
 ---------------------
 
 Each ``interp_list`` writes its prediction buffer through ``pw_en``,
 ``pw_addr`` and ``pw_data``, at most one word a cycle. Word address
-``64*p + 4*x + q`` of slot ``p`` holds column ``x`` (0 to 15), rows
-``4q`` to ``4q+3``, with row ``4q+k`` in bits ``16k+15:16k``. Each
-sample is stored as its intermediate value less 8192, in 16-bit two's
-complement. ``ip_done`` pulses in the cycle after the last write.
+``64*p + 4*x + q`` of slot ``p`` holds column ``x`` (0 to sbW - 1), rows
+``4q`` to ``4q+3`` (``q`` from 0 to sbH/4 - 1), with row ``4q+k`` in bits
+``16k+15:16k``. Each sample is stored as its intermediate value less
+8192, in 16-bit two's complement. ``ip_done`` pulses in the cycle after
+the last write.
 
 The refined vector is the merge vector plus the offset (list 0) or minus
 it (list 1), saturated at the 18-bit limits as the standard clips it. The
 first read request comes two cycles after ``ref_done``, so the
 refinement latency from ``sad_last`` to ``ird_req0`` is 10 cycles against
-the budget of 12. An interpolation takes 196 cycles from ``ref_done`` to
-``ip_done`` at LANES = 2 (184 reads) and 149 at LANES = 3 (138 reads).
+the budget of 12. An interpolation reads ceil(sbW / LANES) strips of
+sbH + 7 rows, one row a cycle, and takes the cycles below from
+``ref_done`` to ``ip_done``.
+
+=======  ========================  ========================
+Shape    LANES = 2                 LANES = 3
+=======  ========================  ========================
+16x16    184 reads, 196 cycles     138 reads, 149 cycles
+16x8     120 reads, 132 cycles     90 reads, 101 cycles
+8x16     92 reads, 104 cycles      69 reads, 81 cycles
+8x8      60 reads, 72 cycles       45 reads, 57 cycles
+=======  ========================  ========================
 
 The border samples are kept two slots deep in ``interp_list``.
 ``border_data`` shows slot ``border_slot`` (driven by ``bdof``) as 64
 samples of 16 bits, stored like the prediction buffer: entries 0 to 15
 are column -1 rows 0 to 15, 16 to 31 column 16 rows 0 to 15, 32 to 47
-row -1 columns 0 to 15 and 48 to 63 row 16 columns 0 to 15.
+row -1 columns 0 to 15 and 48 to 63 row 16 columns 0 to 15. A narrow
+subblock keeps column sbW in the entries of column 16 and row sbH in
+those of row 16, and fills only the first sbH or sbW entries of each
+side.
 
 BDOF and output
 ---------------
 
 ``bdof_start`` pulses with ``bdof_slot``, ``bdof_en`` (the subblock's
-BDOF enable) and ``bdof_tag``, held until ``bdof_free``. ``bdof`` reads
-both prediction buffers at one address (``pr_en``, ``pr_addr``; data in
-cycle t+3). It works through the subblock in two halves of eight
-columns, four rows a step, and hands ``bipred_out`` one column of four
-sums a beat with valid/ready: ``o_sum`` (four 18-bit signed sums of the
-two intermediates and the BDOF offset, the first in bits 17:0),
-``o_column``, ``o_step`` (0 to 4, step q holding rows 4q-1 to 4q+2),
-``o_tag`` and ``o_last``. ``bipred_out`` rounds and clips the sums to 10
+BDOF enable), ``bdof_tag``, ``bdof_w8`` and ``bdof_h8``, held until
+``bdof_free``. ``bdof`` reads both prediction buffers at one address
+(``pr_en``, ``pr_addr``; data in cycle t+3). It works through the
+subblock in halves of eight columns (one half when 8 wide), four rows a
+step, and hands ``bipred_out`` one column of four sums a beat with
+valid/ready: ``o_sum`` (four 18-bit signed sums of the two intermediates
+and the BDOF offset, the first in bits 17:0), ``o_column``, ``o_step``
+(step q holding rows 4q-1 to 4q+2), ``o_tag``, ``o_last`` and
+``o_final``. The final step (4, or 2 when 8 tall) reads no prediction
+word and holds row sbH - 1 alone, and ``o_final`` marks its beats. The
+right neighbour column of an 8-wide subblock and the bottom neighbour row
+of an 8-tall one come from the border registers. ``bipred_out`` rounds and clips the sums to 10
 bits and turns four columns into row beats through a 4x4 buffer. A stall
 on ``pred_ready`` stops ``bdof`` through its clock gate, and the
 prediction-buffer reads in flight are issued again before it restarts.
-With ``pred_ready`` high a subblock takes about 230 cycles with BDOF and
-120 without.
+With ``pred_ready`` high a subblock takes, from ``bdof_start`` to its
+last beat, 229 cycles with BDOF and 119 without for 16x16, 141 and 75
+for 16x8, 109 and 59 for 8x16, and 39 for an 8x8 CU, which never has
+BDOF.
 
 ``bipred_out`` keeps a two-entry FIFO for ``mv_data``, filled by
 ``mv_push``/``mv_push_data``; ``mv_full`` is registered and high when
@@ -179,8 +220,10 @@ opens every gate. Each unit asserts this rule in simulation.
 =================  ===========================  ===========================================
 Unit               Start                        Idle from
 =================  ===========================  ===========================================
-``dmvr_bilinear``  ``srch_start``               the cycle after ``bil_last``
-``dmvr_sad``       ``srch_start``               the third cycle after ``sad_last``
+``dmvr_bilinear``  ``srch_start`` of a          the cycle after ``bil_last``
+                   searched subblock
+``dmvr_sad``       ``srch_start`` of a          the third cycle after ``sad_last``
+                   searched subblock
 ``dmvr_refine``    ``srch_start``               the cycle after ``ref_done``
 ``interp_list``    ``ref_done``                 the cycle after ``ip_done0`` (``ip_done1``)
 ``bdof``           ``bdof_start``               the cycle after the last beat (``bo_valid``
