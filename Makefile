@@ -59,7 +59,9 @@ ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-te
 # parameters, so it runs against a copy of the top with the other default.
 LANES3_DIR := build/lanes3
 LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset
+LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset \
+  workload_16x8 workload_8x16 workload_8x8 shapes border_narrow sadband_narrow slot_reuse shape_error \
+  small_after_refined narrow_reset
 
 bench-lanes3:
 	mkdir -p $(LANES3_DIR)

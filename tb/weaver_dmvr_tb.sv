@@ -3,13 +3,14 @@
 
 module weaver_dmvr_tb;
 
-  localparam int WINDOW_WORDS = 135;
   localparam int MAX_COMMANDS = 4096;
   localparam int MAX_SUBBLOCKS = 4096;
-  localparam int MAX_WORDS = MAX_SUBBLOCKS * WINDOW_WORDS + 4096;
+  localparam int MAX_WORDS = MAX_SUBBLOCKS * 135 + 4096;
   localparam int MAX_BEATS = MAX_SUBBLOCKS * 64;
   localparam int MAX_SKIPS = 1024;
   localparam int SUBBLOCK_BUDGET = 512;
+  localparam int NARROW_SUBBLOCK_BUDGET = 256;
+  localparam int CU_8X8_BUDGET = 128;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -19,7 +20,7 @@ module weaver_dmvr_tb;
   localparam logic [15:0] REG_BUSY = 16'h0010;
   localparam logic [15:0] REG_STALL = 16'h0014;
   localparam logic [15:0] REG_EARLY = 16'h0018;
-  localparam logic [31:0] ID_VALUE = 32'h574D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h574D_0002;
 
   // Acknowledge bounds in cfg_clk cycles, counted from the edge that first
   // samples the request. The port promises 10.
@@ -123,8 +124,12 @@ module weaver_dmvr_tb;
   int max_errors = 10;
   bit finished = 1'b0;
 
+  string   test_list [$];
+  realtime test_start = 0;
+
+  // Times in messages count from the start of the current test.
   function automatic string now_ns();
-    return $sformatf("%0.3f ns", $realtime);
+    return $sformatf("%0.3f ns", $realtime - test_start);
   endfunction
 
   task automatic finish_bench();
@@ -184,13 +189,96 @@ module weaver_dmvr_tb;
   bit framed = 1'b0;
 
   int          first_subblock [0:MAX_COMMANDS];
+  bit          command_error [0:MAX_COMMANDS-1];
   logic [13:0] sb_tag [0:MAX_SUBBLOCKS-1];
   int          sb_command [0:MAX_SUBBLOCKS-1];
   bit          sb_skip [0:MAX_SUBBLOCKS-1];
+  bit          sb_w8 [0:MAX_SUBBLOCKS-1];
+  bit          sb_h8 [0:MAX_SUBBLOCKS-1];
+  int          sb_beats [0:MAX_SUBBLOCKS-1];
+  logic [63:0] sb_slots [0:MAX_SUBBLOCKS-1];
+  bit          sb_window_mismatch [0:MAX_SUBBLOCKS-1];
   logic [63:0] expected_beat [0:MAX_BEATS-1];
   logic [63:0] expected_filled [0:MAX_SUBBLOCKS-1];
   logic [31:0] expected_mv [0:MAX_SUBBLOCKS-1];
   bit          expected_mv_filled [0:MAX_SUBBLOCKS-1];
+
+  // subblock shapes
+  function automatic int shape_width(input bit w8);
+    return w8 ? 8 : 16;
+  endfunction
+
+  function automatic int shape_height(input bit h8);
+    return h8 ? 8 : 16;
+  endfunction
+
+  function automatic string shape_name(input bit w8, input bit h8);
+    return $sformatf("%0dx%0d", shape_width(w8), shape_height(h8));
+  endfunction
+
+  function automatic int window_length(input bit w8, input bit h8);
+    return (w8 ? 4 : 5) * (h8 ? 19 : 27);
+  endfunction
+
+  // Beat slots are {row, quad}, so an 8-wide subblock leaves quads 2 and 3 empty.
+  function automatic logic [63:0] shape_slots(input bit w8, input bit h8);
+    logic [63:0] slots;
+    slots = '0;
+    for (int row = 0; row < shape_height(h8); row++) begin
+      for (int quad = 0; quad < shape_width(w8) / 4; quad++) slots[row * 4 + quad] = 1'b1;
+    end
+    return slots;
+  endfunction
+
+  // window framing as the writer sees it, from each first word's shape flags
+  int          windows_clean [0:1];
+  int          window_first [0:1][0:MAX_SUBBLOCKS];
+  bit          window_w8 [0:1][0:MAX_SUBBLOCKS-1];
+  bit          window_h8 [0:1][0:MAX_SUBBLOCKS-1];
+  bit          stream_clean [0:1];
+  bit          expect_error = 1'b0;
+
+  function automatic logic [63:0] window_word(input int list, input int index);
+    return (list == 0) ? win0_mem[index] : win1_mem[index];
+  endfunction
+
+  task automatic walk_windows(input int list);
+    int position;
+    int length;
+    int count;
+    bit clean;
+    logic [63:0] word;
+    position = 0;
+    count = 0;
+    clean = 1'b1;
+    while (clean && position < word_count[list] && count < MAX_SUBBLOCKS) begin
+      word = window_word(list, position);
+      length = window_length(word[62], word[61]);
+      if (!word[63] || position + length > word_count[list]) clean = 1'b0;
+      for (int k = 1; clean && k < length; k++) begin
+        if (window_word(list, position + k)[63]) clean = 1'b0;
+      end
+      if (clean) begin
+        window_first[list][count] = position;
+        window_w8[list][count] = word[62];
+        window_h8[list][count] = word[61];
+        count++;
+        position += length;
+      end
+    end
+    if (position < word_count[list]) clean = 1'b0;
+    window_first[list][count] = position;
+    windows_clean[list] = count;
+    stream_clean[list] = clean;
+  endtask
+
+  // window of a list that holds a word, counted over the clean windows
+  function automatic int window_index(input int list, input int word);
+    int n;
+    n = 0;
+    while (n + 1 < windows_clean[list] && window_first[list][n + 1] <= word) n++;
+    return n;
+  endfunction
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -213,6 +301,7 @@ module weaver_dmvr_tb;
     int slot;
     logic [13:0] tag;
     string framing;
+    int mismatches;
 
     case_name = name;
     folder = {"tests/cases/", name, "/"};
@@ -281,15 +370,17 @@ module weaver_dmvr_tb;
       if (finished) return;
     end
 
-    // subblocks of every command
+    // Subblocks of every command. A set width-8 or height-8 bit wins over
+    // its size code, and a non-zero code beside it is an error.
     subblock = 0;
     for (int c = 0; c < command_count; c++) begin
-      if (cmd_mem[c][95:87] !== 9'd0) begin
-        fatal($sformatf("command %0d has non-zero bits 95:87", c));
+      if (cmd_mem[c][95:89] !== 7'd0) begin
+        fatal($sformatf("command %0d has non-zero bits 95:89", c));
         return;
       end
-      columns = 1 << cmd_mem[c][73:72];
-      rows = 1 << cmd_mem[c][75:74];
+      columns = cmd_mem[c][87] ? 1 : 1 << cmd_mem[c][73:72];
+      rows = cmd_mem[c][88] ? 1 : 1 << cmd_mem[c][75:74];
+      command_error[c] = (cmd_mem[c][87] && cmd_mem[c][73:72] != 2'd0) || (cmd_mem[c][88] && cmd_mem[c][75:74] != 2'd0);
       first_subblock[c] = subblock;
       if (subblock + columns * rows > MAX_SUBBLOCKS) begin
         fatal("case holds more subblocks than the bench");
@@ -299,6 +390,11 @@ module weaver_dmvr_tb;
         sb_tag[subblock] = {i[5:0], cmd_mem[c][86:79]};
         sb_command[subblock] = c;
         sb_skip[subblock] = 1'b0;
+        sb_w8[subblock] = cmd_mem[c][87];
+        sb_h8[subblock] = cmd_mem[c][88];
+        sb_beats[subblock] = shape_width(cmd_mem[c][87]) * shape_height(cmd_mem[c][88]) / 4;
+        sb_slots[subblock] = shape_slots(cmd_mem[c][87], cmd_mem[c][88]);
+        sb_window_mismatch[subblock] = 1'b0;
         expected_filled[subblock] = '0;
         expected_mv_filled[subblock] = 1'b0;
         subblock++;
@@ -323,6 +419,11 @@ module weaver_dmvr_tb;
         fatal($sformatf("pred.hex line %0d (tag %h) matches no subblock of the commands", p, tag));
         return;
       end
+      if (!sb_slots[cursor][slot]) begin
+        fatal($sformatf("pred.hex line %0d (tag %h) has row %0d quad %0d, outside its %s subblock",
+                        p, tag, pred_file[p][57:54], pred_file[p][59:58], shape_name(sb_w8[cursor], sb_h8[cursor])));
+        return;
+      end
       expected_beat[cursor * 64 + slot] = pred_file[p];
       expected_filled[cursor][slot] = 1'b1;
     end
@@ -340,21 +441,57 @@ module weaver_dmvr_tb;
     end
 
     for (int j = 0; j < subblock_count; j++) begin
-      if (!sb_skip[j] && (expected_filled[j] != '1 || !expected_mv_filled[j])) begin
+      if (!sb_skip[j] && (expected_filled[j] != sb_slots[j] || !expected_mv_filled[j])) begin
         fatal($sformatf("case has no complete expectation for subblock %0d (tag %h) and does not skip it", j, sb_tag[j]));
       end
     end
 
-    // A framed case can be cut at any command boundary.
-    framed = (word_count[0] == subblock_count * WINDOW_WORDS) && (word_count[1] == subblock_count * WINDOW_WORDS);
-    for (int w = 0; framed && w < word_count[0]; w++) begin
-      if (win0_mem[w][63] != (w % WINDOW_WORDS == 0) || win1_mem[w][63] != (w % WINDOW_WORDS == 0)) framed = 1'b0;
+    // A framed case can be cut at any command boundary. The windows before
+    // the first framing fault pair with the subblocks by position, and one
+    // whose shape flags differ from its subblock spoils that subblock.
+    walk_windows(0);
+    walk_windows(1);
+    framed = stream_clean[0] && stream_clean[1] && windows_clean[0] == subblock_count && windows_clean[1] == subblock_count;
+    expect_error = !stream_clean[0] || !stream_clean[1];
+    mismatches = 0;
+    for (int c = 0; c < command_count; c++) begin
+      if (command_error[c]) expect_error = 1'b1;
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int j = 0; j < windows_clean[l] && j < subblock_count; j++) begin
+        if (window_w8[l][j] != sb_w8[j] || window_h8[l][j] != sb_h8[j]) begin
+          if (!sb_window_mismatch[j]) mismatches++;
+          sb_window_mismatch[j] = 1'b1;
+          expect_error = 1'b1;
+        end
+      end
+    end
+    for (int j = 0; j < subblock_count; j++) begin
+      if (sb_window_mismatch[j] && !sb_skip[j]) begin
+        fatal($sformatf("case expects the samples of subblock %0d (tag %h), whose window shape differs from its command", j, sb_tag[j]));
+      end
     end
 
     framing = framed ? "framed" : "not framed";
     $display("case %s: %0d commands, %0d subblocks, %0d and %0d window words, %0d skipped tags, %s",
              name, command_count, subblock_count, word_count[0], word_count[1], skip_count, framing);
+    if (expect_error) begin
+      $display("case %s: STATUS error expected (list 0 %s, list 1 %s, %0d command size errors, %0d subblocks with a window of another shape)",
+               name, stream_state(0), stream_state(1), count_command_errors(), mismatches);
+    end
   endtask
+
+  function automatic string stream_state(input int list);
+    if (stream_clean[list]) return "clean";
+    return "misframed";
+  endfunction
+
+  function automatic int count_command_errors();
+    int count;
+    count = 0;
+    for (int c = 0; c < command_count; c++) count += int'(command_error[c]);
+    return count;
+  endfunction
 
   // bench state shared by the drivers, monitors and the test sequence
   longint cycle = 0;
@@ -427,8 +564,8 @@ module weaver_dmvr_tb;
   task automatic start_framed_segment(input int c_lo, input int c_hi);
     if (!framed) fatal($sformatf("case %s is not framed, so it cannot be cut at a command", case_name));
     start_segment(c_lo, c_hi,
-                  first_subblock[c_lo] * WINDOW_WORDS, first_subblock[c_hi] * WINDOW_WORDS,
-                  first_subblock[c_lo] * WINDOW_WORDS, first_subblock[c_hi] * WINDOW_WORDS);
+                  window_first[0][first_subblock[c_lo]], window_first[0][first_subblock[c_hi]],
+                  window_first[1][first_subblock[c_lo]], window_first[1][first_subblock[c_hi]]);
   endtask
 
   function automatic bit segment_done();
@@ -443,6 +580,10 @@ module weaver_dmvr_tb;
   int mv_level = 0;
   bit mv_waits_for_pred = 1'b0;
   bit pred_waits_for_mv = 1'b0;
+
+  // After a directed reset the command and both windows are offered
+  // without stalls until their first transfer.
+  bit eager [0:2] = '{default: 1'b0};
 
   always @(posedge core_clk) begin
     if (cycle % 512 == 0) begin
@@ -481,7 +622,7 @@ module weaver_dmvr_tb;
         if (command_block_check) fail($sformatf("command %0d accepted while CONTROL enable is 0", cmd_accepted - 1));
       end
       if (!cmd_valid || cmd_ready === 1'b1) begin
-        if (cmd_next < cmd_stop && !stall_draw(rng_cmd, cmd_level)) begin
+        if (cmd_next < cmd_stop && (eager[0] || !stall_draw(rng_cmd, cmd_level))) begin
           cmd_valid <= 1'b1;
           cmd_data <= cmd_mem[cmd_next];
           cmd_next++;
@@ -496,21 +637,6 @@ module weaver_dmvr_tb;
   // window streams
   logic [31:0] rng_win [0:1];
 
-  initial begin
-    for (int l = 0; l < 2; l++) begin
-      win_valid[l] = 1'b0;
-      win_data[l] = '0;
-      win_next[l] = 0;
-      win_stop[l] = 0;
-      inject_pending[l] = 1'b0;
-      inject_word[l] = '0;
-      words_taken[l] = 0;
-      win_level[l] = 0;
-    end
-    rng_win[0] = 32'h5eed_0001;
-    rng_win[1] = 32'h5eed_0002;
-  end
-
   for (genvar l = 0; l < 2; l++) begin : g_window
     always @(posedge core_clk) begin
       rng_win[l] = xorshift(rng_win[l]);
@@ -524,7 +650,7 @@ module weaver_dmvr_tb;
             win_valid[l] <= 1'b1;
             win_data[l] <= inject_word[l];
             inject_pending[l] = 1'b0;
-          end else if (win_next[l] < win_stop[l] && !stall_draw(rng_win[l], win_level[l])) begin
+          end else if (win_next[l] < win_stop[l] && (eager[l + 1] || !stall_draw(rng_win[l], win_level[l]))) begin
             win_valid[l] <= 1'b1;
             win_data[l] <= (l == 0) ? win0_mem[win_next[l]] : win1_mem[win_next[l]];
             win_next[l]++;
@@ -545,6 +671,14 @@ module weaver_dmvr_tb;
   bit mv_sink_hold = 1'b0;
   bit pred_sink_hold = 1'b0;
 
+  // long holds of 200 to 711 cycles on either south link or both
+  bit          long_holds = 1'b0;
+  logic [31:0] rng_hold = 32'h4011_d5ee;
+  int          long_hold_left = 0;
+  bit          long_hold_pred = 1'b0;
+  bit          long_hold_mv = 1'b0;
+  int          long_hold_count [0:3] = '{default: 0};
+
   always @(posedge core_clk) begin
     rng_pred = xorshift(rng_pred);
     rng_mv = xorshift(rng_mv);
@@ -559,10 +693,21 @@ module weaver_dmvr_tb;
       else if (rng_pred[31:21] == 11'd0) pred_hold = 40 + int'(rng_pred[7:0]);
       if (mv_hold > 0) mv_hold--;
       else if (rng_mv[31:22] == 10'd0) mv_hold = 100 + int'(rng_mv[8:0]);
+      if (long_holds) begin
+        if (long_hold_left > 0) begin
+          long_hold_left--;
+        end else begin
+          rng_hold = xorshift(rng_hold);
+          long_hold_pred = rng_hold[0];
+          long_hold_mv = rng_hold[1];
+          long_hold_left = (rng_hold[1:0] != 2'd0) ? 200 + int'(rng_hold[10:2]) : 20 + int'(rng_hold[8:2]);
+          long_hold_count[rng_hold[1:0]]++;
+        end
+      end
 
       // One sink at a time may wait for the other link to finish a subblock.
-      pred_ready <= !pred_sink_hold && pred_hold == 0 && !stall_draw(rng_pred, pred_level) && !(pred_waits_for_mv && mv_next <= pred_oldest && mv_next < expect_hi);
-      mv_ready <= !mv_sink_hold && mv_hold == 0 && !stall_draw(rng_mv, mv_level) && !(mv_waits_for_pred && pred_oldest <= mv_next && pred_oldest < expect_hi);
+      pred_ready <= !pred_sink_hold && !(long_holds && long_hold_pred) && pred_hold == 0 && !stall_draw(rng_pred, pred_level) && !(pred_waits_for_mv && mv_next <= pred_oldest && mv_next < expect_hi);
+      mv_ready <= !mv_sink_hold && !(long_holds && long_hold_mv) && mv_hold == 0 && !stall_draw(rng_mv, mv_level) && !(mv_waits_for_pred && pred_oldest <= mv_next && pred_oldest < expect_hi);
     end
   end
 
@@ -575,10 +720,13 @@ module weaver_dmvr_tb;
     if (j >= expect_hi) begin
       fail($sformatf("pred beat %h arrived with no subblock outstanding", beat));
     end else if (beat[53:40] != sb_tag[j]) begin
-      fail($sformatf("pred beat %h has tag CU %h subblock %0d, expected CU %h subblock %0d (case subblock %0d, %0d of 64 beats in)",
-                     beat, beat[47:40], beat[53:48], sb_tag[j][7:0], sb_tag[j][13:8], j, beats_seen[j]));
+      fail($sformatf("pred beat %h has tag CU %h subblock %0d, expected CU %h subblock %0d (case subblock %0d, %0d of %0d beats in)",
+                     beat, beat[47:40], beat[53:48], sb_tag[j][7:0], sb_tag[j][13:8], j, beats_seen[j], sb_beats[j]));
     end else if (beat[63:60] != 4'd0) begin
       fail($sformatf("pred beat %h has non-zero bits 63:60", beat));
+    end else if (!sb_slots[j][slot]) begin
+      fail($sformatf("pred beat for CU %h subblock %0d has row %0d quad %0d, outside its %s subblock (case subblock %0d)",
+                     beat[47:40], beat[53:48], beat[57:54], beat[59:58], shape_name(sb_w8[j], sb_h8[j]), j));
     end else if (beat_seen[j][slot]) begin
       fail($sformatf("pred beat for CU %h subblock %0d row %0d quad %0d arrived twice (case subblock %0d)",
                      beat[47:40], beat[53:48], beat[57:54], beat[59:58], j));
@@ -590,7 +738,7 @@ module weaver_dmvr_tb;
                        beat[47:40], beat[53:48], beat[57:54], beat[59:58], j, beats_seen[j] - 1,
                        beat[39:0], expected_beat[j * 64 + slot][39:0]));
       end
-      if (beats_seen[j] == 64) begin
+      if (beats_seen[j] == sb_beats[j]) begin
         done_cycle[j] = cycle;
         model_subblocks++;
         pred_oldest++;
@@ -609,6 +757,11 @@ module weaver_dmvr_tb;
                      beat, beat[7:0], beat[13:8], sb_tag[j][7:0], sb_tag[j][13:8], j));
       mv_next++;
     end else begin
+      if (!sb_skip[j] && (beat[14] != (cmd_mem[sb_command[j]][76] && !(sb_w8[j] && sb_h8[j])) || (sb_w8[j] && sb_h8[j] && beat[28:15] != 14'd0))) begin
+        fail($sformatf("mv beat of CU %h subblock %0d (case subblock %0d, %s, dmvr %0d) gives refined %0d dx %0d dy %0d",
+                       beat[7:0], beat[13:8], j, shape_name(sb_w8[j], sb_h8[j]), cmd_mem[sb_command[j]][76],
+                       beat[14], $signed(beat[21:15]), $signed(beat[28:22])));
+      end
       if (!sb_skip[j] && beat !== expected_mv[j]) begin
         fail($sformatf("mv mismatch CU %h subblock %0d (case subblock %0d): got %h (refined %0d dx %0d dy %0d) expected %h (refined %0d dx %0d dy %0d)",
                        beat[7:0], beat[13:8], j, beat, beat[14], $signed(beat[21:15]), $signed(beat[28:22]),
@@ -672,6 +825,18 @@ module weaver_dmvr_tb;
                          READY_RISE_SAMPLES - 1, ready_seen[0], ready_seen[1], ready_seen[2]));
         end
 
+        // first offers after a directed reset
+        if (eager[0] && cmd_ready === 1'b1) begin
+          if (cmd_valid !== 1'b1) fail("no command offered in the first cycle of cmd_ready after the reset");
+          eager[0] = 1'b0;
+        end
+        for (int l = 0; l < 2; l++) begin
+          if (eager[l + 1] && win_ready[l] === 1'b1) begin
+            if (win_valid[l] !== 1'b1) fail($sformatf("no window word offered in the first cycle of win%0d_ready after the reset", l));
+            eager[l + 1] = 1'b0;
+          end
+        end
+
         // outputs hold until taken
         if (pred_pending && (pred_valid !== 1'b1 || pred_data !== pred_pending_data)) begin
           fail($sformatf("pred beat changed before it was taken: held %h, now valid %b data %h", pred_pending_data, pred_valid, pred_data));
@@ -703,8 +868,9 @@ module weaver_dmvr_tb;
         model_busy_last = cmd_accepted > cmd_finished;
 
         if (!segment_done() && streams_on && cycle - last_progress > progress_limit) begin
-          fatal($sformatf("no pred or mv beat for %0d cycles; subblock %0d has %0d of 64 pred beats, mv beat %0d of %0d outstanding",
-                          progress_limit, pred_oldest, pred_oldest < expect_hi ? beats_seen[pred_oldest] : 64, mv_next, expect_hi));
+          fatal($sformatf("no pred or mv beat for %0d cycles; subblock %0d has %0d of %0d pred beats, mv beat %0d of %0d outstanding",
+                          progress_limit, pred_oldest, pred_oldest < expect_hi ? beats_seen[pred_oldest] : 0,
+                          pred_oldest < expect_hi ? sb_beats[pred_oldest] : 0, mv_next, expect_hi));
         end
       end
 
@@ -906,7 +1072,7 @@ module weaver_dmvr_tb;
     $display("%s: SUBBLOCKS %0d, STALL_CYCLES %0d, BUSY_CYCLES %0d (bench %0d), EARLY_EXITS %0d", what, model_subblocks, model_stalls, value, model_busy, model_early_bound);
   endtask
 
-  task automatic report_throughput();
+  task automatic report_throughput(input string figure, input int budget);
     real per_subblock;
     int steady_first;
     steady_first = expect_lo + 15;
@@ -914,14 +1080,40 @@ module weaver_dmvr_tb;
       fail($sformatf("workload has %0d subblocks, too few for a steady-state figure", expect_hi - expect_lo));
     end else begin
       per_subblock = real'(done_cycle[expect_hi - 1] - done_cycle[steady_first]) / real'(expect_hi - 1 - steady_first);
-      $display("FIGURE cycles_per_subblock %0.1f", per_subblock);
-      if (per_subblock > real'(SUBBLOCK_BUDGET)) fail($sformatf("%0.1f cycles per subblock, over the %0d-cycle budget", per_subblock, SUBBLOCK_BUDGET));
+      $display("FIGURE %s %0.1f", figure, per_subblock);
+      if (per_subblock > real'(budget)) fail($sformatf("%0.1f cycles per subblock, over the %0d-cycle budget", per_subblock, budget));
+    end
+  endtask
+
+  // A shape workload must hold that shape only, with DMVR and BDOF on
+  // where they apply, or its figure would mean something else.
+  task automatic check_workload_shape(input bit w8, input bit h8);
+    for (int j = 0; j < subblock_count; j++) begin
+      if (sb_w8[j] != w8 || sb_h8[j] != h8) begin
+        fatal($sformatf("case %s: subblock %0d is %s, the workload is of %s subblocks", case_name, j, shape_name(sb_w8[j], sb_h8[j]), shape_name(w8, h8)));
+        return;
+      end
+    end
+    for (int c = 0; c < command_count; c++) begin
+      if (!(w8 && h8) && !(cmd_mem[c][76] && cmd_mem[c][77])) begin
+        fatal($sformatf("case %s: command %0d has DMVR %0d and BDOF %0d, the workload needs both on", case_name, c, cmd_mem[c][76], cmd_mem[c][77]));
+        return;
+      end
     end
   endtask
 
   // data cases
   task automatic run_data_test(input string name, input bit stalls, input bit measure);
     load_case(name);
+    if (finished) return;
+    case (name)
+      "workload_16x8": check_workload_shape(1'b0, 1'b1);
+      "workload_8x16": check_workload_shape(1'b1, 1'b0);
+      "workload_8x8": check_workload_shape(1'b1, 1'b1);
+      "shapes": check_all_sizes();
+      "small_after_refined": check_small_after_refined();
+      default: ;
+    endcase
     cycle_limit = cycle + 40000 + longint'(subblock_count) * (stalls ? 2500 : 1000);
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
     reg_expect(REG_STATUS, 32'h1, "STATUS after reset");
@@ -931,13 +1123,55 @@ module weaver_dmvr_tb;
     streams_on = 1'b1;
     wait_segment(name);
     quiet_period(2000);
-    if (measure) report_throughput();
-    reg_expect(REG_STATUS, name == "misframe" ? 32'h3 : 32'h1, "STATUS at the end of the case");
-    check_counters(name);
-    if (name == "misframe") begin
-      reg_write(REG_STATUS, 32'h2);
-      reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the framing error");
+    if (measure) begin
+      case (name)
+        "workload_16x8": report_throughput("cycles_per_subblock_16x8", NARROW_SUBBLOCK_BUDGET);
+        "workload_8x16": report_throughput("cycles_per_subblock_8x16", NARROW_SUBBLOCK_BUDGET);
+        "workload_8x8": report_throughput("cycles_per_cu_8x8", CU_8X8_BUDGET);
+        default: report_throughput("cycles_per_subblock", SUBBLOCK_BUDGET);
+      endcase
     end
+    reg_expect(REG_STATUS, expect_error ? 32'h3 : 32'h1, "STATUS at the end of the case");
+    check_counters(name);
+    if (expect_error) begin
+      reg_write(REG_STATUS, 32'h2);
+      reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the error");
+    end
+  endtask
+
+  // The shapes case must hold every CU size from 8x8 to 128x128.
+  task automatic check_all_sizes();
+    bit seen [0:4][0:4];
+    int width_step;
+    int height_step;
+    int missing;
+    seen = '{default: '{default: 1'b0}};
+    for (int c = 0; c < command_count; c++) begin
+      width_step = cmd_mem[c][87] ? 0 : 1 + int'(cmd_mem[c][73:72]);
+      height_step = cmd_mem[c][88] ? 0 : 1 + int'(cmd_mem[c][75:74]);
+      seen[width_step][height_step] = 1'b1;
+    end
+    missing = 0;
+    for (int w = 0; w < 5; w++) begin
+      for (int h = 0; h < 5; h++) begin
+        if (!seen[w][h]) begin
+          fail($sformatf("case %s holds no %0dx%0d CU", case_name, 8 << w, 8 << h));
+          missing++;
+        end
+      end
+    end
+    $display("case %s: %0d of 25 CU sizes", case_name, 25 - missing);
+  endtask
+
+  // A refined subblock followed by at least two 8x8 CUs.
+  task automatic check_small_after_refined();
+    int runs;
+    runs = 0;
+    for (int j = 0; j + 2 < subblock_count; j++) begin
+      if (!(sb_w8[j] && sb_h8[j]) && cmd_mem[sb_command[j]][76] && sb_w8[j + 1] && sb_h8[j + 1] && sb_w8[j + 2] && sb_h8[j + 2]) runs++;
+    end
+    $display("case %s: %0d refined subblocks followed by two or more 8x8 CUs", case_name, runs);
+    if (runs == 0) fatal($sformatf("case %s holds no refined subblock followed by 8x8 CUs", case_name));
   endtask
 
   // registers
@@ -1111,7 +1345,7 @@ module weaver_dmvr_tb;
     restart = cmd_next;
     for (int l = 0; l < 2; l++) begin
       last_word = win_next[l] - 1;
-      if (last_word >= 0 && sb_command[last_word / WINDOW_WORDS] + 1 > restart) restart = sb_command[last_word / WINDOW_WORDS] + 1;
+      if (last_word >= 0 && sb_command[window_index(l, last_word)] + 1 > restart) restart = sb_command[window_index(l, last_word)] + 1;
     end
     if (restart >= c_hi) fatal($sformatf("core_reset: no command left after the reset at %s", where));
     $display("core_reset: reset at %s, subblock %0d done, restart at command %0d of %0d", where, pred_oldest, restart, c_hi);
@@ -1214,12 +1448,12 @@ module weaver_dmvr_tb;
     streams_on = 1'b1;
     forever begin
       @(posedge core_clk);
-      in_window = win_next[0] % WINDOW_WORDS;
+      in_window = win_next[0] - window_first[0][window_index(0, win_next[0])];
       if (mv_next - expect_lo >= 2 && in_window >= 30 && in_window < 100) break;
       if (segment_done()) fatal("core_reset: the case ended before a mid-window point");
     end
     #(0.3 * core_period);
-    reset_mid_traffic(c_hi, $sformatf("word %0d of list 0 window %0d", in_window, win_next[0] / WINDOW_WORDS));
+    reset_mid_traffic(c_hi, $sformatf("word %0d of list 0 window %0d", in_window, window_index(0, win_next[0])));
 
     while (mv_next - expect_lo < 1 && !segment_done()) @(posedge core_clk);
     #(0.3 * core_period);
@@ -1296,7 +1530,10 @@ module weaver_dmvr_tb;
   int      ack_case_missed [0:ACK_CASE_KINDS-1] = '{default: 0};
   bit      ack_case_tenth [0:ACK_CASE_KINDS-1][0:9] = '{default: '{default: 1'b0}};
 
+  realtime cfg_edge_time = 0;
+
   always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge cfg_clk) cfg_edge_time = $realtime;
   always @(posedge cfg_clk) cfg_phase = $realtime - core_edge_time;
 
   function automatic string ack_case_name(input int kind);
@@ -1410,32 +1647,395 @@ module weaver_dmvr_tb;
     check_counters("cfg_reset");
   endtask
 
-  // test selection
-  string test_name;
+  // shape errors: STATUS clear up to the first bad command or window
+  function automatic bit command_has_fault(input int c);
+    if (command_error[c]) return 1'b1;
+    for (int j = first_subblock[c]; j < first_subblock[c + 1]; j++) begin
+      if (sb_window_mismatch[j] || j >= windows_clean[0] || j >= windows_clean[1]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
-    if (!$value$plusargs("seed=%d", seed)) seed = 32'd1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
+  task automatic run_shape_error_test();
+    int cut;
+    load_case("shape_error");
+    if (finished) return;
+    if (!expect_error) begin
+      fatal("case shape_error holds no bad command or window");
+      return;
+    end
+    cut = 0;
+    while (cut < command_count && !command_has_fault(cut)) cut++;
+    cycle_limit = cycle + 40000 + longint'(subblock_count) * 2500;
+    reg_expect(REG_ID, ID_VALUE, "ID after reset");
+    clear_counter_models();
+    stalls_on = 1'b1;
+
+    start_segment(0, cut, 0, window_first[0][first_subblock[cut]], 0, window_first[1][first_subblock[cut]]);
+    streams_on = 1'b1;
+    wait_segment("shape_error, good part");
+    quiet_period(500);
+    reg_expect(REG_STATUS, 32'h1, $sformatf("STATUS before command %0d, the first bad command or window", cut));
+    $display("shape_error: %0d commands before the first fault, then %0d more", cut, command_count - cut);
+
+    start_segment(cut, command_count, window_first[0][first_subblock[cut]], word_count[0], window_first[1][first_subblock[cut]], word_count[1]);
+    wait_segment("shape_error");
+    quiet_period(2000);
+    reg_expect(REG_STATUS, 32'h3, "STATUS at the end of the case");
+    check_counters("shape_error");
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, "STATUS after writing 0 to the error");
+    reg_write(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after writing 1 to the error");
+  endtask
+
+  // core resets in narrow windows, each followed by the first access and
+  // the first offers as early as the block allows
+  logic [31:0] rng_depth = 32'h00de_9771;
+
+  task automatic reset_in_narrow_window(input int c_hi, inout bit done_8x16, inout bit done_8x8);
+    int n;
+    int position;
+    int length;
+    int depth;
+    bit h8;
+    string where;
+    rng_depth = xorshift(rng_depth);
+    depth = int'(rng_depth[9:0]);
+    forever begin
+      @(posedge core_clk);
+      n = window_index(0, win_next[0]);
+      position = win_next[0] - window_first[0][n];
+      h8 = window_h8[0][n];
+      length = window_length(window_w8[0][n], h8);
+      if (win_next[0] < win_stop[0] && window_w8[0][n] && !(h8 ? done_8x8 : done_8x16) && mv_next > expect_lo &&
+          position >= length / 3 + (length / 3) * depth / 1024 && position <= 2 * length / 3) break;
+      if (segment_done() || win_next[0] >= win_stop[0]) begin
+        fatal($sformatf("narrow_reset: no %s window left on list 0", done_8x16 ? "8x8" : done_8x8 ? "8x16" : "narrow"));
+        return;
+      end
+    end
+    #(0.3 * core_period);
+    if (h8) done_8x8 = 1'b1;
+    else done_8x16 = 1'b1;
+    where = $sformatf("word %0d of %0d of list 0 window %0d (%s)", position, length, n, shape_name(1'b1, h8));
+    reset_mid_traffic(c_hi, where);
+    eager = '{default: 1'b1};
+    reg_expect(REG_CONTROL, 32'h1, {"CONTROL in the first cfg_clk cycle after a core reset at ", where});
+    reg_expect_masked(REG_STATUS, 32'h2, 32'h0, {"STATUS error after a core reset at ", where});
+    core_cycles(20);
+    if (eager[0] || eager[1] || eager[2]) fail($sformatf("narrow_reset: readies not seen after the reset at %s", where));
+  endtask
+
+  task automatic run_narrow_reset_test();
+    int c_hi;
+    bit done_8x16;
+    bit done_8x8;
+    load_case("shapes");
+    if (finished) return;
+    if (!framed) begin
+      fatal("case shapes is not framed, so it cannot restart at a command");
+      return;
+    end
+    c_hi = command_count;
+    cycle_limit = cycle + 200000 + longint'(subblock_count) * 3000;
+    clear_counter_models();
+    stalls_on = 1'b1;
+    start_framed_segment(0, c_hi);
+    streams_on = 1'b1;
+    done_8x16 = 1'b0;
+    done_8x8 = 1'b0;
+    reset_in_narrow_window(c_hi, done_8x16, done_8x8);
+    if (!finished) reset_in_narrow_window(c_hi, done_8x16, done_8x8);
+    wait_segment("narrow_reset");
+    quiet_period(1000);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after traffic");
+    check_counters("narrow_reset");
+  endtask
+
+  // Every test starts from the bench state of time zero, with the random
+  // generators seeded again, so that it runs in a list exactly as alone.
+  task automatic reset_bench_state();
+    // ports
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    pred_ready = 1'b0;
+    mv_ready = 1'b0;
+    for (int l = 0; l < 2; l++) begin
+      win_valid[l] = 1'b0;
+      win_data[l] = '0;
+    end
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+
+    // case data
+    case_name = "";
+    for (int i = 0; i < 6; i++) case_count[i] = 'x;
+    for (int i = 0; i < MAX_COMMANDS; i++) begin
+      cmd_mem[i] = 'x;
+      command_error[i] = 1'b0;
+    end
+    for (int i = 0; i <= MAX_COMMANDS; i++) first_subblock[i] = 0;
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      win0_mem[i] = 'x;
+      win1_mem[i] = 'x;
+    end
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      pred_file[i] = 'x;
+      expected_beat[i] = 'x;
+    end
+    for (int i = 0; i < MAX_SKIPS; i++) skip_file[i] = 'x;
+    for (int j = 0; j < MAX_SUBBLOCKS; j++) begin
+      mv_file[j] = 'x;
+      sb_tag[j] = 'x;
+      sb_command[j] = 0;
+      sb_skip[j] = 1'b0;
+      sb_w8[j] = 1'b0;
+      sb_h8[j] = 1'b0;
+      sb_beats[j] = 0;
+      sb_slots[j] = 'x;
+      sb_window_mismatch[j] = 1'b0;
+      expected_filled[j] = 'x;
+      expected_mv[j] = 'x;
+      expected_mv_filled[j] = 1'b0;
+      beat_seen[j] = 'x;
+      beats_seen[j] = 0;
+      done_cycle[j] = 0;
+    end
+    command_count = 0;
+    beat_count = 0;
+    mv_count = 0;
+    skip_count = 0;
+    subblock_count = 0;
+    framed = 1'b0;
+    expect_error = 1'b0;
+    for (int l = 0; l < 2; l++) begin
+      word_count[l] = 0;
+      windows_clean[l] = 0;
+      stream_clean[l] = 1'b0;
+      for (int j = 0; j <= MAX_SUBBLOCKS; j++) window_first[l][j] = 0;
+      for (int j = 0; j < MAX_SUBBLOCKS; j++) begin
+        window_w8[l][j] = 1'b0;
+        window_h8[l][j] = 1'b0;
+      end
+    end
+
+    // sequence and segment
+    cycle = 0;
+    streams_on = 1'b0;
+    sink_on = 1'b0;
+    stalls_on = 1'b0;
+    checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    command_block_check = 1'b0;
+    cmd_next = 0;
+    cmd_stop = 0;
+    for (int l = 0; l < 2; l++) begin
+      win_next[l] = 0;
+      win_stop[l] = 0;
+      inject_pending[l] = 1'b0;
+      inject_word[l] = '0;
+      words_taken[l] = 0;
+    end
+    expect_lo = 0;
+    expect_hi = 0;
+    pred_oldest = 0;
+    mv_next = 0;
+    cmd_accepted = 0;
+    cmd_finished = 0;
+    last_progress = 0;
+    clear_counter_models();
+
+    // drivers and sinks
     rng_phase = xorshift(32'h1234_5678 ^ (seed * 32'h9E37_79B9));
     rng_cmd = xorshift(32'h0bad_cafe ^ seed);
     rng_win[0] = xorshift(32'h5eed_0001 ^ (seed << 3));
     rng_win[1] = xorshift(32'h5eed_0002 ^ (seed << 5));
     rng_pred = xorshift(32'h00c0_ffee ^ (seed << 7));
     rng_mv = xorshift(32'h0f00_d00d ^ (seed << 9));
-    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+    rng_hold = xorshift(32'h4011_d5ee ^ (seed << 11));
+    rng_depth = xorshift(32'h00de_9771 ^ (seed << 13));
+    cmd_level = 0;
+    win_level[0] = 0;
+    win_level[1] = 0;
+    pred_level = 0;
+    mv_level = 0;
+    mv_waits_for_pred = 1'b0;
+    pred_waits_for_mv = 1'b0;
+    eager = '{default: 1'b0};
+    pred_hold = 0;
+    mv_hold = 0;
+    mv_sink_hold = 1'b0;
+    pred_sink_hold = 1'b0;
+    long_holds = 1'b0;
+    long_hold_left = 0;
+    long_hold_pred = 1'b0;
+    long_hold_mv = 1'b0;
+    long_hold_count = '{default: 0};
 
-    power_on_reset();
-    case (test_name)
-      "workload": run_data_test("workload", 1'b0, 1'b1);
-      "random", "hpel", "border", "sadband", "extremes", "misframe": run_data_test(test_name, 1'b1, 1'b0);
+    // monitors
+    reset_samples = 0;
+    since_reset = 1000;
+    ready_seen = '{default: 1'b0};
+    pred_pending = 1'b0;
+    pred_pending_data = '0;
+    mv_pending = 1'b0;
+    mv_pending_data = '0;
+    progress_limit = 40000;
+    cycle_limit = 3000000;
+    ack_last = 1'b0;
+    cfg_reset_samples = 0;
+    ack_rises = 0;
+    request_rises = 0;
+    acked_request = -1;
+
+    // register access and reset tests
+    rng_cfg = 32'h0cf6_0001;
+    ack_wait_last = 0;
+    ack_wait_max = 0;
+    pulse_width = 5;
+    core_edge_time = 0;
+    cfg_phase = 0;
+    ack_case_count = '{default: 0};
+    ack_case_writes = '{default: 0};
+    ack_case_short = '{default: 0};
+    ack_case_early = '{default: 0};
+    ack_case_missed = '{default: 0};
+    ack_case_tenth = '{default: '{default: 1'b0}};
+  endtask
+
+  // Between two tests of a list both resets are held until core_clk and
+  // cfg_clk have come back to their phase of time zero, every 1251 ns at
+  // the 1 ns period, because the crossings see that phase.
+  localparam longint CFG_PERIOD_PS = 5004;
+  localparam longint REALIGN_LIMIT_PS = 20_000_000;
+
+  task automatic wait_clock_realign();
+    longint core_ps;
+    longint divisor;
+    longint remainder;
+    longint other;
+    longint repeat_ps;
+    longint now_ps;
+    longint start_ps;
+    longint cfg_lag_ps;
+    realtime now;
+
+    streams_on = 1'b0;
+    sink_on = 1'b0;
+    stalls_on = 1'b0;
+    checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    core_ps = 2 * longint'(core_period * 500.0);
+    divisor = core_ps;
+    other = CFG_PERIOD_PS;
+    while (other != 0) begin
+      remainder = divisor % other;
+      divisor = other;
+      other = remainder;
+    end
+    repeat_ps = core_ps / divisor * CFG_PERIOD_PS;
+    if (repeat_ps > REALIGN_LIMIT_PS) begin
+      fatal($sformatf("a %0.3f ns core_clk meets cfg_clk in the same phase only every %0d ns, too long for a test list", core_period, repeat_ps / 1000));
+      return;
+    end
+
+    // The simulator truncates $realtime to whole units inside a cast.
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    start_ps = (now_ps / repeat_ps + 1) * repeat_ps;
+    if (start_ps - now_ps < 100 * core_ps) start_ps += repeat_ps;
+    cycle_limit = cycle + (start_ps - now_ps) / core_ps + 100;
+    #((start_ps - now_ps) / 1000.0);
+
+    // Both clocks first rise half a period after they start, core_clk at
+    // time zero and cfg_clk at the offset.
+    cfg_lag_ps = (CFG_PERIOD_PS - (longint'(cfg_offset * 1000.0) + CFG_PERIOD_PS / 2) % CFG_PERIOD_PS) % CFG_PERIOD_PS;
+    if (longint'(($realtime - core_edge_time) * 1000.0) != core_ps / 2 ||
+        longint'(($realtime - cfg_edge_time) * 1000.0) != cfg_lag_ps) begin
+      fatal($sformatf("clocks not back in phase at %0.3f ns: core_clk rose %0.3f ns and cfg_clk %0.3f ns before",
+                      $realtime, $realtime - core_edge_time, $realtime - cfg_edge_time));
+    end
+  endtask
+
+  // test selection
+  string test_name;
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "random", "hpel", "border", "sadband", "extremes", "misframe", "regs", "core_reset", "cfg_reset",
+      "workload_16x8", "workload_8x16", "workload_8x8", "shapes", "border_narrow", "sadband_narrow", "slot_reuse",
+      "shape_error", "small_after_refined", "narrow_reset": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic split_test_list(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == 8'h2C) begin
+        test_list.push_back(i > first ? list.substr(first, i - 1) : "");
+        first = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "workload_16x8", "workload_8x16", "workload_8x8": run_data_test(name, 1'b0, 1'b1);
+      "random", "hpel", "border", "sadband", "extremes", "misframe": run_data_test(name, 1'b1, 1'b0);
+      "shapes", "border_narrow", "sadband_narrow", "slot_reuse": run_data_test(name, 1'b1, 1'b0);
+      "small_after_refined": begin
+        long_holds = 1'b1;
+        run_data_test(name, 1'b1, 1'b0);
+      end
+      "shape_error": run_shape_error_test();
+      "narrow_reset": run_narrow_reset_test();
       "regs": run_regs_test();
       "core_reset": run_core_reset_test();
       "cfg_reset": run_cfg_reset_test();
-      default: fail($sformatf("unknown test '%s'", test_name));
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
-    $display("register accesses: longest acknowledge %0d cfg_clk cycles, %0d acknowledges", ack_wait_max, ack_rises);
+  endtask
+
+  // +test takes one name or a comma-separated list, run in order
+  int errors_before;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 32'd1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
+    split_test_list(test_name);
+    foreach (test_list[i]) begin
+      if (!known_test(test_list[i])) fail($sformatf("unknown test '%s' in +test=%s", test_list[i], test_name));
+    end
+    if (error_count > 0) finish_bench();
+    if (test_list.size() > 1 && !finished) $display("test list of %0d: %s", test_list.size(), test_name);
+
+    foreach (test_list[i]) begin
+      if (finished) break;
+      if (i > 0) wait_clock_realign();
+      if (finished) break;
+      test_start = $realtime;
+      errors_before = error_count;
+      reset_bench_state();
+      $display("test %s, seed %0d, core_clk period %0.3f ns", test_list[i], seed, core_period);
+      power_on_reset();
+      run_test(test_list[i]);
+      if (finished) break;
+      if (long_holds) $display("long holds: %0d free, %0d on pred, %0d on mv, %0d on both", long_hold_count[0], long_hold_count[1], long_hold_count[2], long_hold_count[3]);
+      $display("register accesses: longest acknowledge %0d cfg_clk cycles, %0d acknowledges", ack_wait_max, ack_rises);
+      if (test_list.size() > 1) $display("result of %s: %0d errors", test_list[i], error_count - errors_before);
+    end
     finish_bench();
   end
 

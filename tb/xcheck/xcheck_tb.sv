@@ -34,7 +34,7 @@ module xcheck_tb;
   localparam logic [15:0] REG_SUBBLOCKS = 16'h000C;
   localparam logic [15:0] REG_BUSY = 16'h0010;
   localparam logic [15:0] REG_STALL = 16'h0014;
-  localparam logic [31:0] ID_VALUE = 32'h574D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h574D_0002;
 
   // clocks and resets, asserted from time 0
   logic core_clk = 1'b0;
