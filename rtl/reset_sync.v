@@ -7,6 +7,7 @@ module reset_sync (
 );
 
   wire rst_n_sync;
+  wire functional;
 
   sync_2ff u_sync (
     .clk (clk),
@@ -14,6 +15,20 @@ module reset_sync (
     .q   (rst_n_sync)
   );
 
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_sync;
+  // The bypass is built from cells. Synthesis once turned an inferred mux into
+  // an OA222 with a consensus term, through which the pin reached the reset
+  // tree past the synchronizer even with test_mode held at 0.
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (rst_n_sync),
+    .Y  (rst_n_out)
+  );
 
 endmodule
