@@ -89,7 +89,7 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@test -n "$(SEQ_MODEL)" || { echo "xcheck-rtl: no sequential cell model in $(CELL_MODEL_DIR)"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(SEQ_MODEL) $(MACRO_MODEL) $(SIM_RTL) $(XCHECK_TB) > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(KIT_MODELS) $(MACRO_MODEL) $(SIM_RTL) $(XCHECK_TB) > $(XCHECK_DIR)/rtl.f
 	$(POPPY) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -30 $(XCHECK_DIR)/rtl.log; exit 1; }
 	@grep -A 8 "^group without reset" $(XCHECK_DIR)/rtl.log
 	@grep "^XCHECK PASS" $(XCHECK_DIR)/rtl.log || { echo "xcheck-rtl: no pass line in $(XCHECK_DIR)/rtl.log"; exit 1; }

@@ -41,6 +41,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # instantiated clock gates stay, also one that is always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# the reset bypass cells stay as written, so that the pin cannot reach the reset tree past the
+# synchronizer in functional mode
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1* || ref_name =~ INVx1*}]
+
 synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
