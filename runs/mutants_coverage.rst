@@ -304,3 +304,55 @@ Left open:
   (``FIGURE cycles_per_subblock 261.0``). No layout, equivalence or
   gate-level run was made for this change, since the netlist is
   unchanged.
+
+Release 1.1
+-----------
+
+``make function`` on commit ``62667f4`` (the release 1.1 RTL and
+testbench, twelve bench runs, two of them lists of the new tests), 8
+threads, took 4 min 18 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  coverage     3 of 3 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 256 s
+
+==============  =============================  ==================================
+Figure          release 1.0                    release 1.1
+==============  =============================  ==================================
+mutants, all    29 of 30, survivor 28          28 of 30, survivors 10 and 27
+mutants,        19 of 20, survivor 102         18 of 20, survivors 101 and 104,
+control                                        105 proved equivalent
+lines           99.62%                         99.66%
+branches        99.38%                         99.49%
+==============  =============================  ==================================
+
+The draw changes with the RTL, so the numbers name other mutants than in
+release 1.0. Two of the four survivors are the old ones again.
+
+* Mutant 27 (``interp_list.v:328``, ``pick[4*k +: 4] == c[3:0]``
+  inverted) is old mutant 28. The clamp now ends at column sbW + 8, which
+  only lowers the positions that a strip can hold, so the argument above
+  still holds and we count it as equivalent.
+* Mutant 104 (``interp_list.v:120``, ``busy`` held at 1 in list 0) is old
+  mutant 102, caught only by the clock gate assertion.
+* Mutant 10 (``dmvr_bilinear.v:75``, ``row_done`` held at 0 in
+  ``last_read`` of list 1) removes ``bil_last`` of list 1. That signal
+  feeds only the unit's busy flag, which holds the clock gate open, and
+  the top-level assertion that both lists end together. No port shows it.
+  Applied by hand to a copy of the RTL (``last_read`` of list 1 tied
+  low), it stops ``test=workload`` and the first list of new tests with
+  ``Assertion failed ... bilinear rows out of step``. Like mutant 104 it
+  stays a survivor that only an RTL assertion sees.
+* Mutant 101 (``interp_list.v:157``, the load of the shape registers of
+  list 1 on ``start`` inverted) makes those registers load in every cycle
+  except the start. They load from ``sb_w8`` and ``sb_h8``, which hold
+  from the sequencer's start, at least five cycles before ``ref_done``,
+  to ``ip_done``, so the registers hold the same value in every cycle the
+  interpolation uses them. Applied by hand to the whole shape block of
+  list 1, ``test=workload`` and both lists of new tests pass. We count it
+  as equivalent.
+
+Both bars pass with the survivors. ``make bench-lanes3`` runs all twenty
+tests alone at LANES = 3.

@@ -144,5 +144,43 @@ Limits of these figures:
   same database. It shows that our count matches the router's, not that
   the router's model matches the detailed router.
 * M5 percentages leave out the quarter of the tracks kept back there.
-* The ECO stage sets no layer adjustment before its incremental global
-  route. We have not checked which capacities the router uses there.
+* The ECO stage set no layer adjustment before its incremental global
+  route when this record was written. The router turned out to carry the
+  routing stage's adjustments in the database, and the ECO now sets them
+  itself (record "ECO global route capacities").
+
+Release 1.1
+-----------
+
+``make route-margin`` on the release 1.1 layout (commit ``8ad7a97``, the
+RTL with the 8-sample shapes and the reset bypass built from cells) gave
+the figures below at the final global route. The 8-wide and 8-tall paths
+added about 700 cells, mostly in the interpolation and BDOF control,
+and the macro row carries more M6 wire than in release 1.0.
+
+=================================  ===========  ===========
+M6 over the macros                 release 1.0  release 1.1
+=================================  ===========  ===========
+Max%                               88.9         100.0
+Mean%                              39.5         45.5
+Edges above 80%                    729          999
+Edges with one free track          826          1,168
+Full edges (no free track)         0            1
+Edges over capacity                0            0
+=================================  ===========  ===========
+
+The full edge lies over list 0 bank 0 at (75.24, 49.30) um, 9 wires on 9
+tracks, and list 0 bank 0 and list 1 bank 0 carry the most edges at 8 of
+9 (322 and 337). The row still routes without overflow at global route
+and with no violation after detailed routing, but an ECO that needs an
+M6 track across list 0 bank 0 at that height would have to take M7,
+which is 5.9% used over the macros.
+
+The report also shows one M5 edge in the core outside the macro row at
+3 wires on 2 tracks (150%). Our M5 count uses the tracks without the
+quarter that global routing keeps back there, and it agrees with the
+router's own free tracks on only 191 of about 69,000 M5 edges (most
+differ by 2 or 3 tracks, the quarter kept back), so the report is not a
+reliable count on M5. The router's congestion report had no
+overflow, and detailed routing left no violation. We did not look into
+that edge further.
