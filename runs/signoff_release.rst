@@ -167,3 +167,20 @@ on the same build took 16.3 minutes::
 
 All 91 figures of the report equal those of ``dcba245`` except the RTL
 simulation time.
+
+Release 1.0 built again
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is identified by its commit, ``1603bf7``, because the
+repository carries no tags. On 2026-12-20, before the release 1.1 work,
+``make signoff`` ran on a clean checkout of ``1603bf7`` beside the locked
+limits, with 4 threads for the sign-off, and took 24.5 minutes. It ended::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 91 figures of its report include setup +38.6 ps at SS, hold +11.3 ps
+at FF, 64,606 placed cells, 98.3 mW (estimate), 308 cycles a subblock,
+99.6% of lines and 99.4% of branches, the same as the release runs above.
+No ``--release`` run was made on that build.
