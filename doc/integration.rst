@@ -8,15 +8,18 @@ clocks, resets, register port and scan chains on the west edge. The
 east edge has no pins. Inside, the eight ``fakeregfile_128x64`` SRAMs
 stand in one row along the north edge and the standard cells fill the
 rest of the core. The block runs ``core_clk`` at 1.0 GHz and ``cfg_clk``
-at 200 MHz, and the two clocks are asynchronous.
+at 200 MHz, and the two clocks are asynchronous. Release 1.1 takes every
+bi-predicted luma CU whose sides are both 8 or more, where release 1.0
+took only sides of 16 to 128.
 
-Every figure in these notes comes from the ``make signoff`` build of
-release 1.0 (commit ``dcba245``), either from the flow's own reports or
-from the whole sign-off run on that build. The notes were first written
-from the build of commit ``93570da``, whose layout, views, reports and
-sign-off figures are the same, and the release build was compared with it
-file by file. Figures that rest on the SRAM abstract,
-which has a typical view only, are marked as estimates.
+Every figure in these notes comes from the release 1.1 build. That is the
+layout of commit ``8ad7a97`` rebuilt from synthesis through the hand-off
+views, and the whole sign-off run on it, which ended in ``SIGNOFF PASS``.
+The figures are taken from the flow's own reports, from the hand-off
+reports, or from that sign-off run, and each section names its source.
+Figures that rest on the SRAM abstract, which has a typical view only,
+are marked as estimates. The release 1.0 figures (build of ``dcba245``)
+are not repeated here.
 
 Hand-off views
 --------------
@@ -61,26 +64,28 @@ The chip's GDS merge must put the memory's own layout in its place.
 ``make views`` also writes the hand-off reports into
 ``build/weaver_dmvr/views/reports/``: a timing report for each mode at SS
 and at FF (``timing_func_ss.rpt`` and so on), each timed in a session of
-its own on the final database with extracted wires, the Vt shares of the
-final netlist (``vt_share.rpt``), and the model check of each corner
-(``model_check_ss.rpt``, ``model_check_ff.rpt``).
+its own on the final database with extracted wires, and the Vt shares of
+the final netlist (``vt_share.rpt``). ``make model-check`` adds the model
+check of each corner (``model_check_ss.rpt``, ``model_check_ff.rpt``).
 
 The model check loads each Liberty model in a top with one instance of
 the block, under the functional SDC, and compares the worst slack of every
 port group and the least period of each clock with the flat timing of the
-routed block at the same corner. It must agree within 5 ps, and agreed
-within 0.9 ps on the release build. To get there the top gives the
-block's clock pins a latency of the chip's own arrival at the pin less
-the arrival at the register that the budgets count from (about -261 ps
-early and -219 ps late for ``core_clk`` at SS). This is what a chip
-clock tree does when it balances the block's insertion delay, as
+routed block at the same corner. It must agree within 5 ps. The model
+check run on the release 1.1 build agreed within 0.9 ps at both corners
+(the largest difference is the south inputs' setup at SS). To get there
+the top gives the block's clock pins a latency of the chip's own arrival
+at the pin less the arrival at the register that the budgets count from
+(about -265 ps early and -221 ps late for ``core_clk`` at SS). This is
+what a chip clock tree does when it balances the block's insertion delay, as
 described in `Clocks`_. Without it every port group is off by about the
 insertion delay. The output slacks of a model are lower than the flat
-ones by the clock reconvergence credit of the flat run, at most 11.9 ps
-at SS and 15.4 ps at FF, which is on the safe side. The reset pins are
-not compared, because their bound ignores clock latency and the models
-cannot. The record "Timing models against the flat layout" in
-``runs/`` has the tables.
+ones by the clock reconvergence credit of the flat run, which is on the
+safe side. On the release 1.1 build that credit is at most 17.8 ps at SS
+(south outputs, hold) and 6.0 ps at FF. The reset pins are not compared,
+because their bound ignores clock latency and the models cannot. The
+record "Timing models against the flat layout" in ``runs/`` explains the
+method, with the tables of release 1.0.
 
 Pins and blockages
 ------------------
@@ -96,21 +101,24 @@ Edge   Layer  Pins  Ports                     Position
 North  M5     66    ``win0_*``                x 74.988 to 110.796
 North  M5     98    ``cmd_*``                 x 131.628 to 170.796
 North  M5     66    ``win1_*``                x 191.532 to 227.340
-South  M5     66    ``pred_*``                x 121.260 to 146.316
-South  M5     34    ``mv_*``                  x 140.460 to 178.092
+South  M5     66    ``pred_*``                x 121.260 to 127.500
+South  M5     34    ``mv_*``                  x 155.628 to 181.164
 West   M4     105   clocks, resets,           y 0.780 to 74.796
                     ``cfg_*``, ``scan_*``,
                     ``test_mode``
 East   none   0
 =====  =====  ====  ========================  ====================
 
-That is 230 pins on the north edge, 100 on the south edge and 105 on
-the west edge. The ``pred_*`` and ``mv_*`` pins interleave where their
-ranges overlap. On the west edge the clocks and resets lie together
-between y = 40.2 and 49.6 um (``core_rst_n`` 40.236, ``test_mode``
-40.620, ``cfg_rst_n`` 40.908, ``core_clk`` 41.580, ``cfg_clk``
-49.548), ``scan_in`` at the south end (0.780 to 1.452) and
-``scan_out`` from 28.236 to 29.388.
+Positions are pin centres from the LEF of the release 1.1 build. That is
+230 pins on the north edge, 100 on the south edge and 105 on the west
+edge. The north pins stand where they stood in release 1.0, while the
+south pins and several west pins moved within their edge regions. The
+``pred_*`` pins now lie together at the minimum pitch, and the ``mv_*``
+pins lie east of them with no overlap. On the west edge the clocks and
+resets lie between y = 41.2 and 51.3 um (``core_clk`` 41.292,
+``core_rst_n`` 41.580, ``test_mode`` 42.060, ``cfg_rst_n`` 42.348,
+``cfg_clk`` 51.276), ``scan_in`` at the south end (0.780 to 1.452),
+``scan_out`` from 33.036 to 33.900 and ``scan_en`` at 34.860.
 
 The LEF obstructs every layer from M1 to M9 over the whole outline. The
 block routes its signals and clocks on M2 to M7 and its cell rails on
@@ -142,7 +150,7 @@ those figures do not contain.
 IR drop
 -------
 
-The sign-off run on the release build computes
+The sign-off run on the release 1.1 build computes
 the static drop of each rail from the 14 M9 pin shapes of that rail,
 held at an ideal 0.70 V and 0 V, at the workload's activity (TT,
 ``func``).
@@ -150,16 +158,18 @@ held at an ideal 0.70 V and 0 V, at the workload's activity (TT,
 =====  ==========  ===========  ============  ====================================================
 Rail   Worst drop  Share of 2%  Average drop  Worst point
 =====  ==========  ===========  ============  ====================================================
-VDD    12.4 mV     1.77%        1.30 mV       list 0 window bank 1
+VDD    12.4 mV     1.77%        1.32 mV       list 0 window bank 1
                                               (``g_win_bank[1].u_bank0.u_macro``) at (97.87, 56.784)
-VSS    13.0 mV     1.86%        1.23 mV       list 0 window bank 2
+VSS    13.0 mV     1.86%        1.25 mV       list 0 window bank 2
                                               (``g_win_bank[2].u_bank0.u_macro``) at (106.672, 56.4)
 =====  ==========  ===========  ============  ====================================================
 
 All the drops in the table are estimates, because they rest on the SRAM
 abstract's power. Both worst points lie on the supply pins of window
 banks in the macro row, where the grid was sized for about 10 mW a
-macro.
+macro. The worst drops and their points did not change from release
+1.0. The activity is that of the 16x16 workload, and no drop was
+computed for the workloads of the smaller shapes.
 
 Drops add from one level of the hierarchy to the next, so the chip's
 limit from its supply to a cell has to be divided between the chip's grid
@@ -175,48 +185,50 @@ Power
 
 Power is taken at TT in ``func`` over the workload run of the testbench
 (34.8 us of sustained 16x16 subblocks with DMVR and BDOF on), in the
-power check of the sign-off run on the release build.
+power check of the sign-off run on the release 1.1 build.
 
 =============================================  ===================
 Part                                           Power
 =============================================  ===================
-Clock tree                                     3.9 mW
-Registers                                      10.9 mW
-Combinational logic                            7.3 mW
-Standard cells together                        22.1 mW
-Eight SRAMs, Liberty power                     44.2 mW (estimate)
+Clock tree                                     4.1 mW
+Registers                                      11.2 mW
+Combinational logic                            7.2 mW
+Standard cells together                        22.5 mW
+Eight SRAMs, Liberty power                     44.3 mW (estimate)
 Eight SRAMs, the specification's 4 mW each     32.0 mW (estimate)
-Total                                          98.3 mW (estimate)
+Total                                          98.9 mW (estimate)
 =============================================  ===================
 
-The SRAMs take 76.2 mW of the 98.3 mW (estimate). Each draws 5.53 mW
-from its Liberty view, which charges 1.345 pJ on every edge of both clock
-pins, plus the 4 mW that the specification adds for the missing power
-view. Leakage at TT is 1.05 mW, of which 1.03 mW is in the SRAMs'
-Liberty view (estimate). The activity comes from a simulation without
-cell delays, so glitch power is left out. At 0.70 V the total is a
-current of about 140 mA on each rail (estimate).
+The SRAMs take 76.3 mW of the 98.9 mW (estimate). Each draws about
+5.54 mW from its Liberty view, which charges 1.345 pJ on every edge of
+both clock pins, plus the 4 mW that the specification adds for the
+missing power view. Leakage at TT is 1.07 mW, of which 1.03 mW is in the
+SRAMs' Liberty view (estimate). The activity comes from a simulation
+without cell delays, so glitch power is left out. At 0.70 V the total is
+a current of about 141 mA on each rail (estimate). Power was not taken
+over the workloads of the smaller shapes.
 
 Clocks
 ------
 
 The block has its own clock trees, one from ``core_clk`` and one from
 ``cfg_clk``. The flow's clock report on the final layout of the
-release build gives the late
+release 1.1 build gives the late
 arrival (with the 5% late derate) of each clock at every register. It
 covers the SS and FF scenes of ``func``.
 
 =============  ======  =========  ========  ========  ========  ========
 Clock          Corner  Registers  Min       Mean      Max       Spread
 =============  ======  =========  ========  ========  ========  ========
-``core_clk``   SS      10,577     253.6 ps  266.9 ps  282.8 ps  29.2 ps
-``core_clk``   FF      10,577     149.5 ps  162.3 ps  170.0 ps  20.4 ps
-``cfg_clk``    SS      60         55.6 ps   56.2 ps   56.9 ps   1.2 ps
-``cfg_clk``    FF      60         32.5 ps   33.0 ps   33.9 ps   1.4 ps
+``core_clk``   SS      10,761     253.9 ps  268.5 ps  278.4 ps  24.5 ps
+``core_clk``   FF      10,761     154.0 ps  162.9 ps  170.2 ps  16.2 ps
+``cfg_clk``    SS      60         56.4 ps   57.0 ps   57.4 ps   1.1 ps
+``cfg_clk``    FF      60         32.0 ps   32.6 ps   33.1 ps   1.0 ps
 =============  ======  =========  ========  ========  ========  ========
 
-The SRAM clock pins are reached earlier, 188.7 to 208.0 ps at SS and
-120.4 to 134.7 ps at FF.
+The report rounds each figure, so max less min can differ from the
+spread by 0.1 ps. The SRAM clock pins are reached earlier, 184.2 to
+199.9 ps at SS and 121.0 to 126.4 ps at FF.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The sign-off takes that mean as the
@@ -228,17 +240,17 @@ the chip tree should balance against.
 =============  ======  ============  ==============  ===========================
 Clock          Corner  Mean arrival  Port registers  Worst distance from mean
 =============  ======  ============  ==============  ===========================
-``core_clk``   SS      253.7 ps      564             13.3 ps
-``core_clk``   TT      191.2 ps      564             11.4 ps
-``core_clk``   FF      156.6 ps      564             12.4 ps
-``cfg_clk``    SS      50.8 ps       55              0.6 ps
-``cfg_clk``    TT      37.4 ps       55              0.7 ps
-``cfg_clk``    FF      30.2 ps       55              0.8 ps
+``core_clk``   SS      254.9 ps      576             7.1 ps
+``core_clk``   TT      191.3 ps      576             5.4 ps
+``core_clk``   FF      156.4 ps      576             7.3 ps
+``cfg_clk``    SS      51.6 ps       55              0.5 ps
+``cfg_clk``    TT      37.4 ps       55              0.5 ps
+``cfg_clk``    FF      29.9 ps       55              0.5 ps
 =============  ======  ============  ==============  ===========================
 
 For example, a north input with its 400 ps budget may reach the pin
 400 ps after the ``core_clk`` edge reaches the block's registers on
-average. At SS that is 253.7 + 400 = 653.7 ps after the edge at the
+average. At SS that is 254.9 + 400 = 654.9 ps after the edge at the
 ``core_clk`` pin. The chip's tree should therefore treat each clock pin
 of the block as a sink with the mean arrival above as its insertion
 delay, so that the cache and reconstruction registers on these links
@@ -254,11 +266,13 @@ budget must be at the pin 450 ps before the next edge. The minimum
 external delay is 0 on every port. In the table, setup slack is what the
 block's own paths leave beyond the budget at that corner, and hold slack
 is the margin with the chip's delay at 0. The figures are the worst
-boundary path of each group in the sign-off timing of the final layout,
-in ``func`` for the functional ports and in ``shift`` for the scan
-ports.
+boundary path of each group in the sign-off timing of the final layout
+of the release 1.1 build, in ``func`` for the functional ports and in
+``shift`` for the scan ports. That timing lists the worst path of each
+endpoint, so a group's figure is the worst endpoint whose worst path
+starts or ends at one of the group's ports.
 
-.. list-table:: Boundary slack in ps, release build
+.. list-table:: Boundary slack in ps, release 1.1 build
    :header-rows: 1
    :widths: 34 6 10 10 10 10 10
 
@@ -272,80 +286,82 @@ ports.
    * - North ``cmd_*``, ``win0_*``, ``win1_*`` data and valid
      - in
      - 400
-     - +111.2
-     - +323.5
-     - +37.6
-     - +14.2
+     - +56.9
+     - +301.0
+     - +35.3
+     - +10.4
    * - North ``cmd_ready``, ``win0_ready``, ``win1_ready``
      - out
      - 400
-     - +221.9
-     - +408.9
-     - +139.5
-     - +52.8
+     - +203.8
+     - +398.4
+     - +145.8
+     - +65.3
    * - South ``pred_ready``, ``mv_ready``
      - in
      - 450
-     - +50.4
-     - +278.4
-     - +80.5
-     - +34.1
+     - +73.2
+     - +280.2
+     - +61.4
+     - +26.3
    * - South ``pred_*``, ``mv_*`` data and valid
      - out
      - 450
-     - +260.4
-     - +399.7
-     - +138.6
-     - +54.8
+     - +202.2
+     - +384.4
+     - +125.4
+     - +54.6
    * - West ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 2,500
-     - +2,062.1
-     - +2,274.2
-     - +53.7
+     - +1,990.6
+     - +2,241.3
+     - +52.8
      - +18.1
    * - West ``cfg_ack``, ``cfg_rdata``
      - out
      - 2,500
-     - +2,279.9
-     - +2,383.7
-     - +121.5
-     - +53.1
+     - +2,282.5
+     - +2,384.9
+     - +118.9
+     - +51.7
    * - Scan ``scan_in[6:0]``, in ``shift``
      - in
      - 2,500
-     - +7,222.5
-     - +7,351.0
-     - +86.3
-     - +25.8
+     - +7,218.8
+     - +7,337.5
+     - +54.9
+     - +14.4
    * - Scan ``scan_out[6:0]``, in ``shift``
      - out
      - 2,500
-     - +7,264.9
-     - +7,371.3
-     - +119.9
-     - +52.0
+     - +7,246.1
+     - +7,369.8
+     - +110.2
+     - +45.3
    * - Scan ``scan_in[7]``, in ``shift``
      - in
      - 2,500
-     - +7,347.2
-     - +7,411.0
-     - +48.7
-     - +15.4
+     - +7,346.6
+     - +7,410.1
+     - +49.5
+     - +16.3
    * - Scan ``scan_out[7]``, in ``shift``
      - out
      - 2,500
-     - +7,280.4
-     - +7,382.5
-     - +151.2
-     - +66.8
+     - +7,285.8
+     - +7,385.1
+     - +143.7
+     - +62.0
 
-The tightest boundary path is ``pred_ready`` into the output skid buffer
-(``u_out.skid_last``), with 50.4 ps left at SS, so the chip should not
-let that input run past its 450 ps. The north inputs keep only 14.2 ps
-of hold at FF, and that margin shrinks by however much earlier than the
-block's mean arrival the cache's launching registers are clocked. No boundary path
-passes through an SRAM, so none of these figures rests on the abstract.
+The tightest boundary path is ``win0_data[63]``, the first-word flag of
+list 0, into the word address of the list 0 window writer
+(``u_win_write0.address``), with 56.9 ps left at SS, so the chip should
+not let the north inputs run past their 400 ps. The north inputs also
+keep only 10.4 ps of hold at FF (``win0_data[26]``), and that
+margin shrinks by however much earlier than the block's mean arrival the
+cache's launching registers are clocked. No boundary path passes through
+an SRAM, so none of these figures rests on the abstract.
 In ``func`` the scan ports carry no traffic and are held to 400 ps
 against their chain's clock, so that they are not left unconstrained.
 
@@ -402,7 +418,7 @@ Both clocks must run while either reset is held.
 
 A core reset alone empties the pipeline, drops partial windows, held
 windows, held commands and beats that have not left, clears the
-counters and the framing error, and sets the enable bit, so traffic
+counters and the error bit, and sets the enable bit, so traffic
 restarts without a register write. The ready and valid outputs go low within 4 ``core_clk``
 cycles of the assertion, and the ready outputs rise within 8 ``core_clk``
 cycles of the release. The ``cfg_clk`` side keeps running, and an access
@@ -423,34 +439,39 @@ command boundary. The interface specification (sections Core reset alone
 and Configuration reset alone) gives the full behaviour.
 
 In ``func`` the block bounds every path from each reset pin to one
-``core_clk`` period, with 808.6 ps left at SS
-on ``core_rst_n`` and 884.0 ps on ``cfg_rst_n``, so the chip's reset
-network needs no timing to the clocks. With ``test_mode`` at 1 the pins
-bypass the synchronizers, and in ``shift`` the two resets are timed as
-ordinary inputs of their own clocks with the 2.5 ns budget.
+``core_clk`` period. The sign-off timing of the release 1.1 build leaves
+797.8 ps at SS on ``core_rst_n`` and 884.7 ps on ``cfg_rst_n``, both
+into the first synchronizer stage, so the chip's reset network needs no
+timing to the clocks. With ``test_mode`` at 1 the pins bypass the
+synchronizers, and in ``shift`` the two resets are timed as ordinary
+inputs of their own clocks with the 2.5 ns budget. In release 1.1 each
+bypass is built from two kit cells (an ``INVx1`` and an ``AO22x1`` in
+``reset_sync``) that synthesis keeps, so that with ``test_mode`` at 0 no
+path from the pin reaches the reset registers past the synchronizer.
 
 Scan
 ----
 
 Full scan uses eight chains with no chain that mixes clocks. The
 lengths and polarities below are those that the chain trace found in
-the final netlist of the hand-off views of the release build, and the shift simulation of that
-netlist passed 400 bits through every chain with no mismatch.
+the final netlist of the hand-off views of the release 1.1 build, and
+the shift simulation of that netlist, with the commands of
+``make scan-sim``, passed 400 bits through every chain with no mismatch.
 
 =====  ================================  ============  ======  =========
 Chain  Pins                              Clock         Flops   Polarity
 =====  ================================  ============  ======  =========
-0      ``scan_in[0]``, ``scan_out[0]``   ``core_clk``  1,511   inverted
-1      ``scan_in[1]``, ``scan_out[1]``   ``core_clk``  1,510   plain
-2      ``scan_in[2]``, ``scan_out[2]``   ``core_clk``  1,511   inverted
-3      ``scan_in[3]``, ``scan_out[3]``   ``core_clk``  1,511   inverted
-4      ``scan_in[4]``, ``scan_out[4]``   ``core_clk``  1,512   plain
-5      ``scan_in[5]``, ``scan_out[5]``   ``core_clk``  1,511   inverted
-6      ``scan_in[6]``, ``scan_out[6]``   ``core_clk``  1,511   inverted
+0      ``scan_in[0]``, ``scan_out[0]``   ``core_clk``  1,537   inverted
+1      ``scan_in[1]``, ``scan_out[1]``   ``core_clk``  1,537   inverted
+2      ``scan_in[2]``, ``scan_out[2]``   ``core_clk``  1,537   inverted
+3      ``scan_in[3]``, ``scan_out[3]``   ``core_clk``  1,537   inverted
+4      ``scan_in[4]``, ``scan_out[4]``   ``core_clk``  1,538   plain
+5      ``scan_in[5]``, ``scan_out[5]``   ``core_clk``  1,538   plain
+6      ``scan_in[6]``, ``scan_out[6]``   ``core_clk``  1,537   inverted
 7      ``scan_in[7]``, ``scan_out[7]``   ``cfg_clk``   60      plain
 =====  ================================  ============  ======  =========
 
-All 10,637 flops are on a chain. An ASAP7 scan flop has only a QN
+All 10,821 flops are on a chain. An ASAP7 scan flop has only a QN
 output, so every stage inverts, and an inverted chain returns the
 complement of the bits shifted in.
 
@@ -477,18 +498,22 @@ for a CU when all of the following hold, and predicts every other CU
 elsewhere:
 
 * it is bi-predicted (uni-predicted CUs and chroma never come here)
-* both its sides are at least 16 samples
+* both its sides are at least 8 samples
 * its two lists have equal bi-prediction weights
 * neither reference picture is scaled
 
-The DMVR and BDOF enables, as the parser decided them, may each be on or
-off. The command's size codes hold only 16, 32, 64 and 128, so the first
-size rule cannot be broken at the port. The command carries no weights
-and no scaling, so the block cannot see the other two rules, and the
-decoder must keep them. The command format is in the
+A CU with a side of 4 stays with the decoder's other prediction path,
+because neither DMVR nor BDOF applies to it. The DMVR and BDOF enables,
+as the parser decided them, may each be on or off. An 8x8 CU gets
+neither, whatever its bits say, and the block sends the plain average of
+its two lists at the merge vectors. The command's size codes and its two
+8-sample bits hold only 8, 16, 32, 64 and 128, so the first size rule
+cannot be broken at the port. The command carries no weights and no
+scaling, so the block cannot see the other two rules, and the decoder
+must keep them. The command format is in the
 `interface specification <interface.rst>`__ (section CU command), and
-the rules in the `specification <specification.rst>`_ (section
-Function).
+the rules in the `specification <specification.rst>`__ (sections
+Function and Subblock shapes).
 
 Two further rules of the interface specification bind the reference
 cache. It pads the reference picture at its boundaries before it sends a
@@ -496,13 +521,104 @@ window (section Window streams), and it offers a command without waiting
 for that CU's windows to be accepted, because a cache that holds
 commands back can deadlock the block (section Valid/ready links).
 
+Window streams by shape
+-----------------------
+
+A CU of width W and height H is split into subblocks of min(W, 16) by
+min(H, 16) samples, and the cache sends one window per subblock on each
+list. The window of each shape is 11 samples wider and taller than its
+subblock, and its length follows from the words that a row takes.
+
+=========  ================  ======  =============  ==============  ==================
+Subblock   CU                Window  Words per row  Words per list  Flags on word 0
+=========  ================  ======  =============  ==============  ==================
+16x16      W >= 16, H >= 16  27x27   5              135             none
+16x8       W >= 16, H = 8    27x19   5              95              bit 61 (h8)
+8x16       W = 8, H >= 16    19x27   4              108             bit 62 (w8)
+8x8        8x8               19x19   4              76              bits 62 and 61
+=========  ================  ======  =============  ==============  ==================
+
+Each window writer takes the window length from the flags of the word
+that carries the first-word flag (bit 63), so a window of a narrow shape
+sent without its flags is framed as a 27x27 window. When a subblock
+starts, the flags of its two windows are compared with the shape that
+its command gives, and a difference sets the error bit in STATUS. The
+word layout, the framing rules and the recovery after a shape or framing
+error are given in the interface specification (sections Window streams
+and Window framing and shape errors).
+
+Throughput by shape
+-------------------
+
+The testbench measures the rate of each shape in a workload of that
+shape alone, with DMVR and BDOF on where they apply, no gaps on the
+north ports and the south readies held high. The figure is the mean time
+between the last prediction beats of successive subblocks over the
+steady state. The figures below come from the bench run of the sign-off
+of the release 1.1 build (RTL at LANES = 2), and the targets are the
+specification's (section Throughput).
+
+=========  ==================  ========  ======  ==============================
+Shape      Unit                Measured  Target  Figure
+=========  ==================  ========  ======  ==============================
+16x16      cycles a subblock   308       512     ``cycles_per_subblock``
+16x8       cycles a subblock   196.8     256     ``cycles_per_subblock_16x8``
+8x16       cycles a subblock   168.0     256     ``cycles_per_subblock_8x16``
+8x8 CU     cycles a CU         79.0      128     ``cycles_per_cu_8x8``
+=========  ==================  ========  ======  ==============================
+
+The 16x16 rate is that of release 1.0. The smaller shapes load the
+north ports harder. At the measured rates each list takes a 135-word
+window every 308 cycles for 16x16 (44% of the cycles), 95 words every
+196.8 cycles for 16x8 (48%), 108 every 168 for 8x16 (64%) and 76 every
+79 for 8x8 CUs (96%). To keep a run of 8x8 CUs at that rate, the cache
+must send both window streams almost without gaps and a command every
+79 cycles.
+
+Moving from release 1.0
+-----------------------
+
+Every release 1.0 command and window stream gives the same output beats
+in release 1.1, because the new command bits and window flags are 0 in
+it. The testbench runs of release 1.0 passed unchanged, except for the
+ID value, on the release 1.1 RTL in the bench run of the sign-off and on
+the synthesized and final netlists in its gate-level simulation. A
+decoder that sends the new CUs must change the following.
+
+==========================  =============================================================
+Item                        Release 1.1
+==========================  =============================================================
+Command bit 87              1 for a CU width of 8, with the width code (bits 73:72) at 0
+Command bit 88              1 for a CU height of 8, with the height code (bits 75:74) at 0
+Window word 0, bit 62       1 for a subblock 8 wide, and 0 on every other word
+Window word 0, bit 61       1 for a subblock 8 tall, and 0 on every other word
+Window length               135, 95, 108 or 76 words by shape, as in the table above
+ID register                 reads 0x574D0002 (revision 2), where release 1.0 read 0x574D0001
+STATUS bit 1 (error)        also set by a window whose flags differ from its command, and
+                            by a command that sets bit 87 or 88 with a non-zero size code
+                            on that side
+==========================  =============================================================
+
+Software that checks the ID must accept revision 2. The error bit no
+longer means a framing error only, and the block does not record which
+of the three causes set it. A command with bit 87 or 88 and a non-zero
+size code is still predicted, with a side of 8.
+
+Reconstruction receives the same beat formats. A subblock of sbW by sbH
+samples gives sbW·sbH/4 prediction beats (32 for 16x8 and 8x16, 16 for
+an 8x8 CU) with rows 0 to sbH - 1 and quads 0 to sbW/4 - 1, and one
+vector beat. The vector beat of an 8x8 CU has ``refined`` at 0 and both
+offsets at 0. SUBBLOCKS counts every subblock including 8x8 CUs, and
+EARLY_EXITS never counts an 8x8 CU. The beat order is given in the
+interface specification (section Prediction beats).
+
 Replacing the SRAM abstract
 ---------------------------
 
 The kit's ``fakeregfile_128x64`` is an abstract with a LEF, a typical
 timing view and no layout. The figures that rest on it are estimates:
 
-* power, 76.2 mW of the 98.3 mW in the SRAMs, from their Liberty power
+* power, 76.3 mW of the 98.9 mW in the SRAMs, from their Liberty power
   and the specification's 4 mW each
 * IR drop, 1.77% on VDD and 1.86% on VSS, whose worst points lie on
   window banks
@@ -510,11 +626,11 @@ timing view and no layout. The figures that rest on it are estimates:
   with a 10% derate in both SDCs
 
 The port budgets and slacks, the scan figures and the worst internal
-setup path (+38.6 ps at SS, inside BDOF) do not pass through a macro,
-because each macro has a register on every input and on its read data.
-The clock insertion delays depend on the macros only through the load of
-their clock pins. DRC and LVS took the SRAMs as black boxes, checked at
-their LEF pins.
+setup path (+34.9 ps at SS in the sign-off timing, inside the list 1
+interpolation) do not pass through a macro, because each macro has a
+register on every input and on its read data. The clock insertion delays
+depend on the macros only through the load of their clock pins. DRC and
+LVS took the SRAMs as black boxes, checked at their LEF pins.
 
 When the memory compiler's LEF, Liberty and GDS replace the abstract,
 the whole ``make signoff`` must be run again, from synthesis through the
@@ -526,7 +642,11 @@ and every figure in these notes taken again. The specification's 4 mW a
 macro and the 10% macro derate both stand in for the missing views and
 are revisited at the same time. If a compiled macro draws much more than
 about 10 mW, the grid over the macro row, which was sized for that, is
-the first place to look.
+the first place to look. The macro row also has little M6 left in
+release 1.1. Global routing of the release 1.1 layout filled one M6
+edge over list 0 bank 0 (9 wires on 9 tracks), so a compiled macro that
+needs more wires across the row may have to take them to M7 (record
+"Routing margin over the macro row", section Release 1.1).
 
 Not covered
 -----------
@@ -538,3 +658,5 @@ Not covered
   traced metal and vias to the cell pins without device extraction,
   since ASAP7 has no LVS deck.
 * Scan capture and test patterns are not simulated (see `Scan`_).
+* Power and IR drop were computed over the 16x16 workload only, and the
+  throughput figures come from the simulation of the RTL.
