@@ -7,13 +7,14 @@ of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
 plan review and the L rows from cases settled afterwards. S1 to S4 come
 from the review of the release 1.1 plan, which adds the CUs with a side
-of 8. Every
-covering run named here passed in the release 1.0 run of commit
-``dcba245``: the ten testbench runs on the RTL and on both netlists in the
-whole sign-off, the same runs at LANES = 3 (``make bench-lanes3`` in CI),
-the four-state reset check, the early and the whole sign-off of the layout
-(taps, IR drop 1.86% at the window banks' supply pins) and the first
-synthesis counts in ``runs/``.
+of 8. Every covering run named here passed in the release 1.1 run of
+commit ``3ea73cb``: the testbench runs on the RTL and on both
+netlists in the whole sign-off (the ten runs of release 1.0 and the ten
+of release 1.1), the same runs at LANES = 3 (``make bench-lanes3`` in
+CI), the four-state reset check, the early and the whole sign-off of the
+layout (taps, IR drop 1.86% at the window banks' supply pins) and the
+synthesis counts in ``runs/``. The R and L rows also passed in the
+release 1.0 run of commit ``dcba245``.
 
 .. list-table::
    :header-rows: 1

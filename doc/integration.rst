@@ -18,8 +18,11 @@ views, and the whole sign-off run on it, which ended in ``SIGNOFF PASS``.
 The figures are taken from the flow's own reports, from the hand-off
 reports, or from that sign-off run, and each section names its source.
 Figures that rest on the SRAM abstract, which has a typical view only,
-are marked as estimates. The release 1.0 figures (build of ``dcba245``)
-are not repeated here.
+are marked as estimates. A clean checkout of commit ``3ea73cb``, which
+adds only records to ``8ad7a97``, was built and signed off again with
+``make signoff`` and then ``--release``. Both runs passed, its DEF is the
+same file, and its sign-off figures are the same. The release 1.0
+figures (build of ``dcba245``) are not repeated here.
 
 Hand-off views
 --------------

@@ -160,6 +160,61 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 9,607.1
      - `signoff_release <signoff_release.rst>`_
 
+   * - release 1.0 rebuilt (``1603bf7``)
+     - sign-off, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3
+     - 0
+     - 0 (router and deck)
+     - 9,607.1
+     - `signoff_release <signoff_release.rst>`_
+   * - ECO capacity probe (release 1.0 layout)
+     - global route, incremental probe
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco_layer_adjustment <eco_layer_adjustment.rst>`_
+   * - release 1.1, first layout (``1a1ed71``)
+     - ECO, layout tool's extraction
+     - +18.2 (layout tool)
+     - 0
+     - +12.8 (layout tool)
+     - 0
+     - 0
+     - \-
+     - `release_1_1 <release_1_1.rst>`_
+   * - release 1.1, first sign-off (``62667f4``)
+     - sign-off, crossings FAIL (reset bypass)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `release_1_1 <release_1_1.rst>`_
+   * - release 1.1, record run (``8ad7a97``)
+     - sign-off ``--record``, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +10.4
+     - 0
+     - 0 (router and deck)
+     - 9,625.3
+     - `release_1_1 <release_1_1.rst>`_
+   * - release 1.1 (``3ea73cb``)
+     - sign-off ``--release``, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +10.4
+     - 0
+     - 0 (router and deck)
+     - 9,625.3
+     - `release_1_1 <release_1_1.rst>`_
+
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
 `equivalence_mode <equivalence_mode.rst>`_,
@@ -167,4 +222,6 @@ count), `scan_port_constraints <scan_port_constraints.rst>`_,
 the final netlist), `mutants_coverage <mutants_coverage.rst>`_ (with the
 clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
-configuration reset).
+configuration reset). `route_margin <route_margin.rst>`_ and
+`mutants_coverage <mutants_coverage.rst>`_ have a section for release
+1.1.
