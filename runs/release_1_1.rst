@@ -126,7 +126,8 @@ coverage, drc, clocks, constrained, exceptions, sdc, power) passed too.
 in the same verdict, ``SIGNOFF PASS weaver_dmvr: 29 passed``, with the
 same figures.
 
-``make ci`` on a clean checkout with an empty home folder, run beside the
+``make ci`` on a clean checkout of ``2c8527b`` (the records and notes on
+top of ``3ea73cb``) with an empty home folder, run beside the
 release run, passed in 14 minutes (bench, coverage and mutants, the
 model's checks, the twenty tests at LANES = 3, the flow through global
 placement with its checks, equivalence of that netlist with the RTL, the
