@@ -62,6 +62,7 @@ LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; pr
 LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset \
   workload_16x8 workload_8x16 workload_8x8 shapes border_narrow sadband_narrow slot_reuse shape_error \
   small_after_refined narrow_reset
+LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"][0])')
 
 bench-lanes3:
 	mkdir -p $(LANES3_DIR)
@@ -72,7 +73,7 @@ bench-lanes3:
 	  $(LANES3_RTL) $(LANES3_DIR)/weaver_dmvr.v tb/weaver_dmvr_tb.sv > $(LANES3_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LANES3_DIR)/build.log; exit 1; }
 	for run in $(LANES3_RUNS); do \
-	  $(LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=1 > $(LANES3_DIR)/$$run.log 2>&1; \
+	  $(LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=$(LANES3_PERIOD) > $(LANES3_DIR)/$$run.log 2>&1; \
 	  grep -v '^- ' $(LANES3_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
 	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(LANES3_DIR)/$$run.log \
 	    || { echo "LANES = 3: $$run failed"; tail -5 $(LANES3_DIR)/$$run.log; exit 1; }; \

@@ -1,7 +1,7 @@
 # weaver_dmvr, functional mode (ps, fF)
 
 # clocks
-set core_period 1000
+set core_period 833
 set cfg_period 5000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
