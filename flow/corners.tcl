@@ -56,6 +56,7 @@ foreach {mode sdc} $timing_modes {
 # cells that repair may not use
 source [file dirname [info script]]/dont_use.tcl
 set_dont_use $dont_use_cells
+source [file dirname [info script]]/vt.tcl
 
 # wire values
 # M8 and M9 carry only power and have no resistance in the kit's table, which stops drop
@@ -102,6 +103,9 @@ proc report_stage {name} {
     puts $out $line
     puts $line
   }
+  set line [vt_line $name]
+  puts $out $line
+  puts $line
   close $out
   report_tns -max >> $file
   report_tns -min >> $file

@@ -207,7 +207,7 @@ report_stage cts_built
 # repair
 # Margins in ps are kept for the routes to come: setup at SS, hold at SS and FF.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20
+repair_setup_lvt_first cts 20
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

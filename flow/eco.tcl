@@ -48,7 +48,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   set before [cell_states]
   global_route -start_incremental
-  if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
+  if {$setup_miss} { repair_setup_lvt_first eco_round$round $setup_margin }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   clear_grid_vias
@@ -79,6 +79,8 @@ for {set round 1} {$round <= 3} {incr round} {
 source $flow_dir/vt_recover.tcl
 
 report_stage eco
+source $flow_dir/unit_table.tcl
+write_unit_table $build/reports/eco_units.rpt
 write_db $build/eco.odb
 write_def $build/eco.def
 

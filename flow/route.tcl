@@ -51,7 +51,7 @@ report_stage groute_first
 
 # repair on the global routes
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 10
+repair_setup_lvt_first groute 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 clear_grid_vias
@@ -64,6 +64,8 @@ global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
 report_stage groute
+source $flow_dir/unit_table.tcl
+write_unit_table $build/reports/groute_units.rpt
 write_db $build/groute.odb
 write_def $build/groute.def
 

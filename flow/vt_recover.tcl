@@ -2,28 +2,6 @@
 
 set vt_setup_margin 30
 
-proc vt_flavour {master_name} {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour]} { return $flavour }
-  return ""
-}
-
-proc worst_setup {} {
-  set worst 1e9
-  foreach scene [get_scenes] {
-    set worst [expr {min($worst, [sta::worst_slack -max -scene [$scene name]])}]
-  }
-  return $worst
-}
-
-# cells on the clock network keep their flavour, so the tree keeps its latencies
-proc on_clock_network {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
-  }
-  return 0
-}
-
 proc output_slack {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -31,12 +9,6 @@ proc output_slack {inst} {
     if {$slack ne "" && $slack < $worst} { set worst $slack }
   }
   return $worst
-}
-
-proc swap_flavour {inst flavour} {
-  set name [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$flavour" target
-  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$target] 0]
 }
 
 # Cells on the failing paths and the loads beside them, whose input capacitance slows the
@@ -54,18 +26,6 @@ proc failing_insts {margin} {
     }
   }
   return [dict keys $insts]
-}
-
-proc vt_counts {} {
-  set counts {R 0 L 0 SL 0}
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set flavour [vt_flavour [$master getName]]
-    if {$flavour ne ""} { dict incr counts $flavour }
-  }
-  return $counts
 }
 
 # The Vt flavours of a cell share footprint and pin shapes, so a swap needs no new routing.
