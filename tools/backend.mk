@@ -3,7 +3,7 @@
 
 BACKEND_ENV := $(FLOW_ENV) FUNC_SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT)
 BACKEND_PNR := $(BACKEND_ENV) laypnr -threads $(THREADS) -exit
-BACKEND_COMMON := flow/settings.tcl flow/dont_use.tcl flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT)
+BACKEND_COMMON := flow/settings.tcl flow/dont_use.tcl flow/corners.tcl flow/vt.tcl flow/unit_table.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 # run a stage script with any extra settings, keep its log, show the tail on failure
 define backend_stage

@@ -79,7 +79,7 @@ $(DESIGN_BUILD)/place_timing.odb: $(DESIGN_BUILD)/place_timing.stamp
 	$(PNR) flow/place_timing.tcl > $(DESIGN_BUILD)/place_timing.log 2>&1 || { tail -20 $(DESIGN_BUILD)/place_timing.log; exit 1; }
 
 $(DESIGN_BUILD)/place.stamp: $(DESIGN_BUILD)/place_timing.odb FORCE
-	$(call content_stamp,$< flow/place_detail.tcl flow/report_place.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$< flow/place_detail.tcl flow/report_place.tcl flow/unit_table.tcl flow/vt.tcl $(FLOW_COMMON),)
 
 $(DESIGN_BUILD)/place.odb: $(DESIGN_BUILD)/place.stamp
 	$(PNR) flow/place_detail.tcl > $(DESIGN_BUILD)/place.log 2>&1 || { tail -20 $(DESIGN_BUILD)/place.log; exit 1; }
