@@ -65,15 +65,25 @@ proc values_inside {values low high} {
 }
 
 # Capacity
-# An edge joins two neighbouring gcells along the layer's direction. Its capacity is the number
-# of the layer's tracks in their row (or column, on a vertical layer), each track counted in the
-# gcell that holds its centre line, less the tracks that some shape blocks between the two gcell
-# centres. A shape blocks a track where a wire of the layer's width on it would come closer to
-# the shape, along the track or across it, than the layer's spacing table asks for a shape that
-# wide. The straps are wide, so they keep 72 nm on M6 and M7, not the 32 nm minimum. The shapes
+# An edge joins two neighbouring gcells along the layer's direction. Its tracks are those of the
+# layer in their row (or column, on a vertical layer), each counted in the gcell that holds its
+# centre line, less the tracks that some shape blocks between the two gcell centres. A shape
+# blocks a track where a wire of the layer's width on it would come closer to the shape than the
+# router allows. Across the track that is the spacing table's value for a shape as wide as this
+# one (72 nm from a strap on M5 to M7), but the minimum spacing from the block's obstructions.
+# Along the track it is the minimum spacing from every shape. Under these rules our count met
+# the router's on every edge of M5 to M7 in a global route that kept no track back. The shapes
 # are the straps and via pads of the supply nets, the block's obstructions, and the obstructions
-# and pins of every master that has shapes on the layer. No layer adjustment is taken off, so
-# 100% means no free track.
+# and pins of every master that has shapes on the layer.
+# Capacity is what is left once global routing has kept back its share of the free tracks (25%
+# on M5, none on M6 and M7 by the flow settings). The router takes the share off and rounds
+# down, but never takes the last free track of an edge, so an edge with one free track keeps
+# it. 100% therefore means no track left that the router may use.
+proc sized_shape {layer x0 y0 x1 y1} {
+  set width [expr {min($x1 - $x0, $y1 - $y0)}]
+  list $x0 $y0 $x1 $y1 [$layer getSpacing $width [expr {max($x1 - $x0, $y1 - $y0)}]]
+}
+
 proc layer_shapes {layer} {
   set shapes {}
   foreach net [$::block getNets] {
@@ -82,7 +92,7 @@ proc layer_shapes {layer} {
       foreach sbox [$swire getWires] {
         if {![$sbox isVia]} {
           if {[$sbox getTechLayer] eq $layer} {
-            lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            lappend shapes [sized_shape $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
           }
           continue
         }
@@ -91,7 +101,7 @@ proc layer_shapes {layer} {
         lassign [$sbox getViaXY] origin_x origin_y
         foreach box [$via getBoxes] {
           if {[$box getTechLayer] ne $layer} continue
-          lappend shapes [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+          lappend shapes [sized_shape $layer [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
             [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
         }
       }
@@ -100,7 +110,7 @@ proc layer_shapes {layer} {
   foreach obstruction [$::block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $layer} {
-      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$layer getSpacing]]
     }
   }
 
@@ -131,11 +141,47 @@ proc layer_shapes {layer} {
         set rect [odb::Rect]
         $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $transform apply $rect
-        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend shapes [sized_shape $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
     }
   }
   return $shapes
+}
+
+# shares kept back at global route
+# The route and ECO stages take them from the flow settings, so the report reads the same file,
+# in a scope of its own to keep the other settings out of this script.
+set settings [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+set adjustments [apply {{file} {
+  source $file
+  if {![info exists groute_adjustments]} {
+    error "route_margin: the flow settings give no global route layer adjustments"
+  }
+  return $groute_adjustments
+}} $settings]
+if {[llength $adjustments] % 2} {
+  error "route_margin: the global route layer adjustments \"$adjustments\" are not pairs of layers and shares"
+}
+foreach name $layer_names { set share($name) 0.0 }
+foreach {range value} $adjustments {
+  if {$range eq "*"} {
+    foreach name $layer_names { set share($name) $value }
+    continue
+  }
+  set levels {}
+  foreach end [split $range -] {
+    set layer [$tech findLayer $end]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+      error "route_margin: the layer adjustment $range names no routing layer $end"
+    }
+    lappend levels [$layer getRoutingLevel]
+  }
+  foreach name $layer_names {
+    set level [[$tech findLayer $name] getRoutingLevel]
+    if {$level >= [tcl::mathfunc::min {*}$levels] && $level <= [tcl::mathfunc::max {*}$levels]} {
+      set share($name) $value
+    }
+  }
 }
 
 # edges by layer
@@ -174,14 +220,14 @@ foreach name $layer_names {
 
   # tracks blocked at each edge, counted once however many shapes cover them
   set half_width [expr {[$layer getWidth] / 2}]
+  set along_reach [expr {$half_width + [$layer getSpacing]}]
   set centres {}
   for {set i 0} {$i < $count($run($name))} {incr i} { lappend centres [gcell_centre $run($name) $i] }
   array unset blocked_track
   array unset blocked_count
   foreach shape [layer_shapes $layer] {
-    lassign $shape x0 y0 x1 y1
-    set width [expr {min($x1 - $x0, $y1 - $y0)}]
-    set reach [expr {$half_width + [$layer getSpacing $width [expr {max($x1 - $x0, $y1 - $y0)}]]}]
+    lassign $shape x0 y0 x1 y1 spacing
+    set reach [expr {$half_width + $spacing}]
     if {$horizontal} {
       lassign [list $x0 $x1 $y0 $y1] along_low along_high cross_low cross_high
     } else {
@@ -189,8 +235,8 @@ foreach name $layer_names {
     }
     set across [values_inside $tracks [expr {$cross_low - $reach}] [expr {$cross_high + $reach}]]
     if {![llength $across]} continue
-    set along_low [expr {$along_low - $reach}]
-    set along_high [expr {$along_high + $reach}]
+    set along_low [expr {$along_low - $along_reach}]
+    set along_high [expr {$along_high + $along_reach}]
     set first [expr {max(0, [gcell_index $run($name) $along_low] - 1)}]
     set last [expr {min($count($run($name)) - 2, [gcell_index $run($name) $along_high])}]
     for {set edge $first} {$edge <= $last} {incr edge} {
@@ -209,7 +255,7 @@ foreach name $layer_names {
       set total [lindex $track_count $across]
       set key $along,$across
       set free [expr {$total - ([info exists blocked_count($key)] ? $blocked_count($key) : 0)}]
-      set capacity($name,$key) $free
+      set capacity($name,$key) [expr {$free > 0 ? max(1, int(floor($free * (1.0 - $share($name))))) : 0}]
       set usage($name,$key) 0
     }
   }
@@ -284,9 +330,8 @@ if {!$guide_count(M6)} {
 
 # Check against the router's gcell data
 # The router keeps its own count for every gcell and layer: the tracks, and the usage with the
-# blocked and kept-back tracks added in. The free tracks by that count must equal ours on M6,
-# where the flow keeps no track back. The other layers are only compared.
-set checked_layer M6
+# blocked and kept-back tracks added in. The free tracks by that count must equal ours on every
+# edge of every layer.
 foreach name $layer_names {
   set layer $layer_of($name)
   set agree($name) 0
@@ -316,12 +361,18 @@ foreach name $layer_names {
     error "route_margin: $stage.odb holds no gcell usage from the router for $name, so the count can't be checked"
   }
 }
-if {[info exists first_difference($checked_layer)]} {
-  lassign $first_difference($checked_layer) along across difference
-  if {$run($checked_layer) eq "y"} { lassign [list $across $along] along across }
-  set differing [tcl::mathop::+ {*}[dict values $differences($checked_layer)]]
-  error [format "route_margin: %s free tracks differ from the router's on %d edges, one of them by %+d at gcell x %d, y %d" \
-    $checked_layer $differing $difference $along $across]
+set differing_layers {}
+foreach name $layer_names {
+  if {![info exists first_difference($name)]} continue
+  lassign $first_difference($name) along across difference
+  if {$run($name) eq "y"} { lassign [list $across $along] along across }
+  set differing [tcl::mathop::+ {*}[dict values $differences($name)]]
+  puts [format "route_margin: %s free tracks differ from the router's on %d edges, one of them by %+d at gcell x %d, y %d" \
+    $name $differing $difference $along $across]
+  lappend differing_layers $name
+}
+if {[llength $differing_layers]} {
+  error "route_margin: free tracks differ from the router's on [join $differing_layers {, }]"
 }
 
 # Regions
@@ -428,7 +479,9 @@ set row_y1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
 out "Routing margin at global route, $stage.odb"
 out "Usage from the $all_guides routing guides of $guide_nets nets held in the database, not a new route"
 out "($rule_nets nets under a non-default rule). Capacity is the tracks of each gcell less those that"
-out "supply shapes and obstructions block, with no layer adjustment, so 100% leaves no free track."
+out "supply shapes and obstructions block, less the share that global routing keeps back"
+out "([join [lmap name $layer_names {format "%s %g%%" $name [expr {100.0 * $share($name)}]}] {, }], as in the flow settings), so 100% leaves no track"
+out "that the router may use. Every edge must agree with the router's own free tracks."
 out [format "Gcell grid %d x %d at %s um. Macro row of %d macros, x %s to %s um, y %s to %s um." \
   $count(x) $count(y) [um [expr {[lindex $lines(x) 1] - [lindex $lines(x) 0]}]] [llength $macros] \
   [um $row_x0] [um $row_x1] [um $row_y0] [um $row_y1]]
@@ -501,7 +554,7 @@ foreach name $layer_names {
   set spread [lmap {difference edge_count} [lsort -integer -stride 2 $differences($name)] {format "%+d: %d" $difference $edge_count}]
   out [format "%-5s %12d  %s" $name $agree($name) [expr {[llength $spread] ? [join $spread ", "] : "none"}]]
 }
-out "The router adds the tracks that a layer adjustment keeps back, which this count leaves out."
+out "Both counts leave out the tracks that global routing keeps back, so all edges must be equal."
 out
 
 out "M6 by gcell column over the macros, at the column's east side"

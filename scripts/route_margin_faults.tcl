@@ -42,6 +42,17 @@ switch -- $fault {
     puts "guides cleared on [$victim getName]"
     $victim clearGuides
   }
+  m5_share {
+    # Global route again with M5 keeping back half of its tracks, where the flow settings give a
+    # quarter, so the router's M5 data no longer match the capacity that the report takes off.
+    source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layers share} $groute_adjustments {
+      set_global_routing_layer_adjustment $layers $share
+    }
+    set_global_routing_layer_adjustment M5 0.5
+    global_route -allow_congestion
+  }
   default { error "unknown fault $fault" }
 }
 
