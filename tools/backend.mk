@@ -151,25 +151,28 @@ model-check-test: $(VIEW_DIR)/weaver_dmvr_ss.lib $(HANDOFF_REPORTS)/timing_func_
 
 
 # M6 usage over the macro row at the last global route, whose database the route stage writes
-# before detailed routing
-$(DESIGN_BUILD)/reports/route_margin.rpt: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl
+# before detailed routing; the report takes the layer adjustments from the flow settings
+$(DESIGN_BUILD)/reports/route_margin.rpt: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl flow/settings.tcl
 	rm -f $@
 	$(call backend_stage,scripts/route_margin.tcl,route_margin)
 
 route-margin: $(DESIGN_BUILD)/reports/route_margin.rpt
 	head -32 $<
 
-# Four databases that the report must refuse: no guides, no macros, no M6 tracks, and one net's
-# guides gone so that the usage no longer matches the router's own.
+# Five databases that the report must refuse: no guides, no macros, no M6 tracks, one net's
+# guides gone so that the usage no longer matches the router's own, and a global route again
+# with M5 keeping back half of its tracks instead of the quarter in the settings. An underscore
+# in a finding stands for a space.
 MARGIN_TEST := $(DESIGN_BUILD)/route_margin_test
-MARGIN_FAULTS := no_guides:guides core_macros:macro no_m6_tracks:tracks lost_net:differ
+MARGIN_FAULTS := no_guides:guides core_macros:macro no_m6_tracks:tracks lost_net:M6_free_tracks_differ \
+                 m5_share:M5_free_tracks_differ
 
-route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/route_margin_faults.tcl
+route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/route_margin_faults.tcl flow/settings.tcl
 	rm -rf $(MARGIN_TEST) && mkdir -p $(MARGIN_TEST)
 	for entry in $(MARGIN_FAULTS); do \
-	  fault=$${entry%%:*}; finding=$${entry#*:}; \
+	  fault=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; \
 	  FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/groute.odb BUILD_DIR=$(MARGIN_TEST)/$$fault \
-	    laypnr -exit scripts/route_margin_faults.tcl > $(MARGIN_TEST)/$$fault.make.log 2>&1 \
+	    laypnr -threads $(THREADS) -exit scripts/route_margin_faults.tcl > $(MARGIN_TEST)/$$fault.make.log 2>&1 \
 	    || { tail -5 $(MARGIN_TEST)/$$fault.make.log; exit 1; }; \
 	  if BUILD_DIR=$(MARGIN_TEST)/$$fault laypnr -threads $(THREADS) -exit scripts/route_margin.tcl \
 	       > $(MARGIN_TEST)/$$fault.log 2>&1; then \
@@ -178,6 +181,6 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	  grep -m1 "route_margin: .*$$finding" $(MARGIN_TEST)/$$fault.log \
 	    || { echo "$$fault: the report failed for another reason"; tail -5 $(MARGIN_TEST)/$$fault.log; exit 1; }; \
 	done
-	@echo "route_margin refused all four bad databases"
+	@echo "route_margin refused all five bad databases"
 
 backend-reports: clock-report utilization vt-share route-margin timing-report-test model-check model-check-test
