@@ -22,15 +22,24 @@ tree's non-default rule with double spacing, and each of their wires takes
 three tracks on M6 and M7.
 
 Capacity is the layer's tracks in the gcell row (or column, on a vertical
-layer) less the tracks that a supply shape or an obstruction blocks. With
-0.57 um gcells and a 64 nm M6 pitch, a row holds 8 or 9 M6 tracks. A track
-is blocked where a wire of the layer's width would come closer to the
-shape than the layer's spacing table allows, which is 72 nm from a strap
-on M6 and M7. Each pair of M6 straps (two 0.288 um straps, 0.096 um apart,
-every 5.4 um) covers one gcell row and part of the next, so 7 of the 59
-rows over a macro have no free M6 track. Such edges count as blocked and
-get no percentage. No layer adjustment is taken off, so 100% means no free
-track. On a 9-track edge, 8 wires make 88.9% and 9 make 100%, so there
+layer) less the tracks that a supply shape or an obstruction blocks, less
+the share that global routing keeps back. With 0.57 um gcells and a 64 nm
+M6 pitch, a row holds 8 or 9 M6 tracks. A track is blocked where a wire of
+the layer's width would come closer to the shape than the router allows.
+Across the track that is the spacing table's value for the shape's width,
+which is 72 nm from a strap on M5, M6 and M7. Beside the M5 obstructions
+that the route stage lays over the macro pin columns, and past the end of
+any shape, it is only the layer's minimum spacing (24 nm on M5). Each pair
+of M6 straps (two 0.288 um straps, 0.096 um apart, every 5.4 um) covers
+one gcell row and part of the next, so 7 of the 59 rows over a macro have
+no free M6 track. Such edges count as blocked and get no percentage.
+
+The share kept back is read from the flow settings, as the route and ECO
+stages read it: a quarter of the free tracks on M2 to M5 and none on M6 and
+M7. The router takes it off each edge and rounds down, but leaves an edge
+that has a free track at least one, so a 12-track M5 edge has 9 and an
+11-track one has 8. 100% therefore means no track left that the router may
+use. On a 9-track M6 edge, 8 wires make 88.9% and 9 make 100%, so there
 "above 80%" means one track left and "above 90%" means none.
 
 The macro row is found from the macro instances in the database. An edge
@@ -39,11 +48,10 @@ macro's outline. The north strip lies between the macro tops and the die
 edge, and the rest of the core is everything else inside the core.
 
 The script also compares the free tracks of every edge with the gcell
-usage that the router itself stores in the same database. They agree on
-all 69,828 M6 edges and all 69,430 M7 edges. On M5 the router's figure is
-lower by the quarter of the tracks that the route stage keeps back there
-(3 of 12 on most edges), which our count leaves out on purpose. The script
-fails if any M6 edge disagrees.
+usage that the router itself stores in the same database, which holds the
+blocked and kept-back tracks with the wires. It fails if any edge of M5, M6
+or M7 disagrees. Until the change described in section M5 capacity, only
+M6 was held to this and the M5 count left the share out.
 
 Results
 -------
@@ -143,7 +151,8 @@ Limits of these figures:
 * The check against the router's gcell data compares two readings of the
   same database. It shows that our count matches the router's, not that
   the router's model matches the detailed router.
-* M5 percentages leave out the quarter of the tracks kept back there.
+* The M5 rows of the release 1.0 and 1.1 figures above leave out the
+  quarter of the tracks kept back there (see section M5 capacity).
 * The ECO stage set no layer adjustment before its incremental global
   route when this record was written. The router turned out to carry the
   routing stage's adjustments in the database, and the ECO now sets them
@@ -184,3 +193,117 @@ differ by 2 or 3 tracks, the quarter kept back), so the report is not a
 reliable count on M5. The router's congestion report had no
 overflow, and detailed routing left no violation. We did not look into
 that edge further.
+
+M5 capacity
+-----------
+
+The release 1.1 report showed an M5 edge at 3 wires on 2 tracks, and its
+M5 free tracks agreed with the router's own on only 191 edges. There were
+two causes. The count did not take off the quarter of the free tracks that
+global routing keeps back on M5 (``groute_adjustments`` in the flow
+settings), so most edges were 2 or 3 tracks off. Our blocking rule was
+also stricter than the router's in two places that only M5 has. Past the
+ends of the straps that stop at the macro row, and beside the M5
+obstructions over the macro pin columns, the router blocks only the tracks
+within the minimum spacing, where we had taken the 72 nm of the width
+table. Where such a strap end met a busy pin channel, we counted fewer
+tracks than the router had and the edge looked over capacity.
+
+We found the router's rules by routing copies of the trial database again
+with nothing kept back and with half of every layer kept back. With
+nothing kept back, the new count met the router's on every edge of M5, M6
+and M7. With half kept back it met the router's on every edge once an edge
+with one free track keeps it (188 such edges on M5, 523 on M6 and 1,500 on
+M7), which is the rounding that the script now uses.
+
+The script reads the layer adjustments from the flow settings, takes them
+off as the router does, and fails if its free tracks differ from the
+router's on any edge of M5, M6 or M7. The report header names the shares.
+The M6 and M7 counts are unchanged, because neither layer keeps a track
+back and neither has strap ends or obstructions that the change affects.
+
+The figures below are read from copies of ``groute.odb`` of a trial build
+of commit ``09b37fa`` at the 833 ps clock, with repair changes in the flow
+that were not committed. Before is the report of ``09b37fa`` on the same
+database.
+
+===================================  ==========  ==========
+M5 on the trial database             before      after
+===================================  ==========  ==========
+Edges equal to the router's          191         69,430
+Rest of the core, max %              200.0       100.0
+Rest of the core, mean %             9.1         12.2
+Rest of the core, full edges         1           4
+Rest of the core, over capacity      1           0
+Over the macros, max %               58.3        77.8
+North strip, max %                   27.3        37.5
+===================================  ==========  ==========
+
+Lines of the new report::
+
+  M5    over the macros     6962       0   77.8    3.9     0     0     0     1
+  M5    north strip          354       0   37.5    2.0     0     0     0     3
+  M5    rest of the core   58413       0  100.0   12.2     8     4     0     0
+  ...
+  M6           69828  none
+  M7           69430  none
+  M5           69430  none
+
+The edge at 200% lies at (83.51, 37.62) um, just south of the east edge
+of list 0 bank 0, where a strap pair beside its pin column ends. It holds
+4 wires. We had counted 2 tracks, and the router counts 6 free tracks and
+keeps 2 back, so the edge is full but not over. All four full M5 edges lie
+at the south ends of the pin-column obstructions of list 0 bank 0, list 0
+bank 2 and list 1 bank 2 (x 83.5, 110.9 and 191.2 um, y 37.62 and
+39.90 um), where wires leave the pin channels. No M5 edge is over
+capacity, as the route stage's congestion report also says.
+
+The M6 figures over the macro row on the trial database are below, with
+those of the two releases. The straps of the next release over the macro
+row will change these rows first.
+
+==========================  ===========  ===========  =============
+M6 over the macros          release 1.0  release 1.1  trial, 833 ps
+==========================  ===========  ===========  =============
+Max %                       88.9         100.0        88.9
+Mean %                      39.5         45.5         46.0
+Edges above 80%             729          999          1,026
+Edges with one free track   826          1,168        1,223
+Full edges                  0            1            0
+Edges over capacity         0            0            0
+==========================  ===========  ===========  =============
+
+On the trial, list 0 bank 0 and list 1 bank 0 again carry the most edges
+at 8 of 9 tracks (365 and 296), and the fewest free M6 tracks summed over
+one gcell column is 141, over list 0 bank 0.
+
+``make route-margin-test`` now writes five bad databases. The fifth is the
+trial database routed again with half of the M5 tracks kept back, where
+the settings give a quarter. The test took 8 s and ended::
+
+  route_margin: groute.odb holds no routing guides, so there is no global route to measure
+  route_margin: groute.odb holds no macro, so there is no macro row to report
+  route_margin: groute.odb has no M6 tracks, so no capacity can be counted
+  route_margin: M6 free tracks differ from the router's on 25 edges, one of them by -1 at gcell x 124, y 86
+  route_margin: M5 free tracks differ from the router's on 68457 edges, one of them by -3 at gcell x 100, y 19
+  route_margin refused all five bad databases
+
+As a control, the same database routed again with the shares of the
+settings passed, with every edge equal on all three layers. So the fifth
+fault is refused for its M5 share, not for being routed again.
+
+What was run and what was not:
+
+* ``make route-margin`` and ``make route-margin-test`` on the copied
+  databases, on 4 threads, with ``route.odb`` marked old so that make did
+  not run the flow. The report of the trial's ``route.odb``
+  (``STAGE=route``) also agreed on every edge.
+* The probes with nothing and with half kept back, and the control, were
+  run by hand and are not part of the test.
+* The release 1.0 and 1.1 databases are no longer on this machine, so
+  their M5 rows were not counted again. Their M6 rows need no recount.
+* No master in this design has shapes on M5 to M7, so the rule for them
+  (the width table, as for straps) has not been compared with the
+  router's.
+* Only shares of 0, a quarter and a half were tried. The rounding of other
+  shares is held to the router's only by the check itself.
