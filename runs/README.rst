@@ -224,4 +224,5 @@ clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
 configuration reset). `route_margin <route_margin.rst>`_ and
 `mutants_coverage <mutants_coverage.rst>`_ have a section for release
-1.1.
+1.1, and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
+now matches the router's.
