@@ -47,5 +47,30 @@ write_timing_model -scene func_$suffix -library_name weaver_dmvr_$suffix -cell_n
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/weaver_dmvr.lef
   write_verilog -remove_cells [get_lib_cells {*/FILLER*}] $view_dir/weaver_dmvr.v
-  write_sdc -mode func $view_dir/weaver_dmvr_func.sdc
+
+  # The hand-off SDC is for the flat netlist, so it is written once the whole functional
+  # constraint set, drivers included, is back in force.
+  set timing_modes [list func $::env(FUNC_SDC)]
+  reread_constraints
+  set handoff_sdc $view_dir/weaver_dmvr_func.sdc
+  write_sdc -mode func $handoff_sdc
+
+  # every input driven and every output loaded
+  set sdc_file [open $handoff_sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  foreach {command ports} [list set_driving_cell [all_inputs] set_load [all_outputs]] {
+    set named {}
+    set pattern [format {^%s .*\[get_ports \{([^\}]*)\}\]$} $command]
+    foreach {- names} [regexp -all -inline -line $pattern $sdc_text] {
+      lappend named {*}$names
+    }
+    set missing {}
+    foreach port $ports {
+      if {[get_full_name $port] ni $named} { lappend missing [get_full_name $port] }
+    }
+    if {[llength $missing]} {
+      error "[file tail $handoff_sdc]: [llength $missing] ports without $command, [lindex $missing 0] first"
+    }
+  }
 }
