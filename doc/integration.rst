@@ -30,17 +30,18 @@ Hand-off views
 ``make views``, which ``make signoff`` runs, writes the views into
 ``build/weaver_dmvr/views/``.
 
-============================  ==========================  ========================  =================================
-View                          File                        Corner                    Constraints
-============================  ==========================  ========================  =================================
-Layout, SRAMs as black boxes  ``weaver_dmvr.gds``         none                      none
-Abstract                      ``weaver_dmvr.lef``         none                      none
-Final netlist                 ``weaver_dmvr.v``           none                      ``weaver_dmvr_func.sdc``
-Parasitics                    ``weaver_dmvr.spef``        SS and FF (one RC set)    ``weaver_dmvr_func.sdc``
-Timing model, slow            ``weaver_dmvr_ss.lib``      SS, alone in session      ``weaver_dmvr_func_undriven.sdc``
-Timing model, fast            ``weaver_dmvr_ff.lib``      FF, alone in session      ``weaver_dmvr_func_undriven.sdc``
-Functional SDC                ``weaver_dmvr_func.sdc``    written at SS             none
-============================  ==========================  ========================  =================================
+============================  =================================  ======================  =================================
+View                          File                               Corner                  Constraints
+============================  =================================  ======================  =================================
+Layout, SRAMs as black boxes  ``weaver_dmvr.gds``                none                    none
+Abstract                      ``weaver_dmvr.lef``                none                    none
+Final netlist                 ``weaver_dmvr.v``                  none                    ``weaver_dmvr_func.sdc``
+Parasitics                    ``weaver_dmvr.spef``               SS and FF (one RC set)  ``weaver_dmvr_func.sdc``
+Timing model, slow            ``weaver_dmvr_ss.lib``             SS, alone in session    ``weaver_dmvr_func_undriven.sdc``
+Timing model, fast            ``weaver_dmvr_ff.lib``             FF, alone in session    ``weaver_dmvr_func_undriven.sdc``
+Functional SDC                ``weaver_dmvr_func.sdc``           written at SS           none
+SDC of the timing models      ``weaver_dmvr_func_undriven.sdc``  written at SS and FF    none
+============================  =================================  ======================  =================================
 
 Each Liberty model is written in a session with only its own corner
 loaded, because a model written with both corners loaded takes the slow
@@ -53,13 +54,45 @@ second time. The models carry the clock insertion delay as
 pin. Note that both models give 0.70 V and 25 C as their nominal
 conditions whatever their corner, so the chip must pick them by name.
 
-The functional SDC is written from the same constraint set in the SS
-session, so it has no driving cells either. The chip's flat timing
-supplies the real drivers. Each port budget in it refers to one named
-register, the one whose clock arrival lay nearest the mean at SS (see
-`Clocks`_). The SPEF was extracted in the SS session, and because one
-set of RC rules serves both corners it serves FF too. The netlist leaves
-out the fill cells.
+The two SDC files hold the same clocks, exceptions, derates and port
+budgets. They differ only in the drivers, and each is meant for its own
+views.
+
+=================================  ====================================  ==========================================
+File                               Use with                              Drivers and loads
+=================================  ====================================  ==========================================
+``weaver_dmvr_func.sdc``           final netlist and SPEF                ``BUFx4_ASAP7_75t_R`` on every input,
+                                                                         5 fF on every output
+``weaver_dmvr_func_undriven.sdc``  none (what the Liberty models were    5 fF on every output, no driving cell
+                                   written from)
+=================================  ====================================  ==========================================
+
+``weaver_dmvr_func.sdc`` is the functional constraint set as the layout
+was timed, with the drivers and loads of the specification. It is written
+in the SS session after the Liberty model, once the driving cells are back
+in force, and the session stops if an input has no driving cell or an
+output no load in it. Use it to time the final netlist with the SPEF as
+a block on its own, under the conditions of the hand-off timing reports.
+A flat chip run times the netlist and SPEF under the chip's own SDC. The
+block's ports are inner nets there, and the chip's cells and wires take
+the place of the driving cells, loads and port budgets.
+
+With the Liberty models the chip reads neither file. It times the models
+under its own SDC, and its real driver of each clock pin is counted once,
+because the models were written from ``weaver_dmvr_func_undriven.sdc``.
+Do not put the block's ``set_driving_cell`` lines on the model's pins.
+The undriven file is handed over so that the chip team can see what the
+models were characterized under.
+
+Note that the views of the release 1.1 build were written before the
+functional SDC carried its drivers, so its ``weaver_dmvr_func.sdc`` has
+none. ``make views`` writes them from the next build on.
+
+Each port budget in the functional SDC refers to one named register, the
+one whose clock arrival lay nearest the mean at SS (see `Clocks`_). The
+SPEF was extracted in the SS session, and because one set of RC rules
+serves both corners it serves FF too. The netlist leaves out the fill
+cells.
 
 The GDS holds each SRAM as an empty cell named ``fakeregfile_128x64``.
 The chip's GDS merge must put the memory's own layout in its place.
