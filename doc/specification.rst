@@ -5,8 +5,8 @@ weaver_dmvr specification
 DMVR, interpolates both reference lists at the refined vectors, applies
 BDOF and sends the 10-bit bi-predicted samples to reconstruction. The
 decoder has four copies, one per decoding pipe, and together they carry
-8K60 in the worst case, in which every block is bi-predicted. The block
-runs on a 1.0 GHz core clock and is hardened flat on ASAP7 as one level,
+8K60 in the worst case, in which every block is bi-predicted. Release
+1.2 runs on a 1.2 GHz core clock (833 ps) and is hardened flat on ASAP7 as one level,
 with about 48,000 placed cells and eight ``fakeregfile_128x64`` macros in
 a 4:1 outline.
 
@@ -166,6 +166,47 @@ narrow shape takes about half the 16x16 schedule. The interpolation
 scales with the strips and rows in the table above. BDOF and the output
 run beside the next subblock, as for 16x16. Measured figures are in the
 README with the run that gave them.
+
+Speed grade
+-----------
+
+Release 1.2 closes the block at a core clock of 1.2 GHz, an 833 ps
+period at SS (0.63 V, 100 C). Release 1.1, at commit ``3ea73cb``, is the
+1.0 GHz bin of the same function and still builds from its own
+checkout. The cycle targets above do not change, so at 1.2 GHz a copy
+needs at most 427 ns a 16x16 subblock against the 514 ns that 8K60
+asks, and predicts 20% more samples a second than at 1.0 GHz.
+
+Nothing seen at the ports or in the registers changes between the two
+grades except time. The command, window and output formats, the beats
+and their order, the registers and the ID value are those of release
+1.1. The RTL differs only by registers that were moved or added for
+timing (listed in the `microarchitecture <microarchitecture.rst>`_), so
+a response can come a few cycles later, never in another order or with
+other content. Every other figure of this specification holds at both
+grades: 5% OCV, 30 ps setup and 10 ps hold uncertainty, hold at SS and
+FF in both modes, ``cfg_clk`` at 200 MHz, scan shift at 100 MHz, the
+outline, the layers, the IR drop limit, the Vt mix, the cycle targets,
+the refinement budget and the cell ceiling.
+
+The port budgets are the neighbours' and stay in absolute time, so the
+block's own share of a port path shrinks with the period.
+
+============================  ===========  ===========
+Share of a port path (setup)  1.0 GHz      1.2 GHz
+============================  ===========  ===========
+Register to register          970 ps       803 ps
+North input or output         570 ps       403 ps
+South input or output         520 ps       353 ps
+West (``cfg_clk``)            2,470 ps     2,470 ps
+============================  ===========  ===========
+
+Each share is the period less the outside delay and the 30 ps setup
+uncertainty. A north window input and a south ready input no longer fit
+their shares through the unit logic behind them, so release 1.2
+registers the window streams and the command at the north edge and puts
+a queue behind the prediction output register, which keeps each port
+pin on a register and leaves the valid/ready protocol as it was.
 
 Units and pipeline
 ------------------
@@ -328,7 +369,7 @@ Clocks, resets and modes
 ==============  ==========  ==================  ==============
 Clock           Port        Functional period   Scan shift
 ==============  ==========  ==================  ==============
-``core_clk``    core_clk    1.0 ns              10 ns
+``core_clk``    core_clk    833 ps              10 ns
 ``cfg_clk``     cfg_clk     5.0 ns              10 ns
 ==============  ==========  ==================  ==============
 
@@ -352,7 +393,7 @@ Each reset pin is asynchronous and active low. It passes a two-stage
 reset synchronizer in its own domain (``reset_sync``), and every flop
 then resets synchronously, except the registers listed below. The
 synchronized core reset is registered again near each unit, so that no
-reset net fans out across the die at 1 GHz. With ``test_mode`` at 1 the
+reset net fans out across the die at 1.2 GHz. With ``test_mode`` at 1 the
 pin bypasses the synchronizer, so the scan test controls the reset
 directly.
 
@@ -425,7 +466,7 @@ Modes
 =======  ===========  =============  ==========================  ===================
 Mode     ``scan_en``  ``test_mode``  Clocks                      Port budgets
 =======  ===========  =============  ==========================  ===================
-func     0            0              1.0 GHz and 200 MHz         as in the interface
+func     0            0              1.2 GHz and 200 MHz         as in the interface
 shift    1            1              both 100 MHz                2.5 ns in and out
 =======  ===========  =============  ==========================  ===================
 
@@ -566,14 +607,26 @@ are its M9 straps.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at
 the nominal 0.7 V), measured from the block's M9 supply pins at the
-workload's activity. The chip's
-own grid adds its drop above those pins. Each SRAM is counted at 4 mW
-(an estimate), and sign-off adds this to the macro's Liberty power, which
-charges 1.345 pJ on every edge of both clock pins, about 5.4 mW at 1 GHz.
-Each macro thus draws about 9.5 mW (estimate), and the grid over the
-macro row is sized for about 10 mW a macro, about 14 mA from each rail. A grid sized for 4 mW would
-drop about 4.8% over the macro row by hand estimate. Gating the macro
-clocks between accesses is allowed as a further margin.
+activity of the shape workload with the highest power. The chip's own
+grid adds its drop above those pins. Each SRAM is counted at 4 mW (an
+estimate), and sign-off adds this to the macro's Liberty power, which
+charges 1.345 pJ on every edge of both clock pins, about 6.5 mW at
+1.2 GHz. Each macro thus draws about 10.5 mW (estimate), about 15 mA
+from each rail.
+
+At 1.2 GHz every current rises by at least the clock ratio, and the
+release 1.1 grid (M5 straps at 2.7 um over the macros) gave 2.07% on VSS
+at a window bank in the first trial layout, with every other check
+passing. Both rails had their worst points on the macros' M4 rails, so
+the grid over the macro row is reinforced. Over each macro the M5
+straps stand at a 1.35 um pitch, four times the density of the cell
+grid, which also doubles the vias down to the M4 rails, and two M7
+pairs of 0.544 um at a 5.4 um pitch join the M6 straps to M8 beside
+the cell grid's own M7. A layout of the same RTL with this grid gave
+1.50% on VSS and 1.42% on VDD, with the worst point moved off the macros to the cells just
+east of the row. The M5 and M7 straps take tracks that the signals
+crossing the macro row also use, so the route margin report is read
+with every grid change (``runs/route_margin.rst``).
 
 Timing and Vt
 -------------
@@ -586,12 +639,17 @@ operand buses run along the macro row and cross the short dimension of
 the outline, so the pipeline registers of a bus are placed near its macro
 and its consumer.
 
-Synthesis maps to RVT and LVT cells. SLVT cells enter only through timing
-repair, and a Vt recovery stage after closure moves cells back to RVT
+Synthesis and placement map to RVT and LVT cells. From the clock tree
+on, each setup repair uses LVT first, and SLVT enters only where that
+repair leaves endpoints below its margin: the cells on their worst paths
+are swapped to the SLVT flavour of the same footprint. After routing, a
+Vt recovery stage moves LVT and SLVT cells back to RVT, and SLVT to LVT,
 where slack allows. After closure at most 35% of standard cells are SLVT
 and at least 30% are RVT, with setup and hold still met at both corners.
-The shares are counted over the final netlist without taps, fill and
-decap, and reported with the timing.
+We aim at no more than 30% SLVT and at least 35% RVT, so that a later
+ECO stays within the limits. The shares are counted over the final
+netlist without taps, fill and decap, and reported with the timing. Each
+layout stage reports its own shares.
 
 Verification
 ------------

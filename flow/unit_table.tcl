@@ -7,11 +7,15 @@ proc unit_of {name} {
   return $unit
 }
 
+# With both modes loaded an endpoint comes once for each, so only its worst path is counted.
 proc write_unit_table {file_name} {
   set units {}
+  set seen {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path_end slack]
     set end [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $seen $end]} continue
+    dict set seen $end 1
     set start [get_full_name [get_property $path_end startpoint]]
     set unit [unit_of $end]
     if {![dict exists $units $unit]} {

@@ -92,5 +92,5 @@ proc repair_setup_lvt_first {stage margin} {
   if {$swapped} { repair_timing -setup -setup_margin $margin }
   puts [format "vt %s: setup %.1f ps after LVT repair, %d cells to SLVT, setup %.1f ps" \
     $stage $lvt_worst $swapped [worst_setup]]
-  puts [vt_line $stage]
+  puts [vt_line ${stage}_setup]
 }

@@ -19,9 +19,14 @@ sdc = ["constraints/weaver_dmvr_func.sdc"]
 name = "shift"
 sdc = ["constraints/weaver_dmvr_shift.sdc"]
 
+# The power and IR drop are signed off on the shape workload with the highest power, chosen by
+# running each with -D power_run=... (runs/release_1_2.rst).
+[vars]
+power_run = "test=workload"
+
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$power_run"
 
 [[crossing]]
 scheme = "reset"
