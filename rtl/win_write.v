@@ -5,7 +5,8 @@
 // that word (width 8, height 8) set its length to 135, 95, 108 or 76 words.
 // A flagged word that arrives early closes the short window and starts the
 // next one, and an unflagged word at the start of a window is dropped with
-// the words after it until the next flagged word.
+// the words after it until the next flagged word. The stream is registered
+// at the port, and the framing works on the registered word.
 module win_write (
   input              clk,
   input              rst_n,
@@ -28,18 +29,28 @@ module win_write (
     rst_n_q <= rst_n;
   end
 
+  // Input register. The port ready is a flop that says whether the register
+  // will be empty or taken by the writer in the next cycle, so the port meets
+  // this register and the ready flop only.
+  reg        port_ready_q;
+  reg        word_valid;
+  reg [63:0] word_data;
+  reg        ready_q;
+
+  wire accept = word_valid && ready_q;
+  wire word_valid_next = port_ready_q ? s_valid : word_valid && !accept;
+
+  // The port ready samples the reset ahead of rst_n_q, so it is low from the
+  // first cycle of the unit reset and the reset fan-out stays off the port.
+  assign s_ready = port_ready_q;
+
   // position in the window: word = 3*address + bank
   reg       slot;
   reg [1:0] bank;
   reg [5:0] address;
   reg       pending;
-  reg       ready_q;
 
-  // Ready drops in the first cycle of the unit reset.
-  assign s_ready = ready_q && rst_n_q;
-
-  wire accept = s_valid && s_ready;
-  wire first_flag = s_data[63];
+  wire first_flag = word_data[63];
   // Shape of the window being filled, {w8, h8}, from its first word. Its
   // last word is 3*last_address + last_bank.
   reg [1:0] shape;
@@ -109,9 +120,9 @@ module win_write (
     end
   end
 
-  // Ready for the next cycle, written out by case to keep s_valid near the
-  // end of the path. The sequencer clears a slot's free flag only after that
-  // slot is done, so a flag read now still holds when ready takes effect.
+  // Writer ready for the next cycle. The sequencer clears a slot's free flag
+  // only after that slot is done, so a flag read now still holds when ready
+  // takes effect.
   wire other_free = slot ? slot_free[0] : slot_free[1];
   reg  ready_next;
 
@@ -131,6 +142,9 @@ module win_write (
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
+      port_ready_q <= 1'b0;
+      word_valid <= 1'b0;
+      word_data <= 64'd0;
       slot <= 1'b0;
       bank <= 2'd0;
       address <= 6'd0;
@@ -138,8 +152,13 @@ module win_write (
       ready_q <= 1'b0;
       shape <= 2'd0;
     end else begin
+      port_ready_q <= rst_n && (!word_valid_next || ready_next);
+      word_valid <= word_valid_next;
+      if (port_ready_q) begin
+        word_data <= s_data;
+      end
       if (accept && first_flag) begin
-        shape <= s_data[62:61];
+        shape <= word_data[62:61];
       end
       slot <= slot_next;
       bank <= bank_next;
@@ -150,8 +169,8 @@ module win_write (
   end
 
   // Bank write registers, shared by the three banks. The data register
-  // follows the stream except while it holds a flagged word for the next
-  // slot, which keeps s_valid off its load enable.
+  // follows the registered word except while it holds a flagged word for
+  // the next slot.
   reg [2:0]  write_bank_q;
   reg [6:0]  write_address_q;
   reg [63:0] write_data_q;
@@ -172,7 +191,7 @@ module win_write (
         write_bank_q <= 3'b000;
       end
       if (!pending) begin
-        write_data_q <= s_data;
+        write_data_q <= word_data;
       end
     end
   end
@@ -212,6 +231,9 @@ module win_write (
   end
 
   always @(posedge clk) begin
+    if (rst_n_q && port_ready_q) begin
+      assert (!word_valid || ready_q) else $error("window word replaced before the writer took it");
+    end
     if (rst_n_q && write_word) begin
       assert (address < last_address || (address == last_address && bank <= last_bank)) else $error("window word past the length of its shape");
     end
