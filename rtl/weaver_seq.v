@@ -72,10 +72,12 @@ module weaver_seq (
     rst_n_q <= rst_n;
   end
 
-  // Command FIFO. The head stays in the FIFO until the interpolation of its
-  // last subblock is done, so it doubles as the descriptor. A size code under
-  // a set width-8 or height-8 bit is stored as 0, which gives the subblock
-  // count of the 8-sample side.
+  // Command FIFO behind an input register. The head stays in the FIFO until
+  // the interpolation of its last subblock is done, so it doubles as the
+  // descriptor. A size code under a set width-8 or height-8 bit is stored as
+  // 0, which gives the subblock count of the 8-sample side.
+  reg [88:0] command;
+  reg        command_valid;
   reg [88:0] entry0;
   reg [88:0] entry1;
   reg        write_pointer;
@@ -85,10 +87,10 @@ module weaver_seq (
 
   wire [88:0] head = read_pointer ? entry1 : entry0;
 
-  wire [1:0]  width_code = cmd_data[87] ? 2'd0 : cmd_data[73:72];
-  wire [1:0]  height_code = cmd_data[88] ? 2'd0 : cmd_data[75:74];
-  wire [88:0] entry_data = {cmd_data[88:76], height_code, width_code, cmd_data[71:0]};
-  wire        size_error = (cmd_data[87] && cmd_data[73:72] != 2'd0) || (cmd_data[88] && cmd_data[75:74] != 2'd0);
+  wire [1:0]  width_code = command[87] ? 2'd0 : command[73:72];
+  wire [1:0]  height_code = command[88] ? 2'd0 : command[75:74];
+  wire [88:0] entry_data = {command[88:76], height_code, width_code, command[71:0]};
+  wire        size_error = (command[87] && command[73:72] != 2'd0) || (command[88] && command[75:74] != 2'd0);
 
   // subblock position in the head CU
   reg  [5:0] sb_index;
@@ -135,7 +137,7 @@ module weaver_seq (
   wire pred_ready = slot ? pred_free[1] : pred_free[0];
   wire start = (fill != 2'd0) && window_full0 && window_full1 && pred_ready && !mv_full && !running;
   wire pop = ip_done && head_last;
-  wire push = cmd_valid && cmd_ready;
+  wire push = command_valid;
   wire bdof_go = (bdof_pointer ? pred_full[1] : pred_full[0]) && !bdof_busy;
 
   reg [1:0] fill_next;
@@ -149,18 +151,25 @@ module weaver_seq (
     end
   end
 
-  // An entry that holds no command follows cmd_data, so the input valid
-  // stays off the wide load enables.
+  // An entry that holds no command follows the input register.
   wire entry_open0 = (fill == 2'd0) || ((fill == 2'd1) && read_pointer);
   wire entry_open1 = (fill == 2'd0) || ((fill == 2'd1) && !read_pointer);
 
-  // Ready drops in the first cycle of the unit reset. Its register samples
-  // the reset input ahead of rst_n_q, so that the port is driven by the
-  // flop alone and the unit's reset fan-out stays off the port path.
+  // A command waits one cycle in the input register, so cmd_valid and
+  // cmd_data meet only that register and the ready flop. The register counts
+  // as a FIFO place, which keeps the block at two commands, and it always
+  // moves on in the next cycle. Ready drops in the first cycle of the unit
+  // reset. Its register samples the reset input ahead of rst_n_q, so that
+  // the port is driven by the flop alone and the unit's reset fan-out stays
+  // off the port path.
+  wire take = cmd_valid && ready_q;
+
   assign cmd_ready = ready_q;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
+      command <= 89'd0;
+      command_valid <= 1'b0;
       entry0 <= 89'd0;
       entry1 <= 89'd0;
       write_pointer <= 1'b0;
@@ -168,6 +177,10 @@ module weaver_seq (
       fill <= 2'd0;
       ready_q <= 1'b0;
     end else begin
+      if (ready_q) begin
+        command <= cmd_data[88:0];
+      end
+      command_valid <= take;
       if (entry_open0) begin
         entry0 <= entry_data;
       end
@@ -181,7 +194,13 @@ module weaver_seq (
         read_pointer <= !read_pointer;
       end
       fill <= fill_next;
-      ready_q <= rst_n && enable && (fill_next != 2'd2);
+      ready_q <= rst_n && enable && (fill_next == 2'd0 || (fill_next == 2'd1 && !take));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_q && command_valid) begin
+      assert (fill != 2'd2) else $error("command in the input register with the FIFO full");
     end
   end
 
