@@ -1,8 +1,9 @@
 // Bi-prediction average and the south ports.
 // Each beat from bdof is one column of four sums (rows 4q-1 to 4q+2). We
 // round, shift and clip them to 10 bits, collect four columns in a tile buffer
-// and read it out row by row as pred beats. The vector
-// beats pass through a two-entry queue of their own.
+// and read it out row by row as pred beats. The pred beats leave through an
+// output register with a two-entry queue behind it, and the vector beats
+// through a two-entry queue of their own.
 //
 // Beat order within a subblock: columns 0-7 first, then 8-15 if the subblock
 // is 16 wide. Within each half the rows come in bands 0-2, 3-6 and so on to a
@@ -99,17 +100,33 @@ module bipred_out (
     end
   end
 
-  // output register and skid
+  // Output register and a two-entry queue behind it. The tile reads see
+  // only the registered room flag, which counts a beat on the port as not
+  // taken, so pred_ready reaches no register outside this stage. Room stays
+  // high while beats stream, because the queue is then empty.
   reg        out_last;
   reg [59:0] out_data;
-  reg        skid_valid;
-  reg        skid_last;
-  reg [59:0] skid_data;
+  reg [1:0]  queue_valid;
+  reg        queue_older;
+  reg [59:0] queue_data [0:1];
+  reg [1:0]  queue_last;
+  reg        room;
 
-  wire read_fire = read_active && !skid_valid;
+  wire read_fire = read_active && room;
   wire [59:0] read_beat = {read_quad, read_image_row, read_tag[13:8], read_tag[7:0], read_samples};
+  wire queue_empty = queue_valid == 2'b00;
   wire out_open = !pred_valid || pred_ready;
-  wire skid_next = !out_open && (skid_valid || read_fire);
+  wire room_next = !(queue_valid[0] && queue_valid[1]) && !(!queue_empty && read_fire);
+
+  // A beat joins the free entry, entry 0 first, and the head is the older
+  // entry while both are taken. The valid bits after this cycle are worked
+  // out with the output register open and closed, so that pred_ready only
+  // selects between them.
+  wire       queue_head = (queue_valid == 2'b11) ? queue_older : queue_valid[1];
+  wire [1:0] head_mask = queue_empty ? 2'b00 : (queue_head ? 2'b10 : 2'b01);
+  wire [1:0] tail_mask = queue_valid[0] ? 2'b10 : 2'b01;
+  wire [1:0] valid_open = (queue_valid & ~head_mask) | (read_fire && !queue_empty ? tail_mask : 2'b00);
+  wire [1:0] valid_closed = queue_valid | (read_fire ? tail_mask : 2'b00);
 
   // next read state, for the registered ready
   reg       read_active_next;
@@ -134,7 +151,7 @@ module bipred_out (
   // Column k of a tile overwrites row k of the tile before it, so it may come
   // only once that row has left, at the latest in the same cycle.
   wire ready_next = !read_active_next || read_row_next > write_count_next ||
-                    (read_row_next == write_count_next && !skid_next);
+                    (read_row_next == write_count_next && room_next);
 
   integer row;
 
@@ -190,18 +207,32 @@ module bipred_out (
       pred_valid <= 1'b0;
       out_data <= 60'd0;
       out_last <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data <= 60'd0;
-      skid_last <= 1'b0;
-    end else if (out_open) begin
-      pred_valid <= skid_valid || read_fire;
-      out_data <= skid_valid ? skid_data : read_beat;
-      out_last <= skid_valid ? skid_last : read_last;
-      skid_valid <= 1'b0;
-    end else if (read_fire) begin
-      skid_valid <= 1'b1;
-      skid_data <= read_beat;
-      skid_last <= read_last;
+      queue_valid <= 2'b00;
+      queue_older <= 1'b0;
+      queue_data[0] <= 60'd0;
+      queue_data[1] <= 60'd0;
+      queue_last <= 2'b00;
+      room <= 1'b0;
+    end else begin
+      room <= room_next;
+
+      if (out_open) begin
+        pred_valid <= !queue_empty || read_fire;
+        out_data <= queue_empty ? read_beat : queue_data[queue_head];
+        out_last <= queue_empty ? read_last : queue_last[queue_head];
+      end
+
+      // A free entry follows the read beat, so its data needs no port ready.
+      for (k = 0; k < 2; k = k + 1) begin
+        if (!queue_valid[k]) begin
+          queue_data[k] <= read_beat;
+          queue_last[k] <= read_last;
+        end
+      end
+      queue_valid <= out_open ? valid_open : valid_closed;
+      if (read_fire && queue_valid != 2'b11) begin
+        queue_older <= queue_valid[1];
+      end
     end
   end
 
@@ -254,6 +285,7 @@ module bipred_out (
   always @(posedge clk) begin
     if (rst_n_q) begin
       assert (!(mv_push && mv_valid && mv_second_valid && !mv_pop)) else $error("vector queue overflow");
+      assert (!(read_fire && !(out_open && queue_empty) && queue_valid == 2'b11)) else $error("pred queue overflow");
       assert (!write_fire || i_column[1:0] == write_count) else $error("tile columns out of order");
       assert (!(write_fire && i_last && !i_final)) else $error("last beat of a subblock outside the final band");
       assert (!(write_end && read_active && !(read_fire && read_end))) else $error("tile written over unread rows");
