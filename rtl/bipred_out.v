@@ -238,11 +238,15 @@ module bipred_out (
 
   assign pred_data = {4'd0, out_data};
 
-  // vector queue, head on the port
+  // Vector queue, head on the port. A free second entry follows the pushed
+  // beat, and the valid and full flags after this cycle are worked out with
+  // the head open and closed, so that mv_ready only selects.
   reg        mv_second_valid;
   reg [31:0] mv_second;
 
-  wire mv_pop = mv_valid && mv_ready;
+  wire mv_open = !mv_valid || mv_ready;
+  wire mv_taken_open = mv_second_valid && mv_push;
+  wire mv_taken_closed = mv_second_valid || mv_push;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
@@ -252,22 +256,15 @@ module bipred_out (
       mv_second <= 32'd0;
       mv_full <= 1'b0;
     end else begin
-      if (mv_pop || !mv_valid) begin
-        if (mv_second_valid) begin
-          mv_valid <= 1'b1;
-          mv_data <= mv_second;
-          mv_second_valid <= mv_push;
-          mv_second <= mv_push_data;
-        end else begin
-          mv_valid <= mv_push;
-          mv_data <= mv_push_data;
-        end
-      end else if (mv_push) begin
-        mv_second_valid <= 1'b1;
+      if (mv_open) begin
+        mv_valid <= mv_second_valid || mv_push;
+        mv_data <= mv_second_valid ? mv_second : mv_push_data;
+      end
+      if (mv_open || !mv_second_valid) begin
         mv_second <= mv_push_data;
       end
-      mv_full <= (mv_valid && !mv_pop && (mv_second_valid || mv_push)) ||
-                 (mv_second_valid && mv_push);
+      mv_second_valid <= mv_open ? mv_taken_open : mv_taken_closed;
+      mv_full <= mv_open ? mv_taken_open : mv_taken_closed;
     end
   end
 
@@ -284,7 +281,7 @@ module bipred_out (
 
   always @(posedge clk) begin
     if (rst_n_q) begin
-      assert (!(mv_push && mv_valid && mv_second_valid && !mv_pop)) else $error("vector queue overflow");
+      assert (!(mv_push && mv_second_valid && !mv_open)) else $error("vector queue overflow");
       assert (!(read_fire && !(out_open && queue_empty) && queue_valid == 2'b11)) else $error("pred queue overflow");
       assert (!write_fire || i_column[1:0] == write_count) else $error("tile columns out of order");
       assert (!(write_fire && i_last && !i_final)) else $error("last beat of a subblock outside the final band");
