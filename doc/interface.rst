@@ -76,9 +76,10 @@ and ready are both high. The rules are the same for every link:
 The three north streams are independent. A window may arrive before or
 after its command, and the two window streams may be up to two windows
 apart. The cache must offer a command without waiting for that CU's
-windows to be accepted. Because the block holds only two commands and two
-windows per list, a cache that holds a command back until more than the
-first window of each list has been accepted can deadlock.
+windows to be accepted. Because the block holds only two commands, and two
+windows and one more word per list, a cache that holds a command back
+until more than the first window of each list has been accepted can
+deadlock.
 
 The two south streams are also independent, and no order is defined
 between a subblock's ``mv_data`` beat and its ``pred_data`` beats. The
@@ -208,7 +209,10 @@ row 3, column 18 is in word 15 (word 3 of row 3), in bits 9:0.
 
 Each writer can accept one word a cycle while it has a free window
 slot. Each list has two slots, and a slot is free again
-once the interpolation of the subblock that used it has finished.
+once the interpolation of the subblock that used it has finished. A
+writer registers every word at the port, so while both slots are full it
+still accepts one word, which waits in that register until a slot is
+free.
 
 Prediction beats
 ----------------
@@ -356,7 +360,8 @@ subblock is in flight from the start of its search until its last pred
 beat and its vector beat have both left, so a vector beat that the sink
 has not yet taken keeps the block busy. Window words held in the slots do
 not make the block busy. Idle follows these conditions one core cycle
-late.
+late, and two cycles late after a command is accepted, because the
+command passes an input register on its way to the FIFO.
 
 The four counters are 32 bits wide and wrap from 0xFFFFFFFF to 0. The
 core reset and the counter clear set them to 0. STALL_CYCLES counts a

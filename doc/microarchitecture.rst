@@ -20,10 +20,11 @@ at the end of cycle t. Pulses are one cycle long.
 Subblock flow
 -------------
 
-#. ``win_write`` (one per list) fills a free window slot (``win_free0``,
-   ``win_free1``) and pulses ``wr_done`` with the slot and the window's
-   shape flags (``wr_done_shape``, ``{w8, h8}``) when the window is
-   complete. The flags of the first word set the window's length.
+#. ``win_write`` (one per list) registers each word at the port, fills a
+   free window slot (``win_free0``, ``win_free1``) and pulses ``wr_done``
+   with the slot and the window's shape flags (``wr_done_shape``,
+   ``{w8, h8}``) when the window is complete. The flags of the first word
+   set the window's length.
 #. ``weaver_seq`` pulses ``srch_start`` when a command is pending, both
    lists have a full window in the next slot, the next prediction slot is
    free, ``mv_full`` is low and no search or interpolation is running.
@@ -193,7 +194,8 @@ and the BDOF offset, the first in bits 17:0), ``o_column``, ``o_step``
 word and holds row sbH - 1 alone, and ``o_final`` marks its beats. The
 right neighbour column of an 8-wide subblock and the bottom neighbour row
 of an 8-tall one come from the border registers. ``bipred_out`` rounds and clips the sums to 10
-bits and turns four columns into row beats through a 4x4 buffer. A stall
+bits, turns four columns into row beats through a 4x4 buffer and sends
+them through an output register with a queue behind it. A stall
 on ``pred_ready`` stops ``bdof`` through its clock gate, and the
 prediction-buffer reads in flight are issued again before it restarts.
 With ``pred_ready`` high a subblock takes, from ``bdof_start`` to its
@@ -207,6 +209,97 @@ both entries are taken. ``sb_done`` pulses one cycle after the last beat
 of a subblock leaves on ``pred_*``, and ``stall`` is high one cycle after
 a cycle in which a valid output beat on ``pred_*`` or ``mv_*`` was not
 taken. Both are registered.
+
+Port stages
+-----------
+
+Every ``core_clk`` input port ends at a register and a ready flop, and
+every ready input reaches only the registers of its own output stage.
+Every output port is driven by a flop. The registers that the port
+stages add to the units are listed below. Like every other register they
+reset synchronously from their unit's ``rst_n_q``.
+
+==============  =================  ======  ================================================
+Module          Register           Width   Purpose
+==============  =================  ======  ================================================
+``win_write``   ``port_ready_q``   1       drives ``win0_ready`` or ``win1_ready``
+``win_write``   ``word_valid``     1       the input register holds a word
+``win_write``   ``word_data``      64      window word taken from the port
+``weaver_seq``  ``command``        89      bits 88:0 of the command taken from the port
+``weaver_seq``  ``command_valid``  1       the input register holds a command
+``bipred_out``  ``queue_data``     2 x 60  pred beats waiting behind the output register
+``bipred_out``  ``queue_last``     2       last-beat marks of the waiting beats
+``bipred_out``  ``queue_valid``    2       the queue entries that are taken
+``bipred_out``  ``queue_older``    1       the entry that came first while both are taken
+``bipred_out``  ``room``           1       the tile reads may send a beat
+==============  =================  ======  ================================================
+
+The queue replaced the single skid register of ``bipred_out``
+(``skid_valid``, ``skid_data``, ``skid_last``).
+
+Window input register
+~~~~~~~~~~~~~~~~~~~~~
+
+``win_write`` takes each word into ``word_data``, and the framing, the
+slot logic and the bank write registers work on that register. The port
+ready ``port_ready_q`` is high in a cycle in which the register is empty
+or the writer takes its word, so a stream passes at one word a cycle and
+the register never has to hold two words. We compute it one cycle ahead
+from the writer's own ready (``ready_next``) and the register's next
+valid, with ``win0_valid`` or ``win1_valid`` entering last. A word
+reaches the banks, and the window's ``wr_done``, one cycle later than
+without the register. While both slots are full the writer still takes
+one word, which waits in ``word_data``. ``port_ready_q`` loads the unit
+reset ahead of ``rst_n_q``, as ``cmd_ready`` does, so it is low from the
+first cycle of a reset and rises one cycle after ``rst_n_q``, when the
+register and the writer are out of reset.
+
+Command input register
+~~~~~~~~~~~~~~~~~~~~~~
+
+``weaver_seq`` takes a command into ``command`` and moves it into the
+FIFO in the next cycle. The size codes are rewritten and the size error
+is flagged on the way from the register to the FIFO. The register counts
+as one of the two FIFO places: ``cmd_ready`` is high in the next cycle
+only if the FIFO and the register will then hold fewer than two
+commands. The register therefore always empties in the cycle after it
+loads, and the block never holds more than two commands. Note that the
+testbench depends on this count. Its core reset runs restart the command
+stream at the first command that the block has not taken, and with a
+third place the second restart of ``core_reset`` found no command left.
+
+Pred output stage
+~~~~~~~~~~~~~~~~~
+
+The output register (``pred_valid``, ``out_data``, ``out_last``) loads
+when it is empty or ``pred_ready`` is high. Behind it a two-entry queue
+takes the beats that the tile reads send while the port is stalled. A
+beat joins the free entry (entry 0 when both are free) and leaves from
+the older one. A free entry loads the read beat in every cycle, so
+``pred_ready`` reaches only the output register, the queue's valid bits
+and the event registers ``sb_done`` and ``stall``.
+
+The tile reads run on the registered ``room`` flag. It is worked out
+without ``pred_ready``, as if the beat on the port were not taken, so it
+is low in the cycle after both entries are taken, or after one is taken
+and a beat is read. While beats stream the queue stays empty and
+``room`` stays high, so a beat leaves every cycle, in the cycle after
+its tile read. After a stall the two queued beats cover the cycles until the
+tile reads restart, and the port sees no gap. The lookahead of
+``i_ready``, which lets a column of the next tile come in the cycle when
+its row is read, also uses ``room``, so the BDOF handshake does not see
+``pred_ready``.
+
+Vector queue
+~~~~~~~~~~~~
+
+``mv_valid`` and ``mv_data`` are the head of a two-entry queue and
+``mv_second`` the entry behind it. A free second entry loads
+``mv_push_data`` in every cycle. The valid bits and ``mv_full`` for the
+next cycle are worked out with the head open (empty or ``mv_ready``
+high) and closed, and ``mv_ready`` picks one, so it reaches only the
+queue's own registers and ``stall``. ``mv_full`` is the registered
+ready that the sequencer sees.
 
 Clock gates
 -----------
