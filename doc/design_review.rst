@@ -7,7 +7,8 @@ of the `specification <specification.rst>`_, and the testbench run
 (``+test=NAME``) or sign-off run that covers it. R1 to R13 come from the
 plan review and the L rows from cases settled afterwards. S1 to S4 come
 from the review of the release 1.1 plan, which adds the CUs with a side
-of 8. Every covering run named here passed in the release 1.1 run of
+of 8, and T1 to T4 from the review of the release 1.2 plan, the 1.2 GHz
+speed grade. Every covering run of the R, L and S rows passed in the release 1.1 run of
 commit ``3ea73cb``: the testbench runs on the RTL and on both
 netlists in the whole sign-off (the ten runs of release 1.0 and the ten
 of release 1.1), the same runs at LANES = 3 (``make bench-lanes3`` in
@@ -238,3 +239,62 @@ release 1.0 run of commit ``dcba245``.
      - The index is y(W/sbW) + x with sbW = min(W, 16).
      - tag checks of 8x16 to 8x128 CUs in ``+test=shapes`` and
        ``+test=workload_8x16``
+   * - T1
+     - Static IR drop at 1.2 GHz. Release 1.1 drops 13.0 mV (1.86%) on
+       VSS at a window bank. Each macro's Liberty power is 1.345 pJ on
+       every edge of both clocks, so a macro goes from 5.5 to 6.6 mW
+       (10.6 mW with the 4 mW allowance) and the block from 99 to about
+       113 mW. Every current rises by at least 11%, which puts VSS at 14.5
+       to 14.8 mV (2.07 to 2.11%) against 14.0 mV, and VDD near 2.0%. The
+       first trial layout at 833 ps gave 2.07% on VSS and 1.98% on VDD,
+       both worst on a window bank.
+     - high
+     - The grid over the macro row is reinforced on both rails: M5 straps
+       at a 1.35 um pitch over each macro, which doubles the vias to its
+       M4 rails, and two M7 pairs over each macro up to M8. Sized from the
+       first trial's drop map, and read with the route margin report for
+       the M5 to M7 tracks it takes.
+     - The sign-off's IR drop check on the shape workload with the
+       highest power, and the route margin report of the same build
+   * - T2
+     - The worst release 1.1 path, an interpolation coefficient register
+       to a horizontal 8-tap partial sum, has 904 ps of data path (248 ps
+       SLVT, 312 ps LVT, 344 ps RVT). At 833 ps it must fit about 765 ps.
+       LVT first gives 827 ps, so only an all-SLVT cone closes. The BDOF
+       path from the lane gradients to a term sum gives 819 ps against
+       763 ps with LVT first. Interpolation and BDOF hold about half of
+       the cells, so all-SLVT cones there put the SLVT limit at risk.
+     - high
+     - Product registers in every interpolation lane ahead of the
+       horizontal and vertical partial sums, with one copy of the packed
+       coefficients per lane, and a partial-sum register between BDOF's
+       lane stage and its term register. Setup repair uses LVT first, and
+       SLVT only on the cones that LVT repair leaves failing. Vt recovery
+       follows the routes.
+     - The first trial's per-unit slack table at 833 ps, the Vt shares of
+       every stage and of the final netlist, and the throughput runs of
+       every shape at LANES = 2 and 3
+   * - T3
+     - The limits' core period of 1.0 ns is the longest allowed, and
+       ``design.json`` kept ``target_ns`` at 1.0, so a build whose SDC
+       still said 1000 ps passed every check, goals included.
+     - medium
+     - ``target_ns`` is 0.833 for ``core_clk`` in ``design.json``, so the
+       sign-off's constraint check requires the functional SDC at 833 ps.
+     - The sign-off's sdc check, which failed on a copy of the functional
+       SDC left at 1000 ps (``target/core_clk: 1 ns (at most 0.833)``)
+   * - T4
+     - ``+period_ns=0.833`` gives a half period of 416.5 ps, which the
+       simulator's 1 ps resolution makes 417 ps. The core period is then
+       834 ps, and six of them equal the bench's 5,004 ps ``cfg_clk``
+       period, so every ``cfg_clk`` edge lands at the same point of the
+       core cycle and the register port's crossings meet one phase only.
+       The bench prints the count of phases and still passes.
+     - low
+     - The bench's core clock is ``period_ns`` 0.832 in ``design.json``,
+       within 1% of 833 ps, which drifts the edges by 12 ps a ``cfg_clk``
+       cycle.
+     - The ``cfg_reset`` run's count of ``core_clk`` tenths that its
+       resets meet: 7, 5 and 7 of 10 for its three cases at 832 ps, and
+       1 of 10 for each at 833 ps. A case places eight resets, so no
+       more than eight tenths can be met (7, 6 and 7 at 1.0 ns)
