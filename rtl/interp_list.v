@@ -371,20 +371,21 @@ module interp_list #(
     end
   endfunction
 
-  // datapath registers on the gated clock
-  reg [31:0]         coef_h;
-  reg [31:0]         coef_v;
+  // Datapath registers on the gated clock. Each lane has its own copy of
+  // the coefficients, so that no coefficient flop drives more than one lane.
+  reg [32*LANES-1:0] coef_h;
+  reg [32*LANES-1:0] coef_v;
   reg [10*WIDTH-1:0] strip;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
-      coef_h <= 32'd0;
-      coef_v <= 32'd0;
+      coef_h <= {32*LANES{1'b0}};
+      coef_v <= {32*LANES{1'b0}};
       pick <= {4*WIDTH{1'b0}};
       strip <= {10*WIDTH{1'b0}};
     end else begin
-      coef_h <= coef_row(phase_x, hpel_q);
-      coef_v <= coef_row(phase_y, hpel_q);
+      coef_h <= {LANES{coef_row(phase_x, hpel_q)}};
+      coef_v <= {LANES{coef_row(phase_y, hpel_q)}};
       pick <= pick_next;
       strip <= strip_next;
     end
@@ -402,8 +403,8 @@ module interp_list #(
         .clk    (gclk),
         .rst_n  (rst_n_q),
         .taps   (strip[10*lane +: 80]),
-        .coef_h (coef_h),
-        .coef_v (coef_v),
+        .coef_h (coef_h[32*lane +: 32]),
+        .coef_v (coef_v[32*lane +: 32]),
         .word   (lane_word[64*lane +: 64])
       );
     end
