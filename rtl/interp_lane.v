@@ -1,6 +1,7 @@
 // One output column of the 8-tap luma filter. Every cycle a new window row
 // enters and is filtered horizontally, and the vertical pass over the last
-// eight horizontal results gives one intermediate sample, less 8192. Four
+// eight horizontal results gives one intermediate sample, less 8192. Each pass
+// registers its eight products, then four partial sums, then the result. Four
 // consecutive rows make a prediction buffer word, which is taken HOLD cycles
 // after it completes so that the lanes of a list write one after the other.
 module interp_lane #(
@@ -16,27 +17,42 @@ module interp_lane #(
 
   localparam DEPTH = HOLD + 4;
 
-  // horizontal operands
-  wire signed [15:0] sample0 = {6'd0, taps[9:0]};
-  wire signed [15:0] sample1 = {6'd0, taps[19:10]};
-  wire signed [15:0] sample2 = {6'd0, taps[29:20]};
-  wire signed [17:0] sample3 = {8'd0, taps[39:30]};
-  wire signed [17:0] sample4 = {8'd0, taps[49:40]};
-  wire signed [15:0] sample5 = {6'd0, taps[59:50]};
-  wire signed [15:0] sample6 = {6'd0, taps[69:60]};
-  wire signed [15:0] sample7 = {6'd0, taps[79:70]};
-
   // The coefficients come packed by their range. Taps 0 and 7 are 0 or -1 and
   // take one bit, taps 1 and 6 are 0 to 4, taps 2 and 5 are signed five-bit
-  // values and taps 3 and 4 are 0 to 64.
-  wire signed [15:0] coef_h0 = {16{coef_h[0]}};
-  wire signed [15:0] coef_h1 = {13'd0, coef_h[3:1]};
-  wire signed [15:0] coef_h2 = {{11{coef_h[8]}}, coef_h[8:4]};
-  wire signed [17:0] coef_h3 = {11'd0, coef_h[15:9]};
-  wire signed [17:0] coef_h4 = {11'd0, coef_h[22:16]};
-  wire signed [15:0] coef_h5 = {{11{coef_h[27]}}, coef_h[27:23]};
-  wire signed [15:0] coef_h6 = {13'd0, coef_h[30:28]};
-  wire signed [15:0] coef_h7 = {16{coef_h[31]}};
+  // values and taps 3 and 4 are 0 to 64. Each product register is as wide as
+  // the product of its fields, so every partial sum below is exact.
+
+  // horizontal products
+  reg signed [10:0] h_product0;
+  reg        [12:0] h_product1;
+  reg signed [14:0] h_product2;
+  reg        [16:0] h_product3;
+  reg        [16:0] h_product4;
+  reg signed [14:0] h_product5;
+  reg        [12:0] h_product6;
+  reg signed [10:0] h_product7;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      h_product0 <= 11'sd0;
+      h_product1 <= 13'd0;
+      h_product2 <= 15'sd0;
+      h_product3 <= 17'd0;
+      h_product4 <= 17'd0;
+      h_product5 <= 15'sd0;
+      h_product6 <= 13'd0;
+      h_product7 <= 11'sd0;
+    end else begin
+      h_product0 <= coef_h[0] ? -$signed({1'b0, taps[9:0]}) : 11'sd0;
+      h_product1 <= taps[19:10] * coef_h[3:1];
+      h_product2 <= $signed({1'b0, taps[29:20]}) * $signed(coef_h[8:4]);
+      h_product3 <= taps[39:30] * coef_h[15:9];
+      h_product4 <= taps[49:40] * coef_h[22:16];
+      h_product5 <= $signed({1'b0, taps[59:50]}) * $signed(coef_h[27:23]);
+      h_product6 <= taps[69:60] * coef_h[30:28];
+      h_product7 <= coef_h[31] ? -$signed({1'b0, taps[79:70]}) : 11'sd0;
+    end
+  end
 
   // horizontal partial sums
   reg signed [15:0] h_left;
@@ -51,10 +67,10 @@ module interp_lane #(
       h_centre4 <= 18'sd0;
       h_right <= 16'sd0;
     end else begin
-      h_left <= sample0 * coef_h0 + sample1 * coef_h1 + sample2 * coef_h2;
-      h_centre3 <= sample3 * coef_h3;
-      h_centre4 <= sample4 * coef_h4;
-      h_right <= sample5 * coef_h5 + sample6 * coef_h6 + sample7 * coef_h7;
+      h_left <= {{5{h_product0[10]}}, h_product0} + {3'd0, h_product1} + {h_product2[14], h_product2};
+      h_centre3 <= {1'b0, h_product3};
+      h_centre4 <= {1'b0, h_product4};
+      h_right <= {h_product5[14], h_product5} + {3'd0, h_product6} + {{5{h_product7[10]}}, h_product7};
     end
   end
 
@@ -81,24 +97,37 @@ module interp_lane #(
     end
   end
 
-  // vertical operands, tap 0 is the oldest row
-  wire signed [20:0] row0 = {{5{history[7][15]}}, history[7]};
-  wire signed [20:0] row1 = {{5{history[6][15]}}, history[6]};
-  wire signed [20:0] row2 = {{5{history[5][15]}}, history[5]};
-  wire signed [22:0] row3 = {{7{history[4][15]}}, history[4]};
-  wire signed [22:0] row4 = {{7{history[3][15]}}, history[3]};
-  wire signed [20:0] row5 = {{5{history[2][15]}}, history[2]};
-  wire signed [20:0] row6 = {{5{history[1][15]}}, history[1]};
-  wire signed [20:0] row7 = {{5{history[0][15]}}, history[0]};
+  // vertical products, tap 0 on the oldest row
+  reg signed [16:0] v_product0;
+  reg signed [18:0] v_product1;
+  reg signed [20:0] v_product2;
+  reg signed [22:0] v_product3;
+  reg signed [22:0] v_product4;
+  reg signed [20:0] v_product5;
+  reg signed [18:0] v_product6;
+  reg signed [16:0] v_product7;
 
-  wire signed [20:0] coef_v0 = {21{coef_v[0]}};
-  wire signed [20:0] coef_v1 = {18'd0, coef_v[3:1]};
-  wire signed [20:0] coef_v2 = {{16{coef_v[8]}}, coef_v[8:4]};
-  wire signed [22:0] coef_v3 = {16'd0, coef_v[15:9]};
-  wire signed [22:0] coef_v4 = {16'd0, coef_v[22:16]};
-  wire signed [20:0] coef_v5 = {{16{coef_v[27]}}, coef_v[27:23]};
-  wire signed [20:0] coef_v6 = {18'd0, coef_v[30:28]};
-  wire signed [20:0] coef_v7 = {21{coef_v[31]}};
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      v_product0 <= 17'sd0;
+      v_product1 <= 19'sd0;
+      v_product2 <= 21'sd0;
+      v_product3 <= 23'sd0;
+      v_product4 <= 23'sd0;
+      v_product5 <= 21'sd0;
+      v_product6 <= 19'sd0;
+      v_product7 <= 17'sd0;
+    end else begin
+      v_product0 <= coef_v[0] ? -{history[7][15], history[7]} : 17'sd0;
+      v_product1 <= history[6] * $signed({1'b0, coef_v[3:1]});
+      v_product2 <= history[5] * $signed(coef_v[8:4]);
+      v_product3 <= history[4] * $signed({1'b0, coef_v[15:9]});
+      v_product4 <= history[3] * $signed({1'b0, coef_v[22:16]});
+      v_product5 <= history[2] * $signed(coef_v[27:23]);
+      v_product6 <= history[1] * $signed({1'b0, coef_v[30:28]});
+      v_product7 <= coef_v[31] ? -{history[0][15], history[0]} : 17'sd0;
+    end
+  end
 
   // vertical partial sums
   reg signed [20:0] v_left;
@@ -113,10 +142,10 @@ module interp_lane #(
       v_centre4 <= 23'sd0;
       v_right <= 21'sd0;
     end else begin
-      v_left <= row0 * coef_v0 + row1 * coef_v1 + row2 * coef_v2;
-      v_centre3 <= row3 * coef_v3;
-      v_centre4 <= row4 * coef_v4;
-      v_right <= row5 * coef_v5 + row6 * coef_v6 + row7 * coef_v7;
+      v_left <= {{4{v_product0[16]}}, v_product0} + {{2{v_product1[18]}}, v_product1} + v_product2;
+      v_centre3 <= v_product3;
+      v_centre4 <= v_product4;
+      v_right <= v_product5 + {{2{v_product6[18]}}, v_product6} + {{4{v_product7[16]}}, v_product7};
     end
   end
 

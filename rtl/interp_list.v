@@ -46,7 +46,7 @@ module interp_list #(
   localparam [2:0] NARROW_LAST_STRIP = NARROW_STRIPS[2:0] - 3'd1;
   localparam signed [6:0] STRIP_STEP = LANES[6:0];
   localparam [3:0] LANE_STEP = LANES[3:0];
-  localparam PIPE = LANES + 3;
+  localparam PIPE = LANES + 5;
 
   integer j;
   integer k;
@@ -552,8 +552,9 @@ module interp_list #(
   reg [LANES-1:0] lane_turn;
   reg [3:0]       lane_x;
 
-  // A word of four rows is complete at steps 10, 14, 18 and 22 of a strip,
-  // of which a strip of 15 rows reaches the first two.
+  // A word of four rows is complete in the lanes seven cycles after the read
+  // data of steps 10, 14, 18 and 22 of a strip, of which a strip of 15 rows
+  // reaches the first two.
   wire word_ready = data_valid && return_step >= 5'd10 && return_step[1:0] == 2'b10;
   wire last_strip_write = write_strip == last_strip;
 
@@ -561,7 +562,7 @@ module interp_list #(
   // alone with three lanes, or columns 6 and 7 of a narrow shape.
   always @(*) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      lane_turn[m] = word_pipe[3 + m] && (last_lanes[m] || !last_strip_write);
+      lane_turn[m] = word_pipe[5 + m] && (last_lanes[m] || !last_strip_write);
     end
     lane_x = write_x0;
     for (m = 0; m < LANES; m = m + 1) begin
