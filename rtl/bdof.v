@@ -135,6 +135,7 @@ module bdof (
   reg [CW-1:0] capture_ctx;
   reg [CW-1:0] center_ctx;
   reg [CW-1:0] lane_ctx;
+  reg [CW-1:0] partial_ctx;
   reg [CW-1:0] term_ctx;
   reg          out_valid;
   reg          flow1_valid;
@@ -143,7 +144,8 @@ module bdof (
 
   wire busy = generator_active || pending || issue_ctx[CTX_VALID] || flight1_ctx[CTX_VALID] ||
               flight2_ctx[CTX_VALID] || flight3_ctx[CTX_VALID] || capture_ctx[CTX_VALID] ||
-              center_ctx[CTX_VALID] || lane_ctx[CTX_VALID] || term_ctx[CTX_VALID] || out_valid ||
+              center_ctx[CTX_VALID] || lane_ctx[CTX_VALID] || partial_ctx[CTX_VALID] ||
+              term_ctx[CTX_VALID] || out_valid ||
               flow1_valid || flow2_valid || flow3_valid;
 
   // Stalls freeze the gated pipeline, but the buffer reads in flight cannot be
@@ -499,13 +501,33 @@ module bdof (
   wire        [2:0]  center_step = center_ctx[CTX_STEP +: 3];
   wire               center_final = center_ctx[CTX_FINAL];
 
+  // flows of the eight blocks of the current group, {vy, vx} per block
+  reg [9:0] flow[0:7];
+
+  // The output pass takes the flows of its rows from registers of the lane
+  // stage, so that its products start from flops. Read here, a flow must be
+  // derived at least seven positions ahead of its first reader. The closest
+  // pair is 17 positions apart: block row 1 of a 16x8 subblock, derived in
+  // the last step of the sums pass and first read in step 1 of the output
+  // pass.
+  wire [3:0] center_position = center_ctx[CTX_POSITION +: 4];
+  wire       center_right_block = center_ctx[CTX_GROUP] ? center_position >= 4'd6 : center_position >= 4'd5;
+  wire [1:0] center_block_row = center_step[1:0];
+  wire [1:0] center_upper_row = center_step[1:0] - 2'd1;
+  wire [9:0] flow_upper = center_ctx[CTX_ENABLE] ? flow[{center_upper_row, center_right_block}] : 10'd0;
+  wire [9:0] flow_lower = center_ctx[CTX_ENABLE] ? flow[{center_block_row, center_right_block}] : 10'd0;
+
   reg signed [11:0] lane_horizontal[0:3];
   reg signed [11:0] lane_vertical[0:3];
   reg signed [16:0] lane_level[0:3];
+  reg        [9:0]  lane_flow_upper;
+  reg        [9:0]  lane_flow_lower;
 
   always @(posedge gclk) begin
     if (!rst_n_q) begin
       lane_ctx <= {CW{1'b0}};
+      lane_flow_upper <= 10'd0;
+      lane_flow_lower <= 10'd0;
       for (k = 0; k < 4; k = k + 1) begin
         lane_horizontal[k] <= 12'sd0;
         lane_vertical[k] <= 12'sd0;
@@ -513,6 +535,8 @@ module bdof (
       end
     end else begin
       lane_ctx <= center_ctx;
+      lane_flow_upper <= flow_upper;
+      lane_flow_lower <= flow_lower;
 
       lane_horizontal[0] <= right_carried - history_left;
       if (center_final) begin
@@ -536,9 +560,6 @@ module bdof (
       end
     end
   end
-
-  // flows of the eight blocks of the current group, {vy, vx} per block
-  reg [9:0] flow[0:7];
 
   // sums pass: the five terms of each row, added over lanes 0-1 and 0-3
   wire [2:0] lane_step = lane_ctx[CTX_STEP +: 3];
@@ -601,55 +622,41 @@ module bdof (
                      lane_position == 4'd1 || (lane_narrow && lane_position == 4'd8);
 
   // Rows 4q-1 and 4q also belong to the block row above, so we keep their sum
-  // apart. The narrower fields of the term register hold it exactly.
+  // apart from that of rows 4q+1 and 4q+2 until the term register.
   wire        [12:0] upper_abs_h = term_abs_h[0] + term_abs_h[1];
   wire        [12:0] upper_abs_v = term_abs_v[0] + term_abs_v[1];
   wire signed [15:0] upper_diff_h = term_diff_h[0] + term_diff_h[1];
   wire signed [15:0] upper_diff_v = term_diff_v[0] + term_diff_v[1];
   wire signed [13:0] upper_cross = term_cross[0] + term_cross[1];
-  wire        [12:0] all_abs_h = upper_abs_h + term_abs_h[2] + term_abs_h[3];
-  wire        [12:0] all_abs_v = upper_abs_v + term_abs_v[2] + term_abs_v[3];
-  wire signed [15:0] all_diff_h = upper_diff_h + term_diff_h[2] + term_diff_h[3];
-  wire signed [15:0] all_diff_v = upper_diff_v + term_diff_v[2] + term_diff_v[3];
-  wire signed [13:0] all_cross = upper_cross + term_cross[2] + term_cross[3];
+  wire        [12:0] lower_abs_h = term_abs_h[2] + term_abs_h[3];
+  wire        [12:0] lower_abs_v = term_abs_v[2] + term_abs_v[3];
+  wire signed [15:0] lower_diff_h = term_diff_h[2] + term_diff_h[3];
+  wire signed [15:0] lower_diff_v = term_diff_v[2] + term_diff_v[3];
+  wire signed [13:0] lower_cross = term_cross[2] + term_cross[3];
 
-  wire [66:0] upper_terms = {upper_cross[12:0], upper_diff_v[14:0], upper_diff_h[14:0],
-                             upper_abs_v[11:0], upper_abs_h[11:0]};
-  wire [71:0] all_terms = {all_cross, all_diff_v, all_diff_h, all_abs_v, all_abs_h};
-  wire [66:0] upper_double = {upper_cross[11:0], 1'b0, upper_diff_v[13:0], 1'b0, upper_diff_h[13:0], 1'b0,
-                              upper_abs_v[10:0], 1'b0, upper_abs_h[10:0], 1'b0};
-  wire [71:0] all_double = {all_cross[12:0], 1'b0, all_diff_v[14:0], 1'b0, all_diff_h[14:0], 1'b0,
-                            all_abs_v[11:0], 1'b0, all_abs_h[11:0], 1'b0};
-
-  // output pass: offsets need the flows of the row's block
-  wire       lane_right_block = lane_group ? lane_position >= 4'd6 : lane_position >= 4'd5;
-  wire [1:0] lane_block_row = lane_step[1:0];
-  wire [1:0] upper_block_row = lane_step[1:0] - 2'd1;
-  wire [9:0] flow_upper = lane_ctx[CTX_ENABLE] ? flow[{upper_block_row, lane_right_block}] : 10'd0;
-  wire [9:0] flow_lower = lane_ctx[CTX_ENABLE] ? flow[{lane_block_row, lane_right_block}] : 10'd0;
-
+  // output pass: offsets from the flows of the row's block
   reg signed [4:0]  lane_vx[0:3];
   reg signed [4:0]  lane_vy[0:3];
-  reg signed [17:0] part_x[0:3];
-  reg signed [15:0] part_y[0:3];
+  reg signed [16:0] product_x[0:3];
+  reg signed [15:0] product_y[0:3];
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
       if (k == 0) begin
-        lane_vx[k] = flow_upper[4:0];
-        lane_vy[k] = flow_upper[9:5];
+        lane_vx[k] = lane_flow_upper[4:0];
+        lane_vy[k] = lane_flow_upper[9:5];
       end else begin
-        lane_vx[k] = flow_lower[4:0];
-        lane_vy[k] = flow_lower[9:5];
+        lane_vx[k] = lane_flow_lower[4:0];
+        lane_vy[k] = lane_flow_lower[9:5];
       end
-      part_x[k] = lane_level[k] + lane_vx[k] * lane_horizontal[k];
-      part_y[k] = lane_vy[k] * lane_vertical[k];
+      product_x[k] = lane_vx[k] * lane_horizontal[k];
+      product_y[k] = lane_vy[k] * lane_vertical[k];
     end
   end
 
   // Block controls of the sums pass, index {set, right block}. They are
-  // decoded from the lane context and registered with the term, so that the
-  // accumulators see only flops on their selects.
+  // decoded from the lane context and carried with the partial sums to the
+  // term register, so that the accumulators see only flops on their selects.
   wire lane_sums = lane_ctx[CTX_VALID] && !lane_ctx[CTX_PASS];
   wire lane_left = lane_position >= 4'd1 && (lane_group ? lane_position <= 4'd6 : lane_position <= 4'd5);
   wire lane_right = lane_position <= (lane_narrow ? 4'd8 : 4'd9) &&
@@ -677,6 +684,73 @@ module bdof (
     end
   end
 
+  // Partial register, shared by the two passes. The sums pass keeps the
+  // sums of rows 4q-1 and 4q (bits 71:0) and of rows 4q+1 and 4q+2 (bits
+  // 143:72). The output pass keeps the two products of each row and its
+  // level, which the term register adds.
+  reg [199:0] partial;
+  reg         partial_double;
+  reg [3:0]   partial_block_load;
+  reg [3:0]   partial_block_add;
+  reg [3:0]   partial_block_upper;
+
+  always @(posedge gclk) begin
+    if (!rst_n_q) begin
+      partial_ctx <= {CW{1'b0}};
+      partial <= 200'd0;
+      partial_double <= 1'b0;
+      partial_block_load <= 4'd0;
+      partial_block_add <= 4'd0;
+      partial_block_upper <= 4'd0;
+    end else begin
+      partial_ctx <= lane_ctx;
+      partial_double <= lane_double;
+      partial_block_load <= load_next;
+      partial_block_add <= add_next;
+      partial_block_upper <= upper_next;
+      if (lane_ctx[CTX_PASS]) begin
+        partial <= {lane_level[3], lane_level[2], lane_level[1], lane_level[0],
+                    product_y[3], product_y[2], product_y[1], product_y[0],
+                    product_x[3], product_x[2], product_x[1], product_x[0]};
+      end else begin
+        partial <= {56'd0, lower_cross, lower_diff_v, lower_diff_h, lower_abs_v, lower_abs_h,
+                    upper_cross, upper_diff_v, upper_diff_h, upper_abs_v, upper_abs_h};
+      end
+    end
+  end
+
+  // sums of the four rows, from the partial register
+  wire        [12:0] partial_upper_abs_h = partial[12:0];
+  wire        [12:0] partial_upper_abs_v = partial[25:13];
+  wire signed [15:0] partial_upper_diff_h = partial[41:26];
+  wire signed [15:0] partial_upper_diff_v = partial[57:42];
+  wire signed [13:0] partial_upper_cross = partial[71:58];
+  wire        [12:0] all_abs_h = partial_upper_abs_h + partial[84:72];
+  wire        [12:0] all_abs_v = partial_upper_abs_v + partial[97:85];
+  wire signed [15:0] all_diff_h = partial_upper_diff_h + partial[113:98];
+  wire signed [15:0] all_diff_v = partial_upper_diff_v + partial[129:114];
+  wire signed [13:0] all_cross = partial_upper_cross + partial[143:130];
+
+  // The narrower fields of the term register hold the upper sums exactly.
+  wire [66:0] upper_terms = {partial_upper_cross[12:0], partial_upper_diff_v[14:0], partial_upper_diff_h[14:0],
+                             partial_upper_abs_v[11:0], partial_upper_abs_h[11:0]};
+  wire [71:0] all_terms = {all_cross, all_diff_v, all_diff_h, all_abs_v, all_abs_h};
+  wire [66:0] upper_double = {partial_upper_cross[11:0], 1'b0, partial_upper_diff_v[13:0], 1'b0,
+                              partial_upper_diff_h[13:0], 1'b0, partial_upper_abs_v[10:0], 1'b0,
+                              partial_upper_abs_h[10:0], 1'b0};
+  wire [71:0] all_double = {all_cross[12:0], 1'b0, all_diff_v[14:0], 1'b0, all_diff_h[14:0], 1'b0,
+                            all_abs_v[11:0], 1'b0, all_abs_h[11:0], 1'b0};
+
+  // output pass, level plus vx times the horizontal gradient of each row
+  reg [71:0] part_x;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      part_x[18*k +: 18] = {partial[132+17*k+16], partial[132+17*k +: 17]} +
+                           {partial[17*k+16], partial[17*k +: 17]};
+    end
+  end
+
   // term register, shared by the two passes
   reg [138:0] term;
   reg [3:0]   block_load;
@@ -691,14 +765,13 @@ module bdof (
       block_add <= 4'd0;
       block_upper <= 4'd0;
     end else begin
-      term_ctx <= lane_ctx;
-      block_load <= load_next;
-      block_add <= add_next;
-      block_upper <= upper_next;
-      if (lane_ctx[CTX_PASS]) begin
-        term <= {3'd0, part_y[3], part_y[2], part_y[1], part_y[0],
-                 part_x[3], part_x[2], part_x[1], part_x[0]};
-      end else if (lane_double) begin
+      term_ctx <= partial_ctx;
+      block_load <= partial_block_load;
+      block_add <= partial_block_add;
+      block_upper <= partial_block_upper;
+      if (partial_ctx[CTX_PASS]) begin
+        term <= {3'd0, partial[131:68], part_x};
+      end else if (partial_double) begin
         term <= {all_double, upper_double};
       end else begin
         term <= {all_terms, upper_terms};
