@@ -162,11 +162,48 @@ sbH + 7 rows, one row a cycle, and takes the cycles below from
 =======  ========================  ========================
 Shape    LANES = 2                 LANES = 3
 =======  ========================  ========================
-16x16    184 reads, 196 cycles     138 reads, 149 cycles
-16x8     120 reads, 132 cycles     90 reads, 101 cycles
-8x16     92 reads, 104 cycles      69 reads, 81 cycles
-8x8      60 reads, 72 cycles       45 reads, 57 cycles
+16x16    184 reads, 198 cycles     138 reads, 151 cycles
+16x8     120 reads, 134 cycles     90 reads, 103 cycles
+8x16     92 reads, 106 cycles      69 reads, 83 cycles
+8x8      60 reads, 74 cycles       45 reads, 59 cycles
 =======  ========================  ========================
+
+The cycles were counted from ``ref_done`` to ``ip_done`` in the four
+workload runs at each LANES. Each count is the number of reads plus 14,
+or 13 where the last strip ends on its first lane (16x16 and 16x8 at
+LANES = 3).
+
+Each lane filters a row in three registered steps a pass: the eight
+products, four partial sums (taps 0 to 2, tap 3, tap 4 and taps 5 to 7)
+and the result, which enters the history of horizontal results or the
+column word. A word of four rows is therefore complete seven cycles after
+the read data of its last row (steps 10, 14, 18 and 22 of a strip), and
+lane k writes it k cycles after that. We register the products because
+a product, from the coefficient flop through the digit decode, the
+partial-product tree and the carry network, is about as deep as a
+partial sum or the four-operand result, so the three steps come out
+even. The coefficients are selected from the phase into registers of
+each lane, so that no coefficient flop drives more than one lane. They
+hold from the second cycle after ``ref_done``, well before the first
+row reaches the lanes.
+
+================================  ===============  ===============  ==================================
+Register                          Module           Width            Purpose
+================================  ===============  ===============  ==================================
+``coef_h``, ``coef_v``            ``interp_list``  32 a lane each   packed coefficients of the job's
+                                                                    horizontal and vertical phase,
+                                                                    one copy per lane
+``h_product0`` to ``h_product7``  ``interp_lane``  11 to 17, 112    the eight products of the
+                                                   in all           horizontal filter, on the row in
+                                                                    ``taps``
+``v_product0`` to ``v_product7``  ``interp_lane``  17 to 23, 160    the eight products of the vertical
+                                                   in all           filter, on the last eight
+                                                                    horizontal results
+================================  ===============  ===============  ==================================
+
+Every product register is as wide as the product of its fields, so the
+partial sums that follow are exact. All of them reset with the unit's
+registered reset.
 
 The border samples are kept two slots deep in ``interp_list``.
 ``border_data`` shows slot ``border_slot`` (driven by ``bdof``) as 64
@@ -197,9 +234,55 @@ bits and turns four columns into row beats through a 4x4 buffer. A stall
 on ``pred_ready`` stops ``bdof`` through its clock gate, and the
 prediction-buffer reads in flight are issued again before it restarts.
 With ``pred_ready`` high a subblock takes, from ``bdof_start`` to its
-last beat, 229 cycles with BDOF and 119 without for 16x16, 141 and 75
-for 16x8, 109 and 59 for 8x16, and 39 for an 8x8 CU, which never has
-BDOF.
+last beat, 230 cycles with BDOF and 120 without for 16x16, 142 and 76
+for 16x8, 110 and 60 for 8x16, and 40 for an 8x8 CU, which never has
+BDOF. A count of these intervals in the workload runs at LANES = 2 and
+3 gave 230, 142, 76, 110 and 40. Those runs have no 16x16 or 8x16 subblock
+without BDOF, so 120 and 60 follow from the pipeline and were not counted.
+
+The per-sample terms of ``bdof`` pass two registers on their way to the
+block sums. After the lane stage (gradients and levels of four rows),
+the partial register holds for the sums pass the sums of rows 4q-1 and
+4q and of rows 4q+1 and 4q+2 for each of the five terms, and for the
+output pass the two flow products and the level of each row. The term
+register then adds the two halves, or the level and the x product, and
+doubles the edge columns. The cut leaves about the same depth on either
+side: the row select, the magnitudes, the signed differences and one add
+ahead of it, and one add, the doubling and the pass select behind it.
+The context, the double flag and the block controls go along with the
+partial register, so the accumulators still see only flops on their
+selects. The output pass takes the flows of its rows from two registers
+of the lane stage, selected from the centre context, so that its
+products also start from flops.
+
+=======================  =====  ====================================================
+Register (``bdof``)      Width  Purpose
+=======================  =====  ====================================================
+``lane_flow_upper``      10     {vy, vx} of the block of row 4q-1, for the output
+                                pass
+``lane_flow_lower``      10     {vy, vx} of the block of rows 4q to 4q+2
+``partial``              200    sums pass: row-pair sums of the five terms (bits
+                                143:0); output pass: x products, y products and
+                                levels of four rows
+``partial_ctx``          17     context of the partial stage
+``partial_double``       1      the column repeats its neighbour (column -1 or sbW)
+``partial_block_load``   4      accumulators to load with the term, passed on to
+                                ``block_load``
+``partial_block_add``    4      accumulators to add the term to, passed on to
+                                ``block_add``
+``partial_block_upper``  4      accumulators to add the upper sums to, passed on
+                                to ``block_upper``
+=======================  =====  ====================================================
+
+The partial stage counts as busy for the clock gate like every other
+stage. A stall freezes it with the rest of the gated pipeline. The
+replay covers only the four reads in flight, which lie ahead of the
+capture of the read data, so the partial stage needs nothing of its own
+there. Because the flows are read three stages ahead of the term
+register, a block's flow must be derived at least seven column positions
+(of 11 a step, 10 when 8 wide) before its first reader. The closest pair
+is 17 positions apart: block row 1 of a 16x8 subblock, derived in the
+last step of the sums pass and first read in step 1 of the output pass.
 
 ``bipred_out`` keeps a two-entry FIFO for ``mv_data``, filled by
 ``mv_push``/``mv_push_data``; ``mv_full`` is registered and high when
