@@ -48,6 +48,8 @@ global_route -congestion_report_file $build/reports/congestion_first.rpt
 estimate_parasitics -global_routing
 reread_constraints
 report_stage groute_first
+source $flow_dir/unit_table.tcl
+write_unit_table $build/reports/groute_first_units.rpt
 
 # repair on the global routes
 repair_design -slew_margin 5 -cap_margin 5
@@ -64,7 +66,6 @@ global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
 report_stage groute
-source $flow_dir/unit_table.tcl
 write_unit_table $build/reports/groute_units.rpt
 write_db $build/groute.odb
 write_def $build/groute.def

@@ -1,4 +1,4 @@
-# Worst setup slack by unit, failing endpoints and the worst path of each
+# Worst setup slack by unit, failing endpoints, Vt shares and the worst path of each
 
 # The unit is the first level of the endpoint's name.
 proc unit_of {name} {
@@ -26,11 +26,30 @@ proc write_unit_table {file_name} {
     if {$slack < 0} { incr failing }
     dict set units $unit [list $worst $ends $failing $worst_start $worst_end]
   }
+
+  # Vt shares of each unit's standard cells
+  set shares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    dict incr shares "[unit_of [$inst getName]] $flavour"
+    dict incr shares "[unit_of [$inst getName]] all"
+  }
+
   set table [open $file_name w]
-  puts $table [format "%-16s %10s %8s %8s  %s" unit worst_ps endpoints failing "worst path"]
+  puts $table [format "%-16s %10s %8s %8s %6s %6s %6s  %s" unit worst_ps endpoints failing RVT% LVT% SLVT% "worst path"]
   foreach entry [lsort -real -index 1 [lmap {unit values} $units { list $unit {*}$values }]] {
     lassign $entry unit worst ends failing start end
-    puts $table [format "%-16s %10.1f %8d %8d  %s -> %s" $unit $worst $ends $failing $start $end]
+    set percents {}
+    foreach flavour {R L SL} {
+      set count [expr {[dict exists $shares "$unit $flavour"] ? [dict get $shares "$unit $flavour"] : 0}]
+      set all [expr {[dict exists $shares "$unit all"] ? [dict get $shares "$unit all"] : 0}]
+      lappend percents [expr {$all ? 100.0 * $count / $all : 0.0}]
+    }
+    puts $table [format "%-16s %10.1f %8d %8d %6.1f %6.1f %6.1f  %s -> %s" $unit $worst $ends $failing \
+      {*}$percents $start $end]
   }
   close $table
 }
