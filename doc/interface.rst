@@ -10,6 +10,13 @@ on the west edge. Every data link is valid/ready on ``core_clk``. The
 register port uses a four-phase handshake on ``cfg_clk``, which is
 asynchronous to ``core_clk``.
 
+This is release 1.2, the 1.2 GHz speed grade. Its ports, formats,
+handshakes, registers and ID value are those of release 1.1, the 1.0 GHz
+bin, and so is every order stated below. The two differ only in time: the
+core clock period, and a response that can come a few core cycles later
+where the release 1.2 pipeline has added a register. Every cycle figure
+stated below is that of release 1.2.
+
 Ports
 -----
 
@@ -23,7 +30,7 @@ with 5 fF. In the ``shift`` mode every port has 2.5 ns in and out.
 ==============  =====  =====  ===========================  ===============  =====
 Name            Dir    Width  Clock                        Budget (func)    Edge
 ==============  =====  =====  ===========================  ===============  =====
-``core_clk``    in     1      1.0 GHz                      clock            west
+``core_clk``    in     1      1.2 GHz (833 ps)             clock            west
 ``core_rst_n``  in     1      asynchronous, active low     synchronized     west
 ``cfg_clk``     in     1      200 MHz                      clock            west
 ``cfg_rst_n``   in     1      asynchronous, active low     synchronized     west

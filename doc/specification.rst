@@ -121,25 +121,26 @@ Search                      8 even rows, 6 integer rows per list and   102      
                             even row, 2 reads a row
 Refinement                  last SAD sample to first interpolation     10          10
                             read
-Interpolation               ceil(16 / LANES) strips of 23 rows per     184 + 12    138 + 11
+Interpolation               ceil(16 / LANES) strips of 23 rows per     184 + 14    138 + 13
                             list, one read a row
 BDOF and output             16 blocks of 4x4, 64 output beats          under 256,  under 256,
                                                                        overlapped  overlapped
-Serial total                search, refinement and interpolation       308         261
+Serial total                search, refinement and interpolation       310         263
 ==========================  =========================================  ==========  ==========
 
-At LANES = 2 the serial path takes about 304 cycles against the 512
-target, which leaves 40% for stalls on the ports and for the estimate
-being low. LANES = 3 brings it to about 258 cycles. The search takes 8
+At LANES = 2 the serial path takes 310 cycles against the 512
+target, which leaves 40% for stalls on the ports. LANES = 3 brings it
+to 263 cycles. The search takes 8
 even rows, and each bilinear row needs the integer rows y-2 to y+3 of its
 list (six rows). A search row spans 21 samples in four words, so it needs
 two reads, and the search makes 96 reads a subblock. An interpolation
 strip needs LANES + 7 samples of a row, which lie in at most three words,
-so it needs one read a row. The extra 12 cycles are the read latency and
-the filter pipeline.
+so it needs one read a row. The extra 14 cycles are the read latency and
+the filter pipeline, whose lanes register the products, the partial sums
+and the result of each pass.
 
 The ports have room to spare at this rate. A window stream carries 135
-words every 308 cycles (44% of its cycles), the prediction link 64 beats
+words every 310 cycles (44% of its cycles), the prediction link 64 beats
 (21%) and the vector link one beat.
 
 The testbench measures the rate in the workload run and prints
@@ -154,10 +155,10 @@ which fails the run above the target.
 =========  ==========  ============================  ===================
 Shape      Target      Serial path, LANES = 2        Figure
 =========  ==========  ============================  ===================
-16x16      512         102 + 10 + 196 = 308          ``cycles_per_subblock``
-16x8       256         54 + 10 + 132 = 196           ``cycles_per_subblock_16x8``
-8x16       256         54 + 10 + 104 = 168           ``cycles_per_subblock_8x16``
-8x8 CU     128         about 5 + 72 = 77             ``cycles_per_cu_8x8``
+16x16      512         102 + 10 + 198 = 310          ``cycles_per_subblock``
+16x8       256         54 + 10 + 134 = 198           ``cycles_per_subblock_16x8``
+8x16       256         54 + 10 + 106 = 170           ``cycles_per_subblock_8x16``
+8x8 CU     128         about 5 + 74 = 79             ``cycles_per_cu_8x8``
 =========  ==========  ============================  ===================
 
 An 8-wide search row needs one read instead of two, and an 8-tall
