@@ -8,7 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cell grid, pinned out on its M9 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M1 rails are 18 nm wide, about 70 ohm a micron. A row that starts beside a macro is fed
+# only from the first M5 strap past its end, and at a 5.4 um pitch a clock buffer 4 um along
+# such a rail dropped 11 mV on the rail alone. At 2.7 um no cell sits more than 2.7 um from a
+# strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0

@@ -64,8 +64,9 @@ proc failing_cone_cells {margin} {
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} continue
+      # a port's pin belongs to the top cell, which has no instance
       set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isBlock]} continue
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
       dict set cells [$inst getName] $inst
     }
   }
