@@ -616,18 +616,26 @@ charges 1.345 pJ on every edge of both clock pins, about 6.5 mW at
 from each rail.
 
 At 1.2 GHz every current rises by at least the clock ratio, and the
-release 1.1 grid (M5 straps at 2.7 um over the macros) gave 2.07% on VSS
-at a window bank in the first trial layout, with every other check
-passing. Both rails had their worst points on the macros' M4 rails, so
-the grid over the macro row is reinforced. Over each macro the M5
-straps stand at a 1.35 um pitch, four times the density of the cell
-grid, which also doubles the vias down to the M4 rails, and two M7
-pairs of 0.544 um at a 5.4 um pitch join the M6 straps to M8 beside
-the cell grid's own M7. A layout of the same RTL with this grid gave
-1.50% on VSS and 1.42% on VDD, with the worst point moved off the macros to the cells just
-east of the row. The M5 and M7 straps take tracks that the signals
-crossing the macro row also use, so the route margin report is read
-with every grid change (``runs/route_margin.rst``).
+release 1.1 grid gave 2.07% on VSS at a window bank in the first trial
+layout, with every other check passing. The grid is therefore
+reinforced in two places.
+
+* Over each macro the M5 straps stand at a 1.35 um pitch, which also
+  doubles the vias down to the macro's M4 rails, and two M7 pairs of
+  0.544 um at a 5.4 um pitch join the M6 straps to M8 beside the cell
+  grid's own M7. The macros' rails were the worst points of both rails.
+* The cell grid's M5 straps stand at a 2.7 um pitch instead of 5.4 um.
+  The M1 rails are 18 nm wide, about 70 ohm a micron, and a row that
+  starts beside a macro is fed only from the first strap past its end.
+  At 5.4 um a clock buffer about 4 um along such a rail stub took VDD to
+  2.23%, of which about 11 mV was the rail alone.
+
+With both, the release 1.2 layout gives about 1.1% on VDD and 1.3% on
+VSS, worst again at a window bank (figures of the release run are in the
+README). The M5 and M7 straps take tracks that the signals crossing the
+macro row also use, so the route margin report is read with every grid
+change (``runs/route_margin.rst``). The denser M5 straps also add via
+stacks down to M1 along every strap.
 
 Timing and Vt
 -------------
