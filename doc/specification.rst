@@ -510,9 +510,12 @@ inverters between units. The flops came out as the plan expected (10,637
 against about 11,000).
 The cells came out 30% over, mostly in BDOF (the history carried between
 its four-row steps, the block sums and their pipeline registers) and in
-the bilinear units. Placement buffers, taps and hold repair bring the
-placed count to 64,606, against a ceiling of 96,000 in the limits. The
-standard cells take 9,088 um2 after scan.
+the bilinear units. Placement buffers, taps and hold repair brought the
+placed count to 64,606 in release 1.0, against a ceiling of 96,000 in
+the limits. The standard cells took 9,088 um2 after scan. Release 1.2
+synthesizes to 66,408 cells with 12,564 flops at 833 ps, because
+synthesis maps for the shorter period and the timing registers add about
+1,700 flops, and places 73,003 cells in 10,902 um2.
 
 Floorplan
 ---------

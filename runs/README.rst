@@ -214,6 +214,42 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 9,625.3
      - `release_1_1 <release_1_1.rst>`_
+   * - release 1.1 RTL at 833 ps (``09b37fa``)
+     - sign-off, ir and record FAIL
+     - +22.6
+     - 0
+     - +10.9
+     - 0
+     - 0 (router and deck)
+     - 10,050
+     - `release_1_2 <release_1_2.rst>`_
+   * - release 1.1 RTL, denser macro grid, LVT first (``ee54618``)
+     - ECO; power and IR only (1.50%)
+     - +20.2 (layout tool)
+     - 0
+     - +12.5 (layout tool)
+     - 0
+     - 0
+     - \-
+     - `release_1_2 <release_1_2.rst>`_
+   * - release 1.2 RTL, first trial (``6a10ee8``)
+     - sign-off, ir (2.23%) and record FAIL
+     - +37.9
+     - 0
+     - +12.5
+     - 0
+     - 0 (router and deck)
+     - 10,899.7
+     - `release_1_2 <release_1_2.rst>`_
+   * - release 1.2, record run (``15e2206``)
+     - sign-off ``--record``, SIGNOFF PASS
+     - +29.9
+     - 0
+     - +12.0
+     - 0
+     - 0 (router and deck)
+     - 10,901.9
+     - `release_1_2 <release_1_2.rst>`_
 
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
@@ -224,5 +260,5 @@ clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
 configuration reset). `route_margin <route_margin.rst>`_ and
 `mutants_coverage <mutants_coverage.rst>`_ have a section for release
-1.1, and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
+1.1 and one for release 1.2, and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
 now matches the router's.

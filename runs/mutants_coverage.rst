@@ -356,3 +356,37 @@ release 1.0. Two of the four survivors are the old ones again.
 
 Both bars pass with the survivors. ``make bench-lanes3`` runs all twenty
 tests alone at LANES = 3.
+
+Release 1.2
+-----------
+
+The release 1.2 RTL adds registers only. The whole sign-off of the
+release 1.2 build (commit ``15e2206``, record run) gave::
+
+   PASS  coverage     3 of 3 items passed, 664 s
+   PASS  mutants      2 of 2 items passed, 1054 s
+
+==============  ==================================  ==================================
+Figure          release 1.1                         release 1.2
+==============  ==================================  ==================================
+mutants, all    28 of 30, survivors 10 and 27       27 of 30, survivors 0, 10 and 26
+mutants,        18 of 20, survivors 101 and 104,    18 of 20, survivors 101 and 104,
+control         105 proved equivalent               105 proved equivalent
+lines           99.66%                              99.68%
+branches        99.49%                              99.63%
+==============  ==================================  ==================================
+
+Mutants 10, 101 and 104 are the release 1.1 ones, and mutant 26 is old
+mutant 27 under a new number. Mutant 0 is new. It sets the reset value
+of ``queue_older`` in ``bipred_out`` to 1 (the mutation sits on the
+reset branch at line 205). The flag names the older of the two queue
+entries and is read only while both are taken. After a reset both
+entries are free, and a beat can only fill the second entry while the
+first one is taken, so the beat that fills it always writes the flag
+first. We count mutant 0 as equivalent. The sign-off did not prove it.
+To see that the flag itself matters, a scratch copy of the RTL counted
+the cycles in which the output register took a beat from a full queue
+(``random``: 1,249 with entry 0 older and 692 with entry 1), so a flag
+held at 1 would reorder beats in every stalled run and the testbench's
+sample compare would catch it. The testbench is locked for this release,
+so no test was added for the mutants.

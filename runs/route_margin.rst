@@ -307,3 +307,34 @@ What was run and what was not:
   router's.
 * Only shares of 0, a quarter and a half were tried. The rounding of other
   shares is held to the router's only by the check itself.
+
+Release 1.2
+-----------
+
+Release 1.2 adds M5 straps at a 1.35 um pitch and two M7 pairs over each
+macro, and puts the cell grid's M5 straps at 2.7 um, for the IR drop at
+1.2 GHz (`release_1_2 <release_1_2.rst>`_). ``make route-margin`` was read
+with each grid change. The last column is the release 1.2 build, the
+layout of commit ``15e2206``, at its final global route. The count is the
+one of section M5 capacity, which on M6 and M7 is the same as before.
+
+=================================  ===========  =================  ===========
+Over the macros                    release 1.1  denser macro grid  release 1.2
+=================================  ===========  =================  ===========
+M6 max%                            100.0        88.9               88.9
+M6 mean%                           45.5         45.8               41.0
+M6 edges above 80%                 999          1,117              788
+M6 edges with one free track       1,168        1,223              910
+M6 full edges                      1            0                  0
+M7 max%                            \-           55.6               66.7
+M5 max%                            \-           100.0              83.3
+Edges over capacity, M5 to M7      0            0                  0
+=================================  ===========  =================  ===========
+
+The middle column is the release 1.1 RTL at 833 ps with the denser grid
+over the macros only (commit ``ee54618``). The macro grid's M7 pairs
+take a third of the M7 tracks over each macro, and M7 there is still at
+most two thirds used. The release 1.2 RTL puts fewer wires across the
+macro row on M6, and no M6 edge over the macros is full. In the rest of
+the core the denser M5 straps leave 19 M5 edges above 80% and 5 above
+90%, with none over capacity, and detailed routing had no violation.
