@@ -24,10 +24,9 @@ set failures {}
 proc fail {text} { lappend ::failures $text }
 proc um {value} { expr {$value / $::dbu} }
 
-# Tolerances: the outline within 1% of 4:1, utilization within 2 points of the target, chain
-# lengths within 1% of each other, positions within one site.
+# Tolerances: the outline within 1% of 4:1, chain lengths within 1% of each other, positions
+# within one site.
 set aspect_tolerance 0.01
-set utilization_tolerance 0.02
 set chain_tolerance 0.01
 set position_tolerance $site_width
 
@@ -45,8 +44,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed_utilization [expr {$used / $core_area}]
-if {abs($placed_utilization - $utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is not within 2 points of %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+
+# The outline was sized from the starting utilization at the first synthesis and is fixed since
+# the RTL freeze, so the core must hold exactly the frozen rows and sites. The utilization then
+# follows the RTL, and it must stay below the density that global placement spreads cells to.
+if {![info exists ::env(CORE_ROWS)] || ![info exists ::env(CORE_SITES)]} {
+  fail "CORE_ROWS and CORE_SITES are not set, so the fixed outline cannot be checked"
+} else {
+  # The macros split their rows, so a row is a height that some row segment starts at.
+  set heights {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set heights $row_y 1
+  }
+  set row_count [dict size $heights]
+  set site_count [expr {round([um [$core dx]] / $site_width)}]
+  if {$row_count != $::env(CORE_ROWS) || $site_count != $::env(CORE_SITES)} {
+    fail [format "core has %d rows of %d sites, not the fixed %d rows of %d sites" \
+      $row_count $site_count $::env(CORE_ROWS) $::env(CORE_SITES)]
+  }
+}
+if {$placed_utilization > $place_density} {
+  fail [format "utilization %.1f%% is above the placement density of %.0f%%" \
+    [expr {100 * $placed_utilization}] [expr {100 * $place_density}]]
 }
 
 # macro row
