@@ -137,21 +137,30 @@ check-floorplan: $(DESIGN_BUILD)/place_global.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(DESIGN_BUILD)/place_global.def CHECK_SDC=$(SDC_FUNC) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Two floorplans that the check must refuse: one prediction buffer turned to face away from its
-# pin channel, and one channel blockage moved off its channel.
+# Four floorplans that the check must refuse, each for its own finding: one prediction buffer
+# turned to face away from its pin channel, one channel blockage moved off its channel, the top
+# row of the fixed outline removed, and the upper half of the rows removed, which puts the cells
+# above the placement density. An underscore in a finding stands for a space.
 CHECK_TEST := $(DESIGN_BUILD)/check_floorplan_test
+CHECK_FAULTS := flipped_macro:FAIL open_channel:FAIL one_row_less:not_the_fixed_264_rows \
+  half_rows:above_the_placement_density
 check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	mkdir -p $(CHECK_TEST)
 	sed -E '/u_pred_bank0\.u_macro fakeregfile_128x64/ s/\) N ;/) FN ;/' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/flipped_macro.def
 	sed -E '0,/- PLACEMENT RECT/ s/- PLACEMENT RECT .*/- PLACEMENT RECT ( 4320 4320 ) ( 4330 4330 ) ;/' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/open_channel.def
-	for case in flipped_macro open_channel; do \
+	awk '/^ROW /{ if ($$5 + 0 > top) top = $$5 + 0 } { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) { split(lines[i], f, " "); if (!(f[1] == "ROW" && f[5] + 0 == top)) print lines[i] } }' \
+	  $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/one_row_less.def
+	awk '!(/^ROW / && $$5 + 0 >= 37800)' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/half_rows.def
+	for entry in $(CHECK_FAULTS); do \
+	  case=$${entry%%:*}; finding=$$(echo $${entry#*:} | tr '_' ' '); \
 	  ! cmp -s $(CHECK_TEST)/$$case.def $(DESIGN_BUILD)/place_global.def || { echo "$$case: the edit did not apply"; exit 1; }; \
 	  if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_TEST)/$$case.def CHECK_SDC=$(SDC_FUNC) \
 	       openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_TEST)/$$case.log 2>&1; then \
 	    echo "$$case: the check passed a bad floorplan"; exit 1; \
 	  fi; \
-	  grep '^FAIL' $(CHECK_TEST)/$$case.log || { echo "$$case: the check failed without a finding"; tail -5 $(CHECK_TEST)/$$case.log; exit 1; }; \
+	  grep '^FAIL' $(CHECK_TEST)/$$case.log | grep "$$finding" \
+	    || { echo "$$case: the check failed without the finding '$$finding'"; tail -5 $(CHECK_TEST)/$$case.log; exit 1; }; \
 	done
-	@echo "check_floorplan refused both bad floorplans"
+	@echo "check_floorplan refused all four bad floorplans"
 
 FORCE:
