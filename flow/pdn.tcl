@@ -28,8 +28,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each macro takes about 11 mW at 1.2 GHz (its clock pins on every edge plus the 4 mW
 # allowance), and the worst drop of both rails sat on the macros' M4 rails. Over each macro the
-# M5 straps stand at four times the density of the cell grid, which also doubles the vias down
-# to M4, and two M7 pairs carry the current up to M8 beside the cell grid's own.
+# M5 straps stand at 1.35 um, twice the density of the cell grid and of release 1.1's macro
+# grid, which also doubles the vias down to M4, and two M7 pairs carry the current up to M8
+# beside the cell grid's own.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
