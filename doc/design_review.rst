@@ -15,7 +15,11 @@ of release 1.1), the same runs at LANES = 3 (``make bench-lanes3`` in
 CI), the four-state reset check, the early and the whole sign-off of the
 layout (taps, IR drop 1.86% at the window banks' supply pins) and the
 synthesis counts in ``runs/``. The R and L rows also passed in the
-release 1.0 run of commit ``dcba245``.
+release 1.0 run of commit ``dcba245``. The covering runs of the T rows,
+and again those of every other row, passed in the release 1.2 run of
+commit ``bbb156b`` (``make signoff`` and ``--release`` on a clean
+checkout, with the same testbench byte for byte), and the runs that
+show T3 and T4 are in ``runs/release_1_2.rst``.
 
 .. list-table::
    :header-rows: 1

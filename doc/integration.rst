@@ -23,10 +23,11 @@ hand-off reports, or from that sign-off run, and each section names its
 source. Figures that rest on the SRAM abstract, which has a typical view
 only, are marked as estimates. The release 1.1 figures given beside
 them come from the release 1.1 build, the layout of commit ``8ad7a97``,
-to which ``3ea73cb`` adds only records. Two results were not taken again
-on the release 1.2 build. The shift simulation of the scan chains was
-not run on its netlist (see `Scan`_), and the power of the three smaller
-shape workloads was taken on a trial layout of the same RTL (see
+to which ``3ea73cb`` adds only records. A clean checkout of commit
+``bbb156b`` rebuilt the same layout (its DEF is the same file) and passed
+``make signoff``, with the shift simulation of every scan chain, and
+``--release``. The power of the three smaller shape workloads was taken
+on a trial layout of the same RTL with the older cell grid (see
 `Power`_).
 
 Build figures
@@ -583,9 +584,9 @@ Full scan uses eight chains with no chain that mixes clocks. The
 lengths and polarities below are those that the chain trace of the
 project's scan script (the first step of ``make scan-sim``) finds in the
 final netlist of the hand-off views of the release 1.2 build. The shift
-simulation, the second step, was not run on this netlist, so no shift
-result of release 1.2 is given here. In release 1.1 it passed 400 bits
-through every chain with no mismatch.
+simulation, the second step, passed 400 bits through every chain with no
+mismatch in ``make signoff`` on the clean checkout of ``bbb156b``, whose
+layout is the same.
 
 =====  ================================  ============  ======  =========
 Chain  Pins                              Clock         Flops   Polarity
@@ -855,8 +856,8 @@ Not covered
 * The sign-off DRC ran on 50 of the die's 248 windows of 10 um, and LVS
   traced metal and vias to the cell pins without device extraction,
   since ASAP7 has no LVS deck.
-* The shift simulation was not run on the release 1.2 netlist, and scan
-  capture and test patterns are not simulated (see `Scan`_).
+* Scan capture and test patterns are not simulated, only the shift (see
+  `Scan`_).
 * IR drop was computed over the 16x16 workload only. The power of the
   other shape workloads comes from a trial layout, not from the release
   1.2 build, and the throughput figures come from the simulation of the

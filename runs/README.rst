@@ -250,6 +250,15 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 10,901.9
      - `release_1_2 <release_1_2.rst>`_
+   * - release 1.2 (``bbb156b``)
+     - ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +29.9
+     - 0
+     - +12.0
+     - 0
+     - 0 (router and deck)
+     - 10,901.9
+     - `release_1_2 <release_1_2.rst>`_
 
 Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
