@@ -46,7 +46,10 @@ write_timing_model -scene func_$suffix -library_name weaver_dmvr_$suffix -cell_n
 
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/weaver_dmvr.lef
-  write_verilog -remove_cells [get_lib_cells {*/FILLER*}] $view_dir/weaver_dmvr.v
+  # The fill cells have no Liberty, so no cell filter of the netlist writer can name them. They
+  # leave this session's database after the abstract and before the netlist.
+  remove_fillers
+  write_verilog $view_dir/weaver_dmvr.v
 
   # The hand-off SDC is for the flat netlist, so it is written once the whole functional
   # constraint set, drivers included, is back in force.
