@@ -17,7 +17,7 @@ layout (taps, IR drop 1.86% at the window banks' supply pins) and the
 synthesis counts in ``runs/``. The R and L rows also passed in the
 release 1.0 run of commit ``dcba245``. The covering runs of the T rows,
 and again those of every other row, passed in the release 1.2 run of
-commit ``bbb156b`` (``make signoff`` and ``--release`` on a clean
+commit ``e6e1a9f`` (``make signoff`` and ``--release`` on a clean
 checkout, with the same testbench byte for byte), and the runs that
 show T3 and T4 are in ``runs/release_1_2.rst``.
 

@@ -24,9 +24,10 @@ source. Figures that rest on the SRAM abstract, which has a typical view
 only, are marked as estimates. The release 1.1 figures given beside
 them come from the release 1.1 build, the layout of commit ``8ad7a97``,
 to which ``3ea73cb`` adds only records. A clean checkout of commit
-``bbb156b`` rebuilt the same layout (its DEF is the same file) and passed
+``e6e1a9f`` rebuilt the same layout (its DEF is the same file) and passed
 ``make signoff``, with the shift simulation of every scan chain, and
-``--release``. The power of the three smaller shape workloads was taken
+``--release``. Its hand-off netlist leaves out the fill cells, which the
+record build's netlist still held. The power of the three smaller shape workloads was taken
 on a trial layout of the same RTL with the older cell grid (see
 `Power`_).
 
@@ -140,12 +141,12 @@ one whose clock arrival lay nearest the mean at SS (see `Clocks`_). The
 SPEF was extracted in the SS session, and because one set of RC rules
 serves both corners it serves FF too.
 
-The final netlist of the release 1.2 build still holds the fill cells,
-219,138 instances of the RVT and LVT ``FILLER`` and ``FILLERxp5`` cells,
-because the cell filter of the netlist writer matched no cell in the
-views run. Fill cells have no pins, so they change no connection, but a
-tool that reads the netlist needs an empty model for each of them,
-including the LVT ones. The netlist also holds the 2,126 tap cells.
+The final netlist leaves out the 219,138 fill cells of the layout. Up to
+the release 1.2 record build it held them, because the cell filter of the
+netlist writer named them by a Liberty that they do not have. Fill cells
+have no pins, so no connection changed. The netlist holds the 2,126 tap
+cells, which have no Liberty either, so a tool that reads the netlist
+needs an empty model of ``TAPCELL_ASAP7_75t_R``.
 
 The GDS holds each SRAM as an empty cell named ``fakeregfile_128x64``.
 The chip's GDS merge must put the memory's own layout in its place.
@@ -585,7 +586,7 @@ lengths and polarities below are those that the chain trace of the
 project's scan script (the first step of ``make scan-sim``) finds in the
 final netlist of the hand-off views of the release 1.2 build. The shift
 simulation, the second step, passed 400 bits through every chain with no
-mismatch in ``make signoff`` on the clean checkout of ``bbb156b``, whose
+mismatch in ``make signoff`` on the clean checkout of ``e6e1a9f``, whose
 layout is the same.
 
 =====  ================================  ============  ======  =========

@@ -250,7 +250,7 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 10,901.9
      - `release_1_2 <release_1_2.rst>`_
-   * - release 1.2 (``bbb156b``)
+   * - release 1.2 (``e6e1a9f``)
      - ``make signoff`` and ``--release``, SIGNOFF PASS
      - +29.9
      - 0

@@ -301,6 +301,28 @@ took 20 minutes::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The hand-off netlist of that build still held the 219,138 fill cells,
+as every build since release 1.0 had, because the views stage's cell
+filter named them by a Liberty that they do not have. Commit
+``e6e1a9f`` removes them from the views session before the netlist is
+written. ``make signoff`` on a clean checkout of ``e6e1a9f`` beside the
+lock, 8 threads, took 30 minutes and ended::
+
+  SCAN SHIFT PASS: 8 chains, 400 bits checked on each
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its DEF is again the record run's file, and its netlist holds no fill
+cell (14.1 MB against 22.7 MB). The same build with ``--release``::
+
+  signoff run signoff/weaver_dmvr.toml --release -j 8 --out build/signoff/release
+  PASS  mutants      2 of 2 items passed, 1122 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``e6e1a9f`` is the release commit.
+
 The IR drop check read::
 
   PASS  drop/VDD: 1.0869 % (at most 2), 7.61 mV at g_win_bank[2].u_bank0.u_macro (106.672, 56.784)
