@@ -37,7 +37,7 @@ Build figures
 The table compares the release 1.2 build with the release 1.1 build.
 The timing, size, power and IR figures come from the sign-off run, and
 the Vt shares from ``vt_share.rpt`` of the hand-off views (release 1.1's
-from the project README, section Targets and results).
+from its sign-off record, `release_1_1 <../runs/release_1_1.rst>`_).
 
 ===============================  ====================  ==============================
 Figure                           Release 1.1           Release 1.2
@@ -157,6 +157,21 @@ and at FF (``timing_func_ss.rpt`` and so on), each timed in a session of
 its own on the final database with extracted wires, and the Vt shares of
 the final netlist (``vt_share.rpt``). ``make model-check`` adds the model
 check of each corner (``model_check_ss.rpt``, ``model_check_ff.rpt``).
+``make signoff`` writes all of them, and the flow and sign-off reports
+below.
+
+==========================================  ===============================================================================
+Report                                      Path
+==========================================  ===============================================================================
+Timing reports, each mode at SS and FF      ``build/weaver_dmvr/views/reports/timing_func_ss.rpt``, ``timing_func_ff.rpt``,
+                                            ``timing_shift_ss.rpt``, ``timing_shift_ff.rpt``
+Vt shares of the final netlist              ``build/weaver_dmvr/views/reports/vt_share.rpt``
+Liberty models against flat timing          ``build/weaver_dmvr/views/reports/model_check_ss.rpt``, ``model_check_ff.rpt``
+Clock insertion delay and skew              ``build/weaver_dmvr/reports/clock_final.rpt``
+Utilization                                 ``build/weaver_dmvr/reports/utilization_final.rpt``
+M6 usage over the macro row                 ``build/weaver_dmvr/reports/route_margin.rpt``
+Sign-off report                             ``build/signoff/weaver_dmvr/report.json``
+==========================================  ===============================================================================
 
 The model check loads each Liberty model in a top with one instance of
 the block, under the functional SDC, and compares the worst slack of every

@@ -260,7 +260,8 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 10,901.9
      - `release_1_2 <release_1_2.rst>`_
 
-Other records: `lanes <lanes.rst>`_ (the choice of LANES from the first
+Other records: `releases <releases.rst>`_ (the release table, the release
+1.2 sign-off and open items in full), `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
 `equivalence_mode <equivalence_mode.rst>`_,
 `scan_and_xcheck <scan_and_xcheck.rst>`_ (with the four-state check on
