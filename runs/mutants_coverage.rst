@@ -75,8 +75,10 @@ matches and overrides the inverted compare. The one exception is the
 reset value 0 of ``pick``, which lasts until the first enabled clock of
 the first interpolation. That row is a stale read, and the lane history
 shifts it out before the first column word is formed. Both lists and
-LANES = 3 give the same bounds. We list it as an equivalent mutant. The
-position range is now asserted in the RTL, see below.
+LANES = 3 give the same bounds. This is an argument from reading the
+RTL, not a proof, and the sign-off's proof did not clear the mutant, so
+it stays a survivor. The position range is now asserted in the RTL, see
+below.
 
 Mutant 102 (``interp_list.v:114`` in ``u_interp0``) keeps ``busy`` at 1
 after the first interpolation, so the clock gate of the list stays open
@@ -285,8 +287,8 @@ The bench and coverage checks compile the RTL itself and do see the
 assertions. This holds for every assertion of the design, the older ones
 included, so an RTL assertion can stop a bench run but can never catch a
 mutant. We left it so. Mutant 102 stays a survivor that only the RTL
-assertion sees, and mutant 28 stays a survivor that we count as
-equivalent.
+assertion sees, and mutant 28 stays a survivor that needs a strip
+position no input reaches.
 
 Left open:
 
@@ -334,7 +336,7 @@ release 1.0. Two of the four survivors are the old ones again.
 * Mutant 27 (``interp_list.v:328``, ``pick[4*k +: 4] == c[3:0]``
   inverted) is old mutant 28. The clamp now ends at column sbW + 8, which
   only lowers the positions that a strip can hold, so the argument above
-  still holds and we count it as equivalent.
+  still holds and no run reaches it. It stays a survivor.
 * Mutant 104 (``interp_list.v:120``, ``busy`` held at 1 in list 0) is old
   mutant 102, caught only by the clock gate assertion.
 * Mutant 10 (``dmvr_bilinear.v:75``, ``row_done`` held at 0 in
@@ -351,8 +353,8 @@ release 1.0. Two of the four survivors are the old ones again.
   from the sequencer's start, at least five cycles before ``ref_done``,
   to ``ip_done``, so the registers hold the same value in every cycle the
   interpolation uses them. Applied by hand to the whole shape block of
-  list 1, ``test=workload`` and both lists of new tests pass. We count it
-  as equivalent.
+  list 1, ``test=workload`` and both lists of new tests pass. No proof
+  was made, so it stays a survivor.
 
 Both bars pass with the survivors. ``make bench-lanes3`` runs all twenty
 tests alone at LANES = 3.
@@ -383,10 +385,72 @@ reset branch at line 205). The flag names the older of the two queue
 entries and is read only while both are taken. After a reset both
 entries are free, and a beat can only fill the second entry while the
 first one is taken, so the beat that fills it always writes the flag
-first. We count mutant 0 as equivalent. The sign-off did not prove it.
-To see that the flag itself matters, a scratch copy of the RTL counted
+first. That is read from the RTL, and the sign-off's proof did not
+clear it, so mutant 0 stays a survivor. To see that the flag itself matters, a scratch copy of the RTL counted
 the cycles in which the output register took a beat from a full queue
 (``random``: 1,249 with entry 0 older and 692 with entry 1), so a flag
 held at 1 would reorder beats in every stalled run and the testbench's
 sample compare would catch it. The testbench is locked for this release,
 so no test was added for the mutants.
+
+Survivors of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants survive the release 1.2 record run. None of them was
+proved to change no output. Mutants 0, 26 and 101 are explained below by
+reading the RTL and by hand-applied copies, which is weaker than a proof,
+and mutants 10 and 104 are seen by RTL assertions that the mutant check
+does not compile. The changes are those of ``mutants/mutants.csv`` in the
+record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Mutant
+     - What it changes
+     - Why the locked testbench cannot see it
+     - Checked by
+   * - 0
+     - ``bipred_out.v:205``, reset value of ``u_out.queue_older`` held
+       at 1
+     - The flag is read only while both pred queue entries are taken.
+       Every reset leaves both free, and the second entry fills only
+       while the first is taken, with a beat that writes the flag. No run
+       can read the reset value before it is overwritten.
+     - RTL read; in a scratch copy the output register took a beat
+       from a full queue, where the flag decides, in 1,941 cycles of
+       ``random``
+   * - 26
+     - ``interp_list.v:328``, compare of strip position 6 with read
+       column 5 inverted in ``u_interp1.strip_next`` (release 1.0
+       mutant 28, release 1.1 mutant 27)
+     - The refined integer move is -2 to 2, so position 6 holds 6 to 11
+       and a later column of the select chain always overrides the
+       compare. The reset value 0 of ``pick`` lasts only until the
+       first enabled clock, and that stale row is shifted out before
+       use.
+     - bounds listed for every ``lead_col`` at LANES = 2 and 3; the
+       release 1.0 mutant applied by hand passed all ten runs; RTL
+       position assertion
+   * - 101
+     - ``interp_list.v:157``, ``start`` inverted as the load condition
+       of list 1's shape registers (``u_interp1.column_limit``), so they
+       load in every cycle except the start
+     - They load from ``sb_w8`` and ``sb_h8``, which the sequencer holds
+       from its start, at least five cycles before ``ref_done``, to
+       ``ip_done``. Every cycle that uses them holds the same value.
+     - applied by hand in release 1.1, ``test=workload`` and both lists
+       of new tests passed
+   * - 10
+     - ``dmvr_bilinear.v:75``, ``row_done`` held at 0 in ``last_read``
+       of list 1, which removes ``bil_last`` of list 1
+     - ``bil_last`` feeds only the busy flag behind the clock gate and
+       the lockstep assertion. No port shows it.
+     - RTL lockstep assertion (``bilinear rows out of step``)
+   * - 104
+     - ``interp_list.v:120``, ``busy`` held at 1 in list 0, so its clock
+       gate stays open while idle
+     - The registers behind the gate take stale reads and flush them
+       before use. No port shows it.
+     - RTL clock gate assertion, which fails in every run

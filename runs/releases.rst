@@ -188,20 +188,22 @@ None of these fails a check.
   layout of the same RTL with the older cell grid (16x16 115.6 mW, 16x8
   114.0, 8x16 113.0, 8x8 CUs 112.3), and IR drop is signed off on the
   highest, the 16x16 workload.
-* Five mutants survive. Mutant 0, new in release 1.2, sets the reset
-  value of the pred queue's ``queue_older`` to 1. We count it as
-  equivalent by reading the RTL: the flag is read only while both queue
-  entries are taken, and the second of the two beats that fill them
-  writes it first. The sign-off did not prove it, and the locked
-  testbench could not gain a test. Of the four survivors of release 1.1,
-  mutant 26 (27 in release 1.1) needs a strip position that no input
-  reaches and mutant 101 reloads shape registers from inputs that hold
-  while they are used, so both are counted as equivalent. Mutants 104 and
-  10 hold a clock gate open (list 0 interpolation) or remove list 1's
-  last-row flag of the search, which only the RTL's clock gate and
-  lockstep assertions see. The sign-off's mutant runs simulate the
-  design without its assertions, so they stay survivors
-  (`mutants_coverage <mutants_coverage.rst>`_).
+* Five mutants survive (`mutants_coverage <mutants_coverage.rst>`_,
+  section Survivors of release 1.2). Mutant 0, new in release 1.2, sets
+  the reset value of the pred queue's ``queue_older`` to 1. The flag is
+  read only while both queue entries are taken, and the second of the
+  two beats that fill them writes it first, so no run of the locked
+  testbench reads the reset value. Mutant 26 (27 in release 1.1)
+  inverts a strip position compare that only a position no input
+  reaches would use, and mutant 101 reloads list 1's shape registers in
+  every cycle from inputs that hold while they are used. These three
+  rest on reading the RTL and on hand-applied copies, not on a proof,
+  and the sign-off's proof did not clear them. The locked testbench
+  could not gain a test. Mutants 104 and 10 hold a clock gate open
+  (list 0 interpolation) or remove list 1's last-row flag of the
+  search, which only the RTL's clock gate and lockstep assertions see.
+  The sign-off's mutant runs simulate the design without its
+  assertions, so they stay survivors.
 * At the last global route no M6 edge over the macros is full, and 910
   edges there have one free track left (release 1.1: one full edge and
   1,168). The grid of release 1.2 added M5 and M7 straps over the macro
