@@ -412,17 +412,32 @@ pin, from the clock edge at the block's registers. An input with a
 budget must be at the pin 450 ps before the next edge. The budgets are
 those of release 1.1 in absolute time, so at 833 ps the block keeps
 167 ps less of each core port path. The minimum external delay is 0 on
-every port. In the table, setup slack is what the block's own paths
+every port. In the tables, setup slack is what the block's own paths
 leave beyond the budget at that corner, and hold slack is the margin
-with the chip's delay at 0. The figures are the "Port groups" tables of
-the hand-off timing reports of the release 1.2 build, in ``func``
-(``timing_func_ss.rpt``, ``timing_func_ff.rpt``) for the functional
-ports and in ``shift`` (``timing_shift_ss.rpt``, ``timing_shift_ff.rpt``)
-for the scan ports. Each is the worst endpoint whose worst path starts
-or ends at one of the group's ports, with the clock reconvergence credit
-of the flat run.
+with the chip's delay at 0. A group's figure is the worst endpoint whose
+worst path starts or ends at one of the group's ports. The functional
+ports are timed in ``func`` and the scan ports in ``shift``.
 
-.. list-table:: Boundary slack in ps, release 1.2 build
+Two timing runs of the same final layout give these figures, and they
+differ by up to 32 ps on the outputs. The hand-off timing reports are
+written by the layout tool's timing engine on the final database, with
+the layout tool's own extraction, in the same kind of session that
+writes the Liberty models and the SPEF. They are what the views
+reproduce, and the model check holds the models to them within 5 ps.
+The sign-off times the same netlist with parasitics that it extracts
+itself, and checks its own figures against the budgets. The chip should
+integrate against the first table, whose output figures are the lower
+ones.
+
+Hand-off timing
+~~~~~~~~~~~~~~~
+
+The figures below are the "Port groups" tables of the hand-off timing
+reports of the release 1.2 build (``timing_func_ss.rpt``,
+``timing_func_ff.rpt``, ``timing_shift_ss.rpt``, ``timing_shift_ff.rpt``),
+with the clock reconvergence credit of the flat run.
+
+.. list-table:: Boundary slack in ps, release 1.2 build, hand-off timing reports
    :header-rows: 1
    :widths: 34 6 10 10 10 10 10
 
@@ -489,22 +504,96 @@ of the flat run.
      - +7,362.3
      - +85.9
      - +32.1
+   * - Reset ``core_rst_n``, ``cfg_rst_n``, in ``func``
+     - in
+     - 833 bound
+     - +666.2
+     - +752.5
+     - none
+     - none
 
 The tightest boundary path is ``mv_ready`` into the head of the vector
 queue (``u_out.mv_data``), with 30.7 ps left at SS, so the chip should
 not let the south ready inputs run past their 450 ps. The south outputs
 come next with 38.8 ps (``pred_data[30]``, from the output register).
-In release 1.1 the tightest group was the north inputs (+56.9 ps at SS
-in its sign-off timing). In release 1.2 each north input ends at a
-window or command input register, and the group keeps 133.7 ps. The
-north inputs keep 17.3 ps of hold at FF (``win1_data[62]``), and that
-margin shrinks by however much earlier than the block's mean arrival the
-cache's launching registers are clocked. No boundary path passes through
-an SRAM, so none of these figures rests on the abstract. The shift
-reports give one group for all eight scan inputs and one for the eight
-scan outputs, where release 1.1's table split off chain 7. In ``func``
-the scan ports carry no traffic and are held to 400 ps against their
-chain's clock, so that they are not left unconstrained.
+In release 1.2 each north input ends at a window or command input
+register, and the group keeps 133.7 ps. The north inputs keep 17.3 ps
+of hold at FF (``win1_data[62]``), and that margin shrinks by however
+much earlier than the block's mean arrival the cache's launching
+registers are clocked. No boundary path passes through an SRAM, so none
+of these figures rests on the abstract. The shift reports give one group
+for all eight scan inputs and one for the eight scan outputs, where
+release 1.1's table split off chain 7. In ``func`` the scan ports carry
+no traffic and are held to 400 ps against their chain's clock, so that
+they are not left unconstrained. The reset pins are bounded to one core
+period with no hold check (see `Resets`_).
+
+Release 1.3's figures will be taken from the "Port groups" tables of the
+hand-off timing reports of the release 1.3 build, in a table of the
+same form, once that build has run.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+The sign-off's figures at SS are below for the release 1.1 and 1.2
+builds, each from the endpoint slacks in the timing folder of its own
+sign-off run (for release 1.2 the record run, ``func`` and ``shift`` at
+SS). The release 1.1 table of earlier notes came from this source, so
+release 1.1 is compared with release 1.2 here and not in the table
+above. The columns "1.2 less hand-off" give the release 1.2 sign-off
+figure less the hand-off figure.
+
+=====================  =========  =========  =========  =========  =========  =========  ======  =====
+Ports at SS            1.1        1.2        1.2 less   1.1        1.2        1.2 less   1.3     1.3
+                       setup      setup      hand-off   hold       hold       hand-off   setup   hold
+=====================  =========  =========  =========  =========  =========  =========  ======  =====
+North in               +56.9      +135.4     +1.7       +35.3      +59.7      -0.4       open    open
+North out              +203.8     +187.2     +31.2      +145.8     +132.4     +26.9      open    open
+South in               +73.2      +31.8      +1.1       +61.4      +72.4      +1.9       open    open
+South out              +202.2     +71.1      +32.4      +125.4     +116.0     +27.9      open    open
+West in                +1,990.6   +2,061.4   +6.9       +52.8      +54.0      +0.5       open    open
+West out               +2,282.5   +2,282.1   +10.5      +118.9     +124.2     +3.0       open    open
+Scan in, ``shift``     +7,218.8   +7,236.2   +3.1       +49.5      +58.3      -3.5       open    open
+Scan out, ``shift``    +7,246.1   +7,273.3   +29.5      +110.2     +116.3     +30.3      open    open
+Reset, ``func``        \-         +666.9     +0.6       \-         none       none       open    open
+=====================  =========  =========  =========  =========  =========  =========  ======  =====
+
+In release 1.1 the tightest group was the north inputs (+56.9 ps), which
+end at the window writer's word address. Release 1.2 registers them, and
+in the same timing they keep 135.4 ps. The release 1.3 columns will be
+filled from the release 1.3 sign-off run in the same way.
+
+Both runs time the same netlist under the same clocks, derates and
+budgets, and both count each budget from the register whose clock
+arrival lies nearest the mean. Each picks that register in its own
+timing: the hand-off SDC names ``u_cfg_bridge.rst_n_q`` for ``core_clk``
+and ``u_cfg_bridge.hold_addr[0]`` for ``cfg_clk``, and the sign-off
+``u_interp1.g_border_slot[1].store[175]`` and
+``u_cfg_bridge.hold_addr[9]``. The sign-off gives ``rst_n_q`` an arrival
+within 0.6 ps of its own reference, so the choice of register moves
+little. The differences by group are these:
+
+* North, south and west inputs, the scan inputs and the reset pins
+  agree within 7 ps at SS and 3.3 ps at FF. The netlist is the same, and
+  the difference is the extraction. On the worst ``cfg_req`` path, for
+  example, the hand-off report gives 370.6 ps from the pin to
+  ``u_cfg_bridge.hold_addr[13]`` and the sign-off 363.6 ps through the
+  same cells, and the hand-off's load is the larger on every net of the
+  path (2.64 fF against 2.53 fF behind the input buffer).
+* North and south outputs and the scan outputs are 27 to 32 ps better
+  in the sign-off at SS, on setup and on hold alike (12 to 21 ps at FF).
+  A longer or shorter wire would move setup and hold in opposite
+  directions, so the difference lies in the clocks: how much of the
+  early and late spread between the launching register's clock and the
+  reference register's clock each run gives back as reconvergence
+  credit. The hand-off reports print their groups without that credit
+  too, and it is 12.2 to 17.8 ps there (south outputs +26.6 ps without
+  it at SS setup). The sign-off's output figures lie 40 to 49 ps above
+  the hand-off figures without credit. We read this from the figures
+  only, since the sign-off's path reports list no output path.
+* West outputs, on the 57 ps ``cfg_clk`` tree, differ by 10.5 ps on
+  setup and 3.0 ps on hold at SS, for the same reason on a smaller
+  tree.
 
 Register port and clock crossing
 --------------------------------
@@ -772,7 +861,7 @@ order or with other content.
 
 The port slacks are smaller at the shorter period (see `Port budgets and
 slack`_). The south links are now the tightest, at 30.7 ps on the ready
-inputs and 38.8 ps on the outputs at SS, and the chip must keep the
+inputs and 38.8 ps on the outputs at SS in the hand-off timing, and the chip must keep the
 reconstruction side within its 450 ps. The chip's clock tree must
 balance the block's new mean arrival, and its grid must supply the
 higher current through the same 28 M9 straps.
