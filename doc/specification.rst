@@ -483,6 +483,8 @@ gate's enable includes its unit's registered reset, because every flop
 resets synchronously and a closed gate would otherwise skip the reset.
 The cycles in which each unit counts as idle, and its gate must be
 closed, are given in the section Clock gates of the microarchitecture.
+Release 1.3 adds gates on the macro ports and on register groups, whose
+rules are given in the section Power.
 
 Size
 ----
@@ -662,6 +664,64 @@ We aim at no more than 30% SLVT and at least 35% RVT, so that a later
 ECO stays within the limits. The shares are counted over the final
 netlist without taps, fill and decap, and reported with the timing. Each
 layout stage reports its own shares.
+
+Power
+-----
+
+Release 1.3 keeps the 1.2 GHz grade and every other target of release
+1.2, and lowers the power with clock gates on the macro ports and on
+register groups. Power is taken at TT in ``func``.
+
+=============================================  ===========================================
+Case                                           Limit
+=============================================  ===========================================
+Each shape workload (16x16, 16x8, 8x16 and     90 mW (estimate)
+8x8 CUs)
+Standard cells alone, each shape workload      27 mW
+No CU in flight, ``core_clk`` running          45 mW (estimate), of which 32 mW is the SRAM
+                                               allowance of 4 mW a macro
+=============================================  ===========================================
+
+The macro figures rest on the SRAM abstract and are estimates. The
+abstract has a typical Liberty view and no power view, so each macro is
+counted at its Liberty power plus 4 mW. That Liberty view charges
+1.345 pJ on every edge of each clock pin (``rclk`` and ``wclk``), enabled
+or not, so a macro port saves power in the estimate only when its clock
+stops. The standard-cell figure does not depend on the abstract.
+
+Each figure comes from the sign-off's power check on the final netlist
+and its extracted parasitics, with the activity of a testbench run. The
+workload run of each shape gives that shape's figure, and its total less
+its macro power gives the standard cells. Sign-off runs the shape
+workload with the highest power and holds its ``power_mw`` to 90 mW as a
+goal of the sign-off configuration. The other three shapes are recorded
+from runs of their own. The idle figure is the power check over
+IDLE_WINDOW, given to the check as ``from_ns`` and ``to_ns``, a stretch
+of a locked testbench run in which no CU is in flight and ``core_clk``
+runs.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ICG behind the ``clock_gate`` wrapper, and the gates
+are listed in the section Clock gates of the microarchitecture. The new
+gates follow these rules:
+
+* A macro port's clock is gated on the registered enable that the macro
+  samples on that edge, so the macro sees an edge in every cycle in
+  which it acts. ``scan_en`` opens the gate.
+* A register group's gate opens on the group's load enable or while the
+  unit's registered reset is asserted, as the unit gates do, so that
+  every flop behind it still takes its synchronous reset.
+* No port input reaches a gate enable. The ICG enable setup is longer
+  than a flop's, and the gated clock arrives earlier than the
+  registers' clock, so a port path through a gate enable does not fit
+  the port's share. Queue storage is gated on its registered push, and
+  registers loaded on a pop stay ungated or are gated on a registered
+  superset of the pop.
+* Each register gate has an RTL assertion that, while the gate is
+  closed, the group's ungated next value equals its present value. It
+  is checked in every testbench run and in the four-state run.
 
 Verification
 ------------
