@@ -21,6 +21,12 @@ commit ``e6e1a9f`` (``make signoff`` and ``--release`` on a clean
 checkout, with the same testbench byte for byte), and the runs that
 show T3 and T4 are in ``runs/release_1_2.rst``.
 
+P1 to P4 come from the review of the release 1.3 plan, which adds clock
+gates on the macro ports and on register groups to lower the power at
+the same grade. Their covering runs belong to the release 1.3 build and
+have not run yet. P1 also lists a case that the locked testbench does
+not reach.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -302,3 +308,61 @@ show T3 and T4 are in ``runs/release_1_2.rst``.
        resets meet: 7, 5 and 7 of 10 for its three cases at 832 ps, and
        1 of 10 for each at 833 ps. A case places eight resets, so no
        more than eight tenths can be met (7, 6 and 7 at 1.0 ns)
+   * - P1
+     - A register group gated on its own load enable keeps its clock
+       stopped while ``core_rst_n`` is low and no load comes. After the
+       power-up reset its flops stay unknown (the border registers alone
+       hold 2,560 flops). A queue whose valid bits are gated on push or
+       pop keeps a dropped CU's beat after a core reset in mid-traffic
+       with ``pred_ready`` low.
+     - high
+     - Every new gate's enable is the group's load enable or the unit's
+       registered reset, as for the unit gates, and the clock gate table
+       of the microarchitecture states it for each gate.
+     - The four-state check after reset on the RTL, the synthesized and
+       the final netlist, and ``+test=core_reset``. Not covered: no run
+       of the locked testbench resets the core while pred beats wait in
+       the output queue with ``pred_ready`` low. Its mid-traffic resets
+       are placed by window position (``core_reset`` and
+       ``narrow_reset``) and once while vector beats wait with
+       ``mv_ready`` held low, and ``pred_ready`` then follows the random
+       stall draw, so whether the queue holds beats at the reset is left
+       to chance and never checked.
+   * - P2
+     - The gates are ``clock_gate`` instances in the RTL, so both
+       equivalence checks compare the netlist with the gated RTL. A gate
+       driven by the registered copy of its load enable, one cycle late,
+       or one without the reset term passes both.
+     - medium
+     - Each new gate carries an RTL assertion that, while the gate is
+       closed, the group's ungated next value equals its present value.
+     - The gate assertions in every testbench run and in the four-state
+       run, each seen to fire on a gate whose enable is a cycle late
+       (``make late-gate-test``)
+   * - P3
+     - Gating the output register on ``!pred_valid || pred_ready``, or
+       the vector beat on ``mv_ready``, puts a south ready input on an
+       ICG enable. The port's share is 833 - 450 - 30 = 353 ps. The ICG
+       enable setup is about 71 ps against 17 ps for a flop, and the
+       gate's clock pin is one gate delay (61 to 98 ps) ahead of the
+       registers, so the cone loses 115 to 150 ps. Release 1.2 leaves
+       30.7 ps on these inputs at SS.
+     - medium
+     - No port input reaches a gate enable. Queue storage is gated on its
+       registered push, and registers loaded on a pop stay ungated or
+       are gated on a registered superset of the pop.
+     - The port slack of ``pred_ready`` and ``mv_ready`` at SS in the
+       sign-off timing
+   * - P4
+     - The power target was tied to the 16x16 workload, but sign-off
+       runs the workload with the highest power. With the port gates the
+       8x16 workload's macros draw about 22.5 mW against 19.4 mW for
+       16x16 (plan estimate), so a goal on ``power_mw`` would judge the
+       16x16 target on the 8x16 figure, and 16x16 would never be
+       measured in sign-off.
+     - low
+     - The target is at most 90 mW on each of the four shape workloads.
+       Sign-off runs the highest, with the goal on its ``power_mw``, and
+       the other three are recorded from runs with their own ``--out``.
+     - The sign-off's power check on the highest workload with its goal,
+       and the three recorded runs
