@@ -346,7 +346,7 @@ not reach.
        enable setup is about 71 ps against 17 ps for a flop, and the
        gate's clock pin is one gate delay (61 to 98 ps) ahead of the
        registers, so the cone loses 115 to 150 ps. Release 1.2 leaves
-       30.7 ps on these inputs at SS.
+       30.7 ps on these inputs at SS in its hand-off timing.
      - medium
      - No port input reaches a gate enable. Queue storage is gated on its
        registered push, and registers loaded on a pop stay ungated or

@@ -32,6 +32,9 @@ Release  Commit                             Sign-off run                        
                                                                                          straps at 2.7 um; LVT-first Vt
                                                                                          strategy; hand-off SDC with drivers,
                                                                                          netlist without fill cells
+1.3      in progress                        \-                                           clock gates on the macro ports and on
+                                                                                         register groups, power targets at the
+                                                                                         1.2 GHz grade
 =======  =================================  ===========================================  ==========================================
 
 Builds beside the release 1.2 lock
