@@ -80,3 +80,32 @@ bench-lanes3:
 	  grep -h 'FIGURE' $(LANES3_DIR)/$$run.log || true; \
 	done
 	@echo "LANES = 3: all runs pass"
+
+# Enable duties of the macro ports and unit clock gates on the shape
+# workloads, at LANES = 2 and 3, from a probe beside the locked testbench.
+DUTY_DIR := build/duty
+DUTY_RUNS := workload workload_16x8 workload_8x16 workload_8x8 regs
+DUTY_JOBS ?= 3
+
+.PHONY: duty
+
+duty:
+	mkdir -p $(DUTY_DIR)/lanes2 $(DUTY_DIR)/lanes3
+	cp rtl/weaver_dmvr.v $(DUTY_DIR)/lanes2/weaver_dmvr.v
+	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(DUTY_DIR)/lanes3/weaver_dmvr.v
+	grep -q 'parameter LANES = 3' $(DUTY_DIR)/lanes3/weaver_dmvr.v
+	for lanes in 2 3; do \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
+	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/models/fakeregfile_128x64.v \
+	    $(LANES3_RTL) $(DUTY_DIR)/lanes$$lanes/weaver_dmvr.v tb/weaver_dmvr_tb.sv scripts/duty_probe.sv \
+	    > $(DUTY_DIR)/lanes$$lanes/build.log 2>&1 || { tail -20 $(DUTY_DIR)/lanes$$lanes/build.log; exit 1; }; \
+	  for run in $(DUTY_RUNS); do \
+	    $(DUTY_DIR)/lanes$$lanes/obj/probe +test=$$run +period_ns=$(LANES3_PERIOD) > $(DUTY_DIR)/lanes$$lanes/$$run.log 2>&1; \
+	    grep -v '^- \|^IDLE \|^DUTY \|^PORT \|^GATE \|^READS \|^ENABLE ' $(DUTY_DIR)/lanes$$lanes/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
+	      && grep -q '^DUTY lanes' $(DUTY_DIR)/lanes$$lanes/$$run.log \
+	      && ! grep -q 'BENCH FAIL\|DUTY FAIL\|%Error\|Assertion failed' $(DUTY_DIR)/lanes$$lanes/$$run.log \
+	      || { echo "duty: LANES = $$lanes, $$run failed"; tail -5 $(DUTY_DIR)/lanes$$lanes/$$run.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/duty_table.py $(DUTY_DIR) > $(DUTY_DIR)/duty.rst
+	@echo "duty: table in $(DUTY_DIR)/duty.rst"
