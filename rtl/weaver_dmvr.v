@@ -257,23 +257,25 @@ module weaver_dmvr #(
   generate
     for (bank = 0; bank < 3; bank = bank + 1) begin : g_win_bank
       win_bank u_bank0 (
-        .clk   (core_clk),
-        .we    (bw_en0[bank]),
-        .waddr (bw_addr0[7*bank +: 7]),
-        .wdata (bw_data0[64*bank +: 64]),
-        .re    (br_en0[bank]),
-        .raddr (br_addr0[7*bank +: 7]),
-        .rdata (br_data0[64*bank +: 64])
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .we          (bw_en0[bank]),
+        .waddr       (bw_addr0[7*bank +: 7]),
+        .wdata       (bw_data0[64*bank +: 64]),
+        .re          (br_en0[bank]),
+        .raddr       (br_addr0[7*bank +: 7]),
+        .rdata       (br_data0[64*bank +: 64])
       );
 
       win_bank u_bank1 (
-        .clk   (core_clk),
-        .we    (bw_en1[bank]),
-        .waddr (bw_addr1[7*bank +: 7]),
-        .wdata (bw_data1[64*bank +: 64]),
-        .re    (br_en1[bank]),
-        .raddr (br_addr1[7*bank +: 7]),
-        .rdata (br_data1[64*bank +: 64])
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .we          (bw_en1[bank]),
+        .waddr       (bw_addr1[7*bank +: 7]),
+        .wdata       (bw_data1[64*bank +: 64]),
+        .re          (br_en1[bank]),
+        .raddr       (br_addr1[7*bank +: 7]),
+        .rdata       (br_data1[64*bank +: 64])
       );
     end
   endgenerate
@@ -502,23 +504,25 @@ module weaver_dmvr #(
   wire [63:0] pr_data1;
 
   pred_bank u_pred_bank0 (
-    .clk   (core_clk),
-    .we    (pw_en0),
-    .waddr (pw_addr0),
-    .wdata (pw_data0),
-    .re    (pr_en),
-    .raddr (pr_addr),
-    .rdata (pr_data0)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .we          (pw_en0),
+    .waddr       (pw_addr0),
+    .wdata       (pw_data0),
+    .re          (pr_en),
+    .raddr       (pr_addr),
+    .rdata       (pr_data0)
   );
 
   pred_bank u_pred_bank1 (
-    .clk   (core_clk),
-    .we    (pw_en1),
-    .waddr (pw_addr1),
-    .wdata (pw_data1),
-    .re    (pr_en),
-    .raddr (pr_addr),
-    .rdata (pr_data1)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .we          (pw_en1),
+    .waddr       (pw_addr1),
+    .wdata       (pw_data1),
+    .re          (pr_en),
+    .raddr       (pr_addr),
+    .rdata       (pr_data1)
   );
 
   // BDOF, average and output

@@ -1,6 +1,7 @@
 // Window bank, one register file macro with registered pins
 module win_bank (
   input             clk,
+  input             test_enable,
   input             we,
   input      [6:0]  waddr,
   input      [63:0] wdata,
@@ -26,18 +27,59 @@ module win_bank (
   end
 
   // macro inputs
-  always @(posedge clk) begin
-    waddr_q <= waddr;
-    wdata_q <= wdata;
-    raddr_q <= raddr;
+  wire        write_input_enable = we;
+  wire        read_input_enable = re;
+  wire        write_input_clk;
+  wire        read_input_clk;
+  wire [70:0] write_input_next = we ? {waddr, wdata} : {waddr_q, wdata_q};
+  wire [6:0]  read_input_next = re ? raddr : raddr_q;
+
+  clock_gate u_write_input_gate (
+    .clk         (clk),
+    .enable      (write_input_enable),
+    .test_enable (test_enable),
+    .gclk        (write_input_clk)
+  );
+
+  clock_gate u_read_input_gate (
+    .clk         (clk),
+    .enable      (read_input_enable),
+    .test_enable (test_enable),
+    .gclk        (read_input_clk)
+  );
+
+  always @(posedge write_input_clk) begin
+    {waddr_q, wdata_q} <= write_input_next;
   end
 
+  always @(posedge read_input_clk) begin
+    raddr_q <= read_input_next;
+  end
+
+  // macro ports, clocked only for the edges that sample an enable
+  wire read_clk;
+  wire write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (re_q),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (we_q),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (re_q),
     .raddr_in  (raddr_q),
     .rdata_out (macro_rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (we_q),
     .waddr_in  (waddr_q),
     .wdata_in  (wdata_q),
@@ -45,9 +87,31 @@ module win_bank (
   );
 
   // read data, captured only after a read
+  wire        read_data_enable = read_valid_q;
+  wire        read_data_clk;
+  wire [63:0] read_data_next = read_valid_q ? macro_rdata : rdata;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (test_enable),
+    .gclk        (read_data_clk)
+  );
+
+  always @(posedge read_data_clk) begin
+    rdata <= read_data_next;
+  end
+
+  // gated groups hold while their gate is closed
   always @(posedge clk) begin
-    if (read_valid_q) begin
-      rdata <= macro_rdata;
+    if (!write_input_enable) begin
+      assert (write_input_next === {waddr_q, wdata_q}) else $error("window bank write inputs change behind their closed clock gate");
+    end
+    if (!read_input_enable) begin
+      assert (read_input_next === raddr_q) else $error("window bank read address changes behind its closed clock gate");
+    end
+    if (!read_data_enable) begin
+      assert (read_data_next === rdata) else $error("window bank read data change behind their closed clock gate");
     end
   end
 
