@@ -48,12 +48,16 @@ module win_bank (
     .gclk        (read_input_clk)
   );
 
+  // The registers take their inputs on every gated edge, so that synthesis
+  // builds no hold mux behind the gate. The assertions below compare the
+  // gates with the load-enable form of each group.
   always @(posedge write_input_clk) begin
-    {waddr_q, wdata_q} <= write_input_next;
+    waddr_q <= waddr;
+    wdata_q <= wdata;
   end
 
   always @(posedge read_input_clk) begin
-    raddr_q <= read_input_next;
+    raddr_q <= raddr;
   end
 
   // macro ports, clocked only for the edges that sample an enable
@@ -99,7 +103,7 @@ module win_bank (
   );
 
   always @(posedge read_data_clk) begin
-    rdata <= read_data_next;
+    rdata <= macro_rdata;
   end
 
   // gated groups hold while their gate is closed
