@@ -27,6 +27,7 @@ module interp_list #(
   output reg          rd_slot,
   output reg [4:0]    rd_row,
   output reg [2:0]    rd_word,
+  output reg [1:0]    rd_words,
   input               rd_valid,
   input      [179:0]  rd_data,
   output reg          pw_en,
@@ -40,6 +41,7 @@ module interp_list #(
   localparam STRIPS = (16 + LANES - 1) / LANES;
   localparam NARROW_STRIPS = (8 + LANES - 1) / LANES;
   localparam WIDTH = LANES + 7;
+  localparam signed [6:0] STRIP_END = WIDTH - 1;
   localparam LAST_LANE = 15 - LANES * (STRIPS - 1);
   localparam NARROW_LAST_LANE = 7 - LANES * (NARROW_STRIPS - 1);
   localparam [2:0] LAST_STRIP = STRIPS[2:0] - 3'd1;
@@ -213,6 +215,18 @@ module interp_list #(
     end
   endfunction
 
+  // Words of a read that hold the strip, from its first clamped column to
+  // its last, so that the window read enables only their banks
+  function automatic [1:0] words_of;
+    input signed [6:0] lead;
+    input        [4:0] limit;
+    reg          [2:0] span;
+    begin
+      span = word_of(clamp_window(lead + STRIP_END, limit)) - word_of(clamp_window(lead, limit));
+      words_of = span[1:0] + 2'd1;
+    end
+  endfunction
+
   // read requests
   reg [4:0]        issue_step;
   reg [2:0]        issue_strip;
@@ -228,6 +242,7 @@ module interp_list #(
       rd_slot <= 1'b0;
       rd_row <= 5'd0;
       rd_word <= 3'd0;
+      rd_words <= 2'd0;
       issue_step <= 5'd0;
       issue_strip <= 3'd0;
       issue_row <= 7'sd0;
@@ -237,6 +252,7 @@ module interp_list #(
       rd_slot <= win_slot_q;
       rd_row <= clamp_window(first_row, row_limit);
       rd_word <= word_of(clamp_window(first_col, column_limit));
+      rd_words <= words_of(first_col, column_limit);
       issue_step <= 5'd0;
       issue_strip <= 3'd0;
       issue_row <= first_row;
@@ -252,6 +268,7 @@ module interp_list #(
           issue_strip <= issue_strip + 3'd1;
           issue_col <= next_col;
           rd_word <= word_of(clamp_window(next_col, column_limit));
+          rd_words <= words_of(next_col, column_limit);
         end
       end else begin
         issue_step <= issue_step + 5'd1;

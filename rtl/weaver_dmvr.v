@@ -293,10 +293,12 @@ module weaver_dmvr #(
   wire         ird_slot0;
   wire [4:0]   ird_row0;
   wire [2:0]   ird_word0;
+  wire [1:0]   ird_words0;
   wire         ird_req1;
   wire         ird_slot1;
   wire [4:0]   ird_row1;
   wire [2:0]   ird_word1;
+  wire [1:0]   ird_words1;
   wire         rd_valid0;
   wire [179:0] rd_data0;
   wire         rd_valid1;
@@ -305,6 +307,7 @@ module weaver_dmvr #(
   win_read u_win_read0 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .narrow    (sb_w8),
     .srch_req  (srd_req0),
     .srch_slot (srd_slot0),
@@ -314,6 +317,7 @@ module weaver_dmvr #(
     .ip_slot   (ird_slot0),
     .ip_row    (ird_row0),
     .ip_word   (ird_word0),
+    .ip_words  (ird_words0),
     .br_en     (br_en0),
     .br_addr   (br_addr0),
     .br_data   (br_data0),
@@ -324,6 +328,7 @@ module weaver_dmvr #(
   win_read u_win_read1 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .narrow    (sb_w8),
     .srch_req  (srd_req1),
     .srch_slot (srd_slot1),
@@ -333,6 +338,7 @@ module weaver_dmvr #(
     .ip_slot   (ird_slot1),
     .ip_row    (ird_row1),
     .ip_word   (ird_word1),
+    .ip_words  (ird_words1),
     .br_en     (br_en1),
     .br_addr   (br_addr1),
     .br_data   (br_data1),
@@ -459,6 +465,7 @@ module weaver_dmvr #(
     .rd_slot     (ird_slot0),
     .rd_row      (ird_row0),
     .rd_word     (ird_word0),
+    .rd_words    (ird_words0),
     .rd_valid    (rd_valid0),
     .rd_data     (rd_data0),
     .pw_en       (pw_en0),
@@ -487,6 +494,7 @@ module weaver_dmvr #(
     .rd_slot     (ird_slot1),
     .rd_row      (ird_row1),
     .rd_word     (ird_word1),
+    .rd_words    (ird_words1),
     .rd_valid    (rd_valid1),
     .rd_data     (rd_data1),
     .pw_en       (pw_en1),

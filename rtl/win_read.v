@@ -3,10 +3,12 @@
 // from the three banks in one cycle, each bank at its own address, and rotate
 // the three words into order so that the requester sees 18 samples starting
 // at column 6*word, four cycles after its request. A row of an 8-wide window
-// takes four words instead of five.
+// takes four words instead of five. Only the banks of the words that the
+// requester uses are read, and the words of the others come back as zero.
 module win_read (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              narrow,
   input              srch_req,
   input              srch_slot,
@@ -16,6 +18,7 @@ module win_read (
   input              ip_slot,
   input      [4:0]   ip_row,
   input      [2:0]   ip_word,
+  input      [1:0]   ip_words,
   output     [2:0]   br_en,
   output     [20:0]  br_addr,
   input      [191:0] br_data,
@@ -34,6 +37,10 @@ module win_read (
   wire       slot = srch_req ? srch_slot : ip_slot;
   wire [4:0] row = srch_req ? srch_row : ip_row;
   wire [2:0] word = srch_req ? srch_word : ip_word;
+
+  // A search read filters samples 3 to 15 or 5 to 17 and so needs all
+  // three words.
+  wire [1:0] words = srch_req ? 2'd3 : ip_words;
 
   // Word 5*row (4*row when narrow) lies at address row_base and bank
   // row_bank. Both come from a table to keep the division by three off the
@@ -74,7 +81,19 @@ module win_read (
   wire [5:0] address1 = row_base + {4'd0, offset1};
   wire [5:0] address2 = row_base + {4'd0, offset2};
 
-  assign br_en = {3{request}};
+  // banks of the words in use
+  wire [2:0] word_used = {words == 2'd3, words != 2'd1, 1'b1};
+  reg  [2:0] bank_used;
+
+  always @(*) begin
+    case (first_bank)
+      2'd1: bank_used = {word_used[1:0], word_used[2]};
+      2'd2: bank_used = {word_used[0], word_used[2:1]};
+      default: bank_used = word_used;
+    endcase
+  end
+
+  assign br_en = {3{request}} & bank_used;
   assign br_addr = {slot, address2, slot, address1, slot, address0};
 
   // rotation select, aligned with the bank read data
@@ -84,6 +103,9 @@ module win_read (
   reg [1:0] first_bank_q1;
   reg [1:0] first_bank_q2;
   reg [1:0] first_bank_q3;
+  reg [1:0] words_q1;
+  reg [1:0] words_q2;
+  reg [1:0] words_q3;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
@@ -93,33 +115,52 @@ module win_read (
       first_bank_q1 <= 2'd0;
       first_bank_q2 <= 2'd0;
       first_bank_q3 <= 2'd0;
+      words_q1 <= 2'd0;
+      words_q2 <= 2'd0;
+      words_q3 <= 2'd0;
     end else begin
       request_q1 <= request;
       request_q2 <= request_q1;
       request_q3 <= request_q2;
       if (request) begin
         first_bank_q1 <= first_bank;
+        words_q1 <= words;
       end
       first_bank_q2 <= first_bank_q1;
       first_bank_q3 <= first_bank_q2;
+      words_q2 <= words_q1;
+      words_q3 <= words_q2;
     end
   end
 
-  wire [59:0] bank_word0 = br_data[59:0];
-  wire [59:0] bank_word1 = br_data[123:64];
-  wire [59:0] bank_word2 = br_data[187:128];
+  wire [59:0] bank_word [0:2];
 
-  // The select is one-hot and carries the reset, which maps each bit to a
-  // single and-or gate.
-  wire select0 = rst_n_q && (first_bank_q3 == 2'd0);
-  wire select1 = rst_n_q && (first_bank_q3 == 2'd1);
-  wire select2 = rst_n_q && (first_bank_q3 == 2'd2);
-  wire [179:0] rotated = ({180{select0}} & {bank_word2, bank_word1, bank_word0})
-                       | ({180{select1}} & {bank_word0, bank_word2, bank_word1})
-                       | ({180{select2}} & {bank_word1, bank_word0, bank_word2});
+  assign bank_word[0] = br_data[59:0];
+  assign bank_word[1] = br_data[123:64];
+  assign bank_word[2] = br_data[187:128];
 
-  // The bank data and the select hold between reads, so rd_data only moves
-  // after a read.
+  // The selects are one-hot for each word and carry the reset and the word
+  // count, which maps each bit to a single and-or gate. A bank left out of
+  // the read still holds an older word, which must not pass. The count
+  // resets to zero, so the result stays zero from the reset to the first
+  // read.
+  wire [2:0] first_select = {3{rst_n_q}} & {first_bank_q3 == 2'd2, first_bank_q3 == 2'd1, first_bank_q3 == 2'd0};
+  wire [2:0] word_valid = {words_q3 == 2'd3, words_q3[1], words_q3 != 2'd0};
+  wire [179:0] rotated;
+
+  genvar place;
+  generate
+    for (place = 0; place < 3; place = place + 1) begin : g_rotate
+      wire [2:0] select = first_select & {3{word_valid[place]}};
+
+      assign rotated[60*place +: 60] = ({60{select[0]}} & bank_word[place])
+                                     | ({60{select[1]}} & bank_word[(place + 1) % 3])
+                                     | ({60{select[2]}} & bank_word[(place + 2) % 3]);
+    end
+  endgenerate
+
+  // The bank data and the selects hold between reads, so rd_data only
+  // loads after a read and in reset.
   always @(posedge clk) begin
     if (!rst_n_q) begin
       rd_valid <= 1'b0;
@@ -128,13 +169,26 @@ module win_read (
     end
   end
 
-  always @(posedge clk) begin
+  wire read_data_enable = request_q3 || !rst_n_q;
+  wire read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always @(posedge read_data_clk) begin
     rd_data <= rotated;
   end
 
   always @(posedge clk) begin
     if (rst_n_q) begin
       assert (!(srch_req && ip_req)) else $error("window read requested by search and interpolation together");
+    end
+    if (!read_data_enable) begin
+      assert (rotated === rd_data) else $error("window read data change behind their closed clock gate");
     end
   end
 
