@@ -12,7 +12,9 @@ All units run on ``core_clk`` except the ``cfg_clk`` half of
 out across the die. Every flop resets synchronously. A unit with a clock
 gate instantiates ``clock_gate`` once, with an enable that is high while
 the unit works or while its registered reset is asserted, and with the
-test enable on ``scan_en``.
+test enable on ``scan_en``. The memory wrappers and ``win_read`` also gate
+single register groups and the macro clocks on their own enables (see
+Clock gates).
 
 Cycle numbering: a signal "in cycle t" is the value that a flop samples
 at the end of cycle t. Pulses are one cycle long.
@@ -81,6 +83,29 @@ own a register on every macro input and on the read data:
 ``win_write`` drives the three banks of its list through ``bw_en[b]``,
 ``bw_addr[7b+6:7b]`` and ``bw_data[64b+63:64b]``.
 
+The macro's Liberty charges an internal energy on every edge of ``rclk``
+and ``wclk``, also with the port disabled, so each wrapper runs both macro
+clocks through clock gates. ``u_read_gate`` drives ``rclk`` and opens on
+``re_q``, and ``u_write_gate`` drives ``wclk`` and opens on ``we_q``. These
+are the enables that the macro samples on the same edge, so a port is
+clocked exactly when it reads or writes. The wrapper's registers are gated
+too: the write address and data load only with ``we``
+(``u_write_input_gate``), the read address only with ``re``
+(``u_read_input_gate``) and the read data only with ``read_valid_q``
+(``u_read_data_gate``). The address and data registers therefore keep the
+last access's values between accesses instead of following the inputs,
+which the macro ignores while its enable is low. Each gated register
+takes its input on every edge of its gated clock, so synthesis builds no
+hold mux behind the gate. The wrappers have no reset, so none of their
+gates carries a reset term. ``scan_en`` reaches all five gates through
+the wrapper's ``test_enable`` input.
+
+Every enable of these gates comes from a register: ``we`` from
+``write_bank_q`` of ``win_write`` (window banks) or ``pw_en`` of
+``interp_list`` (prediction buffers), ``re`` from ``win_read`` below or
+``pr_en`` of ``bdof``, and ``re_q``, ``we_q`` and ``read_valid_q`` from the
+wrapper itself. No input port of the block reaches one.
+
 Window read port (``win_read``, one per list)
 ---------------------------------------------
 
@@ -93,6 +118,31 @@ The input ``narrow`` (``sb_w8``) selects four words a row for the row's
 first address. The search
 (``srch_*``) and the interpolation (``ip_*``) never request in the same
 cycle, and ``win_read`` asserts that.
+
+A read enables only the banks that hold the words its requester uses.
+The search filters columns 3 to 15 of a word 0 read and 5 to 17 of a word
+1 read, so every search read needs all three words. The two reads of a
+16-wide search row cover window words 0 to 3, and the single read of an
+8-wide row covers words 0 to 2. The interpolation sends ``ip_words``
+(``ird_words0``, ``ird_words1``) with each request, the number of words
+from ``word`` on that hold the strip's LANES + 7 columns after the clamp.
+A strip that starts at column ``c`` of a word starting at column ``6w``
+ends at position ``c - 6w + LANES + 6`` of the read, so at LANES = 2 it
+fits in two words for ``c - 6w`` from 0 to 3 and needs three for 4 and 5.
+For example, a strip starting at column 9 reads word 1 and uses
+positions 3 to 11, which are words 1 and 2 of the window. Two banks
+therefore suffice in four of the six column phases at LANES = 2 and in
+three of six at LANES = 3. ``br_en`` is ``req`` on the banks of the first
+``words`` words from the first bank on, with three words for a search.
+
+The word count travels with the rotation select, and the rotation
+passes zero for every word past the count. A bank that was not read
+still holds an older word, which must not reach ``rd_data``. On every
+column that a requester uses, ``rd_data`` is the same as with all three
+banks read. ``rd_data`` loads through ``u_read_data_gate`` on
+``request_q3``, when the read data arrive, and in reset. The count resets
+to zero, so the rotation gives zero from the reset up to the first read,
+the value that ``rd_data`` took in reset.
 
 Descriptor (``weaver_seq`` to the datapath)
 -------------------------------------------
@@ -413,6 +463,32 @@ row of costs leaves then. BDOF may take the next subblock before the
 previous one has left, so it is idle only when every started subblock
 has sent its last beat. The events of ``cfg_regs`` include ``busy`` of
 the sequencer, so its gate is open whenever the block has work.
+
+The memory wrappers and the window read ports gate register groups and
+the macro clocks on their own enables, listed below for each instance of
+``win_bank``, ``pred_bank`` and ``win_read``. The gated clocks run from
+``core_clk``. Each register gate carries an assertion, checked at every
+free clock edge on which the gate is closed, that the group's next value
+in load-enable form equals its present value. For the write inputs that
+is ``we ? {waddr, wdata} : {waddr_q, wdata_q}``, and for ``rd_data`` the
+rotation. A gate that opened a cycle late would fire it. The macro port
+gates need no assertion, because the macro does nothing on an edge with
+its enable low.
+
+=============  ========================  ===================  ================  ========================  ==============
+Module         Instance                  Gated clock          Enable            Group                     Reset term
+=============  ========================  ===================  ================  ========================  ==============
+both wrappers  ``u_read_gate``           ``read_clk``         ``re_q``          macro ``rclk``            none
+both wrappers  ``u_write_gate``          ``write_clk``        ``we_q``          macro ``wclk``            none
+both wrappers  ``u_write_input_gate``    ``write_input_clk``  ``we``            ``waddr_q``, ``wdata_q``  none
+both wrappers  ``u_read_input_gate``     ``read_input_clk``   ``re``            ``raddr_q``               none
+both wrappers  ``u_read_data_gate``      ``read_data_clk``    ``read_valid_q``  ``rdata``                 none
+``win_read``   ``u_read_data_gate``      ``read_data_clk``    ``request_q3``    ``rd_data``               ``!rst_n_q``
+=============  ========================  ===================  ================  ========================  ==============
+
+The read data of ``win_read`` have no reset of their own, but they load
+the rotation's zero result in reset, which keeps them known, so their
+gate opens in reset.
 
 Registers
 ---------

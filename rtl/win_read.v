@@ -140,10 +140,9 @@ module win_read (
   assign bank_word[2] = br_data[187:128];
 
   // The selects are one-hot for each word and carry the reset and the word
-  // count, which maps each bit to a single and-or gate. A bank left out of
-  // the read still holds an older word, which must not pass. The count
-  // resets to zero, so the result stays zero from the reset to the first
-  // read.
+  // count. A bank left out of the read still holds an older word, which
+  // must not pass. The count resets to zero, so the result stays zero from
+  // the reset to the first read.
   wire [2:0] first_select = {3{rst_n_q}} & {first_bank_q3 == 2'd2, first_bank_q3 == 2'd1, first_bank_q3 == 2'd0};
   wire [2:0] word_valid = {words_q3 == 2'd3, words_q3[1], words_q3 != 2'd0};
   wire [179:0] rotated;
@@ -159,8 +158,9 @@ module win_read (
     end
   endgenerate
 
-  // The bank data and the selects hold between reads, so rd_data only
-  // loads after a read and in reset.
+  // The bank data and the selects hold between reads, so rd_data needs to
+  // load only after a read. Its gate also opens in reset, where the
+  // rotation gives zero.
   always @(posedge clk) begin
     if (!rst_n_q) begin
       rd_valid <= 1'b0;
