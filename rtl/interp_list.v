@@ -495,37 +495,63 @@ module interp_list #(
       localparam [0:0] SLOT = slot;
 
       reg [639:0] store;
+      reg [639:0] store_next;
       integer     e;
 
       wire write_slot = pred_slot_q == SLOT;
 
-      always @(posedge gclk) begin
+      always @(*) begin
+        store_next = store;
         if (!rst_n_q) begin
-          store <= 640'd0;
+          store_next = 640'd0;
         end else if (write_slot) begin
           if (take_left) begin
-            store[69:0] <= store[79:10];
-            store[79:70] <= shallow ? left_code : store[89:80];
+            store_next[69:0] = store[79:10];
+            store_next[79:70] = shallow ? left_code : store[89:80];
           end
           if (take_left && !shallow) begin
-            store[149:80] <= store[159:90];
-            store[159:150] <= left_code;
+            store_next[149:80] = store[159:90];
+            store_next[159:150] = left_code;
           end
           if (take_right) begin
-            store[229:160] <= store[239:170];
-            store[239:230] <= shallow ? right_code : store[249:240];
+            store_next[229:160] = store[239:170];
+            store_next[239:230] = shallow ? right_code : store[249:240];
           end
           if (take_right && !shallow) begin
-            store[309:240] <= store[319:250];
-            store[319:310] <= right_code;
+            store_next[309:240] = store[319:250];
+            store_next[319:310] = right_code;
           end
           for (e = 0; e < 16; e = e + 1) begin
             if (take_top && take_column[e]) begin
-              store[10*(32 + e) +: 10] <= row_code[10*(e % LANES) +: 10];
+              store_next[10*(32 + e) +: 10] = row_code[10*(e % LANES) +: 10];
             end
             if (take_bottom && take_column[e]) begin
-              store[10*(48 + e) +: 10] <= row_code[10*(e % LANES) +: 10];
+              store_next[10*(48 + e) +: 10] = row_code[10*(e % LANES) +: 10];
             end
+          end
+        end
+      end
+
+      // Each slot is clocked only in the cycles that take a border sample
+      // for it, below the unit gate.
+      wire border_enable = !rst_n_q || (write_slot && (take_left || take_right || take_top || take_bottom));
+      wire border_clock;
+
+      clock_gate u_border_gate (
+        .clk         (gclk),
+        .enable      (border_enable),
+        .test_enable (scan_en),
+        .gclk        (border_clock)
+      );
+
+      always @(posedge border_clock) begin
+        store <= store_next;
+      end
+
+      always @(posedge gclk) begin
+        if (rst_n_q && !scan_en) begin
+          if (!border_enable) begin
+            assert (store_next === store) else $error("border store changes behind its closed gate");
           end
         end
       end
