@@ -189,8 +189,8 @@ module dmvr_sad (
 
   // Accumulators, entry 5*(dy+2) + (dx+2). The largest cost is
   // 8 x 16 x 1023 = 130,944, which fits 17 bits.
-  reg [424:0] cost;
-  reg [84:0]  cost_row;
+  wire [424:0] cost;
+  reg  [84:0]  cost_row;
   integer a;
 
   always @(*) begin
@@ -203,11 +203,7 @@ module dmvr_sad (
     endcase
   end
 
-  // Rows are written through constant slices. The front end that reads the
-  // RTL for synthesis and mutation turned a variable part-select in this loop
-  // into whole-vector writes, which kept only the last slice.
   reg [84:0] row_update;
-  integer    r;
 
   always @(*) begin
     for (a = 0; a < 5; a = a + 1) begin
@@ -217,17 +213,41 @@ module dmvr_sad (
     end
   end
 
-  always @(posedge gclk) begin
-    if (!rst_n_q || start) begin
-      cost <= 425'd0;
-    end else if (stage_valid[1]) begin
-      for (r = 0; r < 5; r = r + 1) begin
-        if (sum_dy == r[2:0]) begin
-          cost[85*r +: 85] <= row_update;
+  // One gate for each row of costs, open while the row clears or adds.
+  genvar row;
+
+  generate
+    for (row = 0; row < 5; row = row + 1) begin : g_cost_row
+      localparam [2:0] ROW = row;
+
+      reg  [84:0] row_cost;
+      wire        row_add = stage_valid[1] && sum_dy == ROW;
+      wire [84:0] row_next = (!rst_n_q || start) ? 85'd0 : row_add ? row_update : row_cost;
+      wire        cost_enable = !rst_n_q || start || row_add;
+      wire        cost_clock;
+
+      clock_gate u_cost_gate (
+        .clk         (gclk),
+        .enable      (cost_enable),
+        .test_enable (scan_en),
+        .gclk        (cost_clock)
+      );
+
+      always @(posedge cost_clock) begin
+        row_cost <= row_next;
+      end
+
+      always @(posedge gclk) begin
+        if (rst_n_q && !scan_en) begin
+          if (!cost_enable) begin
+            assert (row_next === row_cost) else $error("SAD cost row changes behind its closed gate");
+          end
         end
       end
+
+      assign cost[85*row +: 85] = row_cost;
     end
-  end
+  endgenerate
 
   assign sad_list = cost;
 
