@@ -792,11 +792,11 @@ module bdof (
   wire signed [15:0] all_gxgy = {{2{term[138]}}, term[138:125]};
 
   // block sums, index {set, right block}, set = block row parity
-  reg        [14:0] sum_gx2[0:3];
-  reg        [14:0] sum_gy2[0:3];
-  reg signed [17:0] sum_gxdi[0:3];
-  reg signed [17:0] sum_gydi[0:3];
-  reg signed [15:0] sum_gxgy[0:3];
+  wire        [14:0] sum_gx2[0:3];
+  wire        [14:0] sum_gy2[0:3];
+  wire signed [17:0] sum_gxdi[0:3];
+  wire signed [17:0] sum_gydi[0:3];
+  wire signed [15:0] sum_gxgy[0:3];
 
   wire [2:0] term_step = term_ctx[CTX_STEP +: 3];
   wire [3:0] term_position = term_ctx[CTX_POSITION +: 4];
@@ -810,33 +810,84 @@ module bdof (
 
   generate
     for (block = 0; block < 4; block = block + 1) begin : g_block
-      always @(posedge gclk) begin
+      reg        [14:0] gx2;
+      reg        [14:0] gy2;
+      reg signed [17:0] gxdi;
+      reg signed [17:0] gydi;
+      reg signed [15:0] gxgy;
+      reg        [14:0] gx2_next;
+      reg        [14:0] gy2_next;
+      reg signed [17:0] gxdi_next;
+      reg signed [17:0] gydi_next;
+      reg signed [15:0] gxgy_next;
+
+      always @(*) begin
+        gx2_next = gx2;
+        gy2_next = gy2;
+        gxdi_next = gxdi;
+        gydi_next = gydi;
+        gxgy_next = gxgy;
         if (!rst_n_q) begin
-          sum_gx2[block] <= 15'd0;
-          sum_gy2[block] <= 15'd0;
-          sum_gxdi[block] <= 18'sd0;
-          sum_gydi[block] <= 18'sd0;
-          sum_gxgy[block] <= 16'sd0;
+          gx2_next = 15'd0;
+          gy2_next = 15'd0;
+          gxdi_next = 18'sd0;
+          gydi_next = 18'sd0;
+          gxgy_next = 16'sd0;
         end else if (block_load[block]) begin
-          sum_gx2[block] <= all_gx2;
-          sum_gy2[block] <= all_gy2;
-          sum_gxdi[block] <= all_gxdi;
-          sum_gydi[block] <= all_gydi;
-          sum_gxgy[block] <= all_gxgy;
+          gx2_next = all_gx2;
+          gy2_next = all_gy2;
+          gxdi_next = all_gxdi;
+          gydi_next = all_gydi;
+          gxgy_next = all_gxgy;
         end else if (block_add[block]) begin
-          sum_gx2[block] <= sum_gx2[block] + all_gx2;
-          sum_gy2[block] <= sum_gy2[block] + all_gy2;
-          sum_gxdi[block] <= sum_gxdi[block] + all_gxdi;
-          sum_gydi[block] <= sum_gydi[block] + all_gydi;
-          sum_gxgy[block] <= sum_gxgy[block] + all_gxgy;
+          gx2_next = gx2 + all_gx2;
+          gy2_next = gy2 + all_gy2;
+          gxdi_next = gxdi + all_gxdi;
+          gydi_next = gydi + all_gydi;
+          gxgy_next = gxgy + all_gxgy;
         end else if (block_upper[block]) begin
-          sum_gx2[block] <= sum_gx2[block] + upper_gx2;
-          sum_gy2[block] <= sum_gy2[block] + upper_gy2;
-          sum_gxdi[block] <= sum_gxdi[block] + upper_gxdi;
-          sum_gydi[block] <= sum_gydi[block] + upper_gydi;
-          sum_gxgy[block] <= sum_gxgy[block] + upper_gxgy;
+          gx2_next = gx2 + upper_gx2;
+          gy2_next = gy2 + upper_gy2;
+          gxdi_next = gxdi + upper_gxdi;
+          gydi_next = gydi + upper_gydi;
+          gxgy_next = gxgy + upper_gxgy;
         end
       end
+
+      // A block's sums are clocked only while the block takes a term.
+      wire block_enable = !rst_n_q || block_load[block] || block_add[block] || block_upper[block];
+      wire block_clock;
+
+      clock_gate u_sums_gate (
+        .clk         (gclk),
+        .enable      (block_enable),
+        .test_enable (scan_en),
+        .gclk        (block_clock)
+      );
+
+      always @(posedge block_clock) begin
+        gx2 <= gx2_next;
+        gy2 <= gy2_next;
+        gxdi <= gxdi_next;
+        gydi <= gydi_next;
+        gxgy <= gxgy_next;
+      end
+
+      always @(posedge gclk) begin
+        if (rst_n_q && !scan_en) begin
+          if (!block_enable) begin
+            assert ({gx2_next, gy2_next, gxdi_next, gydi_next, gxgy_next} ===
+                    {gx2, gy2, gxdi, gydi, gxgy})
+              else $error("BDOF block sums change behind their closed gate");
+          end
+        end
+      end
+
+      assign sum_gx2[block] = gx2;
+      assign sum_gy2[block] = gy2;
+      assign sum_gxdi[block] = gxdi;
+      assign sum_gydi[block] = gydi;
+      assign sum_gxgy[block] = gxgy;
     end
   endgenerate
 
@@ -954,15 +1005,39 @@ module bdof (
   wire signed [20:0] shifted_numerator = flow3_numerator >>> flow3_shift_y;
   wire signed [4:0]  flow3_vy = flow3_zero_y ? 5'sd0 : clip15(shifted_numerator);
 
-  always @(posedge gclk) begin
-    if (!rst_n_q) begin
-      for (k = 0; k < 8; k = k + 1) begin
-        flow[k] <= 10'd0;
+  // The flow table is clocked only when a flow arrives.
+  wire flow_enable = !rst_n_q || flow3_valid;
+  wire flow_clock;
+
+  clock_gate u_flow_gate (
+    .clk         (gclk),
+    .enable      (flow_enable),
+    .test_enable (scan_en),
+    .gclk        (flow_clock)
+  );
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_flow
+      localparam [2:0] INDEX = entry;
+
+      wire [9:0] flow_next = !rst_n_q ? 10'd0 :
+                             (flow3_valid && {flow3_row, flow3_right} == INDEX) ? {flow3_vy, flow3_vx} : flow[entry];
+
+      always @(posedge flow_clock) begin
+        flow[entry] <= flow_next;
       end
-    end else if (flow3_valid) begin
-      flow[{flow3_row, flow3_right}] <= {flow3_vy, flow3_vx};
+
+      always @(posedge gclk) begin
+        if (rst_n_q && !scan_en) begin
+          if (!flow_enable) begin
+            assert (flow_next === flow[entry]) else $error("BDOF flow entry changes behind its closed gate");
+          end
+        end
+      end
     end
-  end
+  endgenerate
 
   // output columns: group 0 gives columns 0-7 at positions 1-8, group 1
   // columns 8-15 at positions 2-9
