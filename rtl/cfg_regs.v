@@ -132,18 +132,37 @@ module cfg_regs (
       reg [15:0] high;
       reg        low_ones;
 
-      always @(posedge gclk) begin
-        if (!rst_n_q || clear_counters) begin
-          low <= 16'd0;
-          high <= 16'd0;
-          low_ones <= 1'b0;
-        end else if (count_event[counter]) begin
-          low <= low + 16'd1;
-          low_ones <= (low == 16'hFFFE);
-          if (low_ones) begin
-            high <= high + 16'd1;
+      wire [32:0] count_now = {low_ones, high, low};
+      wire [32:0] count_next = (!rst_n_q || clear_counters) ? 33'd0 :
+                               count_event[counter] ? {low == 16'hFFFE, low_ones ? high + 16'd1 : high, low + 16'd1} :
+                               count_now;
+      wire        counter_clock;
+
+      // The busy counter counts in nearly every cycle of the unit clock, so
+      // only the three event counters get a gate of their own.
+      if (counter == 1) begin : g_free
+        assign counter_clock = gclk;
+      end else begin : g_gated
+        wire counter_enable = !rst_n_q || control_write || count_event[counter];
+
+        clock_gate u_counter_gate (
+          .clk         (gclk),
+          .enable      (counter_enable),
+          .test_enable (scan_en),
+          .gclk        (counter_clock)
+        );
+
+        always @(posedge gclk) begin
+          if (rst_n_q && !scan_en) begin
+            if (!counter_enable) begin
+              assert (count_next === count_now) else $error("event counter changes behind its closed gate");
+            end
           end
         end
+      end
+
+      always @(posedge counter_clock) begin
+        {low_ones, high, low} <= count_next;
       end
 
       assign count_value[counter] = {high, low};
