@@ -875,7 +875,7 @@ module bdof (
 
       always @(posedge gclk) begin
         if (rst_n_q && !scan_en) begin
-          if (!block_enable) begin
+          if (!u_sums_gate.enable) begin
             assert ({gx2_next, gy2_next, gxdi_next, gydi_next, gxgy_next} ===
                     {gx2, gy2, gxdi, gydi, gxgy})
               else $error("BDOF block sums change behind their closed gate");
@@ -1031,7 +1031,7 @@ module bdof (
 
       always @(posedge gclk) begin
         if (rst_n_q && !scan_en) begin
-          if (!flow_enable) begin
+          if (!u_flow_gate.enable) begin
             assert (flow_next === flow[entry]) else $error("BDOF flow entry changes behind its closed gate");
           end
         end

@@ -239,7 +239,7 @@ module dmvr_sad (
 
       always @(posedge gclk) begin
         if (rst_n_q && !scan_en) begin
-          if (!cost_enable) begin
+          if (!u_cost_gate.enable) begin
             assert (row_next === row_cost) else $error("SAD cost row changes behind its closed gate");
           end
         end

@@ -550,7 +550,7 @@ module interp_list #(
 
       always @(posedge gclk) begin
         if (rst_n_q && !scan_en) begin
-          if (!border_enable) begin
+          if (!u_border_gate.enable) begin
             assert (store_next === store) else $error("border store changes behind its closed gate");
           end
         end
