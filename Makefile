@@ -15,7 +15,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: help cases cases-check bench function early ci signoff bench-lanes3
+.PHONY: help cases cases-check bench function early ci signoff bench-lanes3 late-gate-test
 
 help:
 	@echo "make ci        checks run on every landing (see README)"
@@ -80,3 +80,21 @@ bench-lanes3:
 	  grep -h 'FIGURE' $(LANES3_DIR)/$$run.log || true; \
 	done
 	@echo "LANES = 3: all runs pass"
+
+# Register clock gates, each listed as file:instance. A copy of the RTL with
+# one gate's enable a cycle late must trip that gate's hold assertion in some
+# run. The same copy with the enable on time must not, which shows that the
+# check can fail.
+LATE_GATES := rtl/interp_list.v:u_border_gate rtl/dmvr_sad.v:u_cost_gate rtl/bdof.v:u_sums_gate \
+  rtl/bdof.v:u_flow_gate rtl/cfg_regs.v:u_counter_gate
+LATE_GATE_DIR := build/late_gate
+LATE_GATE_RUNS := workload border regs random hpel workload_16x8 workload_8x16 workload_8x8 shapes
+
+late-gate-test:
+	python3 scripts/late_gate.py $(LATE_GATES) --runs $(LATE_GATE_RUNS) --jobs $(JOBS) \
+	  --out $(LATE_GATE_DIR) 2>&1 | tee $(LATE_GATE_DIR).log; test $${PIPESTATUS[0]} -eq 0
+	if python3 scripts/late_gate.py $(firstword $(LATE_GATES)) --on-time --runs workload --jobs $(JOBS) \
+	  --out $(LATE_GATE_DIR)/on_time > $(LATE_GATE_DIR)_on_time.log 2>&1; then \
+	  cat $(LATE_GATE_DIR)_on_time.log; echo "late-gate-test: an on-time enable was reported as late"; exit 1; fi
+	grep "never reported" $(LATE_GATE_DIR)_on_time.log
+	@echo "late-gate-test: PASS"
