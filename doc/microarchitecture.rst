@@ -10,9 +10,10 @@ All units run on ``core_clk`` except the ``cfg_clk`` half of
 ``cfg_bridge``. Each unit takes the synchronized core reset ``rst_n``
 (active low) and registers it once before use, so that no reset net fans
 out across the die. Every flop resets synchronously. A unit with a clock
-gate instantiates ``clock_gate`` once, with an enable that is high while
-the unit works or while its registered reset is asserted, and with the
-test enable on ``scan_en``.
+gate instantiates ``clock_gate`` once for the unit, with an enable that is
+high while the unit works or while its registered reset is asserted, and
+with the test enable on ``scan_en``. A few register groups that load
+rarely have a gate of their own (see Clock gates).
 
 Cycle numbering: a signal "in cycle t" is the value that a flop samples
 at the end of cycle t. Pulses are one cycle long.
@@ -413,6 +414,64 @@ row of costs leaves then. BDOF may take the next subblock before the
 previous one has left, so it is idle only when every started subblock
 has sent its last beat. The events of ``cfg_regs`` include ``busy`` of
 the sequencer, so its gate is open whenever the block has work.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Inside a running unit every flop would otherwise be clocked in every
+cycle, including enable flops that hold most of the time, and most of a
+flop's power here is its clock pin. The groups below load in a small
+share of the unit's cycles, so each has its own ``clock_gate`` below the
+unit gate (its ``clk`` is the unit's gated clock). They are only loaded
+while the unit runs, so a gate on the core clock would toggle its own
+clock pin for nothing while the unit is idle. Every enable is the group's
+load enable OR'd with the unit's registered reset (``!rst_n_q``), so
+each flop still takes its reset. The test enable is ``scan_en``, as for
+the unit gates.
+
+====================================================  =============  ======================================  ===========================  =====  ============
+Instance                                              Clock          Load enable                             Group                        Flops  Reset term
+====================================================  =============  ======================================  ===========================  =====  ============
+``u_interpN.g_border_slot[s].u_border_gate``          unit ``gclk``  ``pred_slot_q == s`` and any of         ``store`` of slot s          640    ``!rst_n_q``
+                                                                     ``take_left``, ``take_right``,
+                                                                     ``take_top``, ``take_bottom``
+``u_sad.g_cost_row[r].u_cost_gate``                   unit ``gclk``  ``start``, or ``stage_valid[1]`` with   ``row_cost``, costs of       85     ``!rst_n_q``
+                                                                     ``sum_dy == r``                         dy = r - 2
+``u_bdof.g_block[b].u_sums_gate``                     unit ``gclk``  ``block_load[b]``, ``block_add[b]``,    ``gx2``, ``gy2``, ``gxdi``,  82     ``!rst_n_q``
+                                                                     ``block_upper[b]``                      ``gydi``, ``gxgy``
+``u_bdof.u_flow_gate``                                unit ``gclk``  ``flow3_valid``                         ``flow[0:7]``                80     ``!rst_n_q``
+``u_cfg_regs.g_counter[c].g_gated.u_counter_gate``    unit ``gclk``  ``control_write`` or the counter's      ``low``, ``high``,           33     ``!rst_n_q``
+                                                                     event flop (c = 0, 2 and 3)             ``low_ones``
+====================================================  =============  ======================================  ===========================  =====  ============
+
+There are 4 border gates (two slots in each list), 5 cost gates, 4 sums
+gates, one flow gate and 3 counter gates, 17 in all over 3,492 flops. The
+busy counter counts in nearly every cycle of the register clock and stays
+on it.
+
+Every enable is built from flops of its own unit through a few gates,
+and no block input reaches one. The only term from outside the unit is the
+SAD's ``start``, which is ``srch_start`` AND ``srch_search`` of the
+sequencer, both flops. The enables are:
+
+* border store: ``pred_slot_q``, ``take_left``, ``take_right``,
+  ``take_top`` and ``take_bottom``, all flops of ``interp_list`` on the core
+  clock.
+* SAD costs: ``stage_valid[1]`` and ``sum_dy`` of ``dmvr_sad``, and
+  ``start``.
+* BDOF sums and flows: ``block_load``, ``block_add``, ``block_upper`` and
+  ``flow3_valid``, flops of the gated BDOF pipeline.
+* event counters: ``control_write`` and the event flops ``subblock_q``,
+  ``stall_q`` and ``early_exit_q`` of ``cfg_regs``.
+
+Each group's next value is written as one expression (``store_next``,
+``row_next``, ``gx2_next`` and so on, ``flow_next``, ``count_next``), and
+an assertion at the edge of the gate's input clock checks that the next
+value equals the present one (compared with ``===``) whenever the
+``enable`` pin of the gate instance is low. The assertion reads the pin
+rather than the wire that drives it, so that it also sees a fault in the
+connection. A gate whose enable came a cycle late would miss a load, and
+``make late-gate-test`` shows that each of these assertions then fires.
 
 Registers
 ---------
