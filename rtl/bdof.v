@@ -874,7 +874,7 @@ module bdof (
       end
 
       always @(posedge gclk) begin
-        if (rst_n_q && !scan_en) begin
+        if (rst_n_q !== 1'bx && !scan_en) begin
           if (!u_sums_gate.enable) begin
             assert ({gx2_next, gy2_next, gxdi_next, gydi_next, gxgy_next} ===
                     {gx2, gy2, gxdi, gydi, gxgy})
@@ -1030,7 +1030,7 @@ module bdof (
       end
 
       always @(posedge gclk) begin
-        if (rst_n_q && !scan_en) begin
+        if (rst_n_q !== 1'bx && !scan_en) begin
           if (!u_flow_gate.enable) begin
             assert (flow_next === flow[entry]) else $error("BDOF flow entry changes behind its closed gate");
           end

@@ -153,7 +153,7 @@ module cfg_regs (
         );
 
         always @(posedge gclk) begin
-          if (rst_n_q && !scan_en) begin
+          if (rst_n_q !== 1'bx && !scan_en) begin
             if (!u_counter_gate.enable) begin
               assert (count_next === count_now) else $error("event counter changes behind its closed gate");
             end

@@ -238,7 +238,7 @@ module dmvr_sad (
       end
 
       always @(posedge gclk) begin
-        if (rst_n_q && !scan_en) begin
+        if (rst_n_q !== 1'bx && !scan_en) begin
           if (!u_cost_gate.enable) begin
             assert (row_next === row_cost) else $error("SAD cost row changes behind its closed gate");
           end

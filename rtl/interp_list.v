@@ -566,7 +566,7 @@ module interp_list #(
       end
 
       always @(posedge gclk) begin
-        if (rst_n_q && !scan_en) begin
+        if (rst_n_q !== 1'bx && !scan_en) begin
           if (!u_border_gate.enable) begin
             assert (store_next === store) else $error("border store changes behind its closed gate");
           end

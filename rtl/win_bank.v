@@ -108,13 +108,13 @@ module win_bank (
 
   // gated groups hold while their gate is closed
   always @(posedge clk) begin
-    if (!write_input_enable) begin
+    if (!test_enable && !u_write_input_gate.enable) begin
       assert (write_input_next === {waddr_q, wdata_q}) else $error("window bank write inputs change behind their closed clock gate");
     end
-    if (!read_input_enable) begin
+    if (!test_enable && !u_read_input_gate.enable) begin
       assert (read_input_next === raddr_q) else $error("window bank read address changes behind its closed clock gate");
     end
-    if (!read_data_enable) begin
+    if (!test_enable && !u_read_data_gate.enable) begin
       assert (read_data_next === rdata) else $error("window bank read data change behind their closed clock gate");
     end
   end
