@@ -72,20 +72,29 @@ foreach {tie net} $kept_ties {
 puts "tie cells: $merged merged into one of each kind per macro"
 
 # SRAM clock pins
-# The tree builder would put the sixteen macro clock pins on a tree of their own, clocked well
-# ahead of the registers. They are taken off before the tree is built and hung on the register
-# tree afterwards.
-set macro_clock_pins {}
+# Each macro clock pin is driven by its port's clock gate inside the wrapper. The tree builder
+# would put these sixteen gates on a tree of their own, clocked well ahead of the registers, so
+# their clock inputs are taken off before the tree is built and hung on the register tree
+# afterwards. The gates stay where placement put them, beside their pins; at the pin column
+# itself, beside the shared tie cells, they crowded the mouth of the channel.
+set port_gates {}
 foreach inst $macros {
   foreach pin_name {wclk rclk} {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "[$inst getName]/$pin_name has no clock net" }
-    lappend macro_clock_pins [list $inst $pin_name [$net getName]]
-    $iterm disconnect
+    set gate [driver_inst $net]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} { error "[$net getName] drives more than the macro pin" }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] eq "NULL"} { error "[$gate getName] has no clock" }
+    lappend port_gates [list $inst $pin_name $gate]
+    $gate_clock disconnect
   }
 }
-puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
+puts "clock tree: [llength $port_gates] macro port gates taken off"
 
 # LVT clock buffers, skew in ps
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -100,9 +109,25 @@ proc wrapper_flops {prefix} {
   foreach inst [$::block getInsts] {
     if {![string equal -length [string length $prefix] $prefix [$inst getName]]} continue
     if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
     lappend flops $inst
   }
   return $flops
+}
+
+# buffer and inverter nets from a leaf up to the clock port, nearest first, or an empty
+# list where the path passes a clock gate
+proc free_feeds {leaf} {
+  set feeds {}
+  set stage $leaf
+  while {1} {
+    set feed [[input_iterm $stage] getNet]
+    lappend feeds $feed
+    set stage [driver_inst $feed]
+    if {$stage eq "NULL"} { return $feeds }
+    set master [[$stage getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { return {} }
+  }
 }
 
 # late rising arrival of the clock at a pin, in ps, at the first scene
@@ -114,57 +139,34 @@ proc clock_arrival {pin_name} {
   return $late
 }
 
-# Each macro's two clock pins get one buffer below the macro, fed from the tree that clocks
-# the macro's own pin registers. The feed climbs the tree until the macro is clocked at least
-# macro_clock_early ps before those registers. An early macro clock costs little setup at this
-# period and spares hold buffers on the macro inputs, whose hold time is 50 ps.
+# Each port gate is fed from the ungated part of the tree that clocks the wrapper's enable
+# registers. The feed climbs that tree until the macro pin is clocked at least
+# macro_clock_early ps before the mean of the wrapper's registers, gated ones included. An
+# early macro clock costs little setup at this period and spares hold buffers on the macro
+# inputs, whose hold time is 50 ps.
 set macro_clock_early 30
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set hung {}
-foreach entry $macro_clock_pins {
-  lassign $entry inst pin_name net_name
-  dict lappend hung $inst $pin_name
-}
-dict for {inst pin_names} $hung {
+
+# The wrapper's ICGx1 takes about 280 ps at SS to drive a macro clock pin, so each port gate
+# becomes an LVT ICGx3 (about 115 ps), like the LVT buffers of the tree.
+set port_gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+foreach entry $port_gates {
+  lassign $entry inst pin_name gate
   set macro_name [$inst getName]
   set prefix [string range $macro_name 0 [string last . $macro_name]]
   set leaf_count {}
   set register_pins {}
   foreach flop [wrapper_flops $prefix] {
+    lappend register_pins "[$flop getName]/CLK"
     set leaf [driver_inst [[$flop findITerm CLK] getNet]]
     if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    if {![llength [free_feeds $leaf]]} continue
     dict incr leaf_count $leaf
-    lappend register_pins "[$flop getName]/CLK"
   }
-  if {![dict size $leaf_count]} { error "no leaf buffer clocks the pin registers of $macro_name" }
+  if {![dict size $leaf_count]} { error "no ungated leaf buffer clocks the registers of $macro_name" }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+  set feeds [free_feeds $leaf]
 
-  # the feeds above the leaf, nearest first, up to the clock port
-  set feeds {}
-  set stage $leaf
-  while {1} {
-    set feed [[input_iterm $stage] getNet]
-    lappend feeds $feed
-    set stage [driver_inst $feed]
-    if {$stage eq "NULL"} break
-    set master [[$stage getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      error "$macro_name would be clocked through $master ([$stage getName])"
-    }
-  }
-
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "${macro_name}_clock_buffer"]
-  set macro_net [odb::dbNet_create $block "${macro_name}_clock"]
-  $macro_net setSigType CLOCK
-  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $macro_net
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $macro_net
-  }
-  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
-  set below [expr {[[$inst getBBox] yMin] - round(2.5 * [$block getDbUnitsPerMicron])}]
-  $buffer setLocation [$pin_box xMin] $below
-  $buffer setPlacementStatus PLACED
-  global_connect
+  $gate swapMaster $port_gate_master
 
   set register_mean 0.0
   estimate_parasitics -placement
@@ -172,15 +174,27 @@ dict for {inst pin_names} $hung {
     set register_mean [expr {$register_mean + [clock_arrival $pin]}]
   }
   set register_mean [expr {$register_mean / [llength $register_pins]}]
-  set buffer_input [input_iterm $buffer]
+  # Where no feed is early enough, the earliest one is kept.
+  set gate_clock [$gate findITerm CLK]
+  set best_feed ""
   foreach feed $feeds {
-    $buffer_input connect $feed
+    $gate_clock connect $feed
     estimate_parasitics -placement
-    set macro_arrival [clock_arrival "$macro_name/[lindex $pin_names 0]"]
-    if {$macro_arrival <= $register_mean - $macro_clock_early} break
+    set arrival [clock_arrival "$macro_name/$pin_name"]
+    if {$best_feed eq "" || $arrival < $best_arrival} {
+      set best_feed $feed
+      set best_arrival $arrival
+    }
+    if {$arrival <= $register_mean - $macro_clock_early} break
+    $gate_clock disconnect
   }
-  puts [format "clock tree: %s on %s, macro %.1f ps, its registers %.1f ps" \
-    $macro_name [$feed getName] $macro_arrival $register_mean]
+  if {[$gate_clock getNet] eq "NULL"} {
+    $gate_clock connect $best_feed
+  }
+  estimate_parasitics -placement
+  set macro_arrival [clock_arrival "$macro_name/$pin_name"]
+  puts [format "clock tree: %s/%s by %s on %s, macro %.1f ps, its registers %.1f ps" \
+    $macro_name $pin_name [$gate getName] [[$gate_clock getNet] getName] $macro_arrival $register_mean]
 }
 
 # small trees
