@@ -115,7 +115,9 @@ duty:
 # run. The same copy with the enable on time must not, which shows that the
 # check can fail.
 LATE_GATES := rtl/interp_list.v:u_border_gate rtl/dmvr_sad.v:u_cost_gate rtl/bdof.v:u_sums_gate \
-  rtl/bdof.v:u_flow_gate rtl/cfg_regs.v:u_counter_gate
+  rtl/bdof.v:u_flow_gate rtl/cfg_regs.v:u_counter_gate rtl/win_read.v:u_read_data_gate \
+  rtl/win_bank.v:u_write_input_gate rtl/win_bank.v:u_read_input_gate rtl/win_bank.v:u_read_data_gate \
+  rtl/pred_bank.v:u_write_input_gate rtl/pred_bank.v:u_read_input_gate rtl/pred_bank.v:u_read_data_gate
 LATE_GATE_DIR := build/late_gate
 LATE_GATE_RUNS := workload border regs random hpel workload_16x8 workload_8x16 workload_8x8 shapes
 
@@ -127,3 +129,23 @@ late-gate-test:
 	  cat $(LATE_GATE_DIR)_on_time.log; echo "late-gate-test: an on-time enable was reported as late"; exit 1; fi
 	grep "never reported" $(LATE_GATE_DIR)_on_time.log
 	@echo "late-gate-test: PASS"
+
+# Power of each shape workload and of the idle window on the built layout,
+# each in a sign-off run of its own, and their tables by unit and kind. The
+# idle window lies in the 16x16 workload run.
+POWER_WORKLOADS := workload workload_16x8 workload_8x16 workload_8x8
+
+.PHONY: power-runs
+
+power-runs: $(DESIGN_BUILD)/final.gds
+	for run in $(POWER_WORKLOADS); do \
+	  signoff run $(CONFIG) --only power -j $(JOBS) -D power_run="+test=$$run" --out $(SIGNOFF_OUT)/power_$$run \
+	    > $(SIGNOFF_OUT)/power_$$run.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_$$run.log; exit 1; }; \
+	  python3 scripts/power_table.py $(SIGNOFF_OUT)/power_$$run --def $(DESIGN_BUILD)/final.def \
+	    > $(SIGNOFF_OUT)/power_$$run.rst || exit 1; \
+	  grep -h "figures: power_mw" $(SIGNOFF_OUT)/power_$$run.log; \
+	done
+	signoff run signoff/weaver_dmvr_idle.toml --only power -j $(JOBS) -D power_run="+test=workload" --out $(SIGNOFF_OUT)/power_idle \
+	  > $(SIGNOFF_OUT)/power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_idle.log; exit 1; }
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
+	grep -h "figures: power_mw" $(SIGNOFF_OUT)/power_idle.log

@@ -20,13 +20,18 @@ name = "shift"
 sdc = ["constraints/weaver_dmvr_shift.sdc"]
 
 # The power and IR drop are signed off on the shape workload with the highest power, chosen by
-# running each with -D power_run=... (runs/release_1_2.rst).
+# running each with -D power_run=... (make power-runs). Each workload must stay within 90 mW,
+# an estimate on the SRAM abstract.
 [vars]
 power_run = "test=workload"
 
 [power]
 mode = "func"
 workload = "$power_run"
+
+[[goal]]
+figure = "power_mw"
+max = 90.0
 
 [[crossing]]
 scheme = "reset"
