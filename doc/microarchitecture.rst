@@ -469,7 +469,7 @@ The memory wrappers and the window read ports gate register groups and
 the macro clocks on their own enables, listed below for each instance of
 ``win_bank``, ``pred_bank`` and ``win_read``. The gated clocks run from
 ``core_clk``. Each register gate carries an assertion, checked at every
-free clock edge on which the ``enable`` pin of the gate instance is low,
+free clock edge on which the enable wire of the gate is low,
 that the group's next value in load-enable form equals its present value. For the write inputs that
 is ``we ? {waddr, wdata} : {waddr_q, wdata_q}``, and for ``rd_data`` the
 rotation. A gate that opened a cycle late would fire it. The macro port
@@ -544,10 +544,17 @@ Each group's next value is written as one expression (``store_next``,
 ``row_next``, ``gx2_next`` and so on, ``flow_next``, ``count_next``), and
 an assertion at the edge of the gate's input clock checks that the next
 value equals the present one (compared with ``===``) whenever the
-``enable`` pin of the gate instance is low. The assertion reads the pin
-rather than the wire that drives it, so that it also sees a fault in the
-connection. A gate whose enable came a cycle late would miss a load, and
-``make late-gate-test`` shows that each of these assertions then fires.
+enable wire of the gate (``border_enable``, ``cost_enable`` and so on) is
+low. The gate's ``enable`` pin takes that wire and nothing else, so the
+assertion sees what the gate sees. It is checked from the first cycle in
+which the unit's registered reset is known, so it also fires on a gate
+that stays closed through a reset. A gate whose enable came a cycle late
+would miss a load, and ``make late-gate-test`` shows that each of these
+assertions then fires. It builds a copy of the RTL for each gate in which
+the enable wire is driven through one more flop, and runs the testbench
+until the gate's assertion reports. The hierarchical path to the gate's
+own pin would serve as well in simulation, but the sign-off's RTL reader
+keeps the hierarchy and refuses such a reference.
 
 Registers
 ---------

@@ -479,8 +479,9 @@ location after the first global placement.
 
 Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
 for each unit's idle state, with the test enable on ``scan_en``. Each
-gate's enable includes its unit's registered reset, because every flop
-resets synchronously and a closed gate would otherwise skip the reset.
+unit gate's enable includes its unit's registered reset, because every
+flop resets synchronously and a closed gate would otherwise skip the
+reset.
 The cycles in which each unit counts as idle, and its gate must be
 closed, are given in the section Clock gates of the microarchitecture.
 Release 1.3 adds gates on the macro ports and on register groups, whose
@@ -696,9 +697,11 @@ its macro power gives the standard cells. Sign-off runs the shape
 workload with the highest power and holds its ``power_mw`` to 90 mW as a
 goal of the sign-off configuration. The other three shapes are recorded
 from runs of their own. The idle figure is the power check over
-IDLE_WINDOW, given to the check as ``from_ns`` and ``to_ns``, a stretch
-of a locked testbench run in which no CU is in flight and ``core_clk``
-runs.
+the 16x16 workload run (``+test=workload``) from 27,300 to 28,900 ns,
+given to the check as ``from_ns`` and ``to_ns``. That stretch of 1,923
+cycles lies after the run's last output beat. The sequencer is idle
+throughout, no register access comes, and no unit gate or macro port
+opens, while ``core_clk`` runs at the bench period.
 
 Clock gates
 ~~~~~~~~~~~
@@ -713,6 +716,10 @@ gates follow these rules:
 * A register group's gate opens on the group's load enable or while the
   unit's registered reset is asserted, as the unit gates do, so that
   every flop behind it still takes its synchronous reset.
+* The pin and read data registers of the macro wrappers have no reset
+  (see Resets). Their gates open on the load enable alone and stay
+  closed through a reset, because the enables come from registers that
+  reset.
 * No port input reaches a gate enable. The ICG enable setup is longer
   than a flop's, and the gated clock arrives earlier than the
   registers' clock, so a port path through a gate enable does not fit

@@ -875,7 +875,7 @@ module bdof (
 
       always @(posedge gclk) begin
         if (rst_n_q !== 1'bx && !scan_en) begin
-          if (!u_sums_gate.enable) begin
+          if (!block_enable) begin
             assert ({gx2_next, gy2_next, gxdi_next, gydi_next, gxgy_next} ===
                     {gx2, gy2, gxdi, gydi, gxgy})
               else $error("BDOF block sums change behind their closed gate");
@@ -1031,7 +1031,7 @@ module bdof (
 
       always @(posedge gclk) begin
         if (rst_n_q !== 1'bx && !scan_en) begin
-          if (!u_flow_gate.enable) begin
+          if (!flow_enable) begin
             assert (flow_next === flow[entry]) else $error("BDOF flow entry changes behind its closed gate");
           end
         end

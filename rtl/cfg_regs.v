@@ -154,7 +154,7 @@ module cfg_regs (
 
         always @(posedge gclk) begin
           if (rst_n_q !== 1'bx && !scan_en) begin
-            if (!u_counter_gate.enable) begin
+            if (!counter_enable) begin
               assert (count_next === count_now) else $error("event counter changes behind its closed gate");
             end
           end

@@ -239,7 +239,7 @@ module dmvr_sad (
 
       always @(posedge gclk) begin
         if (rst_n_q !== 1'bx && !scan_en) begin
-          if (!u_cost_gate.enable) begin
+          if (!cost_enable) begin
             assert (row_next === row_cost) else $error("SAD cost row changes behind its closed gate");
           end
         end

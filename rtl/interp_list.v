@@ -567,7 +567,7 @@ module interp_list #(
 
       always @(posedge gclk) begin
         if (rst_n_q !== 1'bx && !scan_en) begin
-          if (!u_border_gate.enable) begin
+          if (!border_enable) begin
             assert (store_next === store) else $error("border store changes behind its closed gate");
           end
         end

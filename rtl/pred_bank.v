@@ -108,13 +108,13 @@ module pred_bank (
 
   // gated groups hold while their gate is closed
   always @(posedge clk) begin
-    if (!test_enable && !u_write_input_gate.enable) begin
+    if (!test_enable && !write_input_enable) begin
       assert (write_input_next === {waddr_q, wdata_q}) else $error("prediction buffer write inputs change behind their closed clock gate");
     end
-    if (!test_enable && !u_read_input_gate.enable) begin
+    if (!test_enable && !read_input_enable) begin
       assert (read_input_next === raddr_q) else $error("prediction buffer read address changes behind its closed clock gate");
     end
-    if (!test_enable && !u_read_data_gate.enable) begin
+    if (!test_enable && !read_data_enable) begin
       assert (read_data_next === rdata) else $error("prediction buffer read data change behind their closed clock gate");
     end
   end

@@ -187,7 +187,7 @@ module win_read (
     if (rst_n_q) begin
       assert (!(srch_req && ip_req)) else $error("window read requested by search and interpolation together");
     end
-    if (!scan_en && !u_read_data_gate.enable) begin
+    if (!scan_en && !read_data_enable) begin
       assert (rotated === rd_data) else $error("window read data change behind their closed clock gate");
     end
   end

@@ -101,11 +101,9 @@ def normalize(expression):
     return re.sub(r"\s+", " ", expression).strip()
 
 
-def assertion_message(text, instance):
-    """The $error message of the assertion guarded by the gate's own enable pin."""
-    # The check must read the pin, not the wire that feeds it, or a late
-    # enable at the pin would go unseen.
-    guard = r"!\s*%s\s*\.\s*enable\b" % re.escape(instance)
+def assertion_message(text, enable):
+    """The $error message of the assertion guarded by the wire on the gate's enable pin."""
+    guard = r"!\s*%s\b" % re.escape(enable)
     code = strip_comments(text)
     messages = []
     for match in re.finditer(guard, code):
@@ -117,8 +115,18 @@ def assertion_message(text, instance):
         if literal:
             messages.append(literal.group(1))
     if not messages:
-        raise ValueError("no assertion guarded by !%s.enable" % instance)
+        raise ValueError("no assertion guarded by !%s" % enable)
     return messages[0]
+
+
+def enable_declaration(text, enable):
+    """Span of the one statement 'wire NAME = EXPRESSION;' and its expression."""
+    code = strip_comments(text)
+    hits = list(re.finditer(r"\bwire\s+%s\s*=" % re.escape(enable), code))
+    if len(hits) != 1:
+        raise ValueError("%d declarations 'wire %s = ...'" % (len(hits), enable))
+    end = code.index(";", hits[0].end())
+    return hits[0].start(), hits[0].end(), end
 
 
 def main():
@@ -151,7 +159,13 @@ def main():
             start, ports = find_instance(text, instance)
             clock = normalize(text[ports["clk"][0]:ports["clk"][1]])
             enable = normalize(text[ports["enable"][0]:ports["enable"][1]])
-            message = assertion_message(text, instance)
+            # The gate and its assertion both read one enable wire. Delaying the
+            # wire's driver is then the fault of a gate whose enable is a cycle
+            # late, and the assertion, which reads the same wire, must see it.
+            if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", enable):
+                raise ValueError("the enable pin is not driven by a named wire: %s" % enable)
+            declaration = enable_declaration(text, enable)
+            message = assertion_message(text, enable)
         except ValueError as error:
             print("LATE GATE FAIL %s: %s" % (label, error))
             failures += 1
@@ -165,13 +179,16 @@ def main():
             shutil.copy(name, work / "rtl" / Path(name).name)
 
         if not args.on_time:
-            late = "%s_late_enable" % instance
-            line_start = text.rfind("\n", 0, start) + 1
+            begin, expression_start, end = declaration
+            expression = text[expression_start:end].strip()
+            line_start = text.rfind("\n", 0, begin) + 1
             indent = re.match(r"[ \t]*", text[line_start:]).group(0)
-            delay = ("%sreg %s = 1'b1;\n\n%salways @(posedge %s) begin\n%s  %s <= %s;\n%send\n\n"
-                     % (indent, late, indent, clock, indent, late, enable, indent))
-            begin, end = ports["enable"]
-            text = text[:line_start] + delay + text[line_start:begin] + late + text[end:]
+            on_time = "%s_on_time" % enable
+            late = "%s_late" % enable
+            delay = ("wire %s = %s;\n%sreg %s = 1'b1;\n\n%salways @(posedge %s) begin\n%s  %s <= %s;\n%send\n\n%swire %s = %s"
+                     % (on_time, expression, indent, late, indent, clock, indent, late, on_time, indent,
+                        indent, enable, late))
+            text = text[:begin] + delay + text[end:]
         (work / "rtl" / Path(path).name).write_text(text)
 
         sources = ["tb/cells.v", "tb/models/fakeregfile_128x64.v"]
