@@ -121,7 +121,10 @@ xcheck-final: sim-models
 
 # A copy of the RTL whose register clock gate lacks the reset term must fail,
 # as RTL and as its synthesized netlist. So must a copy of the final netlist
-# in which the sequencer's registered reset is tied high.
+# in which the sequencer's registered reset is tied high, and a copy of the
+# RTL with a border gate that lacks its reset term and a macro port gate held
+# open. The RTL copies read every cell model, since the reset synchronizer
+# instantiates combinational cells.
 XCHECK_BAD := $(XCHECK_DIR)/bad
 BAD_RTL := $(foreach file,$(SIM_RTL),$(XCHECK_BAD)/rtl/$(notdir $(file)))
 
@@ -133,7 +136,7 @@ xcheck-test: sim-models
 	sed -i 's/wire gate_enable = !rst_n_q || /wire gate_enable = /' $(XCHECK_BAD)/rtl/cfg_regs.v
 	@test $$(diff $(CURDIR)/rtl/cfg_regs.v $(XCHECK_BAD)/rtl/cfg_regs.v | grep -c '^>') -eq 1 \
 	  || { echo "xcheck-test: the reset term was not removed from cfg_regs.v"; exit 1; }
-	printf '%s\n' $(SEQ_MODEL) $(MACRO_MODEL) $(BAD_RTL) $(XCHECK_TB) > $(XCHECK_BAD)/rtl.f
+	printf '%s\n' $(KIT_MODELS) $(MACRO_MODEL) $(BAD_RTL) $(XCHECK_TB) > $(XCHECK_BAD)/rtl.f
 	@if $(POPPY) -f $(XCHECK_BAD)/rtl.f --top xcheck_tb > $(XCHECK_BAD)/rtl.log 2>&1; then \
 	  echo "xcheck-test: the RTL check passed the bad copy"; exit 1; fi
 	@grep "XCHECK FAIL" $(XCHECK_BAD)/rtl.log | head -6
@@ -155,4 +158,18 @@ xcheck-test: sim-models
 	@grep -m 1 "unknown control output: cmd_ready x" $(XCHECK_BAD)/final.log \
 	  && grep "flops outside the groups without reset are unknown in reset" $(XCHECK_BAD)/final.log \
 	  || { echo "xcheck-test: the final netlist check failed for another reason"; exit 1; }
-	@echo "xcheck-test: PASS, all three runs fail on their bad copy"
+	rm -rf $(XCHECK_BAD)/gates && mkdir -p $(XCHECK_BAD)/gates
+	cp $(SIM_RTL) $(XCHECK_BAD)/gates/
+	sed -i 's/wire border_enable = !rst_n_q || /wire border_enable = /' $(XCHECK_BAD)/gates/interp_list.v
+	sed -i '/clock_gate u_read_gate (/,/);/ s/\.enable      (re_q)/.enable      (1'"'"'b1)/' $(XCHECK_BAD)/gates/win_bank.v
+	@test $$(diff $(CURDIR)/rtl/interp_list.v $(XCHECK_BAD)/gates/interp_list.v | grep -c '^>') -eq 1 \
+	  && test $$(diff $(CURDIR)/rtl/win_bank.v $(XCHECK_BAD)/gates/win_bank.v | grep -c '^>') -eq 1 \
+	  || { echo "xcheck-test: the gate enables were not changed in the copy"; exit 1; }
+	printf '%s\n' $(KIT_MODELS) $(MACRO_MODEL) $(foreach file,$(SIM_RTL),$(XCHECK_BAD)/gates/$(notdir $(file))) $(XCHECK_TB) > $(XCHECK_BAD)/gates.f
+	@if $(POPPY) -f $(XCHECK_BAD)/gates.f --top xcheck_tb > $(XCHECK_BAD)/gates.log 2>&1; then \
+	  echo "xcheck-test: the RTL check passed the copy with bad gate enables"; exit 1; fi
+	@grep -q "u_interp0.g_border_slot\[0\].u_border_gate.* during the core reset" $(XCHECK_BAD)/gates.log \
+	  && grep -q "u_bank0.u_read_gate.* has enable 1 during the core reset" $(XCHECK_BAD)/gates.log \
+	  || { echo "xcheck-test: the gate copy failed for another reason"; exit 1; }
+	@grep "u_interp0.g_border_slot\[0\].u_border_gate\|g_win_bank\[0\].u_bank0.u_read_gate" $(XCHECK_BAD)/gates.log | head -2
+	@echo "xcheck-test: PASS, all four runs fail on their bad copy"
