@@ -476,7 +476,7 @@ rotation. A gate that opened a cycle late would fire it. The macro port
 gates need no assertion, because the macro does nothing on an edge with
 its enable low.
 
-=============  ========================  ===================  ================  ========================  =======
+=============  ========================  ===================  ================  ========================  ==============
 Module         Instance                  Gated clock          Enable            Group                     Reset term
 =============  ========================  ===================  ================  ========================  ==============
 both wrappers  ``u_read_gate``           ``read_clk``         ``re_q``          macro ``rclk``            none
@@ -490,7 +490,7 @@ both wrappers  ``u_read_data_gate``      ``read_data_clk``    ``read_valid_q``  
 The read data of ``win_read`` have no reset of their own, but they load
 the rotation's zero result in reset, which keeps them known, so their
 gate opens in reset.
-=======
+
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
