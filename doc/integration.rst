@@ -7,69 +7,82 @@ on its north edge and reconstruction on its south edge, and takes its
 clocks, resets, register port and scan chains on the west edge. The
 east edge has no pins. Inside, the eight ``fakeregfile_128x64`` SRAMs
 stand in one row along the north edge and the standard cells fill the
-rest of the core. Release 1.2 is the 1.2 GHz speed grade. It runs
+rest of the core. The block is the 1.2 GHz speed grade. It runs
 ``core_clk`` at 833 ps, closed at SS (0.63 V, 100 C), and ``cfg_clk`` at
 200 MHz, and the two clocks are asynchronous. Its function is that of
 release 1.1, which takes every bi-predicted luma CU whose sides are both
 8 or more. Release 1.1, at commit ``3ea73cb``, is the 1.0 GHz bin and
 still builds from its own checkout.
 
-Every figure in these notes comes from the release 1.2 build unless it
-is marked as release 1.1's. That is the layout of commit ``15e2206``
-built from synthesis through the hand-off views, and the whole sign-off
-run on it, which ended in ``SIGNOFF PASS`` (28 checks passed, six not
-applicable). The figures are taken from the flow's own reports, from the
-hand-off reports, or from that sign-off run, and each section names its
-source. Figures that rest on the SRAM abstract, which has a typical view
-only, are marked as estimates. The release 1.1 figures given beside
-them come from the release 1.1 build, the layout of commit ``8ad7a97``,
-to which ``3ea73cb`` adds only records. A clean checkout of commit
-``e6e1a9f`` rebuilt the same layout (its DEF is the same file) and passed
-``make signoff``, with the shift simulation of every scan chain, and
-``--release``. Its hand-off netlist leaves out the fill cells, which the
-record build's netlist still held. The power of the three smaller shape workloads was taken
-on a trial layout of the same RTL with the older cell grid (see
-`Power`_).
+Release 1.3 is the power release of the 1.2 GHz grade. It keeps the
+ports, the function and the cycle behaviour of release 1.2 and adds
+clock gates at the macro clock pins, on the wrapper registers and on the
+register groups that load rarely (see `Clock gates at the macro clock
+pins`_ and `Power`_). The chip sees the lower power, a later clock
+insertion delay and pins that moved within their edge regions (see
+`Moving from release 1.2`_).
+
+Every figure in these notes comes from the release 1.3 build unless it
+is marked as release 1.2's. That is the layout of the RTL and flow of
+commit ``5103639``, and the record sign-off run on it, which ended in
+``SIGNOFF PASS`` (28 checks passed, six not applicable). The hand-off
+views and reports come from ``make signoff`` on a clean checkout of the
+same commit. Its ``final.def`` is the same file as that of the record
+run, so the clean build and the record run describe one layout. The
+power of each shape workload and of the idle window comes from power
+runs of the sign-off on that layout, one for each workload. Each section
+names its source. Figures that rest on the SRAM abstract, which has a
+typical view only, are marked as estimates.
+
+The release 1.2 figures given beside them come from the release 1.2
+build, the layout of commit ``15e2206``, and its record sign-off run.
+The release 1.2 power by kind, by shape and in idle comes from the power
+runs on the same layout rebuilt from commit ``e6e1a9f`` (record "Release
+1.3 power recovery", section Power of release 1.2 by unit and kind).
 
 Build figures
 -------------
 
-The table compares the release 1.2 build with the release 1.1 build.
-The timing, size, power and IR figures come from the sign-off run, and
-the Vt shares from ``vt_share.rpt`` of the hand-off views (release 1.1's
-from its sign-off record, `release_1_1 <../runs/release_1_1.rst>`_).
+The table compares the release 1.3 build with the release 1.2 build.
+The timing, size, power and IR figures come from the record sign-off
+run of each build, the idle power from the idle power runs, and the Vt
+shares and clock gates from ``vt_share.rpt`` and ``clock_final.rpt`` of
+each build's hand-off reports.
 
-===============================  ====================  ==============================
-Figure                           Release 1.1           Release 1.2
-===============================  ====================  ==============================
-``core_clk`` period              1,000 ps              833 ps
-Worst setup, ``func`` at SS      +34.9 ps              +29.9 ps
-Worst hold, FF                   +10.4 ps              +12.0 ps
-Cells after synthesis            58,509                66,408
-Flops                            10,821                12,564
-Placed cells                     63,988                73,003
-Placed utilization               56.2%                 62.2%
-Wire length                      375,320 um            394,320 um
-Power, 16x16 workload            98.9 mW (estimate)    115.6 mW (estimate)
-IR drop, VDD and VSS             1.77% and 1.86%       1.09% and 1.31%
-SLVT, LVT and RVT                2.4%, 9.4%, 88.2%     0.0%, 18.3%, 81.7%
-===============================  ====================  ==============================
+===============================  ====================  ====================
+Figure                           Release 1.2           Release 1.3
+===============================  ====================  ====================
+``core_clk`` period              833 ps                833 ps
+Worst setup, ``func`` at SS      +29.9 ps              +26.0 ps
+Worst hold, FF                   +12.0 ps              +11.1 ps
+Cells after synthesis            66,408                66,246
+Flops                            12,564                12,586
+Clock gates (ICG)                8                     67
+Placed cells                     73,003                75,196
+Placed utilization               62.2%                 63.1%
+Wire length                      394,320 um            398,367 um
+Power, 16x16 workload            115.6 mW (estimate)   80.1 mW (estimate)
+Power, idle                      94.9 mW (estimate)    39.4 mW (estimate)
+IR drop, VDD and VSS             1.09% and 1.31%       0.89% and 0.85%
+SLVT, LVT and RVT                0.0%, 18.3%, 81.7%    0.0%, 17.8%, 82.2%
+===============================  ====================  ====================
 
-The worst setup path of release 1.2 lies inside BDOF
-(``u_bdof.capture0[54]`` to ``u_bdof.center_level[3][13]``), and so
-does the worst hold path at FF (``u_bdof.term[87]`` into the scan input
-of ``u_bdof.term[85]``). Power and IR drop are estimates in both
-releases. Placed utilization counts cells, taps and macros
-over the core (``utilization_final.rpt`` gives 13,211 of 21,247 um2).
-The cell area grows from 9,625 to 10,902 um2 in the same outline.
+The worst setup path of release 1.3 at SS is a boundary path, from
+``pred_ready`` to ``u_out.queue_valid[0]`` (see `Port budgets and
+slack`_). The worst hold path at FF runs from ``u_interp0.word_pipe[2]``
+into the scan input of ``u_bilinear1.previous_row[108]``. Power and IR
+drop are estimates in both releases. Placed utilization counts cells,
+taps and macros over the core (``utilization_final.rpt`` gives 13,398
+of 21,247 um2). The cell area grows from 10,902 to 11,089 um2 in the
+same outline.
 
-The Vt shares are counted over the 73,003 cells of the final netlist,
-leaving out taps, fill, decap and the macros. They are 0 SLVT, 13,394
-LVT and 59,609 RVT cells. Setup repair used LVT first at every stage,
+The Vt shares are counted over the 75,196 cells of the final netlist,
+leaving out taps, fill, decap and the macros. They are 0 SLVT, 13,392
+LVT and 61,804 RVT cells. Setup repair uses LVT first at every stage,
 and no cone was left failing, so no cell went to SLVT (the Vt recovery
-report shows none before recovery either). The recovery after routing
-then moved cells back to RVT where slack allowed. The specification
-allows at most 35% SLVT and asks for at least 30% RVT.
+report shows none before recovery either). The recovery
+after routing then moved cells back to RVT where slack allowed. The
+specification allows at most 35% SLVT and asks for at least 30% RVT.
 
 Hand-off views
 --------------
@@ -131,17 +144,17 @@ Do not put the block's ``set_driving_cell`` lines on the model's pins.
 The undriven file is handed over so that the chip team can see what the
 models were characterized under.
 
-The release 1.2 views are the first whose ``weaver_dmvr_func.sdc``
-carries the drivers, with 293 ``set_driving_cell`` lines (one for each
-input bit, clocks included) and 142 loads (one for each output bit). The
-functional SDC of the release 1.1 build has none.
+The ``weaver_dmvr_func.sdc`` of release 1.3 carries 293
+``set_driving_cell`` lines (one for each input bit, clocks included) and
+142 loads (one for each output bit), as in release 1.2. The functional
+SDC of the release 1.1 build has none.
 
 Each port budget in the functional SDC refers to one named register, the
 one whose clock arrival lay nearest the mean at SS (see `Clocks`_). The
 SPEF was extracted in the SS session, and because one set of RC rules
 serves both corners it serves FF too.
 
-The final netlist leaves out the 219,138 fill cells of the layout. Up to
+The final netlist leaves out the 212,784 fill cells of the layout. Up to
 the release 1.2 record build it held them, because the cell filter of the
 netlist writer named them by a Liberty that they do not have. Fill cells
 have no pins, so no connection changed. The netlist holds the 2,126 tap
@@ -177,19 +190,21 @@ The model check loads each Liberty model in a top with one instance of
 the block, under the functional SDC, and compares the worst slack of every
 port group and the least period of each clock with the flat timing of the
 routed block at the same corner. It must agree within 5 ps. The model
-check run on the release 1.2 build agreed within 0.81 ps at SS (the
-north outputs' setup) and 0.90 ps at FF (the scan outputs' setup), and
-the least register-to-register period within 0.01 ps (807.97 ps for
-``core_clk`` at SS). To get there the top gives the block's clock pins a
-latency of the chip's own arrival at the pin less the arrival at the
-register that the budgets count from (about -274 ps early and -230 ps
-late for ``core_clk`` at SS). This is what a chip clock tree does when it
+check of the release 1.3 build agreed within 0.54 ps at SS (the north
+and south outputs' setup) and 0.39 ps at FF (the south outputs' setup),
+and the least register-to-register period within 0.04 ps (807.97 ps for
+``core_clk`` at SS, exactly as flat). Release 1.2 agreed within 0.81 ps
+and 0.90 ps. To get there the top gives the block's clock pins a latency
+of the chip's own arrival at the pin less the arrival at the register
+that the budgets count from (-311.3 ps to -260.4 ps for ``core_clk`` at
+SS, early to late). This is what a chip clock tree does when it
 balances the block's insertion delay, as described in `Clocks`_. Without
 it every port group is off by about the insertion delay. The output
 slacks of a model are lower than the flat ones by the clock reconvergence
-credit of the flat run, which is on the safe side. On the release 1.2
-build that credit is at most 17.8 ps at SS (north outputs, setup) and
-10.9 ps at FF (north and south outputs, hold). The reset pins are not
+credit of the flat run, which is on the safe side. On the release 1.3
+build that credit is at most 20.4 ps at SS (north outputs, setup and
+hold) and 20.0 ps at FF (south outputs, setup), against 17.8 ps and
+10.9 ps in release 1.2. The reset pins are not
 compared, because their bound ignores clock latency and the models
 cannot. The record "Timing models against the flat layout" in ``runs/``
 explains the method, with the tables of release 1.0.
@@ -208,9 +223,9 @@ Edge   Layer  Pins  Ports                     Position
 North  M5     66    ``win0_*``                x 74.988 to 110.796
 North  M5     98    ``cmd_*``                 x 131.628 to 170.796
 North  M5     66    ``win1_*``                x 191.532 to 227.340
-South  M5     4     ``pred_data[63:60]``      x 127.596 to 127.980
-South  M5     34    ``mv_*``                  x 129.612 to 150.924
-South  M5     62    other ``pred_*``          x 175.020 to 181.164
+South  M5     4     ``pred_data[63:60]``      x 132.300 to 133.068
+South  M5     34    ``mv_*``                  x 140.460 to 150.252
+South  M5     62    other ``pred_*``          x 164.460 to 181.164
 West   M4     105   clocks, resets,           y 0.780 to 74.796
                     ``cfg_*``, ``scan_*``,
                     ``test_mode``
@@ -218,17 +233,18 @@ East   none   0
 =====  =====  ====  ========================  ====================================
 
 Positions are pin centres from the LEF of the hand-off views of the
-release 1.2 build. That is 230 pins on the north edge, 100 on the south
+release 1.3 build. That is 230 pins on the north edge, 100 on the south
 edge and 105 on the west edge. The north pins stand where they stood in
-release 1.1, while the south pins and several west pins moved within
-their edge regions. Note that the ``mv_*`` pins now lie between two
-groups of ``pred_*`` pins. Bits 63 to 60 of ``pred_data`` are west of
-them, and the other 62 ``pred_*`` pins, ``pred_valid`` and
-``pred_ready`` among them, are east of them. On the
-west edge ``cfg_clk`` is at y = 19.596, ``cfg_rst_n`` at 28.140,
-``test_mode`` at 28.428, ``core_rst_n`` at 28.812, ``core_clk`` at
-41.772, ``scan_in`` at the south end (0.780 to 1.452), ``scan_out`` from
-31.404 to 32.364 and ``scan_en`` at 37.932.
+release 1.1 and 1.2. Pin placement moved the south pins and several west
+pins again within their edge regions, so the chip must route to the
+positions of this LEF. As in release 1.2 the ``mv_*`` pins lie between
+two groups of ``pred_*`` pins. Bits 63 to 60 of ``pred_data`` are west
+of them, and the other 62 ``pred_*`` pins, ``pred_valid`` and
+``pred_ready`` among them, are east of them. On the west edge
+``cfg_clk`` is at y = 17.196, ``cfg_rst_n`` at 25.260, ``test_mode`` at
+25.644, ``core_rst_n`` at 26.220, ``core_clk`` at 36.876, ``scan_in`` at
+the south end (0.780 to 1.452), ``scan_out`` from 36.108 to 37.452 and
+``scan_en`` at 46.284.
 
 The LEF obstructs every layer from M1 to M9 over the whole outline. The
 block routes its signals and clocks on M2 to M7 and its cell rails on
@@ -245,9 +261,10 @@ Each of VDD and VSS has 14 vertical straps, 1.6 um wide, running from
 y = 2.151 to 73.449 um at a pitch of 21.6 um. The VSS straps start at
 x = 5.36 um and the VDD straps at x = 8.56 um (left edges), so every VDD
 strap lies 1.6 um east of a VSS strap. These are the positions of
-release 1.1.
+release 1.1 and 1.2, read again from the LEF of the release 1.3 views.
 
-Under them the block's own grid changed for release 1.2. The cell grid
+Under them the block's own grid changed for release 1.2 and is the same
+in release 1.3. The cell grid
 has horizontal M8 straps 1.6 um wide and vertical M7 straps, both at a
 10.8 um pitch, M6 straps at 5.4 um, M5 straps at 2.7 um (5.4 um in
 release 1.1), and the M1 rails. Over each macro the M5 straps stand at
@@ -269,139 +286,259 @@ those figures do not contain.
 IR drop
 -------
 
-The sign-off run on the release 1.2 build computes the static drop of
-each rail from the 14 M9 pin shapes of that rail, held at an ideal
-0.70 V and 0 V, at the activity of the 16x16 workload (TT, ``func``).
-The specification's limit is 2% of the supply (14 mV at 0.70 V) on each
-rail.
+The record sign-off run on the release 1.3 build computes the static
+drop of each rail from the 14 M9 pin shapes of that rail, held at an
+ideal 0.70 V and 0 V, at the activity of the 16x16 workload (TT,
+``func``). The specification's limit is 2% of the supply (14 mV at
+0.70 V) on each rail.
 
 =====  ==========  ===========  ================  ============  ===============================================
 Rail   Worst drop  % of 0.70 V  Left of the 2%    Average drop  Worst point
 =====  ==========  ===========  ================  ============  ===============================================
-VDD    7.61 mV     1.09%        6.4 mV (0.91%)    1.09 mV       list 0 window bank 2
-                                                                (``g_win_bank[2].u_bank0.u_macro``)
-                                                                at (106.672, 56.784)
-VSS    9.17 mV     1.31%        4.8 mV (0.69%)    1.12 mV       list 0 window bank 2
+VDD    6.20 mV     0.89%        7.8 mV (1.11%)    0.86 mV       read port gate of list 1 window bank 1
+                                                                (``g_win_bank[1].u_bank1.u_read_gate.u_icg``)
+                                                                at (230.202, 71.01)
+VSS    5.93 mV     0.85%        8.1 mV (1.15%)    0.88 mV       list 0 window bank 2
                                                                 (``g_win_bank[2].u_bank0.u_macro``)
                                                                 at (106.672, 56.4)
 =====  ==========  ===========  ================  ============  ===============================================
 
 All the drops in the table are estimates, because they rest on the SRAM
-abstract's power. Both worst points lie on the supply pins of the same
-window bank in the macro row, as in release 1.1 (then 1.77% on VDD at
-list 0 bank 1 and 1.86% on VSS at list 0 bank 2). The denser grid more
-than makes up for the higher current at 1.2 GHz. No drop was computed
-for the workloads of the smaller shapes, which draw less power (see
-`Power`_).
+abstract's power. In release 1.2 the worst drops were 7.61 mV (1.09%)
+on VDD and 9.17 mV (1.31%) on VSS, both on the supply pins of list 0
+window bank 2. The same grid now carries about 30% less current. The
+worst VDD point has moved from a macro pin to a port clock gate just
+east of the macro row, near the north edge. No
+drop was computed for the workloads of the smaller shapes, which draw
+less power (see `Power`_).
 
 Drops add from one level of the hierarchy to the next, so the chip's
 limit from its supply to a cell has to be divided between the chip's grid
 and the block. The specification gives the block 2% of the supply
-measured from its own M9 pins. The block takes 7.61 mV of it on VDD and
-9.17 mV on VSS, which leaves 6.4 mV and 4.8 mV of the 2% unused. The
+measured from its own M9 pins. The block takes 6.20 mV of it on VDD and
+5.93 mV on VSS, which leaves 7.8 mV and 8.1 mV of the 2% unused. The
 chip's drop from its supply to the block's M9 pins comes on top. Until
 the memory's own views are in, we suggest the chip still budget the
 block at its full 2% and hold its own drop to the block's pins within
-the chip limit less 2%, because the unused share rests on the abstract.
+the chip limit less 2%, because the unused share rests on the abstract
+and on the abstract's clock energy in particular (see `Power`_).
 
 Power
 -----
 
-Power is taken at TT in ``func`` over the workload run of the testbench
-(29.1 us of sustained 16x16 subblocks with DMVR and BDOF on, with
-``core_clk`` at 832 ps), in the power check of the sign-off run on the
-release 1.2 build. The bench's 832 ps is a little shorter than the
-833 ps of the timing, so the figures lean to the high side.
+Power is taken at TT in ``func`` by the power check of the sign-off,
+over a run of the testbench with ``core_clk`` at 832 ps. The bench's
+832 ps is a little shorter than the 833 ps of the timing, so the figures
+lean to the high side. On the release 1.3 layout there is one power run
+for each shape workload (``power_workload``, ``power_workload_16x8``,
+``power_workload_8x16`` and ``power_workload_8x8``) and one for the idle
+window (``power_idle``). The idle window is 27,300 to 28,900 ns of the
+16x16 workload run, after its last output beat, where the sequencer is
+idle, no register access comes and no unit gate or macro port opens
+while ``core_clk`` runs. Each run passed its power items with 100% of
+the pins annotated. The 16x16 run gives the same 80.08 mW as the record
+sign-off run. The release 1.2 figures come from the matching runs on
+the release 1.2 layout (``pw_r12_16x16``, ``pw_r12_16x8``,
+``pw_r12_8x16``, ``pw_r12_8x8`` and ``pw_r12_idle``). The limits are
+the specification's (section Power).
 
-=============================================  ===================  ===================
-Part                                           Release 1.1          Release 1.2
-=============================================  ===================  ===================
-Clock tree                                     4.1 mW               5.7 mW
-Registers                                      11.2 mW              15.6 mW
-Combinational logic                            7.2 mW               9.2 mW
-Standard cells together                        22.5 mW              30.4 mW
-Eight SRAMs, Liberty power                     44.3 mW (estimate)   53.1 mW (estimate)
-Eight SRAMs, the specification's 4 mW each     32.0 mW (estimate)   32.0 mW (estimate)
-Total                                          98.9 mW (estimate)   115.6 mW (estimate)
-=============================================  ===================  ===================
+=========  ===================  ===================  ==============  ==============  ========  ===============
+Workload   Release 1.2          Release 1.3          Standard cells  Standard cells  Limit     Limit, standard
+                                                     1.2             1.3                       cells
+=========  ===================  ===================  ==============  ==============  ========  ===============
+16x16      115.6 mW (estimate)  80.1 mW (estimate)   30.4 mW         26.1 mW         90 mW     27 mW
+16x8       113.9 mW (estimate)  75.8 mW (estimate)   28.9 mW         24.3 mW         90 mW     27 mW
+8x16       113.0 mW (estimate)  75.2 mW (estimate)   27.9 mW         23.6 mW         90 mW     27 mW
+8x8 CUs    112.3 mW (estimate)  71.5 mW (estimate)   27.3 mW         22.0 mW         90 mW     27 mW
+Idle       94.9 mW (estimate)   39.4 mW (estimate)   10.1 mW         6.4 mW          45 mW     none
+=========  ===================  ===================  ==============  ==============  ========  ===============
 
-The SRAMs take 85.1 mW of the 115.6 mW (estimate). Each draws about
-6.64 mW from its Liberty view, which charges 1.345 pJ on every edge of
-both clock pins, plus the 4 mW that the specification adds for the
-missing power view, so a macro draws about 10.6 mW. Leakage at TT is
-1.05 mW, of which 1.03 mW is in the SRAMs' Liberty view (estimate). The
-activity comes from a simulation without cell delays, so glitch power is
-left out. At 0.70 V the total is a current of about 165 mA on each rail
-(estimate), against 141 mA in release 1.1. The workload takes about the
-same energy as in release 1.1 (3,365 nJ against 3,437 nJ) but runs in
-29.1 us instead of 34.8 us, so the power rises with the clock.
+Every workload is within its limits. The 16x16 workload still draws the
+most, because its interpolation and BDOF run longest for each clock, so
+power and IR drop are signed off on it. Its standard cells come to
+26.1 mW of the 27 mW, the closest of the limits.
 
-The power check was also run over the workload of each shape on a trial
-layout of the same RTL at 832 ps. These figures are not from the
-release build.
+The table below splits the 16x16 run and the idle window by kind. The
+kinds come from the project's power table script, which sums the
+instance power of a run (``power/instances.tsv``). A clock buffer or
+inverter is any cell that the clock nets pass through, registers are
+the flops and latches, and the ICGs are the 67 clock gates of release
+1.3 (8 in release 1.2). The macro rows give the Liberty power of the
+eight SRAMs and the specification's 4 mW allowance for each.
 
-=========  ===================
-Workload   Power
-=========  ===================
-16x16      115.6 mW (estimate)
-16x8       114.0 mW (estimate)
-8x16       113.0 mW (estimate)
-8x8 CUs    112.3 mW (estimate)
-=========  ===================
+=============================  ===========  ===========  ===========  ===========
+Part (mW)                      16x16, 1.2   16x16, 1.3   Idle, 1.2    Idle, 1.3
+=============================  ===========  ===========  ===========  ===========
+Clock tree                     5.64         4.52         2.61         1.94
+Registers                      15.56        12.48        5.54         3.16
+Clock gates (ICG)              0.027        0.300        0.004        0.033
+Combinational logic            9.21         8.79         1.98         1.24
+Standard cells together        30.44        26.09        10.13        6.37
+Eight SRAMs, Liberty power     53.12        21.98        52.76        1.03
+Eight SRAMs, 4 mW allowance    32.00        32.00        32.00        32.00
+Total                          115.56       80.08        94.89        39.40
+=============================  ===========  ===========  ===========  ===========
 
-The 16x16 workload draws the most, because its interpolation and BDOF
-run longest for each clock, so power and IR drop are signed off on it.
+Most of the saving is at the macros. Each macro's Liberty view charges
+1.345 pJ on every edge of ``rclk`` and of ``wclk``, enabled or not,
+which is 3.23 mW a port at 832 ps. With the port gates a macro pin
+toggles only in the cycles in which its port is enabled, so the Liberty
+power of a macro now follows its duty. In the idle window no port is
+enabled and each macro draws only its leakage.
+
+=================================  ==============  ==============  ==============  ==============
+Macro                              16x16, Liberty  16x16, with     Idle, Liberty   Idle, with
+                                                   4 mW                            4 mW
+=================================  ==============  ==============  ==============  ==============
+``g_win_bank[0].u_bank0.u_macro``  2.894 mW        6.894 mW        0.129 mW        4.129 mW
+``g_win_bank[1].u_bank0.u_macro``  2.888 mW        6.888 mW        0.129 mW        4.129 mW
+``g_win_bank[2].u_bank0.u_macro``  2.916 mW        6.916 mW        0.129 mW        4.129 mW
+``g_win_bank[0].u_bank1.u_macro``  2.875 mW        6.875 mW        0.129 mW        4.129 mW
+``g_win_bank[1].u_bank1.u_macro``  2.878 mW        6.878 mW        0.129 mW        4.129 mW
+``g_win_bank[2].u_bank1.u_macro``  2.874 mW        6.874 mW        0.129 mW        4.129 mW
+``u_pred_bank0.u_macro``           2.339 mW        6.339 mW        0.129 mW        4.129 mW
+``u_pred_bank1.u_macro``           2.320 mW        6.320 mW        0.129 mW        4.129 mW
+Each macro, release 1.2            6.62 to         10.62 to        6.60 mW         10.60 mW
+                                   6.67 mW         10.67 mW        (mean)          (mean)
+=================================  ==============  ==============  ==============  ==============
+
+The release 1.3 figures are from ``power/instances.tsv`` of
+``power_workload`` and ``power_idle``. The release 1.2 figures are from
+``pw_r12_16x16``, where each macro drew 6.62 to 6.67 mW, and from
+``pw_r12_idle``, of whose eight macros only the sum (52.76 mW) was
+recorded, so the idle figure of release 1.2 is the mean. All of them
+are estimates.
+
+The macro saving rests on the abstract's clock energy. Its Liberty view
+charges the full 1.345 pJ on every clock edge whether the port is
+enabled or not, so stopping the clock removes all of it. A compiled
+SRAM charges less on an edge with its enable low, so the real saving of
+the port gates will be smaller than these figures show. The saving
+must be taken again with the memory compiler's views, together with the
+other figures listed in `Replacing the SRAM abstract`_. The
+standard-cell figures do not depend on the abstract.
+
+Leakage at TT is 1.05 mW in the 16x16 run, of which 1.03 mW is in the
+SRAMs' Liberty view (estimate). The activity comes from a simulation
+without cell delays, so glitch power is left out. At 0.70 V the 16x16
+total is a current of about 114 mA on each rail (estimate), against
+165 mA in release 1.2. The 16x16 workload takes the same 29.1 us as in
+release 1.2 and 2,332 nJ instead of 3,365 nJ.
 
 Clocks
 ------
 
 The block has its own clock trees, one from ``core_clk`` and one from
 ``cfg_clk``. The flow's clock report on the final layout of the release
-1.2 build (``clock_final.rpt``) gives the late arrival (with the 5% late
-derate) of each clock at every register. It covers the SS and FF scenes
-of ``func``.
+1.3 build (``clock_final.rpt`` of the hand-off reports) gives the late
+arrival (with the 5% late derate) of each clock at every register. It
+covers the SS and FF scenes of ``func``. The release 1.2 figures are
+from the same report of the release 1.2 build.
 
-=============  ======  =========  ========  ========  ========  ========
-Clock          Corner  Registers  Min       Mean      Max       Spread
-=============  ======  =========  ========  ========  ========  ========
-``core_clk``   SS      12,504     274.4 ps  284.9 ps  299.9 ps  25.6 ps
-``core_clk``   FF      12,504     161.6 ps  173.7 ps  184.3 ps  22.6 ps
-``cfg_clk``    SS      60         56.8 ps   57.2 ps   57.7 ps   0.9 ps
-``cfg_clk``    FF      60         32.4 ps   32.8 ps   33.2 ps   0.8 ps
-=============  ======  =========  ========  ========  ========  ========
+=============  ======  =========  ========  ========  ========  ========  ==================
+Clock          Corner  Registers  Min       Mean      Max       Spread    Mean, release 1.2
+=============  ======  =========  ========  ========  ========  ========  ==================
+``core_clk``   SS      12,526     288.3 ps  315.6 ps  366.2 ps  77.9 ps   284.9 ps
+``core_clk``   FF      12,526     174.5 ps  187.1 ps  213.7 ps  39.2 ps   173.7 ps
+``cfg_clk``    SS      60         55.5 ps   56.0 ps   56.6 ps   1.0 ps    57.2 ps
+``cfg_clk``    FF      60         32.3 ps   32.9 ps   33.5 ps   1.2 ps    32.8 ps
+=============  ======  =========  ========  ========  ========  ========  ==================
 
 The report rounds each figure, so max less min can differ from the
-spread by 0.1 ps. The SRAM clock pins are reached earlier, 215.8 to
-232.3 ps at SS and 140.1 to 151.0 ps at FF. Against release 1.1 the
-``core_clk`` tree drives 1,743 more registers and its mean late arrival
-at SS is 16.4 ps later (268.5 ps in release 1.1).
+spread by 0.1 ps. The ``core_clk`` spread at SS grew from 25.6 ps to
+77.9 ps. The latest registers are those behind a second gate, for
+example the write data of ``g_win_bank[1].u_bank0`` behind its write
+input gate (366.2 ps), and the tree now also drives 67 clock gates,
+reached from 130.1 to 325.1 ps at SS. The ``core_clk`` tree drives 22
+more registers than in release 1.2.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The sign-off takes that mean as the
 midpoint of the early and late arrival over every register, and checks
 that the registers on port paths stay within 5% of the period of it,
 which is 41.65 ps for ``core_clk`` and 250 ps for ``cfg_clk``. Its
-figures, from the same run, are the ones the chip tree should balance
-against.
+figures, from the record sign-off run, are the ones the chip tree should
+balance against.
 
-=============  ======  ============  ==============  ===========================
-Clock          Corner  Mean arrival  Port registers  Worst distance from mean
-=============  ======  ============  ==============  ===========================
-``core_clk``   SS      270.3 ps      370             7.0 ps
-``core_clk``   TT      203.9 ps      370             6.0 ps
-``core_clk``   FF      166.9 ps      370             5.9 ps
-``cfg_clk``    SS      51.6 ps       55              0.4 ps
-``cfg_clk``    TT      37.5 ps       55              0.3 ps
-``cfg_clk``    FF      30.0 ps       55              0.4 ps
-=============  ======  ============  ==============  ===========================
+=============  ======  ============  ==============  ===========================  ==================
+Clock          Corner  Mean arrival  Port registers  Worst distance from mean     Mean, release 1.2
+=============  ======  ============  ==============  ===========================  ==================
+``core_clk``   SS      294.9 ps      370             36.8 ps                      270.3 ps
+``core_clk``   TT      218.7 ps      370             26.2 ps                      203.9 ps
+``core_clk``   FF      176.7 ps      370             20.9 ps                      166.9 ps
+``cfg_clk``    SS      50.6 ps       55              0.5 ps                       51.6 ps
+``cfg_clk``    TT      37.3 ps       55              0.6 ps                       37.5 ps
+``cfg_clk``    FF      30.1 ps       55              0.6 ps                       30.0 ps
+=============  ======  ============  ==============  ===========================  ==================
+
+The farthest port register at every corner is ``u_out.mv_full``, which
+at SS lies 36.8 ps after the mean, within the 41.65 ps but closer to it
+than the 7.0 ps of release 1.2. The mean moved 24.6 ps later at SS.
 
 For example, a north input with its 400 ps budget may reach the pin
 400 ps after the ``core_clk`` edge reaches the block's registers on
-average. At SS that is 270.3 + 400 = 670.3 ps after the edge at the
+average. At SS that is 294.9 + 400 = 694.9 ps after the edge at the
 ``core_clk`` pin. The chip's tree should therefore treat each clock pin
 of the block as a sink with the mean arrival above as its insertion
 delay, so that the cache and reconstruction registers on these links
 see the edge when the block's port registers do.
+
+Clock gates at the macro clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 every macro clock pin (``rclk`` and ``wclk``) is driven
+by a clock gate of its own inside the memory wrapper. The gates are
+``u_read_gate`` and ``u_write_gate`` of each wrapper, that is
+``g_win_bank[k].u_bank0`` and ``u_bank1`` for the window banks and
+``u_pred_bank0`` and ``u_pred_bank1`` for the prediction buffers,
+16 gates in all. Each is an ``ICGx3_ASAP7_75t_L``, to which the clock
+tree stage swaps the wrapper's ``ICGx1``, and each stands beside its
+macro where placement put it. A gate opens on the wrapper's registered
+port enable (``re_q`` or ``we_q``, which the macro samples on the same
+edge), so the macro is clocked only in the cycles in which it reads or
+writes. A window read enables only the banks that it uses.
+
+The clock tree stage takes the clock input of each port gate off before
+the tree is built and then hangs it on the wrapper's ungated part of the
+tree. It climbs from the leaf that clocks most of the wrapper's
+registers towards the root, and keeps the lowest level at which the
+macro pin is clocked at least 30 ps before the mean of the wrapper's
+registers at SS, as estimated at that stage. An early macro clock costs
+little setup at this period and spares hold buffers on the macro inputs.
+
+As the chip's clock tree sees them, the gates add nothing at the block's
+pins. The block's only clock pins are ``core_clk`` and ``cfg_clk``. The
+macro clock pins, the port gates and their enables are inner nets of the
+block, and neither the LEF nor the Liberty models show them. The macro
+clock latency is part of the block's own insertion delay, and the chip
+balances only against the mean register arrival above. What the gates
+change inside is the arrival at the macro pins. The clock report lists
+the ``rclk`` pins:
+
+=====================  ======  ==========================  ==================
+Macro ``rclk`` pins    Corner  Release 1.3                 Release 1.2
+=====================  ======  ==========================  ==================
+8 pins                 SS      255.4 to 316.6 ps, mean     215.8 to 232.3 ps
+                               288.4 ps
+8 pins                 FF      151.9 to 179.2 ps, mean     140.1 to 151.0 ps
+                               166.7 ps
+=====================  ======  ==========================  ==================
+
+The report does not list the ``wclk`` pins, and it lists the clock
+gates' own arrivals only for the five earliest and latest of the 67, so
+the delay of a port gate can be read for one gate only. The read gate
+of ``g_win_bank[2].u_bank1`` is clocked at 166.8 ps at SS and its
+``rclk`` pin at 255.4 ps, so the gate and its short wire add 88.6 ps to
+the macro clock at SS (107.3 ps and 151.9 ps at FF, 44.6 ps). Against
+release 1.2 the earliest ``rclk`` pin is reached 39.6 ps later at SS
+and the latest 84.3 ps later. On average they are reached 27.2 ps before
+the mean register arrival of 315.6 ps.
+
+``scan_en`` opens every clock gate of the block, the port gates
+included, through the gate's test enable. In ``shift`` every macro
+is therefore clocked on every edge, as in release 1.2, and the scan
+chains see no gated clock. ``scan_en`` is the only pin that acts on
+the gates.
 
 Port budgets and slack
 ----------------------
@@ -419,7 +556,7 @@ worst path starts or ends at one of the group's ports. The functional
 ports are timed in ``func`` and the scan ports in ``shift``.
 
 Two timing runs of the same final layout give these figures, and they
-differ by up to 32 ps on the outputs. The hand-off timing reports are
+differ by up to 43 ps on the outputs. The hand-off timing reports are
 written by the layout tool's timing engine on the final database, with
 the layout tool's own extraction, in the same kind of session that
 writes the Liberty models and the SPEF. They are what the views
@@ -432,167 +569,215 @@ ones.
 Hand-off timing
 ~~~~~~~~~~~~~~~
 
-The figures below are the "Port groups" tables of the hand-off timing
-reports of the release 1.2 build (``timing_func_ss.rpt``,
-``timing_func_ff.rpt``, ``timing_shift_ss.rpt``, ``timing_shift_ff.rpt``),
-with the clock reconvergence credit of the flat run.
+The release 1.3 figures below are the "Port groups" tables of the
+hand-off timing reports of the clean build of commit ``5103639``
+(``timing_func_ss.rpt``, ``timing_func_ff.rpt``, ``timing_shift_ss.rpt``,
+``timing_shift_ff.rpt``), with the clock reconvergence credit of the
+flat run. The release 1.2 figures are the same tables of the release
+1.2 build.
 
-.. list-table:: Boundary slack in ps, release 1.2 build, hand-off timing reports
+.. list-table:: Boundary slack in ps, hand-off timing reports, release 1.2 and 1.3
    :header-rows: 1
-   :widths: 34 6 10 10 10 10 10
+   :widths: 26 5 7 8 8 8 8 8 8 8 8
 
    * - Ports
      - Dir
      - Budget
-     - Setup SS
-     - Setup FF
-     - Hold SS
-     - Hold FF
+     - Setup SS, 1.2
+     - Setup SS, 1.3
+     - Setup FF, 1.2
+     - Setup FF, 1.3
+     - Hold SS, 1.2
+     - Hold SS, 1.3
+     - Hold FF, 1.2
+     - Hold FF, 1.3
    * - North ``cmd_*``, ``win0_*``, ``win1_*`` data and valid
      - in
      - 400
      - +133.7
+     - +70.4
      - +268.1
+     - +247.9
      - +60.1
+     - +42.0
      - +17.3
+     - +15.2
    * - North ``cmd_ready``, ``win0_ready``, ``win1_ready``
      - out
      - 400
      - +156.0
+     - +112.5
      - +284.7
+     - +258.6
      - +105.5
+     - +142.5
      - +45.9
+     - +61.8
    * - South ``pred_ready``, ``mv_ready``
      - in
      - 450
      - +30.7
+     - +24.1
      - +182.7
+     - +180.5
      - +70.5
+     - +67.4
      - +22.3
+     - +30.1
    * - South ``pred_*``, ``mv_*`` data and valid
      - out
      - 450
      - +38.8
+     - +60.4
      - +211.7
+     - +227.8
      - +88.1
+     - +88.3
      - +35.7
+     - +38.9
    * - West ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 2,500
      - +2,054.5
+     - +2,031.5
      - +2,269.8
+     - +2,259.4
      - +53.5
+     - +52.1
      - +18.2
+     - +16.8
    * - West ``cfg_ack``, ``cfg_rdata``
      - out
      - 2,500
      - +2,271.6
+     - +2,287.7
      - +2,381.6
+     - +2,384.7
      - +121.2
+     - +119.3
      - +52.6
+     - +51.6
    * - Scan ``scan_in[7:0]``, in ``shift``
      - in
      - 2,500
      - +7,233.1
+     - +7,234.1
      - +7,352.0
+     - +7,355.0
      - +61.7
+     - +57.7
      - +16.2
+     - +17.8
    * - Scan ``scan_out[7:0]``, in ``shift``
      - out
      - 2,500
      - +7,243.8
+     - +7,209.0
      - +7,362.3
+     - +7,349.1
      - +85.9
+     - +99.1
      - +32.1
+     - +38.6
    * - Reset ``core_rst_n``, ``cfg_rst_n``, in ``func``
      - in
      - 833 bound
      - +666.2
+     - +634.0
      - +752.5
+     - +738.5
+     - none
+     - none
      - none
      - none
 
-The tightest boundary path is ``mv_ready`` into the head of the vector
-queue (``u_out.mv_data``), with 30.7 ps left at SS, so the chip should
-not let the south ready inputs run past their 450 ps. The south outputs
-come next with 38.8 ps (``pred_data[30]``, from the output register).
-In release 1.2 each north input ends at a window or command input
-register, and the group keeps 133.7 ps. The north inputs keep 17.3 ps
-of hold at FF (``win1_data[62]``), and that margin shrinks by however
-much earlier than the block's mean arrival the cache's launching
-registers are clocked. No boundary path passes through an SRAM, so none
-of these figures rests on the abstract. The shift reports give one group
-for all eight scan inputs and one for the eight scan outputs, where
-release 1.1's table split off chain 7. In ``func`` the scan ports carry
-no traffic and are held to 400 ps against their chain's clock, so that
-they are not left unconstrained. The reset pins are bounded to one core
-period with no hold check (see `Resets`_).
+The tightest boundary path is ``pred_ready`` into the valid flag of the
+pred queue (``u_out.queue_valid[0]`` in the sign-off,
+``u_out.out_data[36]`` among the worst in the hand-off report), with
+24.1 ps left at SS, against 30.7 ps on ``mv_ready`` in release 1.2. It
+is also the worst setup path of the whole block in the sign-off. The
+chip must not let the south ready inputs run past their 450 ps. The
+north inputs come next with 70.4 ps (``win1_valid`` into the window
+writer's ``port_ready_q``), 63.3 ps less than in release 1.2, and the
+south outputs follow with 60.4 ps (``pred_data[33]``, from the output
+register), 21.6 ps more. The north inputs keep 15.2 ps of hold at FF
+(``win0_data[38]``), and that margin shrinks by however much earlier
+than the block's mean arrival the cache's launching registers are
+clocked. No boundary path passes through an SRAM, so none of these
+figures rests on the abstract. The shift reports give one group for all
+eight scan inputs and one for the eight scan outputs. In ``func`` the
+scan ports carry no traffic and are held to 400 ps against their
+chain's clock, so that they are not left unconstrained. The reset pins
+are bounded to one core period with no hold check (see `Resets`_).
 
-Release 1.3's figures will be taken from the "Port groups" tables of the
-hand-off timing reports of the release 1.3 build, in a table of the
-same form, once that build has run.
+The port paths and the budgets are those of release 1.2, and the
+slacks moved with the clocks. An input budget counts from the late
+arrival at the reference register, which at SS is now
+``u_interp0.g_lane[0].u_lane.v_product1[3]`` behind the ``u_interp0``
+unit gate (267.1 ps early, 316.2 ps late). On the worst ``pred_ready``
+path of the hand-off report the capturing register
+``u_out.out_data[36]`` is reached at 261.8 ps on an ungated branch, so
+54.3 ps of the period go to the clock before any logic. A port register
+clocked late against the reference gains in the same way on an input,
+and one clocked early gains on an output. We have read this one path
+only and not traced the change of each group.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
-The sign-off's figures at SS are below for the release 1.1 and 1.2
+The sign-off's figures at SS are below for the release 1.2 and 1.3
 builds, each from the endpoint slacks in the timing folder of its own
-sign-off run (for release 1.2 the record run, ``func`` and ``shift`` at
-SS). The release 1.1 table of earlier notes came from this source, so
-release 1.1 is compared with release 1.2 here and not in the table
-above. The columns "1.2 less hand-off" give the release 1.2 sign-off
-figure less the hand-off figure.
+record sign-off run (``func`` and ``shift`` at SS). A group's figure is
+found in the same way as in the hand-off reports. The columns "1.3 less
+hand-off" give the release 1.3 sign-off figure less the release 1.3
+hand-off figure.
 
-=====================  =========  =========  =========  =========  =========  =========  ======  =====
-Ports at SS            1.1        1.2        1.2 less   1.1        1.2        1.2 less   1.3     1.3
-                       setup      setup      hand-off   hold       hold       hand-off   setup   hold
-=====================  =========  =========  =========  =========  =========  =========  ======  =====
-North in               +56.9      +135.4     +1.7       +35.3      +59.7      -0.4       open    open
-North out              +203.8     +187.2     +31.2      +145.8     +132.4     +26.9      open    open
-South in               +73.2      +31.8      +1.1       +61.4      +72.4      +1.9       open    open
-South out              +202.2     +71.1      +32.4      +125.4     +116.0     +27.9      open    open
-West in                +1,990.6   +2,061.4   +6.9       +52.8      +54.0      +0.5       open    open
-West out               +2,282.5   +2,282.1   +10.5      +118.9     +124.2     +3.0       open    open
-Scan in, ``shift``     +7,218.8   +7,236.2   +3.1       +49.5      +58.3      -3.5       open    open
-Scan out, ``shift``    +7,246.1   +7,273.3   +29.5      +110.2     +116.3     +30.3      open    open
-Reset, ``func``        \-         +666.9     +0.6       \-         none       none       open    open
-=====================  =========  =========  =========  =========  =========  =========  ======  =====
+=====================  =========  =========  =========  =========  =========  =========
+Ports at SS            1.2        1.3        1.3 less   1.2        1.3        1.3 less
+                       setup      setup      hand-off   hold       hold       hand-off
+=====================  =========  =========  =========  =========  =========  =========
+North in               +135.4     +66.6      -3.8       +59.7      +42.8      +0.7
+North out              +187.2     +143.8     +31.3      +132.4     +168.7     +26.2
+South in               +31.8      +26.0      +1.9       +72.4      +73.2      +5.8
+South out              +71.1      +100.5     +40.1      +116.0     +124.9     +36.6
+West in                +2,061.4   +2,038.6   +7.0       +54.0      +52.8      +0.8
+West out               +2,282.1   +2,290.9   +3.2       +124.2     +121.9     +2.6
+Scan in, ``shift``     +7,236.2   +7,235.1   +1.1       +58.3      +57.2      -0.6
+Scan out, ``shift``    +7,273.3   +7,251.8   +42.8      +116.3     +135.4     +36.3
+Reset, ``func``        +666.9     +634.6     +0.6       none       none       none
+=====================  =========  =========  =========  =========  =========  =========
 
-In release 1.1 the tightest group was the north inputs (+56.9 ps), which
-end at the window writer's word address. Release 1.2 registers them, and
-in the same timing they keep 135.4 ps. The release 1.3 columns will be
-filled from the release 1.3 sign-off run in the same way.
+The reset figure is ``core_rst_n``, whose path is the shorter of the
+two. The release 1.1 figures of earlier notes are kept in the release
+1.1 record.
 
 Both runs time the same netlist under the same clocks, derates and
 budgets, and both count each budget from the register whose clock
 arrival lies nearest the mean. Each picks that register in its own
-timing: the hand-off SDC names ``u_cfg_bridge.rst_n_q`` for ``core_clk``
-and ``u_cfg_bridge.hold_addr[0]`` for ``cfg_clk``, and the sign-off
-``u_interp1.g_border_slot[1].store[175]`` and
-``u_cfg_bridge.hold_addr[9]``. The sign-off gives ``rst_n_q`` an arrival
-within 0.6 ps of its own reference, so the choice of register moves
+timing: the hand-off SDC names
+``u_interp0.g_lane[0].u_lane.v_product1[3]`` for ``core_clk`` and
+``u_cfg_bridge.cfg_rdata[5]`` for ``cfg_clk``, and the sign-off
+``u_interp0.g_border_slot[1].store[207]`` and
+``u_cfg_bridge.cfg_rdata[29]``. The sign-off gives the hand-off's
+``core_clk`` register an arrival within 0.02 ps of its own reference,
+and the ``cfg_clk`` one within 0.15 ps, so the choice of register moves
 little. The differences by group are these:
 
 * North, south and west inputs, the scan inputs and the reset pins
-  agree within 7 ps at SS and 3.3 ps at FF. The netlist is the same, and
-  the difference is the extraction. On the worst ``cfg_req`` path, for
-  example, the hand-off report gives 370.6 ps from the pin to
-  ``u_cfg_bridge.hold_addr[13]`` and the sign-off 363.6 ps through the
-  same cells, and the hand-off's load is the larger on every net of the
-  path (2.64 fF against 2.53 fF behind the input buffer).
-* North and south outputs and the scan outputs are 27 to 32 ps better
-  in the sign-off at SS, on setup and on hold alike (12 to 21 ps at FF).
+  agree within 7.0 ps at SS and 3.8 ps at FF. The netlist is the same,
+  and the difference is the extraction.
+* North and south outputs and the scan outputs are 26 to 43 ps better
+  in the sign-off at SS, on setup and on hold alike (8 to 22 ps at FF).
   A longer or shorter wire would move setup and hold in opposite
   directions, so the difference lies in the clocks: how much of the
   early and late spread between the launching register's clock and the
   reference register's clock each run gives back as reconvergence
   credit. The hand-off reports print their groups without that credit
-  too, and it is 12.2 to 17.8 ps there (south outputs +26.6 ps without
-  it at SS setup). The sign-off's output figures lie 40 to 49 ps above
-  the hand-off figures without credit. We read this from the figures
-  only, since the sign-off's path reports list no output path.
-* West outputs, on the 57 ps ``cfg_clk`` tree, differ by 10.5 ps on
-  setup and 3.0 ps on hold at SS, for the same reason on a smaller
+  too, and it is 10.8 to 20.4 ps there (south outputs +49.6 ps without
+  it at SS setup). We read this from the figures only, since the
+  sign-off's path reports list no output path.
+* West outputs, on the 56 ps ``cfg_clk`` tree, differ by 3.2 ps on
+  setup and 2.6 ps on hold at SS, for the same reason on a smaller
   tree.
 
 Register port and clock crossing
@@ -669,18 +854,17 @@ command boundary. The interface specification (sections Core reset alone
 and Configuration reset alone) gives the full behaviour.
 
 In ``func`` the block bounds every path from each reset pin to one
-``core_clk`` period. The sign-off timing of the release 1.2 build leaves
-666.9 ps at SS on ``core_rst_n`` and 718.2 ps on ``cfg_rst_n``, both
+``core_clk`` period. The sign-off timing of the release 1.3 build leaves
+634.6 ps at SS on ``core_rst_n`` and 719.8 ps on ``cfg_rst_n``, both
 into the first synchronizer stage, so the chip's reset network needs no
 timing to the clocks. With ``test_mode`` at 1 the pins bypass the
 synchronizers, and in ``shift`` the two resets are timed as ordinary
 inputs of their own clocks with the 2.5 ns budget. Each bypass is built
 from two kit cells in ``reset_sync`` that synthesis keeps, so that with
 ``test_mode`` at 0 no path from the pin reaches the reset registers past
-the synchronizer. In the release 1.2 netlist these are an ``INVx1`` and
-an ``AO22x1`` for ``cfg_rst_n``, and an ``INVx1`` and an ``AO22x2`` for
-``core_rst_n``, which placement upsized from the ``AO22x1`` that
-synthesis gave.
+the synchronizer. In the release 1.3 netlist these are an ``INVx1`` and
+an ``AO22x1`` for each reset pin. In release 1.2 placement had upsized
+the ``AO22x1`` of ``core_rst_n`` to an ``AO22x2``.
 
 Scan
 ----
@@ -688,29 +872,28 @@ Scan
 Full scan uses eight chains with no chain that mixes clocks. The
 lengths and polarities below are those that the chain trace of the
 project's scan script (the first step of ``make scan-sim``) finds in the
-final netlist of the hand-off views of the release 1.2 build. The shift
+final netlist of the hand-off views of the release 1.3 build. The shift
 simulation, the second step, passed 400 bits through every chain with no
-mismatch in ``make signoff`` on the clean checkout of ``e6e1a9f``, whose
-layout is the same.
+mismatch in ``make signoff`` on the clean checkout of ``5103639``.
 
-=====  ================================  ============  ======  =========
-Chain  Pins                              Clock         Flops   Polarity
-=====  ================================  ============  ======  =========
-0      ``scan_in[0]``, ``scan_out[0]``   ``core_clk``  1,786   plain
-1      ``scan_in[1]``, ``scan_out[1]``   ``core_clk``  1,786   plain
-2      ``scan_in[2]``, ``scan_out[2]``   ``core_clk``  1,788   plain
-3      ``scan_in[3]``, ``scan_out[3]``   ``core_clk``  1,786   plain
-4      ``scan_in[4]``, ``scan_out[4]``   ``core_clk``  1,786   plain
-5      ``scan_in[5]``, ``scan_out[5]``   ``core_clk``  1,786   plain
-6      ``scan_in[6]``, ``scan_out[6]``   ``core_clk``  1,786   plain
-7      ``scan_in[7]``, ``scan_out[7]``   ``cfg_clk``   60      plain
-=====  ================================  ============  ======  =========
+=====  ================================  ============  ======  =========  ===============
+Chain  Pins                              Clock         Flops   Polarity   Release 1.2
+=====  ================================  ============  ======  =========  ===============
+0      ``scan_in[0]``, ``scan_out[0]``   ``core_clk``  1,789   inverted   1,786, plain
+1      ``scan_in[1]``, ``scan_out[1]``   ``core_clk``  1,789   inverted   1,786, plain
+2      ``scan_in[2]``, ``scan_out[2]``   ``core_clk``  1,790   plain      1,788, plain
+3      ``scan_in[3]``, ``scan_out[3]``   ``core_clk``  1,791   inverted   1,786, plain
+4      ``scan_in[4]``, ``scan_out[4]``   ``core_clk``  1,789   inverted   1,786, plain
+5      ``scan_in[5]``, ``scan_out[5]``   ``core_clk``  1,789   inverted   1,786, plain
+6      ``scan_in[6]``, ``scan_out[6]``   ``core_clk``  1,789   inverted   1,786, plain
+7      ``scan_in[7]``, ``scan_out[7]``   ``cfg_clk``   60      plain      60, plain
+=====  ================================  ============  ======  =========  ===============
 
-All 12,564 flops are on a chain. An ASAP7 scan flop has only a QN
+All 12,586 flops are on a chain. An ASAP7 scan flop has only a QN
 output, so every stage inverts, and a chain returns the complement of
 the bits shifted in when the inversions along it are odd in number.
-That is the case for no chain of release 1.2, while five of the eight
-chains of release 1.1 were inverted, so the chip's test program must
+That is the case for six of the eight chains of release 1.3, where it
+was the case for none in release 1.2, so the chip's test program must
 take the new lengths and polarities.
 
 ===============  =========  =========  ==============================================
@@ -791,21 +974,22 @@ The testbench measures the rate of each shape in a workload of that
 shape alone, with DMVR and BDOF on where they apply, no gaps on the
 north ports and the south readies held high. The figure is the mean time
 between the last prediction beats of successive subblocks over the
-steady state. The figures below come from the bench run of the sign-off
-of the release 1.2 build (RTL at LANES = 2), and the targets are the
+steady state. The figures below come from the bench run of the record
+sign-off of each build (RTL at LANES = 2), and the targets are the
 specification's (section Throughput).
 
-=========  ==================  ===========  ===========  ======  ==============================
-Shape      Unit                Release 1.1  Release 1.2  Target  Figure
-=========  ==================  ===========  ===========  ======  ==============================
-16x16      cycles a subblock   308          310          512     ``cycles_per_subblock``
-16x8       cycles a subblock   196.8        198.8        256     ``cycles_per_subblock_16x8``
-8x16       cycles a subblock   168.0        170.0        256     ``cycles_per_subblock_8x16``
-8x8 CU     cycles a CU         79.0         81.0         128     ``cycles_per_cu_8x8``
-=========  ==================  ===========  ===========  ======  ==============================
+=========  ==================  ===========  ===========  ===========  ======  ==============================
+Shape      Unit                Release 1.1  Release 1.2  Release 1.3  Target  Figure
+=========  ==================  ===========  ===========  ===========  ======  ==============================
+16x16      cycles a subblock   308          310          310          512     ``cycles_per_subblock``
+16x8       cycles a subblock   196.8        198.8        198.8        256     ``cycles_per_subblock_16x8``
+8x16       cycles a subblock   168.0        170.0        170.0        256     ``cycles_per_subblock_8x16``
+8x8 CU     cycles a CU         79.0         81.0         81.0         128     ``cycles_per_cu_8x8``
+=========  ==================  ===========  ===========  ===========  ======  ==============================
 
-Every shape takes two cycles more than in release 1.1, which are the
-product registers of the interpolation lanes. In time the rates are
+The clock gates of release 1.3 change no cycle, so its rates are those
+of release 1.2. Every shape takes two cycles more than in release 1.1,
+which are the product registers of the interpolation lanes. In time the rates are
 better, for example 258 ns a 16x16 subblock at 833 ps against 308 ns at
 1.0 GHz. The smaller shapes load the north ports harder. At the
 measured rates each list takes a 135-word window every 310 cycles for
@@ -814,8 +998,52 @@ measured rates each list takes a 135-word window every 310 cycles for
 a run of 8x8 CUs at that rate, the cache must send both window streams
 almost without gaps and a command every 81 cycles.
 
+Moving from release 1.2
+-----------------------
+
+Release 1.3 takes the place of release 1.2 with the same outline, ports,
+supply pins, period and cycle behaviour. The testbench passes unchanged
+on the release 1.3 RTL in the bench run of the record sign-off, and on
+the synthesized and final netlists in its gate-level simulation. The
+chip must route to the pins that moved, balance its tree against the
+new mean arrival and take the new scan chains. What the chip sees
+differently is listed below.
+
+=======================================  ===========================  ===================================
+Item                                     Release 1.2                  Release 1.3
+=======================================  ===========================  ===================================
+Power, 16x16 workload                    115.6 mW (estimate)          80.1 mW (estimate)
+Power, idle                              94.9 mW (estimate)           39.4 mW (estimate)
+Current on each rail, 16x16              165 mA (estimate)            114 mA (estimate)
+IR drop in the block, VDD and VSS        1.09%, 1.31% (estimate)      0.89%, 0.85% (estimate)
+Mean ``core_clk`` arrival at SS          270.3 ps                     294.9 ps
+Farthest port register from the mean     7.0 ps                       36.8 ps
+Tightest boundary setup at SS            30.7 ps (``mv_ready``)       24.1 ps (``pred_ready``)
+North inputs, setup at SS                133.7 ps                     70.4 ps
+Core scan chains                         1,786 to 1,788 flops,        1,789 to 1,791 flops,
+                                         none inverted                six inverted
+``pred_data[63:60]`` pins, x             127.596 to 127.980           132.300 to 133.068
+``mv_*`` pins, x                         129.612 to 150.924           140.460 to 150.252
+Other ``pred_*`` pins, x                 175.020 to 181.164           164.460 to 181.164
+``core_clk`` and ``cfg_clk`` pins, y     41.772 and 19.596            36.876 and 17.196
+Reset, ``test_mode`` and ``scan_en``     28.812, 28.140, 28.428       26.220, 25.260, 25.644
+pins, y                                  and 37.932                   and 46.284
+``scan_out`` pins, y                     31.404 to 32.364             36.108 to 37.452
+=======================================  ===========================  ===================================
+
+The reset row gives ``core_rst_n``, ``cfg_rst_n``, ``test_mode`` and
+``scan_en`` in that order. The arrival and slack figures are those of
+`Clocks`_ and `Port budgets and slack`_. The clock gates themselves
+reach no pin (see `Clock gates at the macro clock pins`_), and
+``scan_en`` keeps its role. Everything else is as in release 1.2, and
+a decoder that works with release 1.2 needs no change.
+
 Moving from release 1.1
 -----------------------
+
+A chip that moves from release 1.1 takes the changes below and then
+those of release 1.3 above. The figures in this section are release
+1.2's.
 
 Release 1.2 takes the place of release 1.1 with the same outline, ports
 and supply pins. The chip must time it at the new period and route to
@@ -880,12 +1108,12 @@ Moving from release 1.0
 -----------------------
 
 Every release 1.0 command and window stream gives the same output beats
-in release 1.1 and 1.2, because the new command bits and window flags
-are 0 in it. The testbench runs of release 1.0 pass unchanged, except
-for the ID value, on the release 1.2 RTL in the bench run of the
-sign-off and on the synthesized and final netlists in its gate-level
-simulation. A decoder that sends the new CUs must change the following,
-which release 1.1 introduced and release 1.2 keeps.
+in release 1.1, 1.2 and 1.3, because the new command bits and window
+flags are 0 in it. The testbench runs of release 1.0 pass unchanged,
+except for the ID value, on the release 1.3 RTL in the bench run of the
+record sign-off and on the synthesized and final netlists in its
+gate-level simulation. A decoder that sends the new CUs must change the
+following, which release 1.1 introduced and release 1.2 and 1.3 keep.
 
 ==========================  =============================================================
 Item                        Release 1.1
@@ -920,19 +1148,24 @@ Replacing the SRAM abstract
 The kit's ``fakeregfile_128x64`` is an abstract with a LEF, a typical
 timing view and no layout. The figures that rest on it are estimates:
 
-* power, 85.1 mW of the 115.6 mW in the SRAMs, from their Liberty power
-  and the specification's 4 mW each
-* IR drop, 1.09% on VDD and 1.31% on VSS, whose worst points lie on a
-  window bank
+* power, 54.0 mW of the 80.1 mW in the SRAMs on the 16x16 workload
+  (22.0 mW of Liberty power and the specification's 4 mW each), and
+  33.0 mW of the 39.4 mW in idle
+* the saving of the macro port gates, which rests on the abstract's
+  Liberty view charging 1.345 pJ on every clock edge, enabled or not
+  (see `Power`_)
+* IR drop, 0.89% on VDD and 0.85% on VSS, whose worst points lie on a
+  port clock gate and on a window bank
 * timing of paths into and out of the macros, which use the typical view
   with a 10% derate in both SDCs
 
 The port budgets and slacks, the scan figures and the worst internal
-setup path (+29.9 ps at SS in the sign-off timing, inside BDOF) do not
-pass through a macro, because each macro has a register on every input
-and on its read data. The clock insertion delays depend on the macros
-only through the load of their clock pins. DRC and LVS took the SRAMs
-as black boxes, checked at their LEF pins.
+setup path (+30.9 ps at SS in the sign-off timing, inside
+``u_interp1`` from ``strip[61]`` to a product register of lane 1) do
+not pass through a macro, because each macro has a register on every
+input and on its read data. The clock insertion delays depend on the
+macros only through the load of their clock pins on the port gates. DRC
+and LVS took the SRAMs as black boxes, checked at their LEF pins.
 
 When the memory compiler's LEF, Liberty and GDS replace the abstract,
 the whole ``make signoff`` must be run again, from synthesis through the
@@ -940,14 +1173,18 @@ layout and the hand-off views to the whole sign-off. A change of outline
 or pins moves the macro row and its pin channels, and a change of clock
 pin load changes the trees. Even with a matching LEF, timing, power, IR
 drop, DRC and LVS must be repeated with the real views, and the views
-and every figure in these notes taken again. The specification's 4 mW a
+and every figure in these notes taken again. The power of every shape
+workload and of the idle window is among them, and with it the saving
+of the macro port gates, since a compiled macro charges less on a clock
+edge with its port disabled than the abstract does. The specification's 4 mW a
 macro and the 10% macro derate both stand in for the missing views and
 are revisited at the same time. The grid over the macro row was sized
 for about 10.6 mW a macro at 1.2 GHz, so if a compiled macro draws much
 more, that grid is the first place to look. The route margin report of
-the release 1.2 build (``route_margin.rpt``, at global route) leaves at
+the release 1.3 build (``route_margin.rpt``, at global route) leaves at
 least one free M6 track on every edge over the macro row, 88.9% at most
-(8 wires on 9 tracks over list 0 bank 0), and the grid's M7 pairs over
+(8 wires on 9 tracks over list 0 bank 0 and four other macros), as in
+release 1.2, and the grid's M7 pairs over
 each macro leave M7 there at most 66.7% used. A compiled macro that
 needs more wires across the row may still have to take them to M7
 (record "Routing margin over the macro row", section Release 1.2).
@@ -963,7 +1200,14 @@ Not covered
   since ASAP7 has no LVS deck.
 * Scan capture and test patterns are not simulated, only the shift (see
   `Scan`_).
-* IR drop was computed over the 16x16 workload only. The power of the
-  other shape workloads comes from a trial layout, not from the release
-  1.2 build, and the throughput figures come from the simulation of the
-  RTL.
+* IR drop was computed over the 16x16 workload only, and the
+  throughput figures come from the simulation of the RTL.
+* Every power and IR figure rests on the SRAM abstract, and the saving
+  of the macro port gates has not been taken with a compiled memory's
+  power view.
+* The clock report lists the macro ``rclk`` pins only and the clock
+  gates only at the extremes, so the arrival at each ``wclk`` pin and
+  the delay of each port gate but one are not given here.
+* The release 1.2 power by kind and in idle comes from power runs on the
+  release 1.2 layout rebuilt from commit ``e6e1a9f``, whose per-macro
+  idle figures were not recorded.
