@@ -510,8 +510,8 @@ As the chip's clock tree sees them, the gates add nothing at the block's
 pins. The block's only clock pins are ``core_clk`` and ``cfg_clk``. The
 macro clock pins, the port gates and their enables are inner nets of the
 block, and neither the LEF nor the Liberty models show them. The macro
-clock latency is part of the block's own insertion delay, and the chip
-balances only against the mean register arrival above. What the gates
+clock latency stays inside the block, and the chip balances only
+against the mean register arrival above. What the gates
 change inside is the arrival at the macro pins. The clock report lists
 the ``rclk`` pins:
 
@@ -536,9 +536,9 @@ the mean register arrival of 315.6 ps.
 
 ``scan_en`` opens every clock gate of the block, the port gates
 included, through the gate's test enable. In ``shift`` every macro
-is therefore clocked on every edge, as in release 1.2, and the scan
-chains see no gated clock. ``scan_en`` is the only pin that acts on
-the gates.
+is therefore clocked on every edge, as in release 1.2, and so is every
+flop of the scan chains. ``scan_en`` is the only pin that acts on the
+gates.
 
 Port budgets and slack
 ----------------------
@@ -710,9 +710,9 @@ scan ports carry no traffic and are held to 400 ps against their
 chain's clock, so that they are not left unconstrained. The reset pins
 are bounded to one core period with no hold check (see `Resets`_).
 
-The port paths and the budgets are those of release 1.2, and the
-slacks moved with the clocks. An input budget counts from the late
-arrival at the reference register, which at SS is now
+The budgets are those of release 1.2, and part of the change lies in
+the clocks. An input budget counts from the late arrival at the
+reference register, which at SS is now
 ``u_interp0.g_lane[0].u_lane.v_product1[3]`` behind the ``u_interp0``
 unit gate (267.1 ps early, 316.2 ps late). On the worst ``pred_ready``
 path of the hand-off report the capturing register
