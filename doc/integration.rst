@@ -28,7 +28,10 @@ commit ``5103639``, and the record sign-off run on it, which ended in
 ``SIGNOFF PASS`` (28 checks passed, six not applicable). The hand-off
 views and reports come from ``make signoff`` on a clean checkout of the
 same commit. Its ``final.def`` is the same file as that of the record
-run, so the clean build and the record run describe one layout. The
+run, so the clean build and the record run describe one layout. Its own
+sign-off also ended in ``SIGNOFF PASS`` (29 checks passed, five not
+applicable), and its record check found every figure that the record
+run wrote within tolerance, so no figure of the two differs. The
 power of each shape workload and of the idle window comes from power
 runs of the sign-off on that layout, one for each workload. Each section
 names its source. Figures that rest on the SRAM abstract, which has a
