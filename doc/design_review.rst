@@ -23,9 +23,9 @@ show T3 and T4 are in ``runs/release_1_2.rst``.
 
 P1 to P4 come from the review of the release 1.3 plan, which adds clock
 gates on the macro ports and on register groups to lower the power at
-the same grade. Their covering runs belong to the release 1.3 build and
-have not run yet. P1 also lists a case that the locked testbench does
-not reach.
+the same grade. Their covering runs are those of the release 1.3 build
+(commit ``5103639``). P1 also lists a case that the locked testbench
+does not reach.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,12 @@ not reach.
        registered reset, as for the unit gates, and the clock gate table
        of the microarchitecture states it for each gate.
      - The four-state check after reset on the RTL, the synthesized and
-       the final netlist, and ``+test=core_reset``. Not covered: no run
+       the final netlist, with the release 1.3 gate rules
+       (``tb/xcheck/gated_xcheck_tb.sv``; ``make xcheck-test`` shows it
+       failing on a border gate without its reset term), and
+       ``+test=core_reset``. The locked four-state bench counts eight
+       gates and fails by design (``tb/pending``). The pred queue stays
+       ungated, so its valid bits take every reset. Not covered: no run
        of the locked testbench resets the core while pred beats wait in
        the output queue with ``pred_ready`` low. Its mid-traffic resets
        are placed by window position (``core_reset`` and
@@ -338,7 +343,9 @@ not reach.
        closed, the group's ungated next value equals its present value.
      - The gate assertions in every testbench run and in the four-state
        run, each seen to fire on a gate whose enable is a cycle late
-       (``make late-gate-test``)
+       (``make late-gate-test``: all 12 gate classes caught in the
+       workload run). The assertions stay on through the reset, so a gate
+       without its reset term fires them too (``make xcheck-test``)
    * - P3
      - Gating the output register on ``!pred_valid || pred_ready``, or
        the vector beat on ``mv_ready``, puts a south ready input on an
@@ -352,7 +359,9 @@ not reach.
        registered push, and registers loaded on a pop stay ungated or
        are gated on a registered superset of the pop.
      - The port slack of ``pred_ready`` and ``mv_ready`` at SS in the
-       sign-off timing
+       sign-off timing. In release 1.3 the block's worst setup path is
+       ``pred_ready`` to ``u_out.queue_valid[0]`` (+26.0 ps at SS), which
+       ends on a flop and reaches no gate enable
    * - P4
      - The power target was tied to the 16x16 workload, but sign-off
        runs the workload with the highest power. With the port gates the
@@ -365,4 +374,7 @@ not reach.
        Sign-off runs the highest, with the goal on its ``power_mw``, and
        the other three are recorded from runs with their own ``--out``.
      - The sign-off's power check on the highest workload with its goal,
-       and the three recorded runs
+       and the three recorded runs. The 16x16 workload stayed the
+       highest: 80.1 mW, against 75.8, 75.2 and 71.5 mW for 16x8, 8x16
+       and 8x8, whose macros draw 19.5 to 19.6 mW against 22.0 mW
+       (``make power-runs``)

@@ -259,6 +259,51 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 10,901.9
      - `release_1_2 <release_1_2.rst>`_
+   * - release 1.3, memory wrapper gates only (trial)
+     - finish, power check only: 85.6 mW
+     - +28.8 (flow)
+     - \-
+     - +12.5 (flow)
+     - 0
+     - \-
+     - \-
+     - `release_1_3 <release_1_3.rst>`_
+   * - release 1.3, all gates, port gates at the pin channels
+     - global route, stopped
+     - +22.4 (flow)
+     - \-
+     - +9.7 (flow)
+     - 1
+     - \-
+     - \-
+     - `release_1_3 <release_1_3.rst>`_
+   * - release 1.3, all gates (trial 2)
+     - sign-off, rtl and record FAIL, 80.0 mW
+     - +29.5
+     - 0
+     - +11.8
+     - 0
+     - 0 (router and deck)
+     - 11,003
+     - `release_1_3 <release_1_3.rst>`_
+   * - release 1.3, further gates in the sequencer, writers and output (not kept)
+     - finish, mutants 25 of 30 FAIL, 78.9 mW
+     - +27.8 (flow)
+     - \-
+     - +9.4 (flow)
+     - 0
+     - \-
+     - \-
+     - `release_1_3 <release_1_3.rst>`_
+   * - release 1.3, record run (``5103639``)
+     - sign-off ``--record``, SIGNOFF PASS, 80.1 mW
+     - +26.0
+     - 0
+     - +11.1
+     - 0
+     - 0 (router and deck)
+     - 11,089.0
+     - `release_1_3 <release_1_3.rst>`_
 
 Other records: `releases <releases.rst>`_ (the release table, the release
 1.2 sign-off and open items in full), `lanes <lanes.rst>`_ (the choice of LANES from the first
@@ -270,5 +315,6 @@ clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
 configuration reset). `route_margin <route_margin.rst>`_ and
 `mutants_coverage <mutants_coverage.rst>`_ have a section for release
-1.1 and one for release 1.2, and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
+1.1 and one for release 1.2 (`mutants_coverage <mutants_coverage.rst>`_
+also one for release 1.3), and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
 now matches the router's.

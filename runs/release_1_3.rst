@@ -446,3 +446,244 @@ Not measured
   the report has no power per pin.
 - ``u_out.queue_data`` (0.13 mW each) loads while its entry is free;
   its enable was not probed.
+
+Gates chosen
+------------
+
+The table above decided the gates. The macro clocks come first, since
+they are three quarters of the block and their Liberty power does not
+follow the enables. Every macro port now takes its clock through a
+gate on the registered enable that the macro samples, and the wrapper's
+pin and read data registers load only on their own enables. Window
+reads enable only the banks of the words in use. Inside the units, the
+register groups that load in a small share of their unit's cycles got a
+gate of their own, with the unit's registered reset in the enable. The
+microarchitecture (section Clock gates) lists all 67 gates.
+
+==================================  =====  ==========================================
+Gates                               Count  Enable
+==================================  =====  ==========================================
+Unit gates (release 1.2)            8      unit busy or registered reset
+Macro port gates                    16     ``re_q`` or ``we_q`` of the wrapper
+Wrapper pin and read data gates     24     ``we``, ``re``, ``read_valid_q``
+Window read data                    2      ``request_q3`` or registered reset
+Border store slots                  4      border take for the slot, or reset
+SAD cost rows                       5      row accumulation or start, or reset
+BDOF block sums and flows           5      block load or add, flow valid, or reset
+Event counters                      3      event or CONTROL write, or reset
+==================================  =====  ==========================================
+
+A further set was built and simulated but left out: gates on the
+sequencer's command register and FIFO entries, the window writers'
+input word and write data and the output tile buffer. On a layout of
+their own they took the 16x16 workload from 80.0 to 78.9 mW. The tile
+gate's reset term cannot be seen at the ports, because the tile is
+written before it is read, and the mutant run drew exactly that term
+(``'!rst_n_q' stuck at 0`` in ``u_out.tile_enable``). It survived, and
+the mutants of the whole design fell to 25 of 30, under the bar of 26.
+The standard cells meet their 27 mW without these gates, so the set
+stays out. In idle it would have saved nothing, because the FIFO is
+empty and ready and its enables stay high.
+
+Clock tree with gated macro pins
+--------------------------------
+
+Release 1.2 took the sixteen macro clock pins off before the tree was
+built and hung each macro on a buffer fed from the tree of its own
+wrapper registers, so that the macro was clocked about 30 ps before
+them. The port gates now sit in that place. ``flow/cts.tcl`` takes the
+gates' clock inputs off before the tree is built and climbs the
+wrapper's ungated tree from its leaf until the macro pin arrives at
+least 30 ps before the mean of the wrapper's registers.
+
+The first layout of the wrapper gates showed that the wrapper's
+``ICGx1`` cannot drive a macro clock pin. Each macro climbed to the
+clock port itself and still arrived late: 297 to 461 ps against 291 to
+384 ps for its registers. A probe on that tree gave, for the read gate
+of ``u_pred_bank1``:
+
+=================  ==================
+Gate cell          Macro pin arrival
+=================  ==================
+ICGx1, RVT         463.9 ps
+ICGx2, LVT         320.1 ps
+ICGx3, LVT         299.6 ps
+ICGx4, LVT         294.5 ps
+ICGx2, SLVT        293.0 ps
+=================  ==================
+
+The flow now swaps each port gate to ``ICGx3_ASAP7_75t_L``, the LVT of
+the tree's own buffers, and keeps the earliest feed where none is early
+enough. Every macro then found a feed: the macros arrive 30 to 115 ps
+before their registers.
+
+The first layout with every gate stopped at global route on one M5
+edge, one track over, just below list 0 bank 1. The flow had moved
+each port gate to the mouth of its macro's pin channel, beside the
+shared tie cells, as it did with the release 1.2 buffers. Two gates a
+macro there crowded the channel. The gates now stay where placement
+put them, next to their pins, and the next layout routed with no
+overflow.
+
+Four-state check
+----------------
+
+The locked four-state bench of release 1.1 counts eight clock gates and
+wants every gate open while the core reset is held. The gated design
+fails it on both rules and on nothing else: ``make xcheck-locked`` gives
+81 errors, one for the count (67 against 8) and one for each of the 40
+memory gates, which stay closed in reset. Those gates clock only
+registers without a reset, and their enables come from registers that
+reset, so a closed gate in reset is the intended behaviour. The bench
+is locked, so the run stays as a listed miss in ``tb/pending``.
+
+``tb/xcheck/gated_xcheck_tb.sv`` is that bench with the two rules of
+this release: 67 gates in three classes (8 unit, 19 register and 40
+memory gates), the unit and register gates open in reset and the
+memory gates closed. Nothing else differs. The four-state targets run
+it on the RTL, the synthesized and the final netlist. ``make
+xcheck-test`` shows it failing on an RTL copy whose border gate lacks
+its reset term and whose macro port gate is held open:
+
+::
+
+   XCHECK FAIL at 6.500 ns: clock gate xcheck_tb.dut.u_interp0.g_border_slot[0].u_border_gate.u_icg.u_gate_reset_check has enable 0 during the core reset
+   XCHECK FAIL at 6.500 ns: clock gate xcheck_tb.dut.g_win_bank[0].u_bank0.u_read_gate.u_icg.u_gate_reset_check has enable 1 during the core reset
+
+In the same copy the border gate's hold assertion fired 40 times, since
+it stays on through the reset. The RTL copies of ``xcheck-test`` had
+read only the sequential cell models since release 1.1, so they failed
+to build on the reset synchronizer's cells and the target could not
+pass; they now read every cell model.
+
+Gate assertions
+---------------
+
+Each register gate's assertion reads the enable wire that drives the
+gate. The first version read the gate instance's own ``enable`` pin by
+a hierarchical path. The simulators took it, but the sign-off's RTL
+check refused it ("hierarchical reference across preserved module
+boundary") and failed on the first trial. ``make late-gate-test``
+takes the 12 gate instances of the source that clock registers (the 19
+register gates and the 24 wrapper pin and read data gates once the
+generate loops and wrappers are elaborated), and builds for each a copy
+of the RTL in which its enable wire is driven through one more flop. It
+runs the testbench until the gate's assertion reports, and the same
+copy with the enable on time must not report. Every one of the 12 was
+caught in the workload run, for example::
+
+   LATE GATE PASS rtl/interp_list.v u_border_gate: enable border_enable delayed on gclk, "border store changes behind its closed gate" in run workload
+   LATE GATE PASS rtl/win_bank.v u_write_input_gate: enable write_input_enable delayed on clk, "window bank write inputs change behind their closed clock gate" in run workload
+
+The macro port gates carry no such assertion, because the macro does
+nothing on an edge with its enable low.
+
+Release layout
+--------------
+
+The release layout was built from the RTL and flow of ``5103639`` at
+eight threads. Its sign-off record run (``build/signoff/record``) gave
+``SIGNOFF PASS`` with 28 checks passed and renewed
+``runs/signoff.csv``. The power of each shape workload and of the idle
+window comes from ``make power-runs`` on the same layout, each in its
+own run (``build/signoff/power_workload``, ``power_workload_16x8``,
+``power_workload_8x16``, ``power_workload_8x8`` and ``power_idle``).
+All figures are estimates, because the macros' share rests on the SRAM
+abstract.
+
+=========================  ======  ======  ======  ======  ======
+Figure (mW)                16x16   16x8    8x16    8x8     Idle
+=========================  ======  ======  ======  ======  ======
+``power_mw``               80.08   75.77   75.25   71.52   39.40
+Macros, Liberty            21.98   19.50   19.61   17.52   1.03
+Macros, allowance          32.00   32.00   32.00   32.00   32.00
+Standard cells             26.09   24.27   23.63   22.00   6.37
+Clock tree                 4.52    4.38    4.29    4.24    1.94
+ICG                        0.30    0.27    0.28    0.25    0.03
+Registers                  12.48   11.75   11.48   11.03   3.16
+Combinational              8.79    7.87    7.60    6.48    1.24
+Release 1.2, ``power_mw``  115.56  113.93  112.97  112.32  94.89
+Release 1.2, std cells     30.44   28.86   27.89   27.29   10.13
+=========================  ======  ======  ======  ======  ======
+
+The 16x16 workload stays the highest, so the sign-off's power and IR
+drop stay on it, now with the goal of 90 mW on ``power_mw``. The plan
+had expected the 8x16 workload's macros to draw more than the 16x16
+workload's once the ports were gated. They draw 19.6 mW against
+22.0 mW: the 8x16 window writes take a larger share of its cycles, but
+its reads a smaller one (71.6% against 83.3% of the cycles in the duty
+table).
+
+Each window bank draws 2.87 to 2.92 mW of Liberty power on the 16x16
+workload and each prediction buffer 2.32 to 2.34 mW, against 6.64 mW
+each in release 1.2. In the idle window every macro draws 0.13 mW, its
+leakage. The idle configuration ``signoff/weaver_dmvr_idle.toml`` holds
+the 45 mW as a goal; it is measured with ``--only power`` in
+``make power-runs``, which does not judge goals, so the figure is read
+from the run against the specification's limit.
+
+================================  ==================  ==================
+Figure                            Release 1.3         Release 1.2
+================================  ==================  ==================
+Setup at SS, ``func``             +26.0 ps            +29.9 ps
+Hold at FF / SS                   +11.1 / +29.6 ps    +12.0 / +36.3 ps
+Placed cells                      75,196              73,003
+Cells after synthesis             66,246              66,408
+Utilization                       63.1%               62.2%
+Wire length                       398,367 um          394,319 um
+SLVT, LVT, RVT                    0%, 17.8%, 82.2%    0%, 18.3%, 81.7%
+IR drop, VDD                      0.89% (6.20 mV)     1.09%
+IR drop, VSS                      0.85% (5.93 mV)     1.31%
+Clock gates                       67                  8
+================================  ==================  ==================
+
+The worst VDD drop lies at the read gate of ``g_win_bank[1].u_bank1``
+(230.2, 71.0 um), and the worst VSS drop at ``g_win_bank[2].u_bank0``
+(106.7, 56.4 um). The grid of release 1.2 is unchanged; the drop fell
+with the current.
+
+Hold at FF is +11.1 ps, 0.9 ps less than in release 1.2, and still the
+closest figure to its bar. The layout flow's own estimate after the ECO
+was +10.8 ps. The placed design has 2,193 cells more than release 1.2,
+59 of them the new gates. Where the rest went was not broken down.
+
+Clean build and release
+-----------------------
+
+``make signoff`` on a clean checkout of ``5103639`` beside the lock, at
+eight threads, rebuilt the layout with the same ``final.def`` as the
+record run and gave ``SIGNOFF PASS`` with 29 checks passed, the record
+check included (19 of 19 figures within their bounds). Its own checks
+passed as well: the chain trace and shift simulation of the hand-off
+netlist (core chains of 1,789 to 1,791 flops and 60 on ``cfg_clk``,
+400 bits checked on each), and the gated four-state bench on the RTL,
+the synthesized netlist and the hand-off netlist. ``--release`` on the
+same build gave ``SIGNOFF PASS`` with 29 checks passed, with the row of
+``tb/pending`` in place.
+
+::
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 at ``e6e1a9f`` was built beside the same lock in the previous
+release and gave ``SIGNOFF PASS``, also with ``--release``. The lock has
+not changed since, and that build was not repeated for this release.
+
+What was not run
+----------------
+
+- The power with LANES = 3 was not measured, since there is no LANES = 3
+  layout.
+- Glitch power is not counted by the power check.
+- The macro figures rest on the abstract's Liberty power, which charges
+  every clock edge whether enabled or not. A compiled SRAM charges less
+  on a disabled edge, so the saving at the macros must be taken again
+  with the memory compiler's views.
+- No locked testbench run resets the core while prediction beats wait
+  with ``pred_ready`` low. The bench would see a stale beat, but nothing
+  places a reset there.

@@ -32,9 +32,13 @@ Release  Commit                             Sign-off run                        
                                                                                          straps at 2.7 um; LVT-first Vt
                                                                                          strategy; hand-off SDC with drivers,
                                                                                          netlist without fill cells
-1.3      in progress                        \-                                           clock gates on the macro ports and on
-                                                                                         register groups, power targets at the
-                                                                                         1.2 GHz grade
+1.3      ``5103639``, with the RTL of       ``make signoff`` and ``--release`` on a      power recovery at the 1.2 GHz grade:
+         ``56a3e52``                        clean checkout of ``5103639``, both          gates on the macro port clocks, the
+                                            ``SIGNOFF PASS`` (`release_1_3               wrappers' pin and read data registers
+                                            <release_1_3.rst>`_)                         and rarely loaded register groups;
+                                                                                         bank-selective window reads; port
+                                                                                         gates hung on the wrappers' tree;
+                                                                                         90 mW power goal
 =======  =================================  ===========================================  ==========================================
 
 Builds beside the release 1.2 lock
