@@ -670,9 +670,11 @@ same build gave ``SIGNOFF PASS`` with 29 checks passed, with the row of
    PASS  record       19 of 19 items passed
    SIGNOFF PASS weaver_dmvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.2 at ``e6e1a9f`` was built beside the same lock in the previous
-release and gave ``SIGNOFF PASS``, also with ``--release``. The lock has
-not changed since, and that build was not repeated for this release.
+Release 1.2 stays buildable beside the lock: ``make signoff`` on a clean
+checkout of ``e6e1a9f``, run after the release 1.3 build, gave ``SIGNOFF
+PASS`` with 29 checks passed and the release 1.2 figures (310 cycles a
+subblock, 66,408 cells after synthesis). Its ``--release`` run was not
+repeated; it passed in the previous release beside the same lock.
 
 What was not run
 ----------------
