@@ -149,3 +149,22 @@ power-runs: $(DESIGN_BUILD)/final.gds
 	  > $(SIGNOFF_OUT)/power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_idle.log; exit 1; }
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
 	grep -h "figures: power_mw" $(SIGNOFF_OUT)/power_idle.log
+
+# Release 1.4 is an ECO on the release 1.3 layout. The RTL and benches stay as
+# frozen; the patches in eco/ are applied to copies under build/eco/src, and a
+# copy is rewritten only where its content changes.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
+	cp -r rtl tb $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_BUILD)/src.new --no-backup-if-mismatch < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new
