@@ -321,9 +321,10 @@ and ignore writes.
 ==========  ==============  ======  ==========  ===========================================
 Address     Name            Access  Reset       Content
 ==========  ==============  ======  ==========  ===========================================
-``0x0000``  ID              RO      0x574D0002  block code 0x574D in bits 31:16,
+``0x0000``  ID              RO      0x574D0003  block code 0x574D in bits 31:16,
                                                 revision in bits 15:0
-``0x0004``  CONTROL         RW      0x00000001  bit 0 enable, bit 1 counter clear
+``0x0004``  CONTROL         RW      0x00000001  bit 0 enable, bit 1 counter clear,
+                                                bit 2 freeze
 ``0x0008``  STATUS          RO/W1C  0x00000001  bit 0 idle, bit 1 error
 ``0x000C``  SUBBLOCKS       RO      0           subblocks whose last pred beat has left
 ``0x0010``  BUSY_CYCLES     RO      0           core cycles in which the block was not idle
@@ -340,6 +341,7 @@ Bit    Field          Access  Reset  Meaning
 =====  =============  ======  =====  ====================================================
 0      enable         RW      1      1 lets the block accept new commands
 1      counter clear  W1      0      writing 1 clears the four counters, reads 0
+2      freeze         RW      0      1 holds the four counters at their values
 =====  =============  ======  =====  ====================================================
 
 With enable at 0 the block accepts no command and keeps ``cmd_ready``
@@ -359,8 +361,8 @@ Bit    Field          Access  Reset  Meaning
                                      non-zero size code
 =====  =============  ======  =====  ====================================================
 
-The revision is 1 in release 1.0 and 2 in release 1.1, so software can
-tell the releases apart.
+The revision is 1 in release 1.0, 2 in releases 1.1 to 1.3 and 3 in
+release 1.4, so software can tell the releases apart.
 
 A command is held from its acceptance until its last subblock starts. A
 subblock is in flight from the start of its search until its last pred
@@ -374,7 +376,35 @@ The four counters are 32 bits wide and wrap from 0xFFFFFFFF to 0. The
 core reset and the counter clear set them to 0. STALL_CYCLES counts a
 cycle once when both south links are stalled in it. A read returns a
 counter's value in the core cycle that serves it, so two counters read by
-separate accesses are not a snapshot.
+separate accesses are not a snapshot unless the counters are frozen.
+
+Freeze
+~~~~~~
+
+The freeze bit lets software read the four counters over one interval.
+While it is 1, SUBBLOCKS, BUSY_CYCLES, STALL_CYCLES and EARLY_EXITS keep
+their values and their events are not counted. Nothing else in the block
+changes: traffic, STATUS and the error bit go on as before. Software
+writes CONTROL with freeze at 1 (and enable at its present value, because
+every CONTROL write also writes the enable bit), reads the counters in any
+order, and writes CONTROL again with freeze at 0. Events in the frozen
+interval are lost, so a counter read after the freeze ends has missed
+them.
+
+The core acts on a CONTROL write in the core cycle after it serves the
+access, as for the counter clear, and the new freeze value holds from the
+following cycle on. An event that the block counts in the same cycle as a
+write that sets freeze is still counted, and an event in the same cycle as
+a write that clears freeze is not. Every access is served well after the
+acknowledge of the one before it, so a read that follows a write setting
+freeze returns a counter value that no later event changes until freeze
+is cleared, and four such reads are a snapshot.
+
+The counter clear still acts while the counters are frozen, so a write
+with both freeze and counter clear at 1 leaves the counters at 0 and holds
+them there. The core reset sets freeze to 0 and clears the counters. A
+configuration reset alone leaves freeze and the counters as they are, and
+a CONTROL write served by the core before that reset has taken effect.
 
 Resets
 ------
@@ -399,8 +429,9 @@ Core reset alone
   falls, and stay low until the reset has passed the synchronizer after
   ``core_rst_n`` rises. The ready outputs rise within 8 ``core_clk``
   cycles after ``core_rst_n`` rises.
-* The counters and the error bit are cleared and the enable bit is
-  set, so STATUS reads 0x00000001 and CONTROL 0x00000001 after the reset.
+* The counters, the freeze bit and the error bit are cleared and the
+  enable bit is set, so STATUS reads 0x00000001 and CONTROL 0x00000001
+  after the reset, and the counters count again.
   A control write served before the reset is lost.
 * The core serves no register access while it is in reset. A request that
   the core has not served when the reset asserts is served after the
@@ -428,7 +459,8 @@ Configuration reset alone
   that the core served before that takes effect, and one that it had not
   served is lost. The requester, reset with the port, drops ``cfg_req``
   when ``cfg_rst_n`` falls and repeats the access after the reset.
-* Core traffic, the registers and the counters carry on unchanged.
+* Core traffic, the registers and the counters carry on unchanged. A
+  freeze set before the reset stays set, and the counters stay frozen.
 
 The ``cfg_clk`` side drops an access as soon as it samples ``cfg_req``
 low, before it looks at the core side's acknowledge. The acknowledge of a
@@ -505,6 +537,18 @@ Framing errors on both lists in one cycle           The one error bit is set.
 Framing, shape and size errors in one cycle         The one error bit is set.
 A read and an event in one cycle                    The read returns the value before that cycle's event.
 A CONTROL write with enable 0 and counter clear 1   Both take effect in the same cycle.
+A write that sets freeze and a counter event in     The event counts. The counters hold from the next
+one cycle                                           cycle on.
+A write that clears freeze and a counter event in   The event is not counted. Counting resumes in the
+one cycle                                           next cycle.
+A CONTROL write with freeze 1 and counter clear 1   The counters are 0 after that cycle and stay 0 while
+                                                    frozen.
+Counter clear while frozen                          The counters are 0 after that cycle and stay 0 while
+                                                    frozen.
+Counter event while frozen                          Not counted.
+Freeze and a core reset                             Freeze is 0 and the counters are 0 after the reset,
+                                                    and they count again.
+Freeze and a configuration reset                    Freeze and the counters keep their values.
 Enable cleared while a command is offered           A command can still be accepted in the few core cycles
                                                     before ``cmd_ready`` falls, and none after the write's
                                                     ``cfg_ack`` rises.
