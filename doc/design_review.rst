@@ -27,6 +27,10 @@ the same grade. Their covering runs are those of the release 1.3 build
 (commit ``5103639``). P1 also lists a case that the locked testbench
 does not reach.
 
+E1 to E5 come from the review of the release 1.4 plan, which adds the
+counter freeze as an ECO on the release 1.3 layout. Their covering runs
+are those of the ECO build, on the base of commit ``5103639``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -378,3 +382,74 @@ does not reach.
        highest: 80.1 mW, against 75.8, 75.2 and 71.5 mW for 16x8, 8x16
        and 8x8, whose macros draw 19.5 to 19.6 mW against 22.0 mW
        (``make power-runs``)
+   * - E1
+     - Release 1.3 reads only write data bits 0 and 1, so synthesis
+       removed ``u_cfg_bridge.hold_wdata[2..31]`` (chain 7 holds 60 flops,
+       and the sign-off configuration lists ``cfg_wdata[2]`` as unread).
+       Freeze is written from bit 2, so the patched netlist gains
+       ``hold_wdata[2]`` on ``cfg_clk``. An ECO that copies only the
+       freeze cone leaves an undriven input, and one that clocks the new
+       flop from ``core_clk`` mixes two clocks on one chain. The layout
+       comparison then reports an unlisted added flop, and the inherited
+       unread-input entry for ``cfg_wdata[2]`` matches nothing.
+     - high
+     - The ECO adds both flops, each on its own clock and chain, both
+       listed as exceptions of the layout comparison. The ECO's sign-off
+       configuration restates the base's settings without the unread
+       entry for ``cfg_wdata[2]``.
+     - The ECO's sign-off (equivalence, structure, crossings and the
+       layout comparison) and the chain trace of the ECO netlist
+   * - E2
+     - The gated four-state bench reads ``ID`` as 0x574D0002 and counts
+       19 register request field bits at gate level. The ECO netlist
+       reads 0x574D0003 and has 20, so the four-state run on the ECO
+       fails twice although the design is right.
+     - medium
+     - ``eco/`` also patches the gated four-state bench (revision 3, 20
+       bits), and the ECO's four-state runs read the patched copy. The
+       base's bench stays as it is.
+     - The four-state runs on the ECO's RTL and netlists, and the
+       unchanged base run
+   * - E3
+     - The release 1.3 final database is the router's own, which the
+       sign-off's database reader cannot open, so a layout comparison
+       that starts from it cannot run. An exception for a rewired scan
+       input matches no change of the kept items and fails as unmatched,
+       and an ECO that writes over the base's ``final.def`` makes the
+       start the final layout, which the check refuses.
+     - medium
+     - The start is a copy of the release 1.3 ``final.def`` kept apart
+       from the ECO's outputs (``build/eco/start.def``), and only the
+       added flops and the removed cone cells are listed as exceptions.
+     - The layout comparison of the ECO's sign-off, with its figures in
+       the run record
+   * - E4
+     - The equivalence tool holds inputs only, and the project's script
+       ran without reset. From a power-up state with freeze at 1 the
+       ECO's ``SUBBLOCKS`` stops while release 1.3's counts, and a later
+       read differs. The revision change is bit 0 of the read data,
+       which also carries bit 0 of every other register, so it cannot be
+       cut alone.
+     - medium
+     - The check runs from reset with ``cfg_wdata[2]`` held at 0, in
+       three runs with ``cfg_addr[2]``, ``cfg_addr[3]`` and
+       ``cfg_addr[4]`` each held at 1, which read every register but
+       ``ID``. The ``ID`` value is left to the patched testbench and the
+       sign-off's equivalence.
+     - The three proofs, and the same check failing on a patch whose
+       freeze is stuck at 1
+   * - E5
+     - The integration notes give each chain's length and polarity for
+       the chip's test program (chain 7 is 60 flops and plain, six of
+       eight chains inverted). Every scan stage inverts through QN, so
+       ``hold_wdata[2]`` makes chain 7 61 flops and inverted, and the
+       freeze flop flips its core chain too. A test program that shifts
+       the old lengths fails on two chains. The core chains are already
+       1,789 to 1,791 flops, so a rule of one flop's balance was false.
+     - medium
+     - Each new flop joins the nearest chain of its own clock, the core
+       chains stay within the 1% that the floorplan check allows, and the
+       hand-off gives each changed chain's new length and polarity from
+       the chain trace of the ECO's netlist.
+     - The scan shift simulation and chain trace on the ECO netlist, and
+       the scan section of the integration notes

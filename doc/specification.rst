@@ -730,6 +730,55 @@ gates follow these rules:
   closed, the group's ungated next value equals its present value. It
   is checked in every testbench run and in the four-state run.
 
+Counter freeze
+--------------
+
+Release 1.4 adds a freeze bit to CONTROL (bit 2) and sets the ID
+revision to 3. While freeze is 1 the four counters hold their values and
+their events are not counted, so software can set freeze, read the four
+counters as one snapshot and clear freeze. The bit, the cycle in which a
+write acts and the requests that can meet it are specified in the
+`interface <interface.rst>`_ under Freeze. Nothing else seen at the ports
+or registers changes.
+
+The change is made as an ECO on the signed-off release 1.3 layout, as a
+late change to a hardened block is made. The release 1.3 RTL, testbench
+and scripts stay as they are, so ``make`` still rebuilds that database.
+The RTL and testbench changes are patches in ``eco/``, applied to copies
+under ``build/eco/src``. A scripted stage synthesizes the patched RTL
+with the base's settings, finds the registers whose next state differs
+and the new flops by comparing the two netlists, copies their fan-in
+cones into the release 1.3 routed database, removes the gates left dead,
+and places, routes and repairs only the new cells and nets. Release 1.3
+has no spare cells, so new cells go into free sites on every layer, and
+no start cell moves.
+
+The patch adds two flops. The freeze bit sits in ``cfg_regs`` on that
+unit's gated core clock. Write data bit 2 was never read before, so
+synthesis had removed the bridge's held copy of it (``hold_wdata[2]``, on
+``cfg_clk``), and the ECO adds it back. Each new flop joins the nearest
+scan chain of its own clock, so two chains gain a flop and change their
+polarity. The integration notes give the new chain lengths.
+
+=============================================  ===========================================
+Target of the ECO                              Limit
+=============================================  ===========================================
+Start cells moved                              none
+Cells added                                    at most twice the cells of the synthesized
+                                               cones
+Setup and hold, both corners, both modes       met, as in release 1.3
+Power, each shape workload                     90 mW (estimate)
+IR drop, Vt mix, cell ceiling                  as in release 1.3
+Throughput                                     the release 1.3 figures, unchanged
+=============================================  ===========================================
+
+The ECO has its own sign-off configuration with the same limits and a
+comparison of the final layout with the release 1.3 one, which keeps
+ports, pins and their order, the outline, the placement and the clock
+tree, except for the two new flops and the removed cone cells. Our own
+equivalence check proves the ECO's final netlist equal to the release
+1.3 one from reset wherever freeze stays 0.
+
 Verification
 ------------
 
