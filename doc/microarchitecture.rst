@@ -563,3 +563,11 @@ Registers
 in the core domain, with ``acc_we``, ``acc_addr`` and ``acc_wdata``.
 ``cfg_regs`` returns ``acc_rdata`` in the cycle after ``acc_valid``.
 ``enable`` gates the acceptance of new commands.
+
+Release 1.4 adds ``freeze`` (CONTROL bit 2) beside ``enable`` on the
+register clock. It loads from ``acc_wdata[2]`` with ``control_write`` and
+resets with the unit's registered reset. The counters' next value takes
+an event only while ``freeze`` is 0. The counter gates still open on an
+event while frozen, so their enables are those of release 1.3 and the
+gate assertions hold unchanged. ``cfg_bridge`` keeps ``hold_wdata[2]``,
+since bit 2 is now read. These two flops are the only new registers.
