@@ -14,6 +14,7 @@ JOBS ?= 4
 include tools/tools.mk
 include tools/backend.mk
 include tools/sim.mk
+include tools/eco.mk
 
 .PHONY: help cases cases-check bench function early ci signoff bench-lanes3 late-gate-test
 
