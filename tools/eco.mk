@@ -9,7 +9,7 @@ ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(ECO_DIR) 
            SDC_FILE=$(SDC_FUNC) FUNC_SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT)
 ECO_PNR := $(ECO_ENV) laypnr -threads $(THREADS) -exit
 
-.PHONY: eco-synth eco-compare eco-layout eco-finish eco-views
+.PHONY: eco-synth eco-compare eco-compare-test eco-layout eco-finish eco-views
 
 # synthesis of the patched RTL, with the base's script and settings
 $(ECO_DIR)/synth.stamp: eco-sources FORCE
@@ -96,3 +96,22 @@ eco-views: $(ECO_VIEW_DIR)/weaver_dmvr_ss.lib $(ECO_VIEW_DIR)/weaver_dmvr_ff.lib
 	cp $(ECO_DIR)/final.gds $(ECO_VIEW_DIR)/weaver_dmvr.gds
 	cat $(ECO_REPORTS)/scan_chains.rpt
 	grep -h '^worst' $(ECO_TIMING_REPORTS)
+
+# The comparison must refuse a patched netlist with a change that only the new registers hide:
+# a copy in which two bits of the first counter trade their D inputs. The first job leaves those
+# points uncompared, and the job with the new registers held at 0 must find them.
+ECO_COMPARE_TEST := $(ECO_DIR)/compare_test
+
+eco-compare-test: $(ECO_DIR)/changed_registers.txt
+	rm -rf $(ECO_COMPARE_TEST) && mkdir -p $(ECO_COMPARE_TEST)
+	python3 -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  spans = [re.search(r"\\u_cfg_regs\.g_counter\[0\]\.low\[" + bit + r"\]\S* +\([^;]*?\.D\(([^()]*)\)", text, re.S).span(1) for bit in "01"]; \
+	  (a0, a1), (b0, b1) = sorted(spans); \
+	  open(sys.argv[2], "w").write(text[:a0] + text[b0:b1] + text[a1:b0] + text[a0:a1] + text[b1:])' \
+	  $(ECO_DIR)/synth.v $(ECO_COMPARE_TEST)/swapped.v
+	! cmp -s $(ECO_COMPARE_TEST)/swapped.v $(ECO_DIR)/synth.v
+	! PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eco_compare.sh $(ECO_COMPARE_TEST)/work \
+	  $(DESIGN_BUILD)/synth.v $(ECO_COMPARE_TEST)/swapped.v $(ECO_COMPARE_TEST)/points.txt > $(ECO_COMPARE_TEST)/swapped.log 2>&1
+	grep -E '^eco_compare: .*held' $(ECO_COMPARE_TEST)/swapped.log
+	@echo "the register comparison refused a change behind the new registers"
