@@ -174,9 +174,10 @@ proc leaf_net {name} {
   }
   if {[llength [$port_net getITerms]]} { error "port [$port getName] has loads but no single input buffer" }
   regsub -all {[][]} [$port getName] _ suffix
-  set buffer [new_inst [port_buffer_master [$port getName]] ${::prefix}input_[string trimright $suffix _]]
+  set suffix [string trimright $suffix _]
+  set buffer [new_inst [port_buffer_master [$port getName]] ${::prefix}input_$suffix]
   [$buffer findITerm A] connect $port_net
-  set net [new_net ${::prefix}input_[string trimright $suffix _]]
+  set net [new_net ${::prefix}net_$suffix]
   [lindex [signal_outputs $buffer] 0] connect $net
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
