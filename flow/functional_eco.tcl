@@ -7,6 +7,7 @@ source $flow_dir/settings.tcl
 set stage_input $::env(BASE_DB)
 source $flow_dir/corners.tcl
 source $flow_dir/via_clearance.tcl
+source $flow_dir/functional_eco_checks.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -47,11 +48,11 @@ note [format "start: worst setup %.2f ps, worst hold %.2f ps; repair aims at %.0
   [worst_setup] [worst_hold] $setup_margin $hold_margin]
 
 # start state
+set start_cells [cell_states $block]
 set start_place {}
 set start_dont_touch {}
 foreach inst [$block getInsts] {
-  dict set start_place [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient] \
-    [[$inst getMaster] getName]]
+  dict set start_place [$inst getName] [$inst getPlacementStatus]
   if {[$inst isDoNotTouch]} { lappend start_dont_touch $inst }
 }
 set start_net_dont_touch [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
@@ -479,7 +480,7 @@ proc lock_start_cells {} {
 proc unlock_start_cells {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::start_place $name]} { $inst setPlacementStatus [lindex [dict get $::start_place $name] 0] }
+    if {[dict exists $::start_place $name]} { $inst setPlacementStatus [dict get $::start_place $name] }
   }
 }
 
@@ -547,25 +548,6 @@ proc release_start {} {
   foreach net $::start_net_dont_touch { $net setDoNotTouch 1 }
 }
 
-# Repair also swaps pins and takes the wires off the nets that it changes, which no cell's
-# master or place shows, so every net of two pins or more without a wire is routed again.
-proc unrouted_nets {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend nets $net }
-  }
-  return $nets
-}
-
-proc cell_states {} {
-  set states {}
-  foreach inst [$::block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
 for {set round 1} {$round <= 3} {incr round} {
   set setup_miss [expr {[worst_setup] < $setup_margin}]
   set hold_miss [expr {[worst_hold] < $hold_margin}]
@@ -574,7 +556,7 @@ for {set round 1} {$round <= 3} {incr round} {
   note [format "repair round %d: worst setup %.2f ps, worst hold %.2f ps, %d slew, load and fanout violations" \
     $round [worst_setup] [worst_hold] $electrical]
 
-  set before [cell_states]
+  set before [cell_states $block]
   global_route -start_incremental
   hold_start
   if {$electrical > $start_electrical} { repair_design -slew_margin 5 -cap_margin 5 }
@@ -590,11 +572,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   legalize_new_cells
-  dict for {name state} [cell_states] {
+  dict for {name state} [cell_states $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     foreach iterm [[$block findInst $name] getITerms] { touch [$iterm getNet] }
   }
-  foreach net [unrouted_nets] { touch $net }
+  foreach net [unrouted_nets $block] { touch $net }
   if {![dict size $touched_nets]} {
     global_route -end_incremental
     note "repair round $round changed nothing"
@@ -609,15 +591,7 @@ report_stage functional_eco
 
 # checks
 # No start cell may move or change its master, and the routes and antennas must be clean.
-set moved {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_place $name]} continue
-  lassign [dict get $start_place $name] status x y orient master
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved $name }
-  if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
-}
+lassign [start_changes $block $start_cells] moved resized
 set route_violations 0
 if {[file exists $build/reports/functional_eco_drc.rpt]} {
   set report [open $build/reports/functional_eco_drc.rpt]
@@ -625,7 +599,7 @@ if {[file exists $build/reports/functional_eco_drc.rpt]} {
   close $report
 }
 set antenna_violations [check_antennas -report_file $build/reports/functional_eco_antenna.rpt]
-set unrouted [llength [unrouted_nets]]
+set unrouted [llength [unrouted_nets $block]]
 
 set new_flop_names [lmap entry $new_flops { lindex $entry 0 }]
 set kinds {}
