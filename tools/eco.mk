@@ -9,7 +9,7 @@ ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(ECO_DIR) 
            SDC_FILE=$(SDC_FUNC) FUNC_SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT)
 ECO_PNR := $(ECO_ENV) laypnr -threads $(THREADS) -exit
 
-.PHONY: eco-synth eco-compare eco-compare-test eco-layout eco-finish eco-views eco-equiv eco-scan-sim
+.PHONY: eco-synth eco-compare eco-compare-test eco-layout eco-layout-test eco-finish eco-views eco-equiv eco-scan-sim
 
 # synthesis of the patched RTL, with the base's script and settings
 $(ECO_DIR)/synth.stamp: eco-sources FORCE
@@ -45,7 +45,8 @@ eco-compare: $(ECO_DIR)/changed_registers.txt
 
 # the layout stage on the base's routed and repaired database, before fill
 $(ECO_DIR)/layout.stamp: $(DESIGN_BUILD)/eco.odb $(ECO_DIR)/cones.txt FORCE
-	$(call content_stamp,$(DESIGN_BUILD)/eco.odb $(ECO_DIR)/cones.txt flow/functional_eco.tcl flow/via_clearance.tcl \
+	$(call content_stamp,$(DESIGN_BUILD)/eco.odb $(ECO_DIR)/cones.txt flow/functional_eco.tcl flow/functional_eco_checks.tcl \
+	  flow/via_clearance.tcl \
 	  $(BACKEND_COMMON),$(shell laypnr -version))
 
 $(ECO_DIR)/functional_eco.odb: $(ECO_DIR)/layout.stamp
@@ -54,6 +55,12 @@ $(ECO_DIR)/functional_eco.odb: $(ECO_DIR)/layout.stamp
 	cat $(ECO_DIR)/reports/functional_eco_changes.rpt
 
 eco-layout: $(ECO_DIR)/functional_eco.odb
+
+# The stage's own checks must refuse a start cell moved, one resized and a net left without wires.
+eco-layout-test: $(ECO_DIR)/functional_eco.odb scripts/functional_eco_check_test.tcl
+	$(ECO_PNR) scripts/functional_eco_check_test.tcl > $(ECO_DIR)/functional_eco_check_test.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/functional_eco_check_test.log; exit 1; }
+	grep -A3 '^moved:' $(ECO_DIR)/functional_eco_check_test.log
 
 # The frozen start for the sign-off's comparison, kept apart from the ECO's own outputs.
 $(ECO_DIR)/start.def: $(DESIGN_BUILD)/final.gds
