@@ -9,7 +9,9 @@ changed, copy their fan-in cones from the new netlist into the routed
 release 1.3 database, and route and repair only what the ECO touched. The
 figures below come from ``make eco-views`` on this branch at ``1548582``,
 with the release 1.3 database copied from a build of ``5103639``, and from
-the sign-off run ``build/signoff/eco_layout``.
+the sign-off run ``build/signoff/eco_layout`` on that layout. At
+``5de8303``, where the stage's checks moved into a file of their own, the
+stage wrote the same database and ``final.def`` byte for byte.
 
 Changed registers
 -----------------
@@ -150,7 +152,9 @@ judged groups, with antenna not applicable on this kit::
 
 Setup is +25.9 ps against +26.0 ps in the release 1.3 record run, and hold
 +9.2 ps against +11.1 ps. ``make eco-equiv`` proves the hand-off netlist
-equal to the patched RTL with scan held off.
+equal to the patched RTL with scan held off. ``make eco-layout-test``
+shows the stage's own checks reporting a moved start cell, a resized one
+and a net without wires on a faulted copy of the database.
 
 The committed sign-off configuration ``signoff/weaver_dmvr_eco.toml`` has
 no ``[frozen]`` table yet, so the run used an uncommitted copy,
@@ -167,8 +171,8 @@ What failed on the way
 * The first hand-off views stopped on 14 open nets in extraction. A repair
   round had swapped pins and taken the wires off the nets it changed,
   which the stage's comparison of cell masters and places did not see, so
-  those nets were never routed again. The stage now routes
-  every net of two pins or more that has no wire, and fails if any is left.
+  those nets were never routed again. The stage now routes every net of
+  two pins or more that has no wire, and fails if any is left.
 * The first ``[frozen]`` run stopped in the sign-off's netlist reader,
   because the new port buffer and its output net had the same name. The
   net is now named apart (``feco_net_cfg_wdata_2``).
@@ -182,6 +186,9 @@ Not done
 * Only the six groups above were run. The bench, equivalence, DRC, LVS,
   crossings, power and the other sign-off groups have not been run on the
   ECO layout.
+* The comparison with release 1.3 with freeze held at 0 was run on the
+  two synthesized netlists (``make eco-compare``), not on the two final
+  netlists.
 * ``freeze`` was placed about 14 um east of the other ``u_cfg_regs``
   registers, where the mean of its cone put it. Timing closed there, and it
   was not moved.
