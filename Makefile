@@ -168,3 +168,30 @@ eco-sources:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
+
+# The release 1.4 testbench at LANES = 3 on the patched sources, with the
+# freeze tests after the runs of bench-lanes3.
+ECO_LANES3_DIR := $(ECO_BUILD)/lanes3
+ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_LANES3_RTL := $(filter-out $(ECO_SRC)/rtl/weaver_dmvr.v,$(ECO_FILES))
+ECO_LANES3_RUNS := $(LANES3_RUNS) freeze freeze_clear freeze_reset
+ECO_LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("eco/design.json"))["clocks"] if c["port"] == "core_clk"][0])')
+
+.PHONY: eco-bench-lanes3
+
+eco-bench-lanes3: eco-sources
+	mkdir -p $(ECO_LANES3_DIR)
+	sed 's/parameter LANES = 2/parameter LANES = 3/' $(ECO_SRC)/rtl/weaver_dmvr.v > $(ECO_LANES3_DIR)/weaver_dmvr.v
+	grep -q 'parameter LANES = 3' $(ECO_LANES3_DIR)/weaver_dmvr.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(ECO_LANES3_DIR)/obj \
+	  --top-module weaver_dmvr_tb -o bench $(ECO_SRC)/tb/cells.v $(ECO_SRC)/tb/models/fakeregfile_128x64.v \
+	  $(ECO_LANES3_RTL) $(ECO_LANES3_DIR)/weaver_dmvr.v $(ECO_SRC)/tb/weaver_dmvr_tb.sv > $(ECO_LANES3_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO_LANES3_DIR)/build.log; exit 1; }
+	for run in $(ECO_LANES3_RUNS); do \
+	  $(ECO_LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=$(ECO_LANES3_PERIOD) > $(ECO_LANES3_DIR)/$$run.log 2>&1; \
+	  grep -v '^- ' $(ECO_LANES3_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(ECO_LANES3_DIR)/$$run.log \
+	    || { echo "LANES = 3, release 1.4: $$run failed"; tail -5 $(ECO_LANES3_DIR)/$$run.log; exit 1; }; \
+	  grep -h 'FIGURE' $(ECO_LANES3_DIR)/$$run.log || true; \
+	done
+	@echo "LANES = 3, release 1.4: all runs pass"
