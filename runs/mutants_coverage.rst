@@ -498,3 +498,175 @@ left out. Its draw took the reset term of the tile gate
 (``'!rst_n_q' stuck at 0`` in ``u_out.tile_enable``), which survived as
 well, and the check fell to 25 of 30 (``runs/release_1_3.rst``, section
 Gates chosen).
+
+Release 1.4
+-----------
+
+Release 1.4 adds the counter freeze (CONTROL bit 2) and ID revision 3 as
+patches in ``eco/``. The testbench is the locked one with
+``eco/bench.patch``, which reads revision 3 in every run and adds the
+``freeze``, ``freeze_clear`` and ``freeze_reset`` tests at the end of the
+second list of new tests (`Testbench <../tb/README.rst>`_, section
+Release 1.4 bench). The runs below are of commit ``c7b0ae8``, whose bench
+is that of ``286cd76``.
+
+==============================  =====================================================
+Run                             Command
+==============================  =====================================================
+bench, LANES = 2                ``signoff run signoff/weaver_dmvr_eco.toml --only
+                                lock,design,bench -j 3 --out build/signoff/eco_bench``
+bench, LANES = 3                ``make eco-bench-lanes3 JOBS=3``
+mutants and coverage            ``signoff run signoff/weaver_dmvr_eco.toml --only
+                                lock,design,bench,mutants,coverage -j 3 --out
+                                build/signoff/eco_function``
+==============================  =====================================================
+
+The bench passed 16 of 16 items at LANES = 2, and all twenty-three runs
+passed at LANES = 3. The throughput figures are those of release 1.3::
+
+   figures: bench_cycles_per_subblock=310 bench_cycles_per_subblock_16x8=198.8 bench_cycles_per_subblock_8x16=170 bench_cycles_per_cu_8x8=81
+   FIGURE cycles_per_subblock 263.0
+   FIGURE cycles_per_subblock_16x8 167.8
+   FIGURE cycles_per_subblock_8x16 147.0
+   FIGURE cycles_per_cu_8x8 76.0
+   LANES = 3, release 1.4: all runs pass
+
+========================  ===============  ===============
+Figure                    LANES = 2        LANES = 3
+========================  ===============  ===============
+16x16, cycles a subblock  310              263
+16x8, cycles a subblock   198.8            167.8
+8x16, cycles a subblock   170.0            147.0
+8x8, cycles a CU          81.0             76.0
+========================  ===============  ===============
+
+The twelve LANES = 2 runs took 4.3 s of simulation together, 1.5 s of it
+in the list that holds the freeze tests.
+
+The ``design`` check fails in all three sign-off runs on one item, ``1
+named files do not exist: tools/eco.mk``. ``eco/design.json`` names that
+file as the ECO's flow configuration, and this branch does not have it.
+It is outside the testbench, and the other checks of these runs went on
+and passed. So none of these runs is a clean pass of ``--only
+lock,design,bench`` until the ECO flow adds the file.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   PASS  coverage     3 of 3 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 861 s
+   lines 99.79 % (at least 90), 1904 of 1908 covered
+   branches 99.18 % (at least 90), 847 of 854 covered
+   all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+A first run of the same command with only the ID change in the bench
+patch (``build/signoff/eco_baseline``) drew the same mutants and gave the
+same scores, survivors and uncovered points. The ECO's own mutant in the
+draw, 105 (``!freeze`` inverted in the next value of SUBBLOCKS), is caught
+by ``misframe``, the first run the check tries, so the check does not
+record which other runs catch it. The control mutant proved equivalent is
+106 (the reset of ``u_interp1.take_top`` held off). Release 1.3's
+survivor 109 is 110 in this draw, and the other survivors keep their
+numbers.
+
+========  ==========================================  ==================================================
+Mutant    Place and change                            Why no test at the ports can see it
+========  ==========================================  ==================================================
+0         ``bipred_out.v:205``, reset value of        The flag is read only while both pred queue
+          ``u_out.queue_older`` at 1                  entries are taken, and after every reset the
+                                                      second entry fills only through a beat that
+                                                      writes the flag first.
+5         ``win_read.v:111``, bit 0 of                A two-word read then also passes the third bank
+          ``u_win_read1.words_q3`` at 1               word, which holds older data, into ``rd_data``
+                                                      in a place that the requester never uses. A
+                                                      zero count only occurs in reset, where the
+                                                      rotation gives zero.
+11        ``dmvr_bilinear.v:75``, ``row_done`` at 0   Removes ``bil_last`` of list 1, which feeds only
+          in ``u_bilinear1.last_read``                the busy flag behind the clock gate and the
+                                                      lockstep assertion, which the mutant check
+                                                      does not compile.
+26        ``interp_list.v:345``, a strip pick         Position 6 of a strip holds 6 to 11 for every
+          compare inverted in ``u_interp1``           refined move, so a later column always overrides
+                                                      the compare (release 1.0 analysis).
+101       ``interp_list.v:159``, ``start`` inverted   The shape registers load from values that the
+          for ``u_interp1.column_limit``              sequencer holds over every cycle that uses them.
+104       ``interp_list.v:122``, ``u_interp0.busy``   Holds the list's clock gate open. Only the gate's
+          held at 1                                   RTL assertion sees it.
+110       ``bdof.v:858``, reset term of the block     The block sums are loaded before they are read,
+          sums gate of ``g_block[1]`` held at 0       also after a reset in mid-block.
+========  ==========================================  ==================================================
+
+We read each survivor's place in the patched RTL again. None lies in the
+freeze logic, and none changes a port in a way that the interface lets
+the bench provoke, so no test was added for them. These are readings of
+the RTL, not proofs.
+
+The four uncovered lines and seven uncovered branches are those of
+release 1.3: the two arms of the BDOF stall replay at ``bdof.v:336``, and
+the else arms of the gate assertions' guard at ``bdof.v:877`` and
+``1033``, ``cfg_regs.v:161``, ``dmvr_sad.v:241`` and
+``interp_list.v:569``, which need ``scan_en`` high. The freeze lines of
+``cfg_regs.v`` are all reached.
+
+The new checks failing on bad RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven faults were planted in a copy of the patched ``cfg_regs.v`` under
+``build/``, one at a time by a plusarg, and the three freeze tests were
+run at LANES = 2 and 0.832 ns with seed 1. The copy without a fault
+passed all three.
+
+=====  =============================================  ==============  ==========================================================
+Fault  Change                                         Tests failed    First error
+=====  =============================================  ==============  ==========================================================
+1      counters read freeze one cycle late            all three       ``freeze, first read, STALL_CYCLES: read 569, expected
+                                                                      568``
+2      counters read freeze one cycle early           all three       ``freeze, first read, STALL_CYCLES: read 567, expected
+                                                                      568``
+3      core reset leaves freeze as it is              freeze_reset    ``CONTROL in the first cfg_clk cycle after a core reset
+                                                                      while frozen: read 00000005``
+4      counter clear ignored while frozen             freeze_clear    ``freeze_clear, cleared while frozen, SUBBLOCKS: read 3,
+                                                                      expected 0``
+5      EARLY_EXITS counts while frozen                freeze,         ``freeze, eight subblocks later, EARLY_EXITS: read 7, 0
+                                                      freeze_clear    when first read frozen``
+6      BUSY_CYCLES counts while frozen                all three       ``freeze, first read, BUSY_CYCLES: read 2061, bench
+                                                                      counted 1872 with a slack of 12``
+7      ID reads revision 2                            all three       ``ID, revision 3: read 574d0002``
+=====  =============================================  ==============  ==========================================================
+
+Faults 1 and 2 move the freeze by one cycle at both of its ends and are
+caught by the exact STALL_CYCLES compare. Fault 5 first went through
+``freeze`` on the sadband case, where no early exit fell in the freeze,
+so that test now runs subblocks 40 to 80 of the random case, which hold a
+run of early exits.
+
+The serving cycle came seven core cycles after the registering
+``cfg_clk`` edge in every freeze test at LANES = 2 and 3. An earlier
+version of the bench took that edge as the one that registers the
+request for the crossing. It failed ``freeze_reset`` once by one stall
+cycle, on a read whose first ``cfg_clk`` edge came 8 ps before a
+``core_clk`` edge. The request passes a second ``cfg_clk`` register
+before the synchronizer, so a phase wrap between the two edges adds a
+core cycle. The interface fixes no latency, so this is no disagreement
+with it. Timed accesses now start only where the next four ``cfg_clk``
+edges see no wrap.
+
+Also run: the three tests alone with seeds 2 and 3 and ``+cfg_offset_ns``
+1.37, 2.9 and 0.61, and at the 1.0 ns period with seed 1, all passing;
+and each freeze test printed the same lines alone as in the sign-off
+list.
+
+Not run or left open:
+
+* A configuration reset that clears freeze was not planted, because the
+  bit is in the core domain and no copy with that fault was made. The
+  configuration reset checks pass on the RTL only.
+* The exact compare rests on writes being served as many core cycles
+  after their first ``cfg_clk`` edge as reads. The bounds of ``freeze``
+  hold without it.
+* BUSY_CYCLES is checked within a slack and EARLY_EXITS only against an
+  upper bound, as in the release 1.3 runs.
+* No gate-level or four-state run of the freeze tests was made.
