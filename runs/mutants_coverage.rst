@@ -541,7 +541,9 @@ Figure                    LANES = 2        LANES = 3
 ========================  ===============  ===============
 
 The twelve LANES = 2 runs took 4.3 s of simulation together, 1.5 s of it
-in the list that holds the freeze tests.
+in the list that holds the freeze tests. The three freeze tests took
+0.16, 0.12 and 0.11 s alone with the same binary, and the list without
+them 1.16 s.
 
 The ``design`` check fails in all three sign-off runs on one item, ``1
 named files do not exist: tools/eco.mk``. ``eco/design.json`` names that
