@@ -323,9 +323,10 @@ does not reach.
        the final netlist, with the release 1.3 gate rules
        (``tb/xcheck/gated_xcheck_tb.sv``; ``make xcheck-test`` shows it
        failing on a border gate without its reset term), and
-       ``+test=core_reset``. The locked four-state bench counts eight
-       gates and fails by design (``tb/pending``). The pred queue stays
-       ungated, so its valid bits take every reset. Not covered: no run
+       ``+test=core_reset``. The release 1.1 four-state bench, which
+       counts eight gates and failed by design, was removed in release
+       1.4. The pred queue stays ungated, so its valid bits take every
+       reset. Not covered: no run
        of the locked testbench resets the core while pred beats wait in
        the output queue with ``pred_ready`` low. Its mid-traffic resets
        are placed by window position (``core_reset`` and

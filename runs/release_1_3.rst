@@ -535,7 +535,10 @@ fails it on both rules and on nothing else: ``make xcheck-locked`` gives
 memory gates, which stay closed in reset. Those gates clock only
 registers without a reset, and their enables come from registers that
 reset, so a closed gate in reset is the intended behaviour. The bench
-is locked, so the run stays as a listed miss in ``tb/pending``.
+is locked, so the run stays as a listed miss in ``tb/pending``. The
+bench was removed in release 1.4, with ``make xcheck-locked`` and its
+row of ``tb/pending``, and the gated bench below is the four-state
+check from then on.
 
 ``tb/xcheck/gated_xcheck_tb.sv`` is that bench with the two rules of
 this release: 67 gates in three classes (8 unit, 19 register and 40

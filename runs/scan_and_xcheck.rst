@@ -19,6 +19,11 @@ and to the final netlist. Those runs used the synthesized netlist
 ``12a9fbe``, copied into ``build/weaver_dmvr/``. The final netlist holds
 the scan flops, the clock tree, hold buffers, the Vt swaps, taps and fill.
 
+The bench of these runs, ``tb/xcheck/xcheck_tb.sv``, was removed in
+release 1.4. Its checks live on in ``tb/xcheck/gated_xcheck_tb.sv``
+with the clock gate rules of release 1.3 (Release 1.3 power recovery,
+section Four-state check).
+
 Scan chains
 -----------
 
