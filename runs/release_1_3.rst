@@ -648,7 +648,8 @@ with the current.
 Hold at FF is +11.1 ps, 0.9 ps less than in release 1.2, and still the
 closest figure to its bar. The layout flow's own estimate after the ECO
 was +10.8 ps. The placed design has 2,193 cells more than release 1.2,
-59 of them the new gates. Where the rest went was not broken down.
+59 of them the new gates. Section Placed cells by kind breaks down the
+rest.
 
 Clean build and release
 -----------------------
@@ -678,6 +679,85 @@ checkout of ``e6e1a9f``, run after the release 1.3 build, gave ``SIGNOFF
 PASS`` with 29 checks passed and the release 1.2 figures (310 cycles a
 subblock, 66,408 cells after synthesis). Its ``--release`` run was not
 repeated; it passed in the previous release beside the same lock.
+
+Placed cells by kind
+--------------------
+
+We counted the cells of both final layouts by kind with
+``scripts/cell_kinds.py``, which reads the COMPONENTS of each
+``final.def``. The release 1.3 DEF is the one of the record run, and
+the release 1.2 DEF is that of the rebuild of ``e6e1a9f`` beside the
+lock (section Clean build and release), each copied under ``build/``::
+
+  python3 scripts/cell_kinds.py build/r12/weaver_dmvr/final.def build/weaver_dmvr/final.def --labels "Release 1.2" "Release 1.3"
+
+Clock gates, flops (DFF, scan DFF and latch cells), tie cells, taps and
+fill are told by their cell. Every other cell is told by the instance
+name that the layout flow gives the cells it adds: ``clkbuf_`` from the
+clock tree builder, ``<port>_root_buffer`` and the release 1.2 macro
+clock buffers (``u_macro_clock_buffer``) from ``flow/cts.tcl``,
+``hold`` from hold repair, ``rebuffer`` and ``load_slew`` from setup and
+slew repair, ``remap`` for logic that the timing repair rebuilt, and
+``input``, ``output`` and ``scan_out_buffer_`` for the port buffers.
+Synthesis names its cells ``_N_``, and the two cells that the reset
+synchronizer instantiates keep their RTL names. The script stops on a
+cell of no known kind, on a COMPONENTS count that differs from the lines
+it read and on a DEF without that section. It was seen to fail on copies
+of the release 1.3 DEF with one hold buffer renamed, with one component
+line removed and without COMPONENTS.
+
+=======================  ===========  ===========  ==========
+Kind                     Release 1.2  Release 1.3  Difference
+=======================  ===========  ===========  ==========
+clock gates                        8           67         +59
+clock tree buffers               610          701         +91
+flops                         12,564       12,586         +22
+hold buffers                   3,359        4,430      +1,071
+repair buffers                 2,597        3,097        +500
+logic rebuilt by repair          474        1,371        +897
+logic from synthesis          52,973       52,526        -447
+port buffers                     391          391          +0
+tie cells                         27           27          +0
+placed cells                  73,003       75,196      +2,193
+taps (not counted)             2,126        2,126          +0
+fill (not counted)           219,138      212,784      -6,354
+macros (not counted)               8            8          +0
+=======================  ===========  ===========  ==========
+
+The placed cells agree with the placement check of each release's
+sign-off run. Resizing changes a cell's drive or Vt but not the count,
+so it has no row of its own: the timing repair of release 1.3 resized
+12,380, 16,097 and 10,496 instances at placement, clock tree and
+routing, without adding a cell.
+
+The 59 gates and the 22 flops come from the RTL, and synthesis reports
+the same 12,564 and 12,586 registers. The clock tree has 91 buffers
+more. Release 1.2 hung each macro on a buffer of its own, 8 of its 610.
+Release 1.3 has buffers behind the wrapper and window read gates, named
+after the gated clocks (``clkbuf_leaf_*_g_win_bank_*``, ``u_pred_bank``,
+``u_win_read``), and none of those clocks existed in release 1.2.
+
+Hold buffers are the largest share, 1,071 of the 2,193. The stage logs
+give the hold repair's counts:
+
+================  ===========  ===========
+Hold buffers      Release 1.2  Release 1.3
+================  ===========  ===========
+Clock tree stage  2,708        3,545
+Routing stage     651          885
+================  ===========  ===========
+
+We did not trace which paths took the added buffers.
+
+The rest is logic. Synthesis gave 243 fewer logic cells than in release
+1.2 (53,591 against 53,834 in the synthesized netlists, flops, gates,
+tie cells and macros aside), but its worst slack before any repair,
+with ideal clocks and wires by fan-out, was -209 ps against -151 ps. The timing repair did more in release 1.3:
+3,097 repair buffers and 1,371 rebuilt cells are left in the layout,
+against 2,597 and 474. The rebuilt cells stand in for synthesis cells,
+of which 52,526 are left against 52,973. Synthesis and rebuilt logic
+together come to 53,897 cells against 53,447, 450 more. Port buffers and
+tie cells are unchanged.
 
 What was not run
 ----------------
