@@ -135,6 +135,11 @@ late-gate-test:
 # idle window lies in the 16x16 workload run.
 POWER_WORKLOADS := workload workload_16x8 workload_8x16 workload_8x8
 
+# The idle run judges its 45 mW goal. The goals check fails on every goal whose
+# figure the run does not measure, so the bench and placement checks run as well
+# for the cycle and die goals of the limits.
+IDLE_CHECKS := power,placement,bench,goals
+
 .PHONY: power-runs
 
 power-runs: $(DESIGN_BUILD)/final.gds
@@ -145,10 +150,10 @@ power-runs: $(DESIGN_BUILD)/final.gds
 	    > $(SIGNOFF_OUT)/power_$$run.rst || exit 1; \
 	  grep -h "figures: power_mw" $(SIGNOFF_OUT)/power_$$run.log; \
 	done
-	signoff run signoff/weaver_dmvr_idle.toml --only power -j $(JOBS) -D power_run="+test=workload" --out $(SIGNOFF_OUT)/power_idle \
-	  > $(SIGNOFF_OUT)/power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_idle.log; exit 1; }
+	signoff run signoff/weaver_dmvr_idle.toml --only $(IDLE_CHECKS) -v -j $(JOBS) -D power_run="+test=workload" \
+	  --out $(SIGNOFF_OUT)/power_idle > $(SIGNOFF_OUT)/power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_idle.log; exit 1; }
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
-	grep -h "figures: power_mw" $(SIGNOFF_OUT)/power_idle.log
+	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/power_idle.log
 
 # Release 1.4 is an ECO on the release 1.3 layout. The RTL and benches stay as
 # frozen; the patches in eco/ are applied to copies under build/eco/src, and a

@@ -625,6 +625,38 @@ the 45 mW as a goal; it is measured with ``--only power`` in
 ``make power-runs``, which does not judge goals, so the figure is read
 from the run against the specification's limit.
 
+Release 1.4 has the idle run judge that goal. ``--only power,goals``
+alone does not serve, because the goals check fails every goal whose
+figure the run did not measure. On the idle configuration,
+``--only goals`` (``build/signoff/probe_goals``) failed all six goals
+of the included files with "this run measured no figure". The idle run of ``make power-runs`` now
+takes ``--only power,placement,bench,goals``, since the placement and
+bench checks measure the die and cycle figures of the other goals. We
+ran its idle part alone on the release 1.3 layout, copied into
+``build/weaver_dmvr``. The stamps' paths were moved to this checkout,
+each stamp was checked to come out unchanged, and make was then told to
+take them as old, so that it rebuilt nothing. The run took 8 min 32 s
+at four cores::
+
+  make power-runs POWER_WORKLOADS= JOBS=4 THREADS=2 -o build/weaver_dmvr/synth.stamp ...
+
+The run ``build/signoff/power_idle`` judged the goal::
+
+   PASS  goals        9 of 9 items passed, 0 s
+           pass power_mw: 39.402 (at most 90)
+           pass power_mw: 39.402 (at most 45)
+   SIGNOFF PARTIAL weaver_dmvr-idle (not signed off): 4 passed; not run: lock, design, ...
+
+A scratch copy of the idle configuration with ``max = 30.0``, run with
+the same checks (``build/signoff/power_idle_30mw``), failed it::
+
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail power_mw: 39.402 (at most 30)
+   SIGNOFF FAIL weaver_dmvr-idle (not signed off): 3 passed; failed: goals; ...
+
+The four workload runs of the target were not repeated, because their
+part of it is unchanged.
+
 ================================  ==================  ==================
 Figure                            Release 1.3         Release 1.2
 ================================  ==================  ==================
