@@ -473,8 +473,10 @@ Mutant  Place and change                                       Why the locked te
         1                                                      in release 1.2
 5       ``win_read.v:111``, bit 0 of ``words_q3`` stuck at 1   lets a stale bank word into ``rd_data`` only on
                                                                samples that no requester uses
-11      ``dmvr_bilinear.v:75``, ``row_done`` stuck at 0 in     not analysed in this release
-        the ``last_read`` term
+11      ``dmvr_bilinear.v:75``, ``row_done`` stuck at 0 in     removes ``bil_last`` of list 1, which only the
+        the ``last_read`` term                                 lockstep assertion reads, and keeps the unit's
+                                                               gate open. No port changes (release 1.2
+                                                               mutant 10)
 26      ``interp_list.v:345``, a strip pick condition          the release 1.2 survivor 26, moved in the draw
         inverted
 101     ``interp_list.v:159``, ``start`` inverted for          the release 1.2 survivor 101
@@ -489,8 +491,74 @@ Mutant 109 is the fault of review row P1. The mutant runs simulate the
 RTL without assertions, so they cannot see it. The same fault on a
 border gate is caught twice by ``make xcheck-test``: the four-state
 bench's gate checker reports the closed gate in reset, and the gate's
-hold assertion, which stays on through the reset, fires. That was not
-run for the block sums gate of mutant 109 itself.
+hold assertion, which stays on through the reset, fires. The release
+run did not try the block sums gate of mutant 109 itself, which was done
+afterwards (below).
+
+Mutant 11 is mutant 10 of releases 1.1 and 1.2 under a new number, on
+the same term of list 1 (``u_bilinear1``). ``last_read`` feeds only
+``read_last``, which ends as ``bil_last`` and clears the unit's
+``busy``. The read schedule stops on its own terms, so list 1 still
+reads the same rows. ``bil_last`` of list 1 goes only to the top-level
+assertion that both lists end together, and with ``busy`` held at 1
+after the first search the unit's clock gate stays open between
+searches. The registers behind the gate then take stale window reads,
+but each search refills them before its first valid output: the phases
+load on ``start``, the first row of each group only primes the vertical
+filter, and ``u_sad`` adds list 1's samples only in the cycles that
+list 0's ``bil_valid`` marks. No port shows the fault, so we take
+mutant 11 to be equivalent at the ports and no escape, and no
+testbench test can catch it. Only the RTL assertions see it, and the
+mutant runs leave them out. This rests on reading the RTL and on the
+runs below, not on a proof, and the sign-off's proof did not clear it,
+so it stays a survivor.
+
+We applied it by hand to a copy of the RTL under ``build/``
+(``last_read`` of list 1 without ``row_done``) and ran the twelve
+sign-off runs at 832 ps with the testbench built three ways:
+
+==============================  ======================================================
+Testbench build                 Result on the mutant copy
+==============================  ======================================================
+with the RTL assertions         all twelve runs stop at the end of the first search,
+                                on the assertion ``bilinear rows out of step``
+without assertions              all twelve runs end with ``BENCH PASS``
+without assertions, every       every output equals that of the frozen RTL at every
+output written at each          core clock edge of all twelve runs (638,632 edges)
+``core_clk`` edge
+==============================  ======================================================
+
+The third build used a copy of the testbench under ``build/`` with the
+outputs written to a file. Two seeds of the ``random`` run gave files
+that first differ at the 48th edge, so the comparison can fail. Without
+assertions the testbench's own register port assertion is off too.
+
+For mutant 109 we made a copy of the RTL under ``build/`` with line 858
+of ``bdof.v`` changed for block 1 alone, so that ``block_enable`` of
+``g_block[1]`` lacks ``!rst_n_q`` as in the mutant run, and ran the
+gated four-state bench on it::
+
+  make xcheck-rtl SIM_RTL="<the 18 files of the copy>" SIM_BUILD=$PWD/build/mutant109/sim SIM_THREADS=2
+
+The same target passes on the frozen RTL. On the copy it fails with two
+errors, both from the gate checker on the block 1 sums gate, one in
+each core reset of the bench:
+
+::
+
+   XCHECK FAIL at 6.500 ns: clock gate xcheck_tb.dut.u_bdof.g_block[1].u_sums_gate.u_icg.u_gate_reset_check has enable 0 during the core reset
+   XCHECK FAIL at 1883.500 ns: clock gate xcheck_tb.dut.u_bdof.g_block[1].u_sums_gate.u_icg.u_gate_reset_check has enable 0 during the core reset
+
+The block sums' hold assertion (``BDOF block sums change behind their
+closed gate``) fired ten times, from 1880.5 to 1889.5 ns, all in the
+idle reset of the R9 case, where the sums held the traffic's values. It
+stayed quiet in the power-up reset. There the enable is unknown for
+the first cycles, the simulator lets the unknown clock edges load the
+sums with zero, and the closed gate then holds the zero that the reset
+wants. So the four-state RTL run sees this fault with the gate checker
+in both resets and with the assertion in the second only. The mutant
+check runs neither the assertions nor the four-state bench, so mutant
+109 stays a survivor of that check.
 
 A further set of gates, on the sequencer's command register and FIFO
 entries, the window writers and the output tile buffer, was tried and
