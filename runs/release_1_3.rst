@@ -654,8 +654,11 @@ the same checks (``build/signoff/power_idle_30mw``), failed it::
            fail power_mw: 39.402 (at most 30)
    SIGNOFF FAIL weaver_dmvr-idle (not signed off): 3 passed; failed: goals; ...
 
-The four workload runs of the target were not repeated, because their
-part of it is unchanged.
+The whole target then ran once more on the same layout, with its runs
+under ``build/signoff/power_full`` (``SIGNOFF_OUT``), in 33 min 57 s at
+four cores. It gave the release figures again (80.078, 75.773, 75.248
+and 71.52 mW for the 16x16, 16x8, 8x16 and 8x8 workloads) and the same
+idle goals, 9 of 9 with 39.402 mW.
 
 ================================  ==================  ==================
 Figure                            Release 1.3         Release 1.2
