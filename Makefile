@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/weaver_dmvr.toml
+ECO_CONFIG := signoff/weaver_dmvr_eco.toml
 
 # Outline fixed at RTL freeze: 264 rows and 5,520 sites give a 302.4 x
 # 75.6 um die, 4:1, from the first synthesis at 54% utilization.
@@ -52,9 +53,15 @@ signoff: views picture backend-reports
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
+	$(MAKE) eco-sources
+	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
+	$(MAKE) eco-equiv eco-scan-sim eco-xcheck
+	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
 
-# everything that runs on a landing
+# everything that runs on a landing, then the release 1.4 testbench
 ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
+	$(MAKE) eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/eco_bench
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
@@ -158,7 +165,7 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-cone-count
 
 eco-sources:
 	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
@@ -169,3 +176,9 @@ eco-sources:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
+
+include tools/eco_checks.mk
+
+# cells of the changed registers' cones in the patched synthesis, which bound the ECO's added cells
+eco-cone-count:
+	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
