@@ -9,7 +9,7 @@ ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(ECO_DIR) 
            SDC_FILE=$(SDC_FUNC) FUNC_SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT)
 ECO_PNR := $(ECO_ENV) laypnr -threads $(THREADS) -exit
 
-.PHONY: eco-synth eco-compare eco-compare-test eco-layout eco-layout-test eco-finish eco-views eco-equiv eco-scan-sim
+.PHONY: eco-synth eco-compare eco-compare-test eco-layout eco-layout-test eco-finish eco-views eco-equiv-rtl eco-scan-sim
 
 # synthesis of the patched RTL, with the base's script and settings
 $(ECO_DIR)/synth.stamp: eco-sources FORCE
@@ -125,7 +125,7 @@ eco-compare-test: $(ECO_DIR)/changed_registers.txt
 
 # the ECO's hand-off netlist against the patched RTL, scan held off, and a shift through every
 # chain of it at the lengths and polarities that its trace finds
-eco-equiv: $(ECO_VIEW_DIR)/weaver_dmvr_ss.lib
+eco-equiv-rtl: $(ECO_VIEW_DIR)/weaver_dmvr_ss.lib
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_run.sh $(ECO_DIR)/eq_final \
 	  $(ECO_VIEW_DIR)/weaver_dmvr.v $(ECO_DIR)/stages $(LANES) $(ECO_RTL_FILES)
 

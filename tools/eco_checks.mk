@@ -1,13 +1,12 @@
-# Checks of the release 1.4 ECO: equivalence with release 1.3 by eqcheck, and the scan and
-# four-state runs of tools/sim.mk on the ECO's RTL and netlists. Included by the top Makefile
-# after the eco-sources lines, whose ECO_BUILD and ECO_SRC it uses.
+# Checks of the release 1.4 ECO: equivalence with release 1.3 by eqcheck, and the four-state
+# runs of tools/sim.mk on the ECO's RTL and netlists. Included by the top Makefile after
+# tools/eco.mk and the eco-sources lines, whose folders and file lists it uses.
 
-ECO_DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_SYNTH := $(CURDIR)/$(ECO_BUILD)/synth.v
-ECO_FINAL := $(CURDIR)/$(ECO_BUILD)/views/weaver_dmvr.v
+ECO_SYNTH := $(ECO_DIR)/synth.v
+ECO_FINAL := $(ECO_VIEW_DIR)/weaver_dmvr.v
 
 # equivalence with the release 1.3 hand-off netlist, from reset
-ECO_EQUIV_DIR := $(CURDIR)/$(ECO_BUILD)/equiv
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_EQUIV_GOLDEN ?= $(VIEW_DIR)/weaver_dmvr.v
 ECO_EQUIV_CANDIDATE ?= $(ECO_FINAL)
 ECO_EQUIV_BITS := 2 3 4
@@ -19,7 +18,7 @@ ECO_EQUIV_BITS := 2 3 4
 ECO_EQUIV_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 ECO_EQUIV_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_EQUIV_THREADS) UNSET_REGISTERS=chosen_after_reset
 
-.PHONY: eco-equiv eco-equiv-test eco-scan-sim eco-xcheck
+.PHONY: eco-equiv eco-equiv-test eco-xcheck
 
 eco-equiv:
 	@for netlist in $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_CANDIDATE); do \
@@ -40,7 +39,7 @@ eco-equiv:
 
 # A copy of the ECO RTL whose freeze bit is stuck at 1, synthesized as the base is, must be
 # found different from release 1.3 (exit 1, not 2).
-ECO_FAULT_DIR := $(CURDIR)/$(ECO_BUILD)/faults/freeze_stuck
+ECO_FAULT_DIR := $(ECO_DIR)/faults/freeze_stuck
 ECO_FAULT_PATCH := eco/faults/freeze_stuck.patch
 
 eco-equiv-test: eco-sources
@@ -52,7 +51,7 @@ eco-equiv-test: eco-sources
 	! cmp -s $(ECO_SRC)/rtl/cfg_regs.v $(ECO_FAULT_DIR)/src/rtl/cfg_regs.v
 	cd $(ECO_FAULT_DIR)/synth && PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$(SDC_FUNC) \
 	  gatesyn $(CURDIR)/tools/synth.tcl $(ECO_FAULT_DIR)/synth $(LANES) \
-	  $(foreach file,$(ECO_DESIGN_RTL),$(ECO_FAULT_DIR)/src/rtl/$(notdir $(file))) > $(ECO_FAULT_DIR)/synth/synth.log 2>&1 \
+	  $(foreach file,$(ECO_RTL_FILES),$(ECO_FAULT_DIR)/src/rtl/$(notdir $(file))) > $(ECO_FAULT_DIR)/synth/synth.log 2>&1 \
 	  || { tail -20 $(ECO_FAULT_DIR)/synth/synth.log; exit 1; }
 	$(ECO_EQUIV_ENV) tools/eco_equiv.sh $(ECO_FAULT_DIR)/equiv $(ECO_EQUIV_GOLDEN) $(ECO_FAULT_DIR)/synth/synth.v 2 \
 	  > $(ECO_FAULT_DIR)/equiv.log 2>&1; \
@@ -61,15 +60,9 @@ eco-equiv-test: eco-sources
 	test $$result -eq 1 || { echo "eco-equiv-test: eqcheck exit $$result on the stuck freeze bit, expected 1"; exit 1; }
 	@echo "eco-equiv-test: PASS, the stuck freeze bit is found different from release 1.3"
 
-# scan shift and chain trace on the ECO's final netlist
-ECO_SIM_BUILD := $(CURDIR)/$(ECO_BUILD)/sim
-
-eco-scan-sim:
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL) SIM_BUILD=$(ECO_SIM_BUILD)
-
 # four-state reset check of the ECO's RTL, synthesized and final netlists, with the patched bench
-ECO_XCHECK_VARS := SIM_RTL="$(addprefix $(CURDIR)/,$(ECO_DESIGN_RTL))" XCHECK_TB=$(CURDIR)/$(ECO_SRC)/tb/xcheck/gated_xcheck_tb.sv \
-  XCHECK_NETLIST=$(ECO_SYNTH) XCHECK_FINAL=$(ECO_FINAL) SIM_BUILD=$(ECO_SIM_BUILD)
+ECO_XCHECK_VARS := SIM_RTL="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" XCHECK_TB=$(CURDIR)/$(ECO_SRC)/tb/xcheck/gated_xcheck_tb.sv \
+  XCHECK_NETLIST=$(ECO_SYNTH) XCHECK_FINAL=$(ECO_FINAL) SIM_BUILD=$(ECO_DIR)/sim
 
 eco-xcheck: eco-sources
 	$(MAKE) xcheck xcheck-final $(ECO_XCHECK_VARS)
