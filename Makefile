@@ -55,7 +55,7 @@ signoff: views picture backend-reports
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
 	$(MAKE) eco-sources
 	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
-	$(MAKE) eco-equiv eco-scan-sim eco-xcheck
+	$(MAKE) eco-equiv eco-equiv-rtl eco-scan-sim eco-xcheck
 	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
 
 # everything that runs on a landing, then the release 1.4 testbench
@@ -165,7 +165,7 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources eco-cone-count
+.PHONY: eco-sources
 
 eco-sources:
 	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
@@ -180,5 +180,7 @@ eco-sources:
 include tools/eco_checks.mk
 
 # cells of the changed registers' cones in the patched synthesis, which bound the ECO's added cells
+.PHONY: eco-cone-count
+
 eco-cone-count:
 	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
