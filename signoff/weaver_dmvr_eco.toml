@@ -92,7 +92,7 @@ reason = "reserved bits of the CU command, zero by the interface"
 start = "build/eco/start.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 # the removed cone cells are added here from build/eco/removed_cells.txt of the ECO build
-except = ["u_cfg_regs.freeze*", "u_cfg_bridge.hold_wdata[2]*"]
+except = ["u_cfg_regs.freeze$_DFFE_PP_", "u_cfg_bridge.hold_wdata[2]$_DFFE_PP_"]
 reason = "the freeze bit and write data bit 2 are new flops on the core and register port trees, and the cells of the replaced cones are removed"
 
 # ECO size: no start cell moves, and at most twice the 601 cells of the
