@@ -30,7 +30,7 @@ eco-equiv:
 	  $(ECO_EQUIV_ENV) tools/eco_equiv.sh $(ECO_EQUIV_DIR)/addr$$bit $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_CANDIDATE) $$bit \
 	    > $(ECO_EQUIV_DIR)/addr$$bit.log 2>&1; \
 	  result=$$?; \
-	  echo "cfg_addr[$$bit] held at 1: eqcheck exit $$result"; \
+	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
 	  grep -h "Verdict\|Found difference\|assumes\|points that differ" $(ECO_EQUIV_DIR)/addr$$bit.log | head -6; \
 	  test $$result -eq 0 || status=1; \
 	done; \
@@ -57,7 +57,7 @@ eco-equiv-test: eco-sources
 	  > $(ECO_FAULT_DIR)/equiv.log 2>&1; \
 	result=$$?; \
 	grep -h "Verdict\|Found difference\|points that differ" $(ECO_FAULT_DIR)/equiv.log | head -6; \
-	test $$result -eq 1 || { echo "eco-equiv-test: eqcheck exit $$result on the stuck freeze bit, expected 1"; exit 1; }
+	test $$result -eq 1 || { echo "eco-equiv-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
 	@echo "eco-equiv-test: PASS, the stuck freeze bit is found different from release 1.3"
 
 # four-state reset check of the ECO's RTL, synthesized and final netlists, with the patched bench
