@@ -1,0 +1,227 @@
+Release 1.4 checks against release 1.3
+======================================
+
+Release 1.4 adds the freeze bit (CONTROL bit 2), which holds the four event
+counters, and reads ID revision 3 (0x574D0003). It is a functional ECO on
+the routed release 1.3 database, so the new flops are
+``u_cfg_regs.freeze`` on the core clock and ``u_cfg_bridge.hold_wdata[2]``
+on ``cfg_clk``, and the cones of the counters and of read data bits 0 and
+2 are replaced. The checks below compare the ECO's netlists with those of
+release 1.3 and run the scan and four-state checks on the ECO. They were
+run on 2026-12-21 on these netlists:
+
+=================================================  ============  =============================================
+Netlist                                            sha256        Made by
+=================================================  ============  =============================================
+``build/weaver_dmvr/synth.v``                      2f218d157cc6  release 1.3 synthesis
+``build/weaver_dmvr/views/weaver_dmvr.v``          cfdab96fbef3  release 1.3 hand-off views, no fill
+``build/eco/synth.v``                              671fb6d4ffb3  synthesis of the patched RTL
+``build/eco/views/weaver_dmvr.v``                  3643e757ee6d  ECO hand-off views of ``make eco-views``
+``build/eco/faults/freeze_stuck/synth/synth.v``    16817cfdf788  ``make eco-equiv-test``
+=================================================  ============  =============================================
+
+The release 1.3 netlists are those of the release build of ``5103639``,
+and the ECO netlists those of the ECO build of ``f38face``, each copied
+into ``build/``.
+
+Checks
+------
+
+=====================  ==============================================================================
+Target                 What it runs
+=====================  ==============================================================================
+``eco-equiv``          the ECO hand-off netlist against the release 1.3 hand-off netlist from reset,
+                       in three runs (``tools/eco_equiv.sh``)
+``eco-equiv-test``     the same comparison of the release 1.3 hand-off netlist with a synthesized
+                       copy of the ECO RTL whose freeze bit is stuck at 1
+                       (``eco/faults/freeze_stuck.patch``), which must end in a difference
+``eco-scan-sim``       the chain trace and the shift simulation on the ECO hand-off netlist
+``eco-xcheck``         the gated four-state bench, patched by ``eco/xcheck.patch``, on the ECO RTL,
+                       synthesized netlist and hand-off netlist
+``eco-cone-count``     the cells of the changed registers' fan-in cones in ``build/eco/synth.v``
+=====================  ==============================================================================
+
+Equivalence with release 1.3
+----------------------------
+
+Both netlists are read with the RVT and LVT SS libraries and the SRAM
+view, the taps are left out, and ``scan_out`` becomes an inner wire on
+both sides. The job holds both reset pins low for 12 ticks from the start,
+which covers the two-stage synchronizers and the registered unit resets.
+The checker's reset listing gives every register as set after them, except
+the request fields of the register port and the SRAM wrappers' address,
+data and read data registers, which have no reset. The job holds
+``scan_en``, ``test_mode`` and ``cfg_wdata[2]`` at 0, so the freeze bit
+stays 0 and the ECO must behave as release 1.3. ID sits at address 0 and
+its bit 0 differs by design, so each run also holds one of
+``cfg_addr[2]``, ``[3]`` and ``[4]`` at 1. Together the three runs read
+every other register. The checker may pick the values of the registers
+without a reset once the reset is over, as its first verdict suggested.
+
+None of the runs passed. Every one ended in exit 2 (no answer) after its
+search for a relation between the registers ran out of time, with the
+data pin of ``u_cfg_regs.acc_rdata[0]`` as the one point that differs
+and 133 points (135 in the hand-off netlists) resting on the two new
+registers. ``make eco-equiv`` took 49 minutes for the three runs,
+reported exit 2 for each address bit and ended::
+
+  make: *** [tools/eco_checks.mk:25: eco-equiv] Error 1
+
+==========================  ================  ==========================  ======  =========
+Candidate                   Address bit at 1  Registers without a reset   Exit    Wall time
+==========================  ================  ==========================  ======  =========
+ECO synthesized netlist     ``cfg_addr[2]``   as at power-up              2       11 min
+ECO synthesized netlist     ``cfg_addr[2]``   picked after the reset      2       11 min
+ECO synthesized netlist     ``cfg_addr[2]``   must never show             1       1 min
+ECO hand-off netlist        ``cfg_addr[2]``   picked after the reset      2       16 min
+ECO hand-off netlist        ``cfg_addr[3]``   picked after the reset      2       16 min
+ECO hand-off netlist        ``cfg_addr[4]``   picked after the reset      2       17 min
+==========================  ================  ==========================  ======  =========
+
+The synthesized runs compared against ``build/weaver_dmvr/synth.v``, the
+hand-off runs against the release 1.3 hand-off netlist. The checker's own
+lines are kept in ``tools/eco_equiv_runs.rst``.
+
+The point that stays open is an ID read. In the state that the search
+could not rule out, every ``hold_addr`` flop's inverted output is 1 and
+that of ``acc_valid`` is 0, which is an access pulse at address 0. That
+state is not reachable from the reset. The request fields have no reset
+and load from the port at each launch, and a launch always comes before
+the request level that leads to an access, so with ``cfg_addr[2]`` held
+at 1 every access reads an address with bit 2 set. Proving it needs an
+invariant that ties the fields to the handshake. The search pairs
+registers and finds constants, and found no such relation. Where the
+registers without a reset must never show, the run ends at once in a
+difference, because the SRAM wrappers' registers do show their power-up
+values.
+
+The release 1.3 synthesized netlist compared with itself by the same job
+passes at once (exit 0), so the job and its inputs are read as intended.
+
+The stuck freeze bit
+--------------------
+
+``make eco-equiv-test`` applies ``eco/faults/freeze_stuck.patch`` after
+``eco/rtl.patch`` to a copy of the sources. The freeze bit then resets to
+1 and every CONTROL write sets it, so the counters never count and CONTROL
+bit 2 reads 1. The copy is synthesized with the base's script (66,532
+cells, 12,587 registers, with ``hold_wdata[2]`` unread and removed again)
+and compared with the release 1.3 hand-off netlist with ``cfg_addr[2]``
+held at 1. The run must end in exit 1, a difference. It ended in exit 2
+after 16 minutes, at the same ID read. The target reported exit 2 where
+1 is expected, and failed::
+
+  make: *** [tools/eco_checks.mk:52: eco-equiv-test] Error 1
+
+The comparison has therefore not yet been seen to tell the stuck bit from
+a correct ECO. A CONTROL read after the reset would show the difference
+on ``cfg_rdata[2]`` within about 20 ticks, but the search stops at the
+open ID read before it looks for a trace.
+
+Four-state checks
+-----------------
+
+The release 1.3 gated bench counts 19 register request field bits at gate
+level and reads ID revision 2. The release 1.4 netlists keep
+``hold_wdata[2]``, so ``eco/xcheck.patch`` makes that 20 bits and revision
+3. ``make eco-xcheck`` passed on all three forms of the ECO:
+
+==========================  ==================  ========================  ====================
+Form                        Request field bits  Other flops (unknown      Result
+                                                after reset)
+==========================  ==================  ========================  ====================
+ECO RTL                     49                  \-                        ``XCHECK PASS``
+ECO synthesized netlist     20                  11,011 (542)              ``XCHECK PASS``
+ECO hand-off netlist        20                  11,011 (542)              ``XCHECK PASS``
+==========================  ==================  ========================  ====================
+
+Each run matched 192 pred and 3 mv beats after the reset. The patched
+bench fails on the release 1.3 synthesized netlist, as it must::
+
+  XCHECK FAIL at 0.100 ns: 19 bits found in group register request fields, expected 20
+  XCHECK FAIL at 376.370 ns: register 0000 reads 574d0002, expected 574d0003
+
+Scan
+----
+
+``make eco-scan-sim`` traced every chain of the ECO hand-off netlist and
+shifted 400 bits through each with no mismatch. All 12,588 flops are on a
+chain, and no chain ends on a synchronizer's first stage.
+
+=====  ======  ========  ========  ==================================================
+Chain  Length  Polarity  Clock     Last flop
+=====  ======  ========  ========  ==================================================
+0      1789    inverted  core_clk  ``u_cfg_bridge.core_rdata[24]``
+1      1790    plain     core_clk  ``u_cfg_bridge.core_rdata[10]``
+2      1790    plain     core_clk  ``u_cfg_bridge.core_rdata[1]``
+3      1791    inverted  core_clk  ``u_core_reset.u_sync.u_stage2``
+4      1789    inverted  core_clk  ``u_interp0.g_lane[0].u_lane.history[4][15]``
+5      1789    inverted  core_clk  ``u_interp0.g_lane[1].u_lane.history[6][0]``
+6      1789    inverted  core_clk  ``u_interp0.g_lane[1].u_lane.v_product3[1]``
+7      61      inverted  cfg_clk   ``u_cfg_bridge.cfg_rdata[4]``
+=====  ======  ========  ========  ==================================================
+
+The configuration chain has 61 flops against 60 in release 1.3, since
+``hold_wdata[2]`` joins it.
+
+Cone count and the ECO's goals
+------------------------------
+
+``scripts/eco_cone_count.py`` walks back from the D pin of each changed
+register through combinational cells and stops at register outputs,
+ports, constants, clock gate outputs and SRAM outputs. The changed
+registers are the two new flops, the 4 x 33 counter registers and read
+data bits 0 and 2, 136 in all. In ``build/eco/synth.v`` their cones hold
+601 cells, counted once each:
+
+======================================  =====
+Register group                          Cells
+======================================  =====
+``u_cfg_bridge.hold_wdata[2]``          7
+``u_cfg_regs.acc_rdata[0]``, ``[2]``    42
+``u_cfg_regs.freeze``                   6
+``u_cfg_regs.g_counter[*].high``        264
+``u_cfg_regs.g_counter[*].low``         279
+``u_cfg_regs.g_counter[*].low_ones``    44
+Union                                   601
+======================================  =====
+
+The groups share cells, so the union is less than their sum. The ECO
+stage's own cone report (``build/eco/cones.rpt``) counts the same 601
+cells. On the release 1.3 netlist, which lacks the new flops, the script
+stops with ``no register matches u_cfg_regs.freeze``.
+
+The release 1.4 sign-off configuration sets these goals before the first
+ECO sign-off run:
+
+==================================  ========  =====
+Figure                              Min       Max
+==================================  ========  =====
+``cells_moved``                     \-        0
+``cells_added``                     \-        1,202
+``power_mw``                        \-        90
+``bench_cycles_per_subblock``       310       310
+``bench_cycles_per_subblock_16x8``  198.8     198.8
+``bench_cycles_per_subblock_8x16``  170       170
+``bench_cycles_per_cu_8x8``         81        81
+==================================  ========  =====
+
+``signoff run signoff/weaver_dmvr_eco.toml --only lock,design`` passes
+(lock 2 of 2, design 14 of 14).
+
+Open
+----
+
+* The comparison with release 1.3 (review row E4) has not passed. Every
+  run ends in exit 2 at the unreachable ID read, so ``make eco-equiv``
+  fails, and ``make signoff`` stops there until it passes.
+* ``make eco-equiv-test`` fails too, since the stuck freeze bit also ends
+  in exit 2 and not in a difference. The check has not yet been seen to
+  fail on a bad ECO for the right reason.
+* The failing runs were taken with the search's default share of the
+  budget. Whether a longer search finds the relation is not known.
+* The ``[frozen]`` exceptions list only the two new flops. The cells that
+  the ECO removes are to be added from ``build/eco/removed_cells.txt``.
+* The release 1.4 testbench, the full ECO sign-off and ``make ci`` with
+  the ECO testbench were not run here, and the unchanged release 1.3
+  four-state run was not repeated.
