@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/weaver_dmvr.toml
+ECO_CONFIG := signoff/weaver_dmvr_eco.toml
 
 # Outline fixed at RTL freeze: 264 rows and 5,520 sites give a 302.4 x
 # 75.6 um die, 4:1, from the first synthesis at 54% utilization.
@@ -47,14 +48,23 @@ early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # the whole flow to GDS and the hand-off views, then the project's own
-# checks on the final netlist and the whole sign-off in both modes
+# checks on the final netlist and the whole sign-off in both modes, then
+# the same for the release 1.4 ECO on that layout
 signoff: views picture backend-reports
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
+	$(MAKE) eco-sources
+	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
+	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
+	$(MAKE) eco-equiv-rtl eco-scan-sim eco-xcheck
+	$(MAKE) eco-equiv
 
-# everything that runs on a landing
+# everything that runs on a landing, then the release 1.4 testbench
 ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
+	$(MAKE) eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/eco_bench
+	$(MAKE) eco-bench-lanes3
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
@@ -201,3 +211,11 @@ eco-bench-lanes3: eco-sources
 	  grep -h 'FIGURE' $(ECO_LANES3_DIR)/$$run.log || true; \
 	done
 	@echo "LANES = 3, release 1.4: all runs pass"
+
+include tools/eco_checks.mk
+
+# cells of the changed registers' cones in the patched synthesis, which bound the ECO's added cells
+.PHONY: eco-cone-count
+
+eco-cone-count:
+	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
