@@ -136,10 +136,13 @@ proc new_inst {master_name name} {
 # new scan flops
 # The netlist has plain flops. Each becomes its scan twin as in the scan swap; clock, SI and SE
 # are joined once it has a place.
+# The database keeps the bus brackets of instance names escaped, as the netlist reader wrote
+# them for the base's flops; a new flop named with plain brackets would reach the DEF unescaped,
+# where a reader takes the brackets for a bus bit and loses the flop's connections.
 foreach entry $new_flops {
   lassign $entry name master_name output_net clock_kind clock_source clock_pin
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_([RL])$} $master_name -> size vt]} { error "$name: no scan twin for $master_name" }
-  set flop [new_inst SDFHx${size}_ASAP7_75t_$vt $name]
+  set flop [new_inst SDFHx${size}_ASAP7_75t_$vt [string map {[ \\[ ] \\]} $name]]
   [$flop findITerm QN] connect [new_net $prefix$output_net]
 }
 
@@ -601,7 +604,7 @@ if {[file exists $build/reports/functional_eco_drc.rpt]} {
 set antenna_violations [check_antennas -report_file $build/reports/functional_eco_antenna.rpt]
 set unrouted [llength [unrouted_nets $block]]
 
-set new_flop_names [lmap entry $new_flops { lindex $entry 0 }]
+set new_flop_names [lmap entry $new_flops { string map {[ \\[ ] \\]} [lindex $entry 0] }]
 set kinds {}
 foreach inst [added_insts] {
   set name [$inst getName]
