@@ -76,6 +76,8 @@ ECO synthesized netlist     ``cfg_addr[2]``   must never show             1     
 ECO hand-off netlist        ``cfg_addr[2]``   picked after the reset      2       16 min
 ECO hand-off netlist        ``cfg_addr[3]``   picked after the reset      2       16 min
 ECO hand-off netlist        ``cfg_addr[4]``   picked after the reset      2       17 min
+ECO hand-off netlist        ``cfg_addr[2]``   picked after the reset,     2       41 min
+                                              search share 1,800 s
 ==========================  ================  ==========================  ======  =========
 
 The synthesized runs compared against ``build/weaver_dmvr/synth.v``, the
@@ -206,22 +208,26 @@ Figure                              Min       Max
 ``bench_cycles_per_cu_8x8``         81        81
 ==================================  ========  =====
 
-``signoff run signoff/weaver_dmvr_eco.toml --only lock,design`` passes
-(lock 2 of 2, design 14 of 14).
+``signoff run signoff/weaver_dmvr_eco.toml --only lock,design,bench``,
+the ECO part of ``make ci``, passed on ``3e944d3`` in 146 s at ``-j 3``
+(lock 2 of 2, design 14 of 14, bench 16 of 16), with the release 1.3
+throughput::
+
+  figures: bench_cycles_per_subblock=310 bench_cycles_per_subblock_16x8=198.8 bench_cycles_per_subblock_8x16=170 bench_cycles_per_cu_8x8=81
 
 Open
 ----
 
 * The comparison with release 1.3 (review row E4) has not passed. Every
   run ends in exit 2 at the unreachable ID read, so ``make eco-equiv``
-  fails, and ``make signoff`` stops there until it passes.
+  fails, and ``make signoff``, which runs it last, fails with it.
 * ``make eco-equiv-test`` fails too, since the stuck freeze bit also ends
   in exit 2 and not in a difference. The check has not yet been seen to
   fail on a bad ECO for the right reason.
-* The failing runs were taken with the search's default share of the
-  budget. Whether a longer search finds the relation is not known.
-* The ``[frozen]`` exceptions list only the two new flops. The cells that
-  the ECO removes are to be added from ``build/eco/removed_cells.txt``.
-* The release 1.4 testbench, the full ECO sign-off and ``make ci`` with
-  the ECO testbench were not run here, and the unchanged release 1.3
+* A search given 1,800 s in place of the default share (about 950 s on
+  the hand-off netlists) used 2,267 s and ended at the same point, so more
+  time alone does not settle it.
+* The full ECO sign-off, ``make eco-bench-lanes3`` and a whole
+  ``make ci`` were not run here, so the time that the ECO adds to CI is
+  known only for its testbench (146 s). The unchanged release 1.3
   four-state run was not repeated.
