@@ -151,19 +151,54 @@ judged groups, with antenna not applicable on this kit::
   figures: ... setup_slack_ns=0.025936 hold_slack_ns=0.009186
 
 Setup is +25.9 ps against +26.0 ps in the release 1.3 record run, and hold
-+9.2 ps against +11.1 ps. ``make eco-equiv`` proves the hand-off netlist
-equal to the patched RTL with scan held off. ``make eco-layout-test``
++9.2 ps against +11.1 ps. ``make eco-equiv-rtl`` proves the hand-off
+netlist equal to the patched RTL with scan held off. ``make eco-layout-test``
 shows the stage's own checks reporting a moved start cell, a resized one
 and a net without wires on a faulted copy of the database.
 
-The committed sign-off configuration ``signoff/weaver_dmvr_eco.toml`` has
-no ``[frozen]`` table yet, so the run used an uncommitted copy,
-``build/signoff_cfg/weaver_dmvr_eco_frozen.toml``, with start
-``build/eco/start.def`` (a copy of the release 1.3 ``final.def``), keep
-ports, placement, clock tree, pins, pin order and outline, and except the
-two new flops and the 565 removed cells. Without except, the check failed
-on exactly those: 565 removed cells under placement and the two added flops
-under clock tree.
+The ``[frozen]`` table of ``signoff/weaver_dmvr_eco.toml`` starts from
+``build/eco/start.def`` (a copy of the release 1.3 ``final.def``), keeps
+ports, placement, clock tree, pins, pin order and outline, and excepts the
+two new flops and the 565 removed cells, which
+``scripts/eco_frozen_except.py`` writes from the ECO build's lists.
+Without the exceptions, the check failed on exactly those: 565 removed
+cells under placement and the two added flops under clock tree.
+
+Sign-off of the ECO
+-------------------
+
+The whole sign-off of the ECO (``signoff/weaver_dmvr_eco.toml``, with
+``--record``) ran on the layout of the stage at ``e7899bb`` and ended in
+``SIGNOFF PASS``, 29 checks passed, with antenna, rebuilt, levels, faults
+and record not applicable (record because the run wrote the ECO's rows of
+``runs/signoff.csv``)::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        18 of 18 items passed
+  figures: ... power_mw=80.083 setup_slack_ns=0.025936 hold_slack_ns=0.009186
+  SIGNOFF PASS weaver_dmvr-eco: 29 passed
+
+==============================  ===================  ===================
+Figure                          Release 1.3 record   Release 1.4 ECO
+==============================  ===================  ===================
+Power, 16x16 workload           80.08 mW             80.08 mW
+IR drop, worst rail             0.885%               0.885%
+Setup at SS                     +26.0 ps             +25.9 ps
+Hold at FF                      +11.1 ps             +9.2 ps
+Placed cells                    75,196               75,237
+Synthesized cells               66,246               66,450
+Utilization                     63.06%               63.08%
+Wire length                     398,367 um           400,605 um
+Mutants, all and control        26 of 30, 17 of 20   26 of 30, 17 of 20
+Lines and branches              99.79%, 99.18%       99.79%, 99.18%
+==============================  ===================  ===================
+
+The power and IR drop are estimates on the SRAM abstract. The ECO's
+power differs from release 1.3's by 0.005 mW.
 
 What failed on the way
 ----------------------
@@ -176,6 +211,14 @@ What failed on the way
 * The first ``[frozen]`` run stopped in the sign-off's netlist reader,
   because the new port buffer and its output net had the same name. The
   net is now named apart (``feco_net_cfg_wdata_2``).
+* The first whole sign-off failed parasitics on five nets, all on the pins
+  of the new ``u_cfg_bridge.hold_wdata[2]``. The stage had created that
+  flop under its netlist name with plain brackets, while the database
+  keeps the base's bus brackets escaped, so the DEF wrote
+  ``hold_wdata[2]`` unescaped and the sign-off's reader took it for a bus
+  bit and lost its connections. The stage now escapes the brackets of a
+  new flop's name (``hold_wdata\[2\]`` in the DEF), and parasitics and
+  the frozen check pass on the same layout otherwise.
 * Repair rounds 2 and 3 changed 14 and 7 nets for no gain (+24.76 to
   +24.77 ps), since the aim of 25 ps is not reached on start paths that
   repair may not touch.
@@ -183,12 +226,10 @@ What failed on the way
 Not done
 --------
 
-* Only the six groups above were run. The bench, equivalence, DRC, LVS,
-  crossings, power and the other sign-off groups have not been run on the
-  ECO layout.
-* The comparison with release 1.3 with freeze held at 0 was run on the
-  two synthesized netlists (``make eco-compare``), not on the two final
-  netlists.
+* The comparison of the final netlists with release 1.3 with freeze held
+  at 0 is in `release_1_4_checks <release_1_4_checks.rst>`_.
+* Power was taken on the 16x16 workload only, not on the other three
+  shapes or the idle window.
 * ``freeze`` was placed about 14 um east of the other ``u_cfg_regs``
   registers, where the mean of its cone put it. Timing closed there, and it
   was not moved.
