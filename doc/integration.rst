@@ -20,7 +20,10 @@ clock gates at the macro clock pins, on the wrapper registers and on the
 register groups that load rarely (see `Clock gates at the macro clock
 pins`_ and `Power`_). The chip sees the lower power, a later clock
 insertion delay and pins that moved within their edge regions (see
-`Moving from release 1.2`_).
+`Moving from release 1.2`_). Release 1.4 adds a counter freeze bit as
+an ECO on the release 1.3 layout, and its changes are listed in `Release
+1.4`_. Unless that section says otherwise, the figures of these notes
+hold for release 1.4 as well.
 
 Every figure in these notes comes from the release 1.3 build unless it
 is marked as release 1.2's. That is the layout of the RTL and flow of
@@ -1000,6 +1003,66 @@ measured rates each list takes a 135-word window every 310 cycles for
 108 every 170 for 8x16 (64%) and 76 every 81 for 8x8 CUs (94%). To keep
 a run of 8x8 CUs at that rate, the cache must send both window streams
 almost without gaps and a command every 81 cycles.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the counter freeze bit (CONTROL bit 2) and reads ID
+revision 3 (see the `interface <interface.rst>`_ under Freeze). It is an
+ECO on the release 1.3 layout of ``5103639``, so the chip takes it as the
+same block with a few hundred cells changed around the register map.
+The release 1.3 RTL and scripts stay as they are and rebuild that layout,
+and ``make signoff`` then builds the ECO on it and writes the release 1.4
+views into ``build/eco/views/``, with the same files, corners and
+constraints as the release 1.3 views above. The chip takes those views
+for release 1.4. The figures below come from the ECO's record sign-off
+run (``SIGNOFF PASS``, 29 checks) and the ECO's hand-off reports, beside
+the release 1.3 record run and reports.
+
+=========================================  ===================  ===================
+Item                                       Release 1.3          Release 1.4
+=========================================  ===================  ===================
+Cells added by the ECO                     \-                   606
+Cells removed by the ECO                   \-                   565
+Start cells moved or resized               \-                   0
+Nets whose wires changed                   \-                   1,380
+Placed cells                               75,196               75,237
+Flops                                      12,586               12,588
+Worst setup, ``func`` at SS (sign-off)     +26.0 ps             +25.9 ps
+Worst hold at FF (sign-off)                +11.1 ps             +9.2 ps
+Tightest boundary setup at SS (hand-off)   +24.1 ps             +23.8 ps
+Power, 16x16 workload                      80.08 mW (estimate)  80.08 mW (estimate)
+IR drop, worst rail                        0.89% (estimate)     0.89% (estimate)
+SLVT, LVT and RVT                          0.0%, 17.8%, 82.2%   0.0%, 17.9%, 82.1%
+ID                                         0x574D0002           0x574D0003
+Scan chain 1                               1,789 flops,         1,790 flops, plain
+                                           inverted
+Scan chain 7 (``cfg_clk``)                 60 flops, plain      61 flops, inverted
+=========================================  ===================  ===================
+
+The added cells are the fan-in cones of the 136 registers whose next
+state changed (601 cells: the four counters, read data bits 0 and 2, and
+the two new flops' inputs), the two new scan flops (``u_cfg_regs.freeze``
+and ``u_cfg_bridge.hold_wdata[2]``), one input buffer on ``cfg_wdata[2]``,
+which release 1.3 left unread, and two hold buffers. The removed cells
+are the old cones. The sign-off's comparison with the release 1.3 layout
+found every other cell in its place with its size, the ports, pins, pin
+order, outline and clock tree unchanged, and the two new flops as the
+only new clock sinks (``freeze`` on a leaf of the register clock gate,
+``hold_wdata[2]`` on a ``cfg_clk`` leaf).
+
+The chip's test program must take the two changed chains. Each new flop
+joined the nearest chain of its own clock, and every scan stage inverts,
+so both chains changed length and polarity. The other six chains are as
+in `Scan`_, and the core chains stay at 1,789 to 1,791 flops. The chain
+trace and the shift simulation of ``make signoff`` on the ECO netlist
+give these figures.
+
+The worst hold path at FF is now the scan link into
+``u_cfg_regs.sticky_error``, which shares its clock leaf with ``freeze``.
+Pins, supply pins, the clock arrival and the port budgets are those of
+release 1.3 within 0.3 ps. A decoder that uses release 1.3 needs no
+change; one that reads the counters as a snapshot sets freeze first.
 
 Moving from release 1.2
 -----------------------
