@@ -29,7 +29,15 @@ does not reach.
 
 E1 to E5 come from the review of the release 1.4 plan, which adds the
 counter freeze as an ECO on the release 1.3 layout. Their covering runs
-are those of the ECO build, on the base of commit ``5103639``.
+are those of the ECO build on the release 1.3 base. The ECO's record
+sign-off passed (equivalence, structure, crossings and the layout
+comparison with 565 removed cells and the two new flops as its only
+exceptions), the patched four-state bench passed on the ECO's RTL and
+both netlists and failed on the release 1.3 netlist, and the chain trace
+and shift simulation passed on the ECO netlist with chains 1 and 7
+changed (`release_1_4_eco <../runs/release_1_4_eco.rst>`_ and
+`release_1_4_checks <../runs/release_1_4_checks.rst>`_). The three
+proofs of E4 gave no answer, so E4 stays open.
 
 .. list-table::
    :header-rows: 1
