@@ -219,3 +219,11 @@ include tools/eco_checks.mk
 
 eco-cone-count:
 	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
+
+# layout picture of the ECO's final DEF
+.PHONY: eco-picture
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) \
+	  openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
