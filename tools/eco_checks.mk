@@ -1,6 +1,6 @@
-# Checks of the release 1.4 ECO: equivalence with release 1.3 by eqcheck, and the four-state
-# runs of tools/sim.mk on the ECO's RTL and netlists. Included by the top Makefile after
-# tools/eco.mk and the eco-sources lines, whose folders and file lists it uses.
+# Checks of the release 1.4 ECO: equivalence with release 1.3, and the four-state runs of
+# tools/sim.mk on the ECO's RTL and netlists. Included by the top Makefile after tools/eco.mk
+# and the eco-sources lines, whose folders and file lists it uses.
 
 ECO_SYNTH := $(ECO_DIR)/synth.v
 ECO_FINAL := $(ECO_VIEW_DIR)/weaver_dmvr.v
@@ -18,11 +18,13 @@ ECO_EQUIV_BITS := 2 3 4
 ECO_EQUIV_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 ECO_EQUIV_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_EQUIV_THREADS) UNSET_REGISTERS=chosen_after_reset
 
-.PHONY: eco-equiv eco-equiv-test eco-xcheck
+.PHONY: eco-equiv eco-equiv-test eco-equiv-checker eco-equiv-checker-test eco-fault-synth eco-xcheck
 
-eco-equiv:
+# eqcheck gave no answer here (exit 2 in every run, see runs/release_1_4_checks.rst), so
+# eco-equiv and eco-equiv-test run the open stand-in below and these two keep eqcheck's job.
+eco-equiv-checker:
 	@for netlist in $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_CANDIDATE); do \
-	  test -f $$netlist || { echo "eco-equiv: netlist $$netlist not found"; exit 1; }; \
+	  test -f $$netlist || { echo "eco-equiv-checker: netlist $$netlist not found"; exit 1; }; \
 	done
 	mkdir -p $(ECO_EQUIV_DIR)
 	status=0; \
@@ -35,15 +37,15 @@ eco-equiv:
 	  test $$result -eq 0 || status=1; \
 	done; \
 	exit $$status
-	@echo "eco-equiv: PASS, the ECO netlist equals release 1.3 from reset with each of cfg_addr[2], [3] and [4] at 1"
+	@echo "eco-equiv-checker: PASS, the ECO netlist equals release 1.3 from reset with each of cfg_addr[2], [3] and [4] at 1"
 
 # A copy of the ECO RTL whose freeze bit is stuck at 1, synthesized as the base is, must be
 # found different from release 1.3 (exit 1, not 2).
 ECO_FAULT_DIR := $(ECO_DIR)/faults/freeze_stuck
 ECO_FAULT_PATCH := eco/faults/freeze_stuck.patch
+ECO_FAULT_NETLIST := $(ECO_FAULT_DIR)/synth/synth.v
 
-eco-equiv-test: eco-sources
-	@test -f $(ECO_EQUIV_GOLDEN) || { echo "eco-equiv-test: netlist $(ECO_EQUIV_GOLDEN) not found"; exit 1; }
+eco-fault-synth: eco-sources
 	head -1 $(ECO_FAULT_PATCH) | grep -q "deliberate test bug"
 	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/synth
 	cp -r $(ECO_SRC) $(ECO_FAULT_DIR)/src
@@ -53,12 +55,48 @@ eco-equiv-test: eco-sources
 	  gatesyn $(CURDIR)/tools/synth.tcl $(ECO_FAULT_DIR)/synth $(LANES) \
 	  $(foreach file,$(ECO_RTL_FILES),$(ECO_FAULT_DIR)/src/rtl/$(notdir $(file))) > $(ECO_FAULT_DIR)/synth/synth.log 2>&1 \
 	  || { tail -20 $(ECO_FAULT_DIR)/synth/synth.log; exit 1; }
-	$(ECO_EQUIV_ENV) tools/eco_equiv.sh $(ECO_FAULT_DIR)/equiv $(ECO_EQUIV_GOLDEN) $(ECO_FAULT_DIR)/synth/synth.v 2 \
+
+eco-equiv-checker-test: eco-fault-synth
+	@test -f $(ECO_EQUIV_GOLDEN) || { echo "eco-equiv-checker-test: netlist $(ECO_EQUIV_GOLDEN) not found"; exit 1; }
+	$(ECO_EQUIV_ENV) tools/eco_equiv.sh $(ECO_FAULT_DIR)/equiv $(ECO_EQUIV_GOLDEN) $(ECO_FAULT_NETLIST) 2 \
 	  > $(ECO_FAULT_DIR)/equiv.log 2>&1; \
 	result=$$?; \
 	grep -h "Verdict\|Found difference\|points that differ" $(ECO_FAULT_DIR)/equiv.log | head -6; \
+	test $$result -eq 1 || { echo "eco-equiv-checker-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
+	@echo "eco-equiv-checker-test: PASS, the stuck freeze bit is found different from release 1.3"
+
+# The open stand-in: a miter of the two netlists in Yosys, proved by ABC
+# (scripts/eco_equiv_abc.sh). Each run takes one core, so the three run side by side.
+ECO_ABC_DIR := $(ECO_DIR)/equiv_abc
+ECO_ABC_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
+
+eco-equiv:
+	@for netlist in $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_CANDIDATE); do \
+	  test -f $$netlist || { echo "eco-equiv: netlist $$netlist not found"; exit 1; }; \
+	done
+	mkdir -p $(ECO_ABC_DIR)
+	for bit in $(ECO_EQUIV_BITS); do \
+	  ( $(ECO_ABC_ENV) scripts/eco_equiv_abc.sh $(ECO_ABC_DIR)/addr$$bit $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_CANDIDATE) $$bit \
+	    > $(ECO_ABC_DIR)/addr$$bit.log 2>&1; echo $$? > $(ECO_ABC_DIR)/addr$$bit.status ) & \
+	done; wait
+	status=0; \
+	for bit in $(ECO_EQUIV_BITS); do \
+	  result=$$(cat $(ECO_ABC_DIR)/addr$$bit.status); \
+	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
+	  grep -h "^eco_equiv_abc:\|^miter:" $(ECO_ABC_DIR)/addr$$bit.log; \
+	  test "$$result" = 0 || status=1; \
+	done; \
+	exit $$status
+	@echo "eco-equiv: PASS, the ECO netlist equals release 1.3 from reset with each of cfg_addr[2], [3] and [4] at 1"
+
+eco-equiv-test: eco-fault-synth
+	@test -f $(ECO_EQUIV_GOLDEN) || { echo "eco-equiv-test: netlist $(ECO_EQUIV_GOLDEN) not found"; exit 1; }
+	$(ECO_ABC_ENV) scripts/eco_equiv_abc.sh $(ECO_FAULT_DIR)/equiv_abc $(ECO_EQUIV_GOLDEN) $(ECO_FAULT_NETLIST) 2 \
+	  > $(ECO_FAULT_DIR)/equiv_abc.log 2>&1; \
+	result=$$?; \
+	grep -h "^eco_equiv_abc:\|asserted in frame\|cex is" $(ECO_FAULT_DIR)/equiv_abc.log; \
 	test $$result -eq 1 || { echo "eco-equiv-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
-	@echo "eco-equiv-test: PASS, the stuck freeze bit is found different from release 1.3"
+	@echo "eco-equiv-test: PASS, the stuck freeze bit gives a counterexample against release 1.3"
 
 # four-state reset check of the ECO's RTL, synthesized and final netlists, with the patched bench
 ECO_XCHECK_VARS := SIM_RTL="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" XCHECK_TB=$(CURDIR)/$(ECO_SRC)/tb/xcheck/gated_xcheck_tb.sv \
