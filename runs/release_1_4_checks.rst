@@ -31,10 +31,11 @@ Checks
 Target                 What it runs
 =====================  ==============================================================================
 ``eco-equiv``          the ECO hand-off netlist against the release 1.3 hand-off netlist from reset,
-                       in three runs (``tools/eco_equiv.sh``)
+                       in three runs (``scripts/eco_equiv_abc.sh``, see below)
 ``eco-equiv-test``     the same comparison of the release 1.3 hand-off netlist with a synthesized
                        copy of the ECO RTL whose freeze bit is stuck at 1
-                       (``eco/faults/freeze_stuck.patch``), which must end in a difference
+                       (``eco/faults/freeze_stuck.patch``), which must end in a counterexample
+``eco-equiv-checker``  the first form of both, in the equivalence checker (``tools/eco_equiv.sh``)
 ``eco-scan-sim``       the chain trace and the shift simulation on the ECO hand-off netlist
 ``eco-xcheck``         the gated four-state bench, patched by ``eco/xcheck.patch``, on the ECO RTL,
                        synthesized netlist and hand-off netlist
@@ -99,6 +100,135 @@ values.
 
 The release 1.3 synthesized netlist compared with itself by the same job
 passes at once (exit 0), so the job and its inputs are read as intended.
+
+Open-tool comparison
+--------------------
+
+The equivalence checker gave no answer on this step in any run (above), so
+Yosys and ABC stand in for it, as the project allows for a step that its
+own tools were seen to fail at. ``scripts/eco_equiv_miter.py`` builds a
+sequential miter of two netlists in Yosys and writes it as AIGER, and
+``scripts/eco_equiv_abc.sh`` runs a bounded search (90 steps or 15
+minutes), then signal correspondence and PDR on it in ABC. Exit 0 is a proof, 1 a counterexample that replays on the full miter
+and 2 no answer. ``make eco-equiv`` runs the three address bits side by
+side and ``make eco-equiv-test`` the stuck freeze bit, and the checker's
+own jobs stay as ``eco-equiv-checker`` and ``eco-equiv-checker-test``.
+
+The miter is built this way:
+
+* The cells come from the RVT and LVT SS Liberty files. The Liberty
+  reader cannot build the integrated clock gates from their state table,
+  so ``scripts/eco_equiv_icg.v`` models each one as a flop that takes
+  ``ENA | SE`` at the rising edge of ``CLK``, with ``GCLK = CLK & enable``.
+  That gives the same ``GCLK`` as the cell's latch for every clock. Taps
+  are deleted, and the second, unused register that the reader builds for
+  the complement of each flop is dropped.
+* The eight SRAM macros are cut. Their outputs become inputs that both
+  netlists share and their inputs become compared outputs, paired by
+  instance and pin. ``scan_out`` is taken off both sides, and the other
+  72 outputs (1,302 bits with the macro pins) are compared.
+* Both clocks are free inputs of a global step (``clk2fflogic``), so
+  every interleaving of ``core_clk`` and ``cfg_clk`` edges is covered.
+* ``scripts/eco_equiv_harness.v`` holds both reset pins low for 12 cycles,
+  in which both clocks run together, holds ``scan_en``, ``test_mode`` and
+  ``cfg_wdata[2]`` at 0 and one of ``cfg_addr[2]``, ``[3]`` or ``[4]`` at
+  1. Every other input is free and shared, the resets and clocks included
+  once the reset is over.
+* Every register and clock gate starts from an input named after its
+  instance, which the two netlists share where both hold it (12,653 in
+  the synthesized pair). The two new flops start free.
+* While the reset is held, each register of the candidate that the golden
+  netlist also holds follows the golden register, and from the end of the
+  reset on it runs on its own. The outputs are compared from the step
+  after the reset. Registers with a reset are equal at that point anyway.
+  For those without one (the request fields and the SRAM wrappers'
+  registers) this gives the shared value after the reset that review row
+  E4 of the design plan asks for. Two earlier forms coupled the registers
+  only at power-up, or copied them once at the end of the reset. We took
+  the first to fail because the two synthesized netlists drift apart
+  during the reset (each was optimized for reachable states only), but the
+  latest form fares no better, so that reading is not confirmed.
+
+Runs
+~~~~
+
+All runs used one core each, on the copies of the netlists in
+``build/e4/netlists/`` (sha256 as in the table above, except the ECO
+hand-off netlist, now ``ab88b1ebe1e1`` after ``e7899bb``). Building a
+miter takes about 4.5 minutes and 3.3 GB in Yosys. The AIGER has 48,941
+latches and about 635,000 AND nodes.
+
+No run has reached a verdict. Every run below compared with the release
+1.3 netlist of the same kind, with ``cfg_addr[2]`` held at 1, on one core.
+The stuck freeze bit was compared with the release 1.3 synthesized
+netlist, not with the hand-off netlist that ``eco-equiv-test`` uses.
+"Registers" gives the latches of the AIGER before and after ABC's signal
+correspondence (``&scorr``, with ``-F 2 -C 1000`` in the last three
+rows). On the self-comparison of the release 1.3 synthesized netlist with
+the first miter, that step kept 13,067 of 48,940, about one copy of each
+register, as it should.
+
+========================  ==========================  ================  =================================
+Candidate                 Miter                       Registers         End
+========================  ==========================  ================  =================================
+ECO synthesized           power-up coupling only,     48,944 to 48,643  ``dprove`` gave no answer in
+                          clocks free in the reset    (52 s)            about 18 min and was stopped
+ECO synthesized           registers copied at the     48,941 to 48,549  39,239 equivalences failed the
+                          end of the reset,           (``-G 25``)       bounded check after the prefix,
+                          ``&scorr -G 25``                              PDR on 48,548 registers stopped
+                                                                        without an answer
+Stuck freeze bit          the same                    48,939 to 48,421  the same
+ECO synthesized           registers follow the        48,941 to 48,810  PDR stopped without an answer
+                          golden ones in the reset
+ECO hand-off              the same                    50,703 to 48,809  PDR stopped without an answer
+                                                      (44 s)
+Stuck freeze bit          the same, bounded search    \-                no difference up to step 43 in
+                          (``bmc3``) on the full                        419 s, each step taking about
+                          miter                                         1.4 times the one before
+ECO hand-off              the same, two-step          50,703 to 11,538  PDR at frame 28 after 568 s,
+                          induction                   (about 60 s)      stopped
+ECO synthesized           the same                    48,941 to 48,795  PDR at frame 11 after 461 s,
+                                                                        stopped
+Stuck freeze bit          the same                    48,939 to 48,780  PDR at frame 14 after 474 s,
+                                                                        stopped
+========================  ==========================  ================  =================================
+
+With one-step induction, signal correspondence kept very few of the
+register pairs, even between the two hand-off netlists, which are equal
+but for the ECO's cones. Two-step induction with a larger conflict limit
+(``&scorr -F 2 -C 1000``) brings the hand-off pair down to about one copy
+of each register, and that is the setting that ``scripts/eco_equiv_abc.sh``
+now uses. What is left still holds 11,538 registers (we take it that the
+register file's read data depends on most of the design), and PDR had not
+finished on it. The independently synthesized pairs do not correspond
+even with two steps, so PDR gets the whole design and makes no progress.
+The first counterexample that the stuck freeze bit can give needs a
+CONTROL read through both synchronizers, about step 48 by our count of
+the handshake, and the bounded search was still short of it. So
+``make eco-equiv`` and ``make eco-equiv-test`` were not run to the end,
+and neither check has passed or been seen to fail on the stuck bit.
+
+A next step would be a stuck-freeze netlist made as a functional ECO of
+the release 1.3 hand-off netlist, like the real ECO, so that its miter
+reduces as the hand-off pair does. We have not tried it.
+
+What the stand-in leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock model has no delays, glitches or crossings. A flop samples its
+  data in the step before its clock rises, and metastability is not
+  modelled.
+* The clock gates are modelled by hand from the Liberty state table, not
+  from the kit's own models.
+* The power-up values of the two new flops are free, and those of every
+  other register are shared. During the reset both clocks run together,
+  so no other interleaving of the reset is covered.
+* The candidate's registers follow the golden ones until the reset ends.
+  A register without a reset that the two netlists fill differently during
+  the reset is therefore not compared at that point.
+* The SRAM macros are cut, so their contents are not compared, only their
+  pins.
+* The three address-bit runs cover every register but ID, as before.
 
 The stuck freeze bit
 --------------------
@@ -219,11 +349,18 @@ Open
 ----
 
 * The comparison with release 1.3 (review row E4) has not passed. Every
-  run ends in exit 2 at the unreachable ID read, so ``make eco-equiv``
-  fails, and ``make signoff``, which runs it last, fails with it.
-* ``make eco-equiv-test`` fails too, since the stuck freeze bit also ends
-  in exit 2 and not in a difference. The check has not yet been seen to
-  fail on a bad ECO for the right reason.
+  run of the equivalence checker ends in exit 2 at the unreachable ID
+  read, and the open stand-in has not reached a verdict either (see
+  "Open-tool comparison"). ``make eco-equiv`` fails, and ``make signoff``,
+  which runs it last, fails with it.
+* ``make eco-equiv-test`` fails too. The stuck freeze bit ends in exit 2
+  in the checker, and the stand-in's bounded search had not reached the
+  depth of the first possible difference. The check has not yet been seen
+  to fail on a bad ECO for the right reason.
+* The stand-in's three runs of ``make eco-equiv`` were not run to the end
+  on the hand-off netlists, and ``cfg_addr[3]`` and ``[4]`` were not run
+  at all. Its miter was checked only by the self-comparison above, with
+  its first form.
 * A search given 1,800 s in place of the default share (about 950 s on
   the hand-off netlists) used 2,267 s and ended at the same point, so more
   time alone does not settle it.

@@ -49,11 +49,13 @@ if [ $status -eq 0 ] && grep -q "asserted in frame" bmc.log; then
 fi
 echo "bounded search: no difference in $frames steps or its time, $seconds s"
 
-# Signal correspondence, then PDR on what is left. A counterexample of the reduced miter only
+# Signal correspondence, then PDR on what is left. Plain one-step induction kept almost no
+# register pairs here, even between the two hand-off netlists, and two steps with a larger
+# conflict limit keep about one copy of each. A counterexample of the reduced miter only
 # counts once it replays on the full miter.
 start=$(date +%s)
 status=0
-timeout "$budget" yosys-abc -c "&r miter.aig; &ps; &scorr; &scl; &ps; &w reduced.aig; &put; \
+timeout "$budget" yosys-abc -c "&r miter.aig; &ps; &scorr -F 2 -C 1000; &scl; &ps; &w reduced.aig; &put; \
   pdr -v -T $pdr_budget; write_cex -a counterexample.aiw; &r miter.aig; testcex" > prove.log 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E "i/o =|Property|asserted in frame|cex is|UNDECIDED" prove.log | sed 's/\x1b\[[0-9;]*m//g' | tail -6
