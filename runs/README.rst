@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each layout run that decided something, in the order they
-were made on 2026-12-19 and 2026-12-20. Slack is at SS in ``func``
+were made on 2026-12-19 to 2026-12-21. Slack is at SS in ``func``
 (setup) and at FF (hold) unless the row says otherwise. Overflow counts
 gcell edges over their adjusted capacity at global route, DRC counts the
 router's violations after detailed route, or markers of the kit's deck
@@ -304,8 +304,29 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 11,089.0
      - `release_1_3 <release_1_3.rst>`_
+   * - release 1.4 ECO, first whole sign-off
+     - sign-off ``--record``, failed parasitics on the 5 nets of the new
+       ``cfg_clk`` flop (unescaped name)
+     - +25.9
+     - 0
+     - +9.2
+     - \-
+     - 0 (router)
+     - 11,093.4
+     - `release_1_4_eco <release_1_4_eco.rst>`_
+   * - release 1.4 ECO, record run (``e7899bb``)
+     - sign-off ``--record``, SIGNOFF PASS, 80.1 mW
+     - +25.9
+     - 0
+     - +9.2
+     - 0
+     - 0 (router and deck)
+     - 11,093.4
+     - `release_1_4_eco <release_1_4_eco.rst>`_
 
-Other records: `releases <releases.rst>`_ (the release table, the release
+The project's own checks of release 1.4 against release 1.3 are in
+`release_1_4_checks <release_1_4_checks.rst>`_. Other records:
+`releases <releases.rst>`_ (the release table, the release
 1.2 sign-off and open items in full), `lanes <lanes.rst>`_ (the choice of LANES from the first
 count), `scan_port_constraints <scan_port_constraints.rst>`_,
 `equivalence_mode <equivalence_mode.rst>`_,
