@@ -200,6 +200,35 @@ Lines and branches              99.79%, 99.18%       99.79%, 99.18%
 The power and IR drop are estimates on the SRAM abstract. The ECO's
 power differs from release 1.3's by 0.005 mW.
 
+Release build
+-------------
+
+``make signoff`` ran on a clean checkout of ``b43cead`` beside the lock,
+with eight threads. It rebuilt release 1.3 from its frozen RTL and
+scripts, signed it off, built the ECO on that layout and signed the ECO
+off. Both ``final.def`` files equal those of the record runs byte for
+byte.
+
+==================================================  =====================================================
+Step                                                Result
+==================================================  =====================================================
+Release 1.3 sign-off (``weaver_dmvr.toml``)         ``SIGNOFF PASS weaver_dmvr: 29 passed``
+Release 1.3 own checks                              scan shift, chain trace and four-state runs passed
+ECO sign-off (``weaver_dmvr_eco.toml``)             ``SIGNOFF PASS weaver_dmvr-eco: 30 passed``, record
+                                                    check included
+``make eco-equiv-rtl``                              equivalent (ECO netlist against the patched RTL)
+``make eco-scan-sim``                               8 chains, 400 bits each, no mismatch
+``make eco-xcheck``                                 passed on the ECO's RTL, synthesized and final netlists
+``make eco-equiv`` (comparison with release 1.3)    no answer in all three runs (exit 2), so ``make
+                                                    signoff`` ended with an error there
+``--release``, release 1.3 configuration            ``SIGNOFF PASS weaver_dmvr: 29 passed``
+``--release``, ECO configuration                    cut off when the machine stopped, after the
+                                                    mutants had passed, so no verdict
+==================================================  =====================================================
+
+``make ci`` passed on a clean checkout of ``742eb84`` in 42 minutes with
+four threads, beside the sign-off runs above.
+
 What failed on the way
 ----------------------
 
