@@ -10,12 +10,18 @@ candidate=$(realpath "$3")
 address_bit=$4
 scripts=$(dirname "$(realpath "$0")")
 budget=${ECO_EQUIV_BUDGET_S:-2400}
+lemma_budget=${ECO_EQUIV_LEMMA_S:-600}
 pdr_budget=${ECO_EQUIV_PDR_S:-1200}
 reset_cycles=${ECO_EQUIV_RESET_CYCLES:-12}
 
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work"
+
+# ABC colours some lines
+clean() {
+  sed 's/\x1b\[[0-9;]*m//g' "$1"
+}
 
 # miter
 start=$(date +%s)
@@ -29,18 +35,51 @@ fi
 cat miter_summary.txt
 echo "miter built in $(( $(date +%s) - start )) s"
 
-# A bounded search first, on the full miter: the reset takes 2 * reset_cycles + 1 steps and a
-# register read about 30 more.
-frames=${ECO_EQUIV_BMC_FRAMES:-90}
+# output order as the writer chose it
+difference_po=$(awk '$1 == "output" && $4 == "difference" {print $2}' miter.aim)
+lemma_po=$(awk '$1 == "output" && $4 == "lemma_broken" {print $2}' miter.aim)
+if [ -z "$difference_po" ] || [ -z "$lemma_po" ] || [ $(grep -c "^output" miter.aim) -ne 2 ]; then
+  grep "^output" miter.aim
+  echo "eco_equiv_abc: miter outputs are not the difference and the lemma (exit 2)"
+  exit 2
+fi
+# ABC takes the last output as the constraint.
+last_lemma=""
+if [ "$lemma_po" -eq 0 ]; then
+  last_lemma="swappos -N 1;"
+fi
+
+# The register port lemma, by PDR on its own cone.
+start=$(date +%s)
+status=0
+timeout "$budget" yosys-abc -c "&r miter.aig; &cone -O $lemma_po; &scl; &ps; &put; pdr -T $lemma_budget" > lemma.log 2>&1 \
+  || status=$?
+seconds=$(( $(date +%s) - start ))
+if [ $status -ne 0 ] || ! clean lemma.log | grep -q "^Property proved"; then
+  clean lemma.log | grep -E "asserted in frame|UNDECIDED" | tail -2
+  echo "eco_equiv_abc: register port lemma not proved after $seconds s (exit 2)"
+  exit 2
+fi
+echo "lemma proved in $seconds s"
+
+# Signal correspondence without the constraint keeps about one copy of each register of the
+# hand-off pair. A bounded search on what is left finds a difference, and a counterexample
+# only counts once it replays on the full miter.
+frames=${ECO_EQUIV_BMC_FRAMES:-120}
 bmc_budget=${ECO_EQUIV_BMC_S:-900}
 start=$(date +%s)
 status=0
-timeout "$budget" yosys-abc -c "read_aiger miter.aig; print_stats; bmc3 -F $frames -T $bmc_budget; \
-  write_cex -a counterexample.aiw; &r miter.aig; testcex" > bmc.log 2>&1 || status=$?
+timeout "$budget" yosys-abc -c "&r miter.aig; &ps; &scorr -F 2 -C 1000; &scl; &ps; &w reduced.aig; &put; \
+  bmc3 -F $frames -T $bmc_budget; write_cex -a counterexample.aiw; &r miter.aig; testcex" > bmc.log 2>&1 \
+  || status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "asserted in frame|cex is|No output|Reached" bmc.log | tail -3
-if [ $status -eq 0 ] && grep -q "asserted in frame" bmc.log; then
-  if grep -q "The cex is correct" bmc.log; then
+clean bmc.log | grep -E "i/o =|asserted in frame|cex is|No output|Reached" | tail -4
+if [ $status -ne 0 ]; then
+  echo "eco_equiv_abc: ABC ended with status $status in the bounded search after $seconds s (exit 2)"
+  exit 2
+fi
+if clean bmc.log | grep -q "asserted in frame"; then
+  if clean bmc.log | grep -q "^Output $difference_po of miter" && clean bmc.log | grep -q "The cex is correct"; then
     echo "eco_equiv_abc: counterexample on the full miter after $seconds s (exit 1)"
     exit 1
   fi
@@ -49,28 +88,26 @@ if [ $status -eq 0 ] && grep -q "asserted in frame" bmc.log; then
 fi
 echo "bounded search: no difference in $frames steps or its time, $seconds s"
 
-# Signal correspondence, then PDR on what is left. Plain one-step induction kept almost no
-# register pairs here, even between the two hand-off netlists, and two steps with a larger
-# conflict limit keep about one copy of each. A counterexample of the reduced miter only
-# counts once it replays on the full miter.
+# Signal correspondence again, with the proved lemma as a constraint, then PDR on the
+# folded miter.
 start=$(date +%s)
 status=0
-timeout "$budget" yosys-abc -c "&r miter.aig; &ps; &scorr -F 2 -C 1000; &scl; &ps; &w reduced.aig; &put; \
-  pdr -v -T $pdr_budget; write_cex -a counterexample.aiw; &r miter.aig; testcex" > prove.log 2>&1 || status=$?
+timeout "$budget" yosys-abc -c "read_aiger reduced.aig; $last_lemma constr -N 1; print_stats; scorr -c -F 2 -C 1000; \
+  print_stats; fold; pdr -T $pdr_budget" > prove.log 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "i/o =|Property|asserted in frame|cex is|UNDECIDED" prove.log | sed 's/\x1b\[[0-9;]*m//g' | tail -6
+clean prove.log | grep -E "lat =|Property|asserted in frame|UNDECIDED" | tail -4
 
 if [ $status -ne 0 ]; then
   echo "eco_equiv_abc: ABC ended with status $status after $seconds s (exit 2)"
   exit 2
 fi
-if grep -q "^Property proved" prove.log; then
+if clean prove.log | grep -q "^Property proved"; then
   echo "eco_equiv_abc: proved in $seconds s (exit 0)"
   exit 0
 fi
-if grep -q "asserted in frame" prove.log && grep -q "The cex is correct" prove.log; then
-  echo "eco_equiv_abc: counterexample replays on the full miter, $seconds s (exit 1)"
-  exit 1
+if clean prove.log | grep -q "asserted in frame"; then
+  echo "eco_equiv_abc: PDR found a difference under the constraint that the bounded search did not, $seconds s (exit 2)"
+  exit 2
 fi
 echo "eco_equiv_abc: no answer after $seconds s (exit 2)"
 exit 2

@@ -66,6 +66,15 @@ for path, name in ((golden, "gold"), (candidate, "gate")):
     run("rename weaver_dmvr " + name)
     run("delete %s/t:TAPCELL_ASAP7_75t_R" % name)
 run("hierarchy -check")
+
+# The lemma below reads register port flops by their modelled state, which in the scan flop
+# cells is the complement of the flop's value.
+for side_name in ("gold", "gate"):
+    for cell in design.module(ident("\\" + side_name)).cells_.values():
+        name = cell.name.str()
+        if (name.startswith("\\u_cfg_bridge.") or name.startswith("\\u_cfg_regs.control_write")) \
+                and "DFF" in cell.type.str() and not cell.type.str().startswith("\\SDFH"):
+            fail("register port flop %s is a %s, not a scan flop" % (name, cell.type.str()))
 run("flatten gold gate")
 run("opt_clean -purge gold gate")
 
@@ -131,6 +140,9 @@ for module in sides:
             following[key] = state
         else:
             cell.setPort(q_port, sig(state))
+            exposed = module.addWire(ident("\\own." + key), 1)
+            exposed.port_output = True
+            module.connect(sig(exposed), sig(state))
     module.fixup_ports()
 
 run("clk2fflogic -nopeepopt gold gate")
@@ -230,10 +242,15 @@ for module in sides:
 inputs = {}
 outputs = {}
 golden_states = {}
+own_states = {}
 for module in sides:
     for port_id in module.ports:
         wire = module.wire(port_id)
         name = port_id.str()[1:]
+        if name.startswith("own."):
+            own_states[name[4:]] = sig(miter.addWire(ident("\\gate." + name), 1))
+            instances[module].setPort(port_id, own_states[name[4:]])
+            continue
         if name.startswith("state."):
             if module == sides[0]:
                 golden_states[name] = sig(miter.addWire(ident("\\gold." + name), 1))
@@ -278,13 +295,47 @@ all_differences = ys.SigSpec()
 for difference in differences:
     all_differences.append(difference)
 any_difference = miter.ReduceOr(ident("$eco_equiv$any"), all_differences)
-trigger = miter.addWire(ident("\\trigger"), 1)
-trigger.port_output = True
-miter.connect(sig(trigger), miter.And(ident("$eco_equiv$and"), any_difference, compare))
+difference = miter.addWire(ident("\\difference"), 1)
+difference.port_output = True
+miter.connect(sig(difference), miter.And(ident("$eco_equiv$and"), any_difference, compare))
+
+# Lemma on the register port, proved on its own and then used as a constraint. The request
+# fields have no reset and load only at a launch, so after the reset either the port is idle
+# or the fields hold the address bit at 1 and write data bit 2 at 0. Induction cannot find
+# this relation between the fields and the handshake by itself. The modelled state of a scan
+# flop is the complement of its value, and the second synchronizer stage takes the first
+# stage's inverted output, so its state is the level itself.
+def flop_value(key, own=False):
+    table, name = (own_states, key) if own else (golden_states, "state." + key)
+    if name not in table:
+        fail("no register %s for the lemma" % key)
+    serial[0] += 1
+    return miter.Not(ident("$eco_equiv$value%d" % serial[0]), table[name])
+
+
+bridge = "u_cfg_bridge."
+loaded = miter.And(ident("$eco_equiv$loaded"),
+                   flop_value(bridge + "hold_addr[%d]$_DFFE_PP_" % address_bit),
+                   miter.Not(ident("$eco_equiv$wdata2"), flop_value(bridge + "hold_wdata[2]$_DFFE_PP_", own=True)))
+busy = ys.SigSpec()
+for key in ("cfg_state[0]$_DFFE_PP_", "cfg_state[1]$_DFFE_PP_", "request$_DFFE_PP_", "cfg_ack$_DFFE_PP_",
+            "u_request_sync.u_stage1", "served$_DFFE_PP_", "acc_valid$_DFF_P_", "capture$_DFF_P_",
+            "captured$_DFF_P_", "core_ack$_DFFE_PP_", "u_ack_sync.u_stage1"):
+    busy.append(flop_value(bridge + key))
+busy.append(flop_value("u_cfg_regs.control_write$_DFF_P_"))
+for key in ("u_request_sync.u_stage2", "u_ack_sync.u_stage2"):
+    busy.append(golden_states["state." + bridge + key])
+idle = miter.Not(ident("$eco_equiv$idle"), miter.ReduceOr(ident("$eco_equiv$busy"), busy))
+lemma = miter.Or(ident("$eco_equiv$lemma"), loaded, idle)
+lemma_broken = miter.addWire(ident("\\lemma_broken"), 1)
+lemma_broken.port_output = True
+miter.connect(sig(lemma_broken), miter.And(ident("$eco_equiv$broken"), compare,
+                                            miter.Not(ident("$eco_equiv$not_lemma"), lemma)))
 miter.fixup_ports()
 summary.append("miter: %d compared outputs (%d bits), %d shared inputs, %d power-up inputs of one netlist only"
                % (len(outputs), sum(pair[0].size() for pair in outputs.values()), len(inputs), len(unpaired_inputs)))
 summary.append("reset: %d candidate registers follow the golden ones" % released)
+summary.append("lemma: register port idle, or address bit %d at 1 and write data bit 2 at 0" % address_bit)
 summary.extend("unpaired power-up input: " + name for name in sorted(unpaired_inputs))
 
 # Every sample register left without an initial value is masked in the first step, so 0 serves.
