@@ -83,18 +83,27 @@ eco-equiv:
 	for bit in $(ECO_EQUIV_BITS); do \
 	  result=$$(cat $(ECO_ABC_DIR)/addr$$bit.status); \
 	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
-	  grep -h "^eco_equiv_abc:\|^miter:" $(ECO_ABC_DIR)/addr$$bit.log; \
+	  grep -h "^eco_equiv_abc:\|^miter:\|^lemma" $(ECO_ABC_DIR)/addr$$bit.log; \
 	  test "$$result" = 0 || status=1; \
 	done; \
 	exit $$status
 	@echo "eco-equiv: PASS, the ECO netlist equals release 1.3 from reset with each of cfg_addr[2], [3] and [4] at 1"
 
-eco-equiv-test: eco-fault-synth
-	@test -f $(ECO_EQUIV_GOLDEN) || { echo "eco-equiv-test: netlist $(ECO_EQUIV_GOLDEN) not found"; exit 1; }
-	$(ECO_ABC_ENV) scripts/eco_equiv_abc.sh $(ECO_FAULT_DIR)/equiv_abc $(ECO_EQUIV_GOLDEN) $(ECO_FAULT_NETLIST) 2 \
-	  > $(ECO_FAULT_DIR)/equiv_abc.log 2>&1; \
+# The deliberate test bug: a copy of the ECO hand-off netlist whose freeze flop reads 1
+# (scripts/eco_stuck_netlist.py) must give a counterexample against release 1.3 (exit 1, not 2).
+ECO_STUCK_DIR := $(ECO_DIR)/faults/freeze_stuck_netlist
+ECO_STUCK_NETLIST := $(ECO_STUCK_DIR)/weaver_dmvr.v
+
+eco-equiv-test:
+	@for netlist in $(ECO_EQUIV_GOLDEN) $(ECO_FINAL); do \
+	  test -f $$netlist || { echo "eco-equiv-test: netlist $$netlist not found"; exit 1; }; \
+	done
+	mkdir -p $(dir $(ECO_STUCK_NETLIST))
+	python3 scripts/eco_stuck_netlist.py $(ECO_FINAL) $(ECO_STUCK_NETLIST)
+	$(ECO_ABC_ENV) scripts/eco_equiv_abc.sh $(ECO_STUCK_DIR)/equiv_abc $(ECO_EQUIV_GOLDEN) $(ECO_STUCK_NETLIST) 2 \
+	  > $(ECO_STUCK_DIR)/equiv_abc.log 2>&1; \
 	result=$$?; \
-	grep -h "^eco_equiv_abc:\|asserted in frame\|cex is" $(ECO_FAULT_DIR)/equiv_abc.log; \
+	grep -h "^eco_equiv_abc:\|^lemma\|asserted in frame\|cex is" $(ECO_STUCK_DIR)/equiv_abc.log; \
 	test $$result -eq 1 || { echo "eco-equiv-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
 	@echo "eco-equiv-test: PASS, the stuck freeze bit gives a counterexample against release 1.3"
 
