@@ -58,6 +58,7 @@ signoff: views picture backend-reports
 	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
 	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
 	$(MAKE) eco-equiv-rtl eco-scan-sim eco-xcheck
+	$(MAKE) eco-equiv-test
 	$(MAKE) eco-equiv
 
 # everything that runs on a landing, then the release 1.4 testbench
@@ -165,6 +166,25 @@ power-runs: $(DESIGN_BUILD)/final.gds
 	  --out $(SIGNOFF_OUT)/power_idle > $(SIGNOFF_OUT)/power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_idle.log; exit 1; }
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
 	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/power_idle.log
+
+# The same runs on the release 1.4 ECO layout. Its idle run also needs the frozen
+# check for the ECO's size goals.
+ECO_IDLE_CHECKS := $(IDLE_CHECKS),frozen
+
+.PHONY: eco-power-runs
+
+eco-power-runs: $(ECO_DIR)/final.gds
+	for run in $(POWER_WORKLOADS); do \
+	  signoff run $(ECO_CONFIG) --only power -j $(JOBS) -D power_run="+test=$$run" --out $(SIGNOFF_OUT)/eco_power_$$run \
+	    > $(SIGNOFF_OUT)/eco_power_$$run.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_$$run.log; exit 1; }; \
+	  python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_$$run --def $(ECO_DIR)/final.def \
+	    > $(SIGNOFF_OUT)/eco_power_$$run.rst || exit 1; \
+	  grep -h "figures: power_mw" $(SIGNOFF_OUT)/eco_power_$$run.log; \
+	done
+	signoff run signoff/weaver_dmvr_eco_idle.toml --only $(ECO_IDLE_CHECKS) -v -j $(JOBS) -D power_run="+test=workload" \
+	  --out $(SIGNOFF_OUT)/eco_power_idle > $(SIGNOFF_OUT)/eco_power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_idle.log; exit 1; }
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_idle --def $(ECO_DIR)/final.def > $(SIGNOFF_OUT)/eco_power_idle.rst
+	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/eco_power_idle.log
 
 # Release 1.4 is an ECO on the release 1.3 layout. The RTL and benches stay as
 # frozen; the patches in eco/ are applied to copies under build/eco/src, and a
