@@ -37,7 +37,11 @@ both netlists and failed on the release 1.3 netlist, and the chain trace
 and shift simulation passed on the ECO netlist with chains 1 and 7
 changed (`release_1_4_eco <../runs/release_1_4_eco.rst>`_ and
 `release_1_4_checks <../runs/release_1_4_checks.rst>`_). The three
-proofs of E4 gave no answer, so E4 stays open.
+proofs of E4 gave no answer until a lemma on the register port, proved
+first, was given to the comparison as a constraint. Two of them now pass
+and the third (``cfg_addr[4]`` at 1) still gives no answer, so E4 stays
+open. The comparison found the difference in a copy of the ECO netlist
+whose freeze bit reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +449,9 @@ proofs of E4 gave no answer, so E4 stays open.
        ``cfg_addr[4]`` each held at 1, which read every register but
        ``ID``. The ``ID`` value is left to the patched testbench and the
        sign-off's equivalence.
-     - The three proofs, and the same check failing on a patch whose
-       freeze is stuck at 1
+     - The three proofs of ``make eco-equiv``, and ``make
+       eco-equiv-test``, in which the same comparison fails on a copy of
+       the ECO netlist whose freeze bit reads 1
    * - E5
      - The integration notes give each chain's length and polarity for
        the chip's test program (chain 7 is 60 flops and plain, six of

@@ -32,10 +32,12 @@ Target                 What it runs
 =====================  ==============================================================================
 ``eco-equiv``          the ECO hand-off netlist against the release 1.3 hand-off netlist from reset,
                        in three runs (``scripts/eco_equiv_abc.sh``, see below)
-``eco-equiv-test``     the same comparison of the release 1.3 hand-off netlist with a synthesized
-                       copy of the ECO RTL whose freeze bit is stuck at 1
-                       (``eco/faults/freeze_stuck.patch``), which must end in a counterexample
-``eco-equiv-checker``  the first form of both, in the equivalence checker (``tools/eco_equiv.sh``)
+``eco-equiv-test``     the same comparison of the release 1.3 hand-off netlist with a copy of the
+                       ECO hand-off netlist whose freeze flop reads 1
+                       (``scripts/eco_stuck_netlist.py``), which must end in a counterexample
+``eco-equiv-checker``  the first form of both, in the equivalence checker (``tools/eco_equiv.sh``),
+                       its test on a synthesized copy of the ECO RTL whose freeze bit is stuck at 1
+                       (``eco/faults/freeze_stuck.patch``)
 ``eco-scan-sim``       the chain trace and the shift simulation on the ECO hand-off netlist
 ``eco-xcheck``         the gated four-state bench, patched by ``eco/xcheck.patch``, on the ECO RTL,
                        synthesized netlist and hand-off netlist
@@ -250,6 +252,96 @@ a correct ECO. A CONTROL read after the reset would show the difference
 on ``cfg_rdata[2]`` within about 20 ticks, but the search stops at the
 open ID read before it looks for a trace.
 
+Register port lemma
+-------------------
+
+The earlier runs stopped where induction needs a relation between the
+request fields, which have no reset, and the handshake that qualifies
+them. We now state that relation as a lemma and prove it first. After the
+reset, either the register port is idle, or ``hold_addr`` holds the
+address bit of the run at 1 and ``hold_wdata[2]`` holds 0. Idle means
+that ``cfg_state``, ``request``, ``cfg_ack``, both synchronizers,
+``served``, ``acc_valid``, ``capture``, ``captured``, ``core_ack`` and
+``u_cfg_regs.control_write`` are all at rest. A launch loads the fields
+from the held port values as it leaves the idle state, and the fields
+change at no other time, so the lemma holds from the reset on.
+
+``scripts/eco_equiv_miter.py`` writes the lemma as a second miter
+output, ``lemma_broken``, beside ``difference``. It reads the golden
+netlist's register port flops and the candidate's ``hold_wdata[2]``. The
+modelled state of each scan flop is the complement of its value, and the
+second synchronizer stage holds the level itself, since it takes the first
+stage's inverted output. The script stops if any of these flops is not a
+scan flop. ``scripts/eco_equiv_abc.sh`` then runs four steps:
+
+#. PDR proves the lemma on its own cone (``&cone``). Without a proof the
+   run ends in exit 2.
+#. Two-step signal correspondence reduces the miter as before, and a
+   bounded search on the reduced miter (120 steps or 900 s) looks for a
+   difference. A counterexample counts only once it replays on the full
+   miter (exit 1).
+#. Signal correspondence runs again with the lemma as a constraint
+   (``constr``, ``scorr -c``).
+#. The constraint is folded into the property and PDR proves what is
+   left (exit 0) within 1,200 s.
+
+A first form of the lemma left out ``control_write``. It was proved just
+as quickly, but PDR on the main property, on the reduced and on the
+constrained miter, had not finished after 15 to 20 minutes when it was
+stopped. We take the reason to be that ``control_write`` at 1 with the
+port idle is a state that induction cannot rule out, and in it the freeze
+bit loads the free ``hold_wdata[2]``. Before that, the second synchronizer stages were read
+with the wrong sense and the lemma failed at the first compared step
+(step 25), which showed that the check of the lemma can fail.
+
+Runs on the hand-off netlists of the release build of ``956b9ec``
+(``cfdab96fbef3`` and ``ab88b1ebe1e1``), one core each. The first row
+ran the script by hand, the others are ``make eco-equiv`` and
+``make eco-equiv-test`` at ``efe327b`` on the same build, three of them
+side by side beside other runs. "Search" is the bounded search on the
+reduced miter, "proof" the constrained correspondence and PDR.
+
+=====================  ===========  =====  ==========================  ==============  =====
+Candidate              Address bit  Lemma  Search                      Proof           Exit
+=====================  ===========  =====  ==========================  ==============  =====
+ECO, by hand           2            11 s   no difference, 67 steps     1,252 s (PDR    0
+                                           in 900 s                    540 s)
+ECO                    2            9 s    no difference, 66 steps     1,300 s (PDR    0
+                                                                       549 s)
+ECO                    3            10 s   no difference, 67 steps     1,443 s (PDR    0
+                                                                       697 s)
+ECO                    4            10 s   no difference, 63 steps     PDR stopped at  2
+                                                                       1,200 s, frame
+                                                                       50
+Stuck freeze netlist   2            13 s   difference at step 49,      \-              1
+                                           replays on the full miter
+=====================  ===========  =====  ==========================  ==============  =====
+
+Signal correspondence keeps 11,540 registers of the miter's 50,703, and
+the constrained pass brings them down to 8,871.
+
+The stuck freeze bit, as a netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-equiv-test`` now compares release 1.3 with a copy of the ECO
+hand-off netlist in which ``scripts/eco_stuck_netlist.py`` leaves the
+freeze flop's output open and ties its net low, so freeze reads 1 for ever.
+Being a copy of the ECO netlist, it reduces as the real pair does, and
+the bounded search finds the difference at step 49, a CONTROL read with
+bit 2 at 1::
+
+  eco_stuck_netlist: \u_cfg_regs.freeze$_DFFE_PP_ QN open, net \feco_u_cfg_regs._0130_ tied low
+  lemma proved in 13 s
+  Output 1 of miter "miter" was asserted in frame 49. Time =     3.06 sec
+  And  AIG: The cex is correct.
+  eco_equiv_abc: counterexample on the full miter after 53 s (exit 1)
+  eco-equiv-test: PASS, the stuck freeze bit gives a counterexample against release 1.3
+
+The synthesized copy with the RTL fault (``eco/faults/freeze_stuck.patch``)
+stays with the checker's job (``make eco-equiv-checker-test``), where it
+gave no answer. It was not rerun in the stand-in, whose reduction
+depends on the two netlists sharing most of their gates.
+
 Four-state checks
 -----------------
 
@@ -348,23 +440,22 @@ throughput::
 Open
 ----
 
-* The comparison with release 1.3 (review row E4) has not passed. Every
-  run of the equivalence checker ends in exit 2 at the unreachable ID
-  read, and the open stand-in has not reached a verdict either (see
-  "Open-tool comparison"). ``make eco-equiv`` fails, and ``make signoff``,
-  which runs it last, fails with it.
-* ``make eco-equiv-test`` fails too. The stuck freeze bit ends in exit 2
-  in the checker, and the stand-in's bounded search had not reached the
-  depth of the first possible difference. The check has not yet been seen
-  to fail on a bad ECO for the right reason.
-* The stand-in's three runs of ``make eco-equiv`` were not run to the end
-  on the hand-off netlists, and ``cfg_addr[3]`` and ``[4]`` were not run
-  at all. Its miter was checked only by the self-comparison above, with
-  its first form.
-* A search given 1,800 s in place of the default share (about 950 s on
-  the hand-off netlists) used 2,267 s and ended at the same point, so more
-  time alone does not settle it.
+* The comparison with release 1.3 (review row E4) proved the runs with
+  ``cfg_addr[2]`` and ``cfg_addr[3]`` held at 1, but PDR gave no answer
+  for ``cfg_addr[4]`` within its 1,200 s, so ``make eco-equiv`` fails,
+  and ``make signoff`` fails with it. The three runs share one reduced
+  miter size (8,871 registers after the constrained correspondence), and
+  the two proofs took 549 and 697 s of PDR beside other runs.
+* The proofs come from the open-tool stand-in, not from the equivalence
+  checker, which gave no answer on this comparison. The stand-in's model
+  has no delays, glitches or crossings (see "What the stand-in leaves
+  out"), and its lemma is written by hand for the register port's flops.
+  If those flops change, the script stops rather than proving a wrong
+  lemma, since it checks their cells, and a wrong lemma fails its own
+  proof.
+* ``make eco-equiv-test`` passes on the netlist copy with the freeze flop
+  reading 1. The synthesized copy with the RTL fault has not been seen to
+  fail in the stand-in, and gave no answer in the checker.
 * The full ECO sign-off, ``make eco-bench-lanes3`` and a whole
-  ``make ci`` were not run here, so the time that the ECO adds to CI is
-  known only for its testbench (146 s). The unchanged release 1.3
-  four-state run was not repeated.
+  ``make ci`` were not run again for this record. The ECO sign-off and
+  the release runs are in `release_1_4_eco <release_1_4_eco.rst>`_.

@@ -203,11 +203,14 @@ power differs from release 1.3's by 0.005 mW.
 Release build
 -------------
 
-``make signoff`` ran on a clean checkout of ``b43cead`` beside the lock,
-with eight threads. It rebuilt release 1.3 from its frozen RTL and
-scripts, signed it off, built the ECO on that layout and signed the ECO
-off. Both ``final.def`` files equal those of the record runs byte for
-byte.
+``make signoff`` ran on a clean checkout of ``956b9ec`` beside the lock,
+with eight threads, on a new machine with the same tool versions. It
+rebuilt release 1.3 from its frozen RTL and scripts, signed it off,
+built the ECO on that layout and signed the ECO off. The two hand-off
+netlists have the sha256 prefixes of the record builds (``cfdab96fbef3``
+and ``ab88b1ebe1e1``), so both layouts came out as before. The whole
+target took 2 hours 30 minutes, of which the three comparisons with
+release 1.3 took 21 minutes side by side.
 
 ==================================================  =====================================================
 Step                                                Result
@@ -221,13 +224,36 @@ ECO sign-off (``weaver_dmvr_eco.toml``)             ``SIGNOFF PASS weaver_dmvr-e
 ``make eco-xcheck``                                 passed on the ECO's RTL, synthesized and final netlists
 ``make eco-equiv`` (comparison with release 1.3)    no answer in all three runs (exit 2), so ``make
                                                     signoff`` ended with an error there
-``--release``, release 1.3 configuration            ``SIGNOFF PASS weaver_dmvr: 29 passed``
-``--release``, ECO configuration                    cut off when the machine stopped, after the
-                                                    mutants had passed, so no verdict
+``--release``, release 1.3 configuration            ``SIGNOFF PASS weaver_dmvr: 29 passed`` (36 minutes)
+``--release``, ECO configuration                    ``SIGNOFF PASS weaver_dmvr-eco: 30 passed`` (40
+                                                    minutes)
 ==================================================  =====================================================
 
-``make ci`` passed on a clean checkout of ``742eb84`` in 42 minutes with
-four threads, beside the sign-off runs above.
+``make eco-power-runs`` then took the power of each shape workload and
+of the idle window on the same ECO layout, each in a run of its own
+(estimates on the SRAM abstract). The idle run also judged its 45 mW
+goal with the ECO's other goals (``goals 19 of 19 items passed``).
+
+============  ===========  ====================  ========================
+Workload      Power, mW    Standard cells, mW    Release 1.3, mW
+============  ===========  ====================  ========================
+16x16         80.083       26.099                80.1
+16x8          75.778       24.279                75.8
+8x16          75.253       23.640                75.2
+8x8           71.525       22.001                71.5
+idle window   39.403       6.371                 39.402
+============  ===========  ====================  ========================
+
+An earlier build of ``b43cead`` on the previous machine gave the same
+verdicts, but its ECO ``--release`` run was cut off when that machine
+stopped. ``make ci`` passed on a clean checkout of ``742eb84`` in 42
+minutes with four threads, beside the sign-off runs.
+
+The comparison with release 1.3 in this build is the form before the
+register port lemma. ``efe327b`` added the lemma, and on the same build
+it proved the runs with ``cfg_addr[2]`` and ``[3]`` at 1 and found the
+stuck freeze bit, while the run with ``cfg_addr[4]`` at 1 stopped without
+an answer (`release_1_4_checks <release_1_4_checks.rst>`_).
 
 What failed on the way
 ----------------------
