@@ -12,6 +12,7 @@ scripts=$(dirname "$(realpath "$0")")
 budget=${ECO_EQUIV_BUDGET_S:-2400}
 lemma_budget=${ECO_EQUIV_LEMMA_S:-600}
 pdr_budget=${ECO_EQUIV_PDR_S:-1200}
+dprove_budget=${ECO_EQUIV_DPROVE_S:-1800}
 reset_cycles=${ECO_EQUIV_RESET_CYCLES:-12}
 
 rm -rf "$work"
@@ -93,7 +94,7 @@ echo "bounded search: no difference in $frames steps or its time, $seconds s"
 start=$(date +%s)
 status=0
 timeout "$budget" yosys-abc -c "read_aiger reduced.aig; $last_lemma constr -N 1; print_stats; scorr -c -F 2 -C 1000; \
-  print_stats; fold; pdr -T $pdr_budget" > prove.log 2>&1 || status=$?
+  print_stats; fold; write_aiger folded.aig; pdr -T $pdr_budget" > prove.log 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 clean prove.log | grep -E "lat =|Property|asserted in frame|UNDECIDED" | tail -4
 
@@ -108,6 +109,24 @@ fi
 if clean prove.log | grep -q "asserted in frame"; then
   echo "eco_equiv_abc: PDR found a difference under the constraint that the bounded search did not, $seconds s (exit 2)"
   exit 2
+fi
+echo "PDR: no answer in $seconds s"
+
+# Where PDR alone runs out of time, the sequential equivalence script simplifies the folded
+# miter first (fraiging, retiming, induction) and ends in PDR on what is left. Interpolation
+# is left out, since it gave no answer here after 700 s.
+start=$(date +%s)
+status=0
+timeout "$budget" yosys-abc -c "read_aiger folded.aig; dprove -v -j -T $dprove_budget" > dprove.log 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
+clean dprove.log | grep -E "Latches =|equivalent|EQUIVALENT|asserted in frame|UNDECIDED" | tail -4
+if [ $status -ne 0 ]; then
+  echo "eco_equiv_abc: ABC ended with status $status in the second proof after $seconds s (exit 2)"
+  exit 2
+fi
+if clean dprove.log | grep -q "^Networks are equivalent"; then
+  echo "eco_equiv_abc: proved in $seconds s by the second proof (exit 0)"
+  exit 0
 fi
 echo "eco_equiv_abc: no answer after $seconds s (exit 2)"
 exit 2
