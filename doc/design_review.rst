@@ -38,9 +38,8 @@ and shift simulation passed on the ECO netlist with chains 1 and 7
 changed (`release_1_4_eco <../runs/release_1_4_eco.rst>`_ and
 `release_1_4_checks <../runs/release_1_4_checks.rst>`_). The three
 proofs of E4 gave no answer until a lemma on the register port, proved
-first, was given to the comparison as a constraint. Two of them now pass
-and the third (``cfg_addr[4]`` at 1) still gives no answer, so E4 stays
-open. The comparison found the difference in a copy of the ECO netlist
+first, was given to the comparison as a constraint. All three now pass,
+and the comparison finds the difference in a copy of the ECO netlist
 whose freeze bit reads 1.
 
 .. list-table::

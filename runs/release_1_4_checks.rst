@@ -284,6 +284,10 @@ scan flop. ``scripts/eco_equiv_abc.sh`` then runs four steps:
    (``constr``, ``scorr -c``).
 #. The constraint is folded into the property and PDR proves what is
    left (exit 0) within 1,200 s.
+#. Where PDR gives no answer, ABC's sequential equivalence script
+   (``dprove``, without interpolation) simplifies the folded miter by
+   fraiging, retiming and induction and then runs PDR on the rest, for up
+   to 1,800 s.
 
 A first form of the lemma left out ``control_write``. It was proved just
 as quickly, but PDR on the main property, on the reduced and on the
@@ -295,27 +299,43 @@ with the wrong sense and the lemma failed at the first compared step
 (step 25), which showed that the check of the lemma can fail.
 
 Runs on the hand-off netlists of the release build of ``956b9ec``
-(``cfdab96fbef3`` and ``ab88b1ebe1e1``), one core each. The first row
-ran the script by hand, the others are ``make eco-equiv`` and
-``make eco-equiv-test`` at ``efe327b`` on the same build, three of them
-side by side beside other runs. "Search" is the bounded search on the
-reduced miter, "proof" the constrained correspondence and PDR.
+(``cfdab96fbef3`` and ``ab88b1ebe1e1``), one core each. "Search" is the
+bounded search on the reduced miter, "proof" the constrained
+correspondence with PDR, and with ``dprove`` where PDR gave no answer.
+The runs of ``make eco-equiv`` ran side by side, beside other runs.
 
-=====================  ===========  =====  ==========================  ==============  =====
-Candidate              Address bit  Lemma  Search                      Proof           Exit
-=====================  ===========  =====  ==========================  ==============  =====
-ECO, by hand           2            11 s   no difference, 67 steps     1,252 s (PDR    0
-                                           in 900 s                    540 s)
-ECO                    2            9 s    no difference, 66 steps     1,300 s (PDR    0
-                                                                       549 s)
-ECO                    3            10 s   no difference, 67 steps     1,443 s (PDR    0
-                                                                       697 s)
-ECO                    4            10 s   no difference, 63 steps     PDR stopped at  2
-                                                                       1,200 s, frame
-                                                                       50
-Stuck freeze netlist   2            13 s   difference at step 49,      \-              1
-                                           replays on the full miter
-=====================  ===========  =====  ==========================  ==============  =====
+=====================  ===========  =====  ==========================  ====================  =====
+Run                    Address bit  Lemma  Search                      Proof                 Exit
+=====================  ===========  =====  ==========================  ====================  =====
+by hand, ``8b0ef27``   2            11 s   no difference, 67 steps     1,252 s (PDR 540 s)   0
+``make eco-equiv``,    2            9 s    no difference, 66 steps     1,300 s (PDR 549 s)   0
+``efe327b``
+\                      3            10 s   no difference, 67 steps     1,443 s (PDR 697 s)   0
+\                      4            10 s   no difference, 63 steps     PDR stopped at        2
+                                                                       1,200 s, frame 50
+``dprove`` by hand     4            \-     \-                          383 s on the folded   0
+                                                                       miter of that run
+``make eco-equiv``,    2            9 s    no difference               1,227 s (PDR 546 s)   0
+``2ae3f25``
+\                      3            11 s   no difference               1,359 s (PDR 693 s)   0
+\                      4            8 s    no difference               PDR stopped at        0
+                                                                       1,200 s, ``dprove``
+                                                                       382 s
+``eco-equiv-test``,    2            13 s   difference at step 49,      \-                    1
+stuck freeze netlist                       replays on the full miter
+=====================  ===========  =====  ==========================  ====================  =====
+
+``make eco-equiv`` at ``2ae3f25`` ended::
+
+  cfg_addr[4] held at 1: exit 0
+  lemma proved in 8 s
+  eco_equiv_abc: proved in 382 s by the second proof (exit 0)
+  eco-equiv: PASS, the ECO netlist equals release 1.3 from reset with each of cfg_addr[2], [3] and [4] at 1
+
+For ``cfg_addr[4]``, ``dprove`` brought the folded miter from 8,872 to
+4,928 registers by retiming and induction, and PDR then proved it with
+an invariant of 1,527 clauses. With interpolation left in, it took 1,100 s,
+of which 700 s went to interpolation without an answer.
 
 Signal correspondence keeps 11,540 registers of the miter's 50,703, and
 the constrained pass brings them down to 8,871.
@@ -440,12 +460,6 @@ throughput::
 Open
 ----
 
-* The comparison with release 1.3 (review row E4) proved the runs with
-  ``cfg_addr[2]`` and ``cfg_addr[3]`` held at 1, but PDR gave no answer
-  for ``cfg_addr[4]`` within its 1,200 s, so ``make eco-equiv`` fails,
-  and ``make signoff`` fails with it. The three runs share one reduced
-  miter size (8,871 registers after the constrained correspondence), and
-  the two proofs took 549 and 697 s of PDR beside other runs.
 * The proofs come from the open-tool stand-in, not from the equivalence
   checker, which gave no answer on this comparison. The stand-in's model
   has no delays, glitches or crossings (see "What the stand-in leaves
@@ -453,9 +467,11 @@ Open
   If those flops change, the script stops rather than proving a wrong
   lemma, since it checks their cells, and a wrong lemma fails its own
   proof.
+* The ``cfg_addr[4]`` run needs the second proof, and PDR alone spends
+  its 1,200 s first, so ``make eco-equiv`` takes about 55 minutes.
 * ``make eco-equiv-test`` passes on the netlist copy with the freeze flop
   reading 1. The synthesized copy with the RTL fault has not been seen to
   fail in the stand-in, and gave no answer in the checker.
-* The full ECO sign-off, ``make eco-bench-lanes3`` and a whole
-  ``make ci`` were not run again for this record. The ECO sign-off and
-  the release runs are in `release_1_4_eco <release_1_4_eco.rst>`_.
+* ``make signoff`` at ``956b9ec`` ran the comparison in its earlier form.
+  The lemma and the second proof were run at later commits on that same
+  build, and no whole ``make signoff`` at ``2ae3f25`` has been run.

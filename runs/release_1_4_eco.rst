@@ -250,10 +250,10 @@ stopped. ``make ci`` passed on a clean checkout of ``742eb84`` in 42
 minutes with four threads, beside the sign-off runs.
 
 The comparison with release 1.3 in this build is the form before the
-register port lemma. ``efe327b`` added the lemma, and on the same build
-it proved the runs with ``cfg_addr[2]`` and ``[3]`` at 1 and found the
-stuck freeze bit, while the run with ``cfg_addr[4]`` at 1 stopped without
-an answer (`release_1_4_checks <release_1_4_checks.rst>`_).
+register port lemma. With the lemma and a second proof, ``make
+eco-equiv`` at ``2ae3f25`` proved all three runs on the same build, and
+``make eco-equiv-test`` found the stuck freeze bit (`release_1_4_checks
+<release_1_4_checks.rst>`_).
 
 What failed on the way
 ----------------------
