@@ -323,6 +323,16 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 11,093.4
      - `release_1_4_eco <release_1_4_eco.rst>`_
+   * - release 1.4 build (``956b9ec``), clean checkout on a new machine
+     - ``make signoff`` and ``--release``, SIGNOFF PASS for release 1.3 and
+       the ECO, the same hand-off netlists as the record runs
+     - +25.9
+     - 0
+     - +9.2
+     - 0
+     - 0 (router and deck)
+     - 11,093.4
+     - `release_1_4_eco <release_1_4_eco.rst>`_
 
 The project's own checks of release 1.4 against release 1.3 are in
 `release_1_4_checks <release_1_4_checks.rst>`_. Other records:
