@@ -47,7 +47,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=workload_16x8,workload_8x16,workload_8x8,border_narrow,sadband_narrow,slot_reuse",
-      "+test=shapes,shape_error,small_after_refined,narrow_reset +seed=1"
+      "+test=shapes,shape_error,small_after_refined,narrow_reset,freeze,freeze_clear,freeze_reset +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,18 +75,18 @@ load_ff = 5.0
 figure = "bench_cycles_per_subblock"
 max = 512
 
-# outline, fixed at RTL freeze: 4:1, 302.4 x 75.6 um, from 54% starting utilization
+# outline of release 1.5: 4:1, long edges north and south, at most 90% of the
+# release 1.4 die (302.4 x 75.6 um, 22,861 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 22861.0
-max = 22862.0
+max = 20575.0
 
 [[goal]]
 figure = "die_width_um"
-min = 302.39
-max = 302.41
+min = 280.0
+max = 287.0
 
 [[goal]]
 figure = "die_height_um"
-min = 75.59
-max = 75.61
+min = 70.0
+max = 71.8
