@@ -5,10 +5,10 @@ SHELL := /bin/bash
 CONFIG := signoff/weaver_dmvr.toml
 ECO_CONFIG := signoff/weaver_dmvr_eco.toml
 
-# Outline fixed at RTL freeze: 264 rows and 5,520 sites give a 302.4 x
-# 75.6 um die, 4:1, from the first synthesis at 54% utilization.
-export CORE_ROWS := 264
-export CORE_SITES := 5520
+# Outline of release 1.5, fixed at its RTL freeze: 248 rows and 5,200 sites
+# give a 285.12 x 71.28 um die, 4:1, 89% of release 1.4's.
+export CORE_ROWS := 248
+export CORE_SITES := 5200
 SIGNOFF_OUT := build/signoff
 JOBS ?= 4
 

@@ -49,7 +49,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set before [cell_states]
   global_route -start_incremental
   if {$setup_miss} { repair_setup_lvt_first eco_round$round $setup_margin }
+  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   clear_grid_vias
   check_placement

@@ -54,7 +54,9 @@ write_unit_table $build/reports/groute_first_units.rpt
 # repair on the global routes
 repair_design -slew_margin 5 -cap_margin 5
 repair_setup_lvt_first groute 10
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $groute_hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 clear_grid_vias
 check_placement

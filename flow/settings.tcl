@@ -7,7 +7,7 @@ set core_margin 2.16
 set site_width 0.054
 set row_height 0.270
 set macro_pitch_x 0.432
-set channel_width 10.368
+set channel_width 5.184
 set centre_gap 43.2
 set macro_halo 2.16
 set row_min_width 14.0
@@ -19,6 +19,15 @@ set pin_layer_west M4
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+# hold repair
+# The HB delay cells are barred with the other small cells in dont_use.tcl, but they give a
+# hold buffer's delay in less area than BUFx2, so hold repair alone may use them. The margins
+# over the 10 ps uncertainty are those of the outline trial: 5 ps at the tree and at global
+# route, which left hold at FF above 5 ps there, and 5 ps on the extracted routes.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set cts_hold_margin 5
+set groute_hold_margin 5
 
 # routing
 set signal_layers M2-M7
@@ -39,6 +48,6 @@ set func_cut_inputs {core_rst_n cfg_rst_n}
 set func_cut_outputs {}
 
 # placement
-set place_density 0.62
+set place_density 0.70
 set place_seed 1
 set setup_margin 0

@@ -38,16 +38,25 @@ if {abs($aspect / $aspect_ratio - 1) > $aspect_tolerance} {
   fail [format "outline %.3f x %.3f um is %.3f:1, not %.1f:1" [um [$die dx]] [um [$die dy]] $aspect $aspect_ratio]
 }
 set used 0.0
+set cell_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {![$master isBlock]} { set cell_used [expr {$cell_used + $area}] }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed_utilization [expr {$used / $core_area}]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_density [expr {$row_area > 0 ? $cell_used / $row_area : 1.0}]
 
-# The outline was sized from the starting utilization at the first synthesis and is fixed since
-# the RTL freeze, so the core must hold exactly the frozen rows and sites. The utilization then
-# follows the RTL, and it must stay below the density that global placement spreads cells to.
+# The outline is fixed since the RTL freeze, so the core must hold exactly the frozen rows and
+# sites. The cells then follow the RTL, and their share of the rows must stay below the density
+# that global placement spreads them to, which the outline trial showed to route.
 if {![info exists ::env(CORE_ROWS)] || ![info exists ::env(CORE_SITES)]} {
   fail "CORE_ROWS and CORE_SITES are not set, so the fixed outline cannot be checked"
 } else {
@@ -64,9 +73,9 @@ if {![info exists ::env(CORE_ROWS)] || ![info exists ::env(CORE_SITES)]} {
       $row_count $site_count $::env(CORE_ROWS) $::env(CORE_SITES)]
   }
 }
-if {$placed_utilization > $place_density} {
-  fail [format "utilization %.1f%% is above the placement density of %.0f%%" \
-    [expr {100 * $placed_utilization}] [expr {100 * $place_density}]]
+if {$cell_density > $place_density} {
+  fail [format "cells fill %.1f%% of the rows, above the placement density of %.0f%%" \
+    [expr {100 * $cell_density}] [expr {100 * $place_density}]]
 }
 
 # macro row
@@ -343,8 +352,8 @@ foreach inst [dict keys $in_chain] {
   if {[llength $loads] != 1} { fail "synchronizer stage [$inst getName] feeds [llength $loads] cells" }
 }
 
-puts [format "floorplan: die %.3f x %.3f um (%.3f:1), utilization %.1f%%, 8 macros, %d channels, %d pins" \
-  [um [$die dx]] [um [$die dy]] $aspect [expr {100 * $placed_utilization}] [llength $channels] $checked]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), utilization %.1f%%, cells %.1f%% of the rows, 8 macros, %d channels, %d pins" \
+  [um [$die dx]] [um [$die dy]] $aspect [expr {100 * $placed_utilization}] [expr {100 * $cell_density}] [llength $channels] $checked]
 puts "scan: $scan_flops flops in chains of [join [lmap chain $chains { llength $chain }] { }], $synchronizers synchronizer first stages"
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }

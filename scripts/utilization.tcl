@@ -37,14 +37,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows cover the placeable area: the core less the macros, their halos and the channels.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+
 set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
 set lines {}
 lappend lines [format "core         %10.1f um2" $core_area]
+lappend lines [format "rows         %10.1f um2 %6.1f%%  (placeable: core less macros, halos and channels)" \
+  $row_area [expr {100.0 * $row_area / $core_area}]]
 foreach kind {cells taps macros fill} {
   lappend lines [format "%-12s %10.1f um2 %6.1f%%" $kind [dict get $areas $kind] \
     [expr {100.0 * [dict get $areas $kind] / $core_area}]]
 }
 lappend lines [format "utilization  %10.1f um2 %6.1f%%  (cells, taps and macros)" $used [expr {100.0 * $used / $core_area}]]
+lappend lines [format "spare cells  %10.1f um2          (in cells)" $spare_area]
+lappend lines [format "logic cells  %10.1f um2          (cells less spare cells, the area target's figure)" \
+  [expr {[dict get $areas cells] - $spare_area}]]
+lappend lines [format "cell density %10.1f um2 %6.1f%%  (cells and taps over the rows)" \
+  [expr {[dict get $areas cells] + [dict get $areas taps]}] \
+  [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps]) / $row_area}]]
 set slice_area [expr {$core_area / $slice_count}]
 for {set i 0} {$i < $slice_count} {incr i} {
   lappend lines [format "slice %2d     %10.1f um2 %6.1f%%" $i $slice($i) [expr {100.0 * $slice($i) / $slice_area}]]
