@@ -142,7 +142,7 @@ check-floorplan: $(DESIGN_BUILD)/place_global.odb
 # row of the fixed outline removed, and the upper half of the rows removed, which puts the cells
 # above the placement density. An underscore in a finding stands for a space.
 CHECK_TEST := $(DESIGN_BUILD)/check_floorplan_test
-CHECK_FAULTS := flipped_macro:FAIL open_channel:FAIL one_row_less:not_the_fixed_264_rows \
+CHECK_FAULTS := flipped_macro:FAIL open_channel:FAIL one_row_less:not_the_fixed_$(CORE_ROWS)_rows \
   half_rows:above_the_placement_density
 check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	mkdir -p $(CHECK_TEST)
