@@ -445,9 +445,10 @@ whose freeze bit reads 1.
      - medium
      - The check runs from reset with ``cfg_wdata[2]`` held at 0, in
        three runs with ``cfg_addr[2]``, ``cfg_addr[3]`` and
-       ``cfg_addr[4]`` each held at 1, which read every register but
-       ``ID``. The ``ID`` value is left to the patched testbench and the
-       sign-off's equivalence.
+       ``cfg_addr[4]`` each held at 1. No run therefore reads an address
+       whose bits 4 to 2 are all 0 other than ``ID`` (0x0001 to 0x0003,
+       0x0020, 0x8000 and the like), which stays open. The ``ID`` value
+       is left to the patched testbench and the sign-off's equivalence.
      - The three proofs of ``make eco-equiv``, and ``make
        eco-equiv-test``, in which the same comparison fails on a copy of
        the ECO netlist whose freeze bit reads 1

@@ -230,7 +230,11 @@ What the stand-in leaves out
   the reset is therefore not compared at that point.
 * The SRAM macros are cut, so their contents are not compared, only their
   pins.
-* The three address-bit runs cover every register but ID, as before.
+* Each run holds one of ``cfg_addr[2]``, ``[3]`` and ``[4]`` at 1, so no
+  run reads an address whose bits 4 to 2 are all 0 other than ``ID``
+  (0x0001 to 0x0003, 0x0020, 0x8000 and the like), although the ECO
+  replaced read data bits 0 and 2. Such addresses read 0 in both RTLs,
+  but the proofs do not show it of the netlists.
 
 The stuck freeze bit
 --------------------
@@ -472,6 +476,11 @@ Open
 * ``make eco-equiv-test`` passes on the netlist copy with the freeze flop
   reading 1. The synthesized copy with the RTL fault has not been seen to
   fail in the stand-in, and gave no answer in the checker.
+* No run compares the read data of an address whose bits 4 to 2 are all
+  0 other than ``ID`` (see "What the stand-in leaves out"). The script
+  must be made to cover every address but ``ID``'s before it is used for
+  another change.
 * ``make signoff`` at ``956b9ec`` ran the comparison in its earlier form.
-  The lemma and the second proof were run at later commits on that same
-  build, and no whole ``make signoff`` at ``2ae3f25`` has been run.
+  A whole ``make signoff`` on a clean checkout of ``81491f9`` (``2ae3f25``
+  and documents) later passed with the final form (see the release build
+  in `release_1_4_eco <release_1_4_eco.rst>`_).

@@ -229,6 +229,26 @@ ECO sign-off (``weaver_dmvr_eco.toml``)             ``SIGNOFF PASS weaver_dmvr-e
                                                     minutes)
 ==================================================  =====================================================
 
+A whole ``make signoff JOBS=8`` then ran on a clean checkout of
+``81491f9`` (``2ae3f25`` with documents only) beside the lock of that
+time, in 97 minutes, with the comparison in its final form.
+
+==================================================  =====================================================
+Step                                                Result
+==================================================  =====================================================
+Release 1.3 sign-off (``weaver_dmvr.toml``)         ``SIGNOFF PASS weaver_dmvr: 29 passed``, setup
+                                                    +25.96 ps, hold +11.09 ps, 80.078 mW, 66,246
+                                                    synthesized and 75,196 placed cells
+ECO sign-off (``weaver_dmvr_eco.toml``)             ``SIGNOFF PASS weaver_dmvr-eco: 30 passed``, setup
+                                                    +25.94 ps, hold +9.19 ps, 80.083 mW, 66,450 and
+                                                    75,237 cells, 606 added, 565 removed, none moved
+                                                    or resized, 1,380 nets rerouted
+``make eco-equiv-test``                             the stuck freeze bit found at step 49
+``make eco-equiv`` (comparison with release 1.3)    all three runs proved, ``cfg_addr[4]`` by the second
+                                                    proof
+``--release``, both configurations                  ``SIGNOFF PASS``
+==================================================  =====================================================
+
 ``make eco-power-runs`` then took the power of each shape workload and
 of the idle window on the same ECO layout, each in a run of its own
 (estimates on the SRAM abstract). The idle run also judged its 45 mW
