@@ -45,7 +45,7 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # synchronizer in functional mode
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1* || ref_name =~ INVx1*}]
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort max -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
