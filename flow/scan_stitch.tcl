@@ -33,60 +33,13 @@ if {[llength $clocked] != [llength $all_flops]} {
   error "[expr {[llength $all_flops] - [llength $clocked]}] scan flops have no clock"
 }
 
-# Follow a net through buffers and inverters to the cell pin or port that drives it.
-proc net_driver {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set source $iterm }
-    }
-    if {$source eq ""} { return {} }
-    set inst [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} { return [list inst $inst] }
-    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-  }
-  return {}
-}
-
-# Synchronizer pairs: a first stage whose D comes from an asynchronous port or another clock's
-# flop, and the flop that its output feeds. The chain must run from the first stage straight into
-# the second, so that the first stage feeds nothing else and no chain ends on it.
+# synchronizer pairs
+source $flow_dir/scan_sync.tcl
 set domain_of {}
 dict for {clock flops} $domain_flops {
   foreach inst $flops { dict set domain_of $inst $clock }
 }
-set second_stage {}
-dict for {clock flops} $domain_flops {
-  foreach inst $flops {
-    lassign [net_driver [[$inst findITerm D] getNet]] kind source
-    set foreign 0
-    if {$kind eq "port" && $source in $async_inputs} { set foreign 1 }
-    if {$kind eq "inst" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} { set foreign 1 }
-    if {!$foreign} continue
-    set loads {}
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend loads [$load getInst] }
-    }
-    set next {}
-    foreach load $loads {
-      if {[dict exists $domain_of $load]} {
-        lappend next $load
-      } else {
-        foreach far [[[lindex [lmap i [$load getITerms] { expr {[$i isOutputSignal] ? $i : [continue]} }] 0] getNet] getITerms] {
-          if {[$far isInputSignal] && [dict exists $domain_of [$far getInst]]} { lappend next [$far getInst] }
-        }
-      }
-    }
-    if {[llength $next] != 1 || [dict get $domain_of [lindex $next 0]] ne $clock} {
-      error "synchronizer stage [$inst getName] does not feed exactly one flop of its own clock"
-    }
-    dict set second_stage $inst [lindex $next 0]
-  }
-}
+set second_stage [synchronizer_pairs $domain_of $async_inputs]
 
 # Order units of one domain along a U in each band and cut them into chains of about equal length.
 proc order_chains {flops chain_count} {
