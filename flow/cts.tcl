@@ -213,6 +213,8 @@ foreach clock_port {core_clk cfg_clk} {
   }
 }
 
+source $flow_dir/scan_reorder.tcl
+
 detailed_placement
 estimate_parasitics -placement
 reread_constraints
