@@ -221,13 +221,37 @@ foreach net_name {VDD VSS} {
 }
 
 # scan chains
-# Follow each chain from its scan_in port through SI and QN to its scan_out port.
-proc driven_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+# Follow each chain from its scan_in port through SI and QN to its scan_out port. After placement
+# a link can pass through port, repair and hold buffers and through inverters.
+proc pass_cell {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
-  return $loads
+  return NULL
+}
+
+# pins and ports that a net reaches through buffers and inverters
+proc reached_loads {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    lappend ports {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[pass_cell $inst]} {
+        lappend nets [output_net $inst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  list $loads $ports
 }
 
 set in_chain {}
@@ -236,28 +260,17 @@ for {set c 0} {$c <= $cfg_chain} {incr c} {
   set port [$block findBTerm "scan_in\[$c\]"]
   set chain {}
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  set ended 0
-  while {$net ne "NULL" && !$ended} {
+  while {$net ne "NULL"} {
+    lassign [reached_loads $net] loads ports
     set next ""
-    foreach iterm [driven_loads $net] {
+    foreach iterm $loads {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         if {$next ne ""} { fail "chain $c forks at net [$net getName]" }
         set next [$iterm getInst]
       }
     }
     if {$next eq ""} {
-      set ended 1
-      set reaches_port 0
-      foreach iterm [driven_loads $net] {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [lsearch -exact [lmap b [$out getBTerms] { $b getName }] "scan_out\[$c\]"] >= 0} { set reaches_port 1 }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$c\]"} { set reaches_port 1 }
-      }
-      if {!$reaches_port} { fail "chain $c does not end on scan_out\[$c\]" }
+      if {"scan_out\[$c\]" ni $ports} { fail "chain $c does not end on scan_out\[$c\]" }
       break
     }
     if {[dict exists $in_chain $next]} {
@@ -304,43 +317,40 @@ if {[llength $lengths]} {
   }
 }
 
-# No chain may end on a synchronizer's first stage, whose output must feed only the second stage.
-set synchronizers 0
-foreach chain $chains {
-  if {![llength $chain]} continue
-  set last [lindex $chain end]
-  set d_net [[$last findITerm D] getNet]
-  foreach bterm [expr {$d_net eq "NULL" ? {} : [$d_net getBTerms]}] {
-    if {[$bterm getName] in $async_inputs} { fail "a chain ends on synchronizer stage [$last getName]" }
-  }
-}
-proc source_cell {net} {
+# A synchronizer's first stage takes D from an asynchronous port or from another clock's flop.
+# Its output must feed only the second stage, and no chain may end on it.
+proc source_of {net} {
   while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq ""} { return "" }
+    if {$driver eq ""} { return {} }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [plain [$inst getName]] }
+    if {![pass_cell $inst]} { return [list cell [plain [$inst getName]]] }
     set net [[$inst findITerm A] getNet]
   }
-  return ""
+  return {}
 }
+set synchronizers 0
 foreach inst [dict keys $in_chain] {
   set d_net [[$inst findITerm D] getNet]
   if {$d_net eq "NULL"} continue
-  set foreign 0
-  foreach bterm [$d_net getBTerms] {
-    if {[$bterm getName] in $async_inputs} { set foreign 1 }
-  }
-  set driver [source_cell $d_net]
+  lassign [source_of $d_net] kind driver
   set mine [expr {[dict exists $core_flops [plain [$inst getName]]] ? $core_flops : $cfg_flops}]
-  if {([dict exists $core_flops $driver] || [dict exists $cfg_flops $driver]) && ![dict exists $mine $driver]} { set foreign 1 }
+  set foreign [expr {$kind eq "port" && $driver in $async_inputs}]
+  if {$kind eq "cell" && ([dict exists $core_flops $driver] || [dict exists $cfg_flops $driver]) && ![dict exists $mine $driver]} {
+    set foreign 1
+  }
   if {!$foreign} continue
   incr synchronizers
-  set loads [lsort -unique [lmap iterm [driven_loads [[$inst findITerm QN] getNet]] { [$iterm getInst] getName }]]
+  set loads [lsort -unique [lmap iterm [lindex [reached_loads [[$inst findITerm QN] getNet]] 0] { [$iterm getInst] getName }]]
   if {[llength $loads] != 1} { fail "synchronizer stage [$inst getName] feeds [llength $loads] cells" }
+  set chain [lindex $chains [dict get $in_chain $inst]]
+  if {[lindex $chain end] eq $inst} { fail "a chain ends on synchronizer stage [$inst getName]" }
 }
 
 puts [format "floorplan: die %.3f x %.3f um (%.3f:1), utilization %.1f%%, 8 macros, %d channels, %d pins" \
