@@ -11,16 +11,40 @@ define backend_stage
 endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
-        route-margin route-margin-test model-check model-check-test backend-reports
+        route-margin route-margin-test model-check model-check-test backend-reports scan-reorder-test
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl $(BACKEND_COMMON),$(shell laypnr -version))
+	$(call content_stamp,$< flow/cts.tcl flow/scan_reorder.tcl flow/scan_sync.tcl $(BACKEND_COMMON),$(shell laypnr -version))
 
 $(DESIGN_BUILD)/cts.odb: $(DESIGN_BUILD)/cts.stamp
 	$(call backend_stage,flow/cts.tcl,cts)
 
 cts: $(DESIGN_BUILD)/cts.odb
+
+# The reordering of the scan chains runs again on the clock tree database, once as it is, which
+# must pass, and once with each fault put in before the rewiring, which must stop it: a flop
+# dropped from chain 3, each synchronizer pair turned round, and each first stage moved to the
+# end of its chain. An underscore in a finding stands for a space.
+REORDER_TEST := $(DESIGN_BUILD)/scan_reorder_test
+REORDER_FAULTS := lost_flop:chain_3_holds split_pair:splits_synchronizer_pair \
+  first_stage_last:ends_on_synchronizer_first_stage
+
+scan-reorder-test: $(DESIGN_BUILD)/cts.odb flow/scan_reorder.tcl flow/scan_sync.tcl scripts/scan_reorder_faults.tcl
+	rm -rf $(REORDER_TEST) && mkdir -p $(REORDER_TEST)
+	FAULT=none SOURCE_DB=$(DESIGN_BUILD)/cts.odb laypnr -threads $(THREADS) -exit scripts/scan_reorder_faults.tcl \
+	  > $(REORDER_TEST)/none.log 2>&1 || { tail -20 $(REORDER_TEST)/none.log; exit 1; }
+	grep 'synchronizer pairs kept whole' $(REORDER_TEST)/none.log
+	for entry in $(REORDER_FAULTS); do \
+	  fault=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; \
+	  if FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/cts.odb laypnr -threads $(THREADS) -exit scripts/scan_reorder_faults.tcl \
+	       > $(REORDER_TEST)/$$fault.log 2>&1; then \
+	    echo "$$fault: the reordering passed a bad chain"; exit 1; \
+	  fi; \
+	  grep -m1 "scan reorder: .*$$finding" $(REORDER_TEST)/$$fault.log \
+	    || { echo "$$fault: the reordering failed for another reason"; tail -5 $(REORDER_TEST)/$$fault.log; exit 1; }; \
+	done
+	@echo "the scan reordering refused all three bad chains"
 
 # global and detailed routing
 $(DESIGN_BUILD)/route.stamp: $(DESIGN_BUILD)/cts.odb FORCE

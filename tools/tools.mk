@@ -65,7 +65,7 @@ floorplan: $(DESIGN_BUILD)/floorplan.odb
 
 # placement: first global placement and scan stitching, timing-driven placement and repair, detailed placement
 $(DESIGN_BUILD)/place_global.stamp: $(DESIGN_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$< flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$< flow/place_global.tcl flow/scan_stitch.tcl flow/scan_sync.tcl $(FLOW_COMMON),)
 
 $(DESIGN_BUILD)/place_global.odb: $(DESIGN_BUILD)/place_global.stamp
 	$(PNR) flow/place_global.tcl > $(DESIGN_BUILD)/place_global.log 2>&1 || { tail -20 $(DESIGN_BUILD)/place_global.log; exit 1; }
@@ -137,13 +137,14 @@ check-floorplan: $(DESIGN_BUILD)/place_global.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(DESIGN_BUILD)/place_global.def CHECK_SDC=$(SDC_FUNC) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Four floorplans that the check must refuse, each for its own finding: one prediction buffer
+# Five floorplans that the check must refuse, each for its own finding: one prediction buffer
 # turned to face away from its pin channel, one channel blockage moved off its channel, the top
-# row of the fixed outline removed, and the upper half of the rows removed, which puts the cells
-# above the placement density. An underscore in a finding stands for a space.
+# row of the fixed outline removed, the upper half of the rows removed, which puts the cells
+# above the placement density, and the first scan input in the netlist left open. An underscore
+# in a finding stands for a space.
 CHECK_TEST := $(DESIGN_BUILD)/check_floorplan_test
 CHECK_FAULTS := flipped_macro:FAIL open_channel:FAIL one_row_less:not_the_fixed_264_rows \
-  half_rows:above_the_placement_density
+  half_rows:above_the_placement_density open_scan_input:does_not_end_on
 check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	mkdir -p $(CHECK_TEST)
 	sed -E '/u_pred_bank0\.u_macro fakeregfile_128x64/ s/\) N ;/) FN ;/' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/flipped_macro.def
@@ -151,6 +152,7 @@ check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	awk '/^ROW /{ if ($$5 + 0 > top) top = $$5 + 0 } { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) { split(lines[i], f, " "); if (!(f[1] == "ROW" && f[5] + 0 == top)) print lines[i] } }' \
 	  $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/one_row_less.def
 	awk '!(/^ROW / && $$5 + 0 >= 37800)' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/half_rows.def
+	sed -E '0,/\( [^ ]+ SI \)/ s/\( [^ ]+ SI \)//' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/open_scan_input.def
 	for entry in $(CHECK_FAULTS); do \
 	  case=$${entry%%:*}; finding=$$(echo $${entry#*:} | tr '_' ' '); \
 	  ! cmp -s $(CHECK_TEST)/$$case.def $(DESIGN_BUILD)/place_global.def || { echo "$$case: the edit did not apply"; exit 1; }; \
