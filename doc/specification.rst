@@ -475,7 +475,11 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flops in
 about equal lengths and chain 7 holds the ``cfg_clk`` flops, so no chain
 mixes clocks. With about 11,000 flops, a core chain holds about 1,600.
 The flops are swapped for scan flops after the floorplan and stitched by
-location after the first global placement.
+location after the first global placement. Once the clock tree is built,
+each chain is reordered so that flops on one leaf net of the tree follow
+one another, because a link between two leaves often needs hold buffers
+and a link within one leaf almost never does. The reordering keeps the
+flops, length and polarity of every chain.
 
 Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
 for each unit's idle state, with the test enable on ``scan_en``. Each
