@@ -544,9 +544,34 @@ the core area.
   the core).
 
 The plan's first estimate was 265 x 66 um, from the lower cell estimate.
-The outline above comes from the first synthesis and is fixed at RTL
-freeze (``CORE_ROWS`` = 264, ``CORE_SITES`` = 5520 in the flow). Any
-later growth has to fit it.
+The outline above came from the first synthesis and held from release
+1.0 to release 1.4.
+
+Release 1.5 gives each copy at most 20,575 um2, 90% of that die, at the
+same 4:1 shape with the same pins on the same edges. The core height
+stays a multiple of 8 rows, so the core is 248 rows of 0.27 um and 5,200
+sites of 0.054 um (280.80 x 66.96 um) and the die is 285.12 x 71.28 um
+(20,323 um2, 89% of release 1.4's). This outline is fixed at the release
+1.5 RTL freeze (``CORE_ROWS`` = 248, ``CORE_SITES`` = 5200 in the flow).
+
+* Its starting utilization is 65.3%: 10,037 um2 of standard cells after
+  scan in the release 1.5 synthesis and the 2,247 um2 of macros over
+  18,802 um2 of core, against the 54% from which the first outline was
+  sized.
+* The macro row keeps its size, so all of the lost height comes off the
+  rows under the macros. The rows (the core less the macros, their
+  halos and the pin channels) cover 15,314 um2, against 17,014 um2 in
+  release 1.4.
+* Placed standard cells, spare cells, taps and fill left out, must take
+  at most 95% of release 1.4's 11,093.4 um2, that is 10,538.7 um2. The
+  figure is the ``cells`` line of ``scripts/utilization.tcl`` on release
+  1.4's final layout. The target holds at placement and after routing,
+  and downsizing on the routed database does not count toward it.
+* Global placement spreads cells to a density of 0.70, and the
+  floorplan check holds the cells at global placement to 70% of the
+  rows. The outline trial of the release 1.4 netlist routed at 72.7% of
+  the rows without overflow (``runs/release_1_5_outline.rst``), so the
+  trial asks for no cut below 95%.
 
 Macro row
 ~~~~~~~~~
@@ -572,22 +597,31 @@ Slot  Macro, west to east               Pins face
 
 The macros are paired so that the pin sides of each pair face one shared
 channel, which gives four channels instead of eight. A channel carries up
-to 422 signals of its two macros south. The vertical signal layers M3,
-M5 and M7 give about 64 tracks a micrometre, so at half of those tracks a
-channel needs about 13 um. A row segment between two macros that is
-narrower than about 14 um gets no tap cell, so every channel too narrow
-for a tap row carries routing only, under a hard placement blockage. The
+to 422 signals of its two macros south. Release 1.0 to 1.4 sized each
+channel at 10.37 um from a count of the vertical tracks. Release 1.5
+sizes it from a trial global route with the wrapper registers, port
+gates and tie cells placed: at 5.18 um (12 macro pitches) the tightest
+mouth still had 40, 33 and 45 free tracks of M3, M5 and M7, against a
+rule of two of each, and a detailed route of the trial was clean. A row
+segment between two macros that is narrower than about 14 um gets no tap
+cell, so every channel carries routing only, under a hard placement
+blockage, and the width freed goes to the ends of the macro band. The
 macro input and output registers sit in the rows just south of the
 macros.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-Each list's window writer, bilinear unit, interpolation lanes and border
-registers sit under its banks. SAD, refinement and the sequencer sit at
-the centre between the two prediction buffers, and BDOF and the output
-stage at the centre against the south edge. The ``cfg_clk`` logic sits in
-the west end of the core.
+The placer is given no region. Each list's interpolation unit (about
+2,050 um2 of cells) is larger than the rows under its half of the macro
+band (about 2,050 um2 at release 1.5's height, and shared with the
+units in the middle), so each list's interpolation and bilinear units
+go past the band's end, into the full-height rows at that end of the
+core, next to the window banks whose read data they take. In the
+release 1.5 layout 99% of each interpolation unit lies there. SAD and
+refinement fill the rows under list 0's half of the band, and BDOF, the
+output stage and most of the sequencer those under list 1's half. The
+``cfg_clk`` logic sits in the west end of the core.
 
 Pins
 ~~~~
