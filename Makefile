@@ -247,3 +247,15 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) \
 	  openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+# Placed cells by kind and by unit with their area, at placement, after the
+# clock tree and final, against the synthesized netlist. The final figure must
+# agree with the utilization report.
+.PHONY: area-kinds
+
+area-kinds: utilization
+	python3 scripts/cell_kinds.py $(DESIGN_BUILD)/place.def $(DESIGN_BUILD)/cts.def $(DESIGN_BUILD)/final.def \
+	  --labels placement "clock tree" final --synth $(DESIGN_BUILD)/synth.v \
+	  --utilization $(DESIGN_BUILD)/reports/utilization_final.rpt > $(DESIGN_BUILD)/reports/area_kinds.rst \
+	  || { rm -f $(DESIGN_BUILD)/reports/area_kinds.rst; exit 1; }
+	cat $(DESIGN_BUILD)/reports/area_kinds.rst
