@@ -11,7 +11,7 @@ define backend_stage
 endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
-        route-margin route-margin-test model-check model-check-test backend-reports
+        route-margin route-margin-test model-check model-check-test backend-reports hold-trace
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -103,6 +103,17 @@ clock-report: $(DESIGN_BUILD)/final.gds
 utilization: $(DESIGN_BUILD)/final.gds
 	$(call backend_stage,scripts/utilization.tcl,utilization,STAGE=final)
 	cat $(DESIGN_BUILD)/reports/utilization_final.rpt
+
+# Hold buffers by the path they serve: the worst hold path through each one at the clock tree
+# stage and on the final layout, and every scan link with the clocks of its two flops
+HOLD_REPORTS := $(addprefix $(DESIGN_BUILD)/reports/,hold_trace_final.tsv hold_scan_links_final.tsv)
+
+hold-trace: $(DESIGN_BUILD)/final.gds
+	$(call backend_stage,scripts/hold_trace.tcl,hold_trace_cts,STAGE=cts)
+	$(call backend_stage,scripts/hold_trace.tcl,hold_trace_final,STAGE=final)
+	python3 scripts/hold_classes.py $(HOLD_REPORTS) --cts-trace $(DESIGN_BUILD)/reports/hold_trace_cts.tsv \
+	  > $(DESIGN_BUILD)/reports/hold_classes.rst || { rm -f $(DESIGN_BUILD)/reports/hold_classes.rst; exit 1; }
+	cat $(DESIGN_BUILD)/reports/hold_classes.rst
 
 vt-share: $(VIEW_DIR)/weaver_dmvr_ss.lib
 	mkdir -p $(HANDOFF_REPORTS)
