@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each layout run that decided something, in the order they
-were made on 2026-12-19 to 2026-12-21. Slack is at SS in ``func``
+were made on 2026-12-19 to 2026-12-22. Slack is at SS in ``func``
 (setup) and at FF (hold) unless the row says otherwise. Overflow counts
 gcell edges over their adjusted capacity at global route, DRC counts the
 router's violations after detailed route, or markers of the kit's deck
@@ -333,6 +333,51 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 11,093.4
      - `release_1_4_eco <release_1_4_eco.rst>`_
+   * - hold margins 10 and 10 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +26.04 (flow)
+     - 0
+     - +7.06 (flow)
+     - 0
+     - 0 (router)
+     - 10,997.7
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - hold margins 5 and 10 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +22.08 (flow)
+     - 0
+     - +7.09 (flow)
+     - 0
+     - 0 (router)
+     - 10,970.7
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - hold margins 5 and 5 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +20.36 (flow)
+     - 0
+     - +6.21 (flow)
+     - 0
+     - 0 (router)
+     - 10,948.5
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - release 1.4 RTL, fresh layout, synthesis at effort medium
+     - ECO stage (flow)
+     - +28.21 (flow)
+     - 0
+     - +12.99 (flow)
+     - 0
+     - 0 (router)
+     - 11,007.2
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - release 1.4 RTL, fresh layout, synthesis at effort high
+     - global route, stopped on overflow
+     - +18.22 (flow)
+     - 0
+     - +13.05 (flow)
+     - 1
+     - \-
+     - 10,858.7
+     - `release_1_5_area <release_1_5_area.rst>`_
 
 The project's own checks of release 1.4 against release 1.3 are in
 `release_1_4_checks <release_1_4_checks.rst>`_. Other records:
@@ -344,7 +389,9 @@ count), `scan_port_constraints <scan_port_constraints.rst>`_,
 the final netlist), `mutants_coverage <mutants_coverage.rst>`_ (with the
 clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
-configuration reset). `route_margin <route_margin.rst>`_ and
+configuration reset). `release_1_5_area <release_1_5_area.rst>`_ holds
+the release 1.4 cell area by kind, unit and stage, the hold buffer trace
+and the area levers for release 1.5. `route_margin <route_margin.rst>`_ and
 `mutants_coverage <mutants_coverage.rst>`_ have a section for release
 1.1 and one for release 1.2 (`mutants_coverage <mutants_coverage.rst>`_
 also one for release 1.3), and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
