@@ -24,8 +24,10 @@ if {$routed} {
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set scenes [lmap scene [get_scenes] { $scene name }]
 
-# Clock gate and leaf of a register: the first driver up its clock net is the leaf, and the
-# climb through buffers and inverters ends at a clock gate or at the port (ungated).
+proc plain {name} { string map {\\ {}} $name }
+
+# The first driver up a register's clock net is its leaf, and the climb through buffers and
+# inverters ends at a clock gate or at the port (ungated).
 proc clock_source {inst} {
   if {[dict exists $::sources $inst]} { return [dict get $::sources $inst] }
   set clock_iterm NULL
@@ -62,8 +64,6 @@ proc clock_source {inst} {
   return $result
 }
 set sources {}
-
-proc plain {name} { string map {\\ {}} $name }
 
 # layout instance of a path pin, or NULL at a port
 proc pin_inst {pin} {
