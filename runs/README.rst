@@ -360,7 +360,7 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router)
      - 10,948.5
      - `release_1_5_area <release_1_5_area.rst>`_
-   * - release 1.4 RTL, fresh layout, synthesis at effort medium
+   * - release 1.4 RTL, fresh layout, synthesis at medium effort
      - ECO stage (flow)
      - +28.21 (flow)
      - 0
@@ -369,7 +369,7 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router)
      - 11,007.2
      - `release_1_5_area <release_1_5_area.rst>`_
-   * - release 1.4 RTL, fresh layout, synthesis at effort high
+   * - release 1.4 RTL, fresh layout, synthesis at high effort
      - global route, stopped on overflow
      - +18.22 (flow)
      - 0

@@ -292,7 +292,7 @@ Hold margins of 5 ps             0           -140.5      layout run (-82.2 in ho
 Scan chains stitched by gate     0           about -170  estimate from the scan link census
 Tie cells shared at placement    -22.0       0           placement figures
 Area recovery of resizing        up to -57   up to -44   net upsizing, not run
-Synthesis at effort high         -114.2      -148.5      layout run to global route
+Synthesis at high effort         -114.2      -148.5      layout run to global route
 Channel narrowing                0           0           not measured here
 ===============================  ==========  ==========  ==================================
 
@@ -331,15 +331,15 @@ Synthesis. The -209 ps that synthesis reports for release 1.3 is its own
 estimate with ideal clocks. Placement closed it by resizing alone (12,380
 instances, 8,865 of them Vt swaps), so the failing paths themselves cost
 little area. What synthesis can give is a smaller netlist. In a copy of
-the synthesis script with ``-effort high`` the release 1.5 RTL (release
-1.4's) maps to 63,854 cells and 9,183.5 um2, against 66,450 cells and
+the synthesis script set to high effort instead of medium, the release
+1.5 RTL (release 1.4's) maps to 63,854 cells and 9,183.5 um2, against 66,450 cells and
 9,347.5 um2 at the release setting, with a worse estimate of its own
-(-189 ps against -162 ps). The area goal gave the release netlist
-unchanged. We laid out both netlists at the release 1.4 outline with the
+(-189 ps against -162 ps). Asking synthesis for area first gave the
+release netlist unchanged. We laid out both netlists at the release 1.4 outline with the
 release flow and four threads:
 
 ==========================  =============  =============
-Fresh layout                Effort medium  Effort high
+Fresh layout                Medium effort  High effort
 ==========================  =============  =============
 Placed cells, placement     10,579.7       10,465.5
 Setup at placement          +20.6 ps       +11.7 ps
@@ -349,10 +349,10 @@ Setup SS, hold FF (flow)    +22.1, +12.4   +18.2, +13.1
 Global route overflow       none           1 gcell edge
 ==========================  =============  =============
 
-The effort high layout stopped there, since the routing stage refuses any
+The high effort layout stopped there, since the routing stage refuses any
 overflow (19 of 19 tracks in one edge over ``u_sad``). Its figures after
 the global route repair are the last it reached, and in the medium run
-the area did not change after that step. We take effort high for release
+the area did not change after that step. We take high effort for release
 1.5, and the congestion has to be watched at the smaller die.
 
 The fresh medium layout of the same RTL ends 86.2 um2 below the release
@@ -363,13 +363,13 @@ some 80 um2, and every figure above carries about that much.
 Channel narrowing changes the core, not the cell area, and was not
 measured here.
 
-Taken together on the fresh medium layout (11,007.2 um2), effort high
+Taken together on the fresh medium layout (11,007.2 um2), high effort
 brings the end to about 10,860 um2, the hold margins and gate-ordered
 chains together about 210 um2 of hold buffers more, to some 10,650, and
 area recovery of resizing at most 44 more. That is about 10,600 um2
 against the limit of 10,538.7, so these levers are all needed and still
 leave up to some 60 um2 open, within the spread between layouts. At
-placement effort high and shared tie cells reach about 10,443 um2, below
+placement high effort and shared tie cells reach about 10,443 um2, below
 the limit. Further area lies in the hold buffers that the final slack
 does not need (up to 245 um2 at a 5 ps margin, partly the same buffers as
 above), in the 788 port input buffers (66.2 um2), which an earlier clock
@@ -392,9 +392,12 @@ What was run and what was not
   tables stopped on a trace without its slack column, on one with rows
   cut short and on a clock tree trace with buffers that the final trace
   lacks.
-* The four margin runs, the two synthesis runs with ``-goal area`` and
-  ``-effort high``, and the two fresh layouts. No sign-off was run on any
+* The four margin runs, the two synthesis runs (area first, and high
+  effort), and the two fresh layouts. No sign-off was run on any
   of these layouts, and none was run at the release 1.5 outline.
+* ``make area-kinds`` on the release 1.3 stages and ``make hold-trace`` on
+  the release 1.4 layout, each with its layout prerequisite taken as
+  made (``-o``), since the release build is not rebuilt here.
 * The scan chain ordering, area recovery and the shared tie cells were
   not run. Their figures are estimates from the release 1.4 layout.
 * ``r14/eco/timing_func_ff.log`` holds only the worst slack of each group,
