@@ -333,6 +333,51 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 11,093.4
      - `release_1_4_eco <release_1_4_eco.rst>`_
+   * - hold margins 10 and 10 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +26.04 (flow)
+     - 0
+     - +7.06 (flow)
+     - 0
+     - 0 (router)
+     - 10,997.7
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - hold margins 5 and 10 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +22.08 (flow)
+     - 0
+     - +7.09 (flow)
+     - 0
+     - 0 (router)
+     - 10,970.7
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - hold margins 5 and 5 ps on the release 1.3 placement
+     - ECO stage (flow)
+     - +20.36 (flow)
+     - 0
+     - +6.21 (flow)
+     - 0
+     - 0 (router)
+     - 10,948.5
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - release 1.4 RTL, fresh layout, synthesis at medium effort
+     - ECO stage (flow)
+     - +28.21 (flow)
+     - 0
+     - +12.99 (flow)
+     - 0
+     - 0 (router)
+     - 11,007.2
+     - `release_1_5_area <release_1_5_area.rst>`_
+   * - release 1.4 RTL, fresh layout, synthesis at high effort
+     - global route, stopped on overflow
+     - +18.22 (flow)
+     - 0
+     - +13.05 (flow)
+     - 1
+     - \-
+     - 10,858.7
+     - `release_1_5_area <release_1_5_area.rst>`_
    * - 248-row outline, stitched chain order (settings being tried: 6.48 um
        channels, density 0.70, HB hold cells at 5 ps)
      - global route, 2,343 hold buffers
@@ -363,7 +408,9 @@ count), `scan_port_constraints <scan_port_constraints.rst>`_,
 the final netlist), `mutants_coverage <mutants_coverage.rst>`_ (with the
 clock gate and strip position assertions) and
 `register_port <register_port.rst>`_ (the stale acknowledge after a
-configuration reset). `route_margin <route_margin.rst>`_ and
+configuration reset). `release_1_5_area <release_1_5_area.rst>`_ holds
+the release 1.4 cell area by kind, unit and stage, the hold buffer trace
+and the area levers for release 1.5. `route_margin <route_margin.rst>`_ and
 `mutants_coverage <mutants_coverage.rst>`_ have a section for release
 1.1 and one for release 1.2 (`mutants_coverage <mutants_coverage.rst>`_
 also one for release 1.3), and `route_margin <route_margin.rst>`_ one on its M5 capacity, which
