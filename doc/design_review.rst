@@ -42,6 +42,11 @@ first, was given to the comparison as a constraint. All three now pass,
 and the comparison finds the difference in a copy of the ECO netlist
 whose freeze bit reads 1.
 
+A1 to A5 come from the review of the release 1.5 plan, an area-recovered
+base at an outline 11% smaller, with release 1.4's function in the RTL,
+spare cells and a metal-programmable revision. Their covering runs are
+those of the release 1.5 build (`release_1_5 <../runs/release_1_5.rst>`_).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -467,3 +472,65 @@ whose freeze bit reads 1.
        the chain trace of the ECO's netlist.
      - The scan shift simulation and chain trace on the ECO netlist, and
        the scan section of the integration notes
+   * - A1
+     - About 75 spare scan flops with every input tied stay unknown after
+       reset, which fails the gated four-state bench, and a scan flop on
+       no chain fails the floorplan check. A later fix that uses one
+       must connect its clock, which adds a tree sink that a frozen tree
+       refuses and costs hold that a metal-only fix cannot buffer.
+     - high
+     - Spare flops are sinks of the ungated core clock tree, with the
+       data input tied low and the scan pins on a core chain, counted in
+       its length. A fix rewires only data and output.
+     - The four-state runs on the release 1.5 netlists, the chain trace
+       and shift simulation, the floorplan check's spare rules, and the
+       spare table of the final layout
+   * - A2
+     - At 248 rows the macro band keeps its size, so the rows lose about
+       10% and a 5% cell cut fills them to about 73% against 65% in
+       release 1.3 (estimate). A target read from the final layout could
+       be met by downsizing on the routed database.
+     - high
+     - A trial placement and global route of the release 1.4 netlist at
+       the new outline sets the target, the density and the check's
+       rule. The target is met at placement and held through routing.
+     - The outline trial (`release_1_5_outline
+       <../runs/release_1_5_outline.rst>`_), and the area by kind at
+       placement and on the final layout of the release build
+   * - A3
+     - The release 1.4 ECO stage copies cones, repairs and refills, each
+       a change of the base layers, and nothing maps a change onto spare
+       cells. A revision change needs gates in the read path, because
+       the ``ID`` constant is folded into logic. RVT spares at small
+       drive may not meet timing on paths with about 26 ps of slack.
+     - high
+     - The spare groups carry x1 and x2 drive with LVT gates, each ``ID``
+       revision bit comes from a kept tie cell of its own, and the
+       metal-only stage is left to the next release.
+     - The spare table and the revision tie cells in the integration
+       notes, the revision tie check on the hand-off netlist, and the
+       equivalence of the final netlist with the RTL
+   * - A4
+     - A channel carries about 2 x 146 signals and the port gates' clock
+       and tie nets. A count of vertical tracks gives about 4.6 um, but
+       the reserve, the straps and the pin column obstructions leave
+       fewer, all converging at the mouth.
+     - medium
+     - Each width comes from a trial global route with the wrapper
+       registers, port gates and tie cells placed, with no overflow and
+       at least two free tracks of each vertical layer at the mouth.
+       Channels stay under hard blockage with no rows.
+     - The outline trial with its channel report and detailed route,
+       and the channel and route margin reports of the release build
+   * - A5
+     - The locked four-state bench expects 67 clock gates and exact
+       register group sizes at gate level, so an RTL change for area or a
+       synthesis setting that moves a gate or a group bit fails it, and a
+       locked file cannot be changed before release.
+     - medium
+     - The lock holds the top-level testbench, the cell and macro models
+       and the scan bench, not the gated four-state bench. Its counts
+       change only with the netlist change that causes them, and each
+       change is recorded.
+     - The four-state runs on the release 1.5 RTL and netlists, with any
+       count change in the release record
