@@ -81,7 +81,7 @@ bench-lanes3:
 	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(LANES3_DIR)/weaver_dmvr.v
 	grep -q 'parameter LANES = 3' $(LANES3_DIR)/weaver_dmvr.v
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(LANES3_DIR)/obj \
-	  --top-module weaver_dmvr_tb -o bench tb/cells.v tb/models/fakeregfile_128x64.v \
+	  --top-module weaver_dmvr_tb -o bench tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	  $(LANES3_RTL) $(LANES3_DIR)/weaver_dmvr.v tb/weaver_dmvr_tb.sv > $(LANES3_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LANES3_DIR)/build.log; exit 1; }
 	for run in $(LANES3_RUNS); do \
@@ -108,7 +108,7 @@ duty:
 	grep -q 'parameter LANES = 3' $(DUTY_DIR)/lanes3/weaver_dmvr.v
 	for lanes in 2 3; do \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
-	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/models/fakeregfile_128x64.v \
+	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	    $(LANES3_RTL) $(DUTY_DIR)/lanes$$lanes/weaver_dmvr.v tb/weaver_dmvr_tb.sv scripts/duty_probe.sv \
 	    > $(DUTY_DIR)/lanes$$lanes/build.log 2>&1 || { tail -20 $(DUTY_DIR)/lanes$$lanes/build.log; exit 1; }; \
 	  for run in $(DUTY_RUNS); do \

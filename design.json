@@ -2,6 +2,7 @@
   "top": "weaver_dmvr",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/tie_bits.v",
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
     "rtl/cfg_bridge.v",

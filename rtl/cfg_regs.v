@@ -27,7 +27,8 @@ module cfg_regs (
   localparam [15:0] ADDR_BUSY_CYCLES = 16'h0010;
   localparam [15:0] ADDR_STALL_CYCLES = 16'h0014;
   localparam [15:0] ADDR_EARLY_EXITS = 16'h0018;
-  localparam [31:0] ID_VALUE = 32'h574D0003;
+  localparam [15:0] ID_BLOCK = 16'h574D;
+  localparam [15:0] ID_REVISION = 16'h0003;
 
   reg rst_n_q;
 
@@ -174,12 +175,23 @@ module cfg_regs (
     end
   endgenerate
 
+  // Each revision bit comes from a tie cell of its own that synthesis keeps,
+  // so that a metal fix can change the revision by moving one connection per bit.
+  wire [15:0] revision;
+
+  tie_bits #(
+    .WIDTH (16),
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .value (revision)
+  );
+
   // read data
   reg [31:0] read_value;
 
   always @(*) begin
     case (acc_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_BLOCK, revision};
       ADDR_CONTROL: read_value = {29'd0, freeze, 1'b0, enable};
       ADDR_STATUS: read_value = {30'd0, sticky_error, idle};
       ADDR_SUBBLOCKS: read_value = count_value[0];

@@ -191,7 +191,7 @@ def main():
             text = text[:begin] + delay + text[end:]
         (work / "rtl" / Path(path).name).write_text(text)
 
-        sources = ["tb/cells.v", "tb/models/fakeregfile_128x64.v"]
+        sources = ["tb/cells.v", "tb/tie_cells.v", "tb/models/fakeregfile_128x64.v"]
         sources += [str(work / "rtl" / Path(name).name) for name in files]
         sources += design["bench"]["files"]
         build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
