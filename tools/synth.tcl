@@ -41,6 +41,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # instantiated clock gates stay, also one that is always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# The ID revision's tie cells and their nets to the read mux stay, one per bit, so that a metal
+# fix can change the revision. Without this the constants fold into the mux.
+set revision_ties [get_cells u_cfg_regs/u_revision/*]
+if {[llength $revision_ties] != 16} { error "expected 16 revision tie cells, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects $revision_ties]
+
 # the reset bypass cells stay as written, so that the pin cannot reach the reset tree past the
 # synchronizer in functional mode
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1* || ref_name =~ INVx1*}]
