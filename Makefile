@@ -142,6 +142,37 @@ late-gate-test:
 	grep "never reported" $(LATE_GATE_DIR)_on_time.log
 	@echo "late-gate-test: PASS"
 
+# ID revision ties: each bit from a tie cell of its own that reaches the read data flop of
+# its bit, in the synthesized netlist, the CI's placed netlist or the hand-off netlist.
+REVISION := 0x0003
+REVISION_NETLIST ?= $(DESIGN_BUILD)/synth.v
+REVISION_TEST := $(DESIGN_BUILD)/revision_ties_test
+
+.PHONY: revision-ties revision-ties-test
+
+revision-ties: sim-models
+	@test -f $(REVISION_NETLIST) || { echo "revision-ties: netlist $(REVISION_NETLIST) not found"; exit 1; }
+	python3 scripts/revision_ties.py $(REVISION_NETLIST) --models $(NETLIST_MODELS) --revision $(REVISION)
+
+# Three copies of the synthesized netlist that the check must refuse: bit 0 folded into a
+# constant at its loads, bit 2 tied the wrong way, and the tie cell of bit 15 gone.
+revision-ties-test: $(DESIGN_BUILD)/synth.v | sim-models
+	rm -rf $(REVISION_TEST) && mkdir -p $(REVISION_TEST)
+	sed '/\.H(\\u_cfg_regs\.revision\[0\] )/! s/(\\u_cfg_regs\.revision\[0\] )/(1'"'"'b1)/' $< > $(REVISION_TEST)/folded.v
+	sed '/u_revision\.g_bit\[2\]\.g_low\.u_tie/ s/TIELOx1/TIEHIx1/; /\.L(\\u_cfg_regs\.revision\[2\] )/ s/\.L(/.H(/' $< > $(REVISION_TEST)/flipped.v
+	sed '/u_revision\.g_bit\[15\]\.g_low\.u_tie/,/);/d' $< > $(REVISION_TEST)/missing.v
+	for entry in folded:bit_0:_.*_drives_nothing flipped:bit_2:_.*_needs_TIELO missing:bit_15_has_no_tie_cell; do \
+	  case=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; \
+	  ! cmp -s $(REVISION_TEST)/$$case.v $< || { echo "$$case: the edit did not apply"; exit 1; }; \
+	  if python3 scripts/revision_ties.py $(REVISION_TEST)/$$case.v --models $(NETLIST_MODELS) --revision $(REVISION) \
+	       > $(REVISION_TEST)/$$case.log 2>&1; then \
+	    echo "$$case: the check passed a bad netlist"; exit 1; \
+	  fi; \
+	  grep "^revision ties: $$finding" $(REVISION_TEST)/$$case.log \
+	    || { echo "$$case: the check failed for another reason"; tail -5 $(REVISION_TEST)/$$case.log; exit 1; }; \
+	done
+	@echo "revision-ties-test: the check refused all three bad netlists"
+
 # Power of each shape workload and of the idle window on the built layout,
 # each in a sign-off run of its own, and their tables by unit and kind. The
 # idle window lies in the 16x16 workload run.

@@ -571,3 +571,11 @@ an event only while ``freeze`` is 0. The counter gates still open on an
 event while frozen, so their enables are those of release 1.3 and the
 gate assertions hold unchanged. ``cfg_bridge`` keeps ``hold_wdata[2]``,
 since bit 2 is now read. These two flops are the only new registers.
+
+The revision field of ID (bits 15:0) comes from ``tie_bits``
+(``u_cfg_regs.u_revision``), which places one kit tie cell for each bit,
+TIEHI for a 1 and TIELO for a 0. Synthesis keeps each of these cells and
+its net into the read mux, so a metal fix can change the revision by
+moving one connection for each bit that changes, to a tie cell of the
+other value. ``make revision-ties`` checks a netlist for the sixteen cells
+and traces each one to the D pin of its ``acc_rdata`` flop.
