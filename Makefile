@@ -3,7 +3,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/weaver_dmvr.toml
-ECO_CONFIG := signoff/weaver_dmvr_eco.toml
 
 # Outline fixed at RTL freeze: 264 rows and 5,520 sites give a 302.4 x
 # 75.6 um die, 4:1, from the first synthesis at 54% utilization.
@@ -15,7 +14,6 @@ JOBS ?= 4
 include tools/tools.mk
 include tools/backend.mk
 include tools/sim.mk
-include tools/eco.mk
 
 .PHONY: help cases cases-check bench function early ci signoff bench-lanes3 late-gate-test
 
@@ -48,24 +46,14 @@ early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # the whole flow to GDS and the hand-off views, then the project's own
-# checks on the final netlist and the whole sign-off in both modes, then
-# the same for the release 1.4 ECO on that layout
+# checks on the final netlist and the whole sign-off in both modes
 signoff: views picture backend-reports
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
-	$(MAKE) eco-sources
-	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
-	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
-	$(MAKE) eco-equiv-rtl eco-scan-sim eco-xcheck
-	$(MAKE) eco-equiv-test
-	$(MAKE) eco-equiv
 
-# everything that runs on a landing, then the release 1.4 testbench
+# everything that runs on a landing
 ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
-	$(MAKE) eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/eco_bench
-	$(MAKE) eco-bench-lanes3
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
@@ -73,7 +61,7 @@ LANES3_DIR := build/lanes3
 LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset \
   workload_16x8 workload_8x16 workload_8x8 shapes border_narrow sadband_narrow slot_reuse shape_error \
-  small_after_refined narrow_reset
+  small_after_refined narrow_reset freeze freeze_clear freeze_reset
 LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"][0])')
 
 bench-lanes3:
@@ -198,83 +186,48 @@ power-runs: $(DESIGN_BUILD)/final.gds
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
 	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/power_idle.log
 
-# The same runs on the release 1.4 ECO layout. Its idle run also needs the frozen
-# check for the ECO's size goals.
-ECO_IDLE_CHECKS := $(IDLE_CHECKS),frozen
+# Comparison of two hand-off netlists from reset, as release 1.4 was compared with release 1.3:
+# a miter of the two in Yosys, proved by ABC, in one run for each of cfg_addr[2], [3] and [4]
+# held at 1. tools/README.rst says what the runs leave out. Each run takes one core and up to
+# an hour, so the three run side by side.
+OLD_NETLIST ?=
+NEW_NETLIST ?=
+COMPARE_DIR := build/compare
+COMPARE_BITS := 2 3 4
 
-.PHONY: eco-power-runs
+.PHONY: compare-netlists compare-netlists-test
 
-eco-power-runs: $(ECO_DIR)/final.gds
-	for run in $(POWER_WORKLOADS); do \
-	  signoff run $(ECO_CONFIG) --only power -j $(JOBS) -D power_run="+test=$$run" --out $(SIGNOFF_OUT)/eco_power_$$run \
-	    > $(SIGNOFF_OUT)/eco_power_$$run.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_$$run.log; exit 1; }; \
-	  python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_$$run --def $(ECO_DIR)/final.def \
-	    > $(SIGNOFF_OUT)/eco_power_$$run.rst || exit 1; \
-	  grep -h "figures: power_mw" $(SIGNOFF_OUT)/eco_power_$$run.log; \
+compare-netlists:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
 	done
-	signoff run signoff/weaver_dmvr_eco_idle.toml --only $(ECO_IDLE_CHECKS) -v -j $(JOBS) -D power_run="+test=workload" \
-	  --out $(SIGNOFF_OUT)/eco_power_idle > $(SIGNOFF_OUT)/eco_power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_idle.log; exit 1; }
-	python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_idle --def $(ECO_DIR)/final.def > $(SIGNOFF_OUT)/eco_power_idle.rst
-	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/eco_power_idle.log
+	mkdir -p $(COMPARE_DIR)
+	for bit in $(COMPARE_BITS); do \
+	  ( PLATFORM_DIR=$(PLATFORM_DIR) scripts/eco_equiv_abc.sh $(COMPARE_DIR)/addr$$bit $(OLD_NETLIST) $(NEW_NETLIST) $$bit \
+	    > $(COMPARE_DIR)/addr$$bit.log 2>&1; echo $$? > $(COMPARE_DIR)/addr$$bit.status ) & \
+	done; wait
+	status=0; \
+	for bit in $(COMPARE_BITS); do \
+	  result=$$(cat $(COMPARE_DIR)/addr$$bit.status); \
+	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
+	  grep -h "^eco_equiv_abc:\|^miter:\|^lemma" $(COMPARE_DIR)/addr$$bit.log; \
+	  test "$$result" = 0 || status=1; \
+	done; \
+	exit $$status
+	@echo "compare-netlists: PASS, the new netlist equals the old one from reset with each of cfg_addr[2], [3] and [4] at 1"
 
-# Release 1.4 is an ECO on the release 1.3 layout. The RTL and benches stay as
-# frozen; the patches in eco/ are applied to copies under build/eco/src, and a
-# copy is rewritten only where its content changes.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# A copy of the new netlist whose freeze flop reads 1 must give a counterexample (exit 1, not 2).
+COMPARE_STUCK_NETLIST := $(COMPARE_DIR)/freeze_stuck/weaver_dmvr.v
 
-.PHONY: eco-sources
-
-eco-sources:
-	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
-	cp -r rtl tb $(ECO_BUILD)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_BUILD)/src.new --no-backup-if-mismatch < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+compare-netlists-test:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists-test: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
 	done
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
-
-# The release 1.4 testbench at LANES = 3 on the patched sources, with the
-# freeze tests after the runs of bench-lanes3.
-ECO_LANES3_DIR := $(ECO_BUILD)/lanes3
-ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_LANES3_RTL := $(filter-out $(ECO_SRC)/rtl/weaver_dmvr.v,$(ECO_FILES))
-ECO_LANES3_RUNS := $(LANES3_RUNS) freeze freeze_clear freeze_reset
-ECO_LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("eco/design.json"))["clocks"] if c["port"] == "core_clk"][0])')
-
-.PHONY: eco-bench-lanes3
-
-eco-bench-lanes3: eco-sources
-	mkdir -p $(ECO_LANES3_DIR)
-	sed 's/parameter LANES = 2/parameter LANES = 3/' $(ECO_SRC)/rtl/weaver_dmvr.v > $(ECO_LANES3_DIR)/weaver_dmvr.v
-	grep -q 'parameter LANES = 3' $(ECO_LANES3_DIR)/weaver_dmvr.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(ECO_LANES3_DIR)/obj \
-	  --top-module weaver_dmvr_tb -o bench $(ECO_SRC)/tb/cells.v $(ECO_SRC)/tb/models/fakeregfile_128x64.v \
-	  $(ECO_LANES3_RTL) $(ECO_LANES3_DIR)/weaver_dmvr.v $(ECO_SRC)/tb/weaver_dmvr_tb.sv > $(ECO_LANES3_DIR)/build.log 2>&1 \
-	  || { tail -20 $(ECO_LANES3_DIR)/build.log; exit 1; }
-	for run in $(ECO_LANES3_RUNS); do \
-	  $(ECO_LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=$(ECO_LANES3_PERIOD) > $(ECO_LANES3_DIR)/$$run.log 2>&1; \
-	  grep -v '^- ' $(ECO_LANES3_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
-	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(ECO_LANES3_DIR)/$$run.log \
-	    || { echo "LANES = 3, release 1.4: $$run failed"; tail -5 $(ECO_LANES3_DIR)/$$run.log; exit 1; }; \
-	  grep -h 'FIGURE' $(ECO_LANES3_DIR)/$$run.log || true; \
-	done
-	@echo "LANES = 3, release 1.4: all runs pass"
-
-include tools/eco_checks.mk
-
-# cells of the changed registers' cones in the patched synthesis, which bound the ECO's added cells
-.PHONY: eco-cone-count
-
-eco-cone-count:
-	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
-
-# layout picture of the ECO's final DEF
-.PHONY: eco-picture
-
-eco-picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) \
-	  openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	mkdir -p $(dir $(COMPARE_STUCK_NETLIST))
+	python3 scripts/eco_stuck_netlist.py $(NEW_NETLIST) $(COMPARE_STUCK_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/eco_equiv_abc.sh $(COMPARE_DIR)/freeze_stuck/equiv_abc $(OLD_NETLIST) \
+	  $(COMPARE_STUCK_NETLIST) 2 > $(COMPARE_DIR)/freeze_stuck/equiv_abc.log 2>&1; \
+	result=$$?; \
+	grep -h "^eco_equiv_abc:\|^lemma\|asserted in frame\|cex is" $(COMPARE_DIR)/freeze_stuck/equiv_abc.log; \
+	test $$result -eq 1 || { echo "compare-netlists-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
+	@echo "compare-netlists-test: PASS, the stuck freeze bit gives a counterexample"

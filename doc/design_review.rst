@@ -417,9 +417,10 @@ whose freeze bit reads 1.
        reads 0x574D0003 and has 20, so the four-state run on the ECO
        fails twice although the design is right.
      - medium
-     - ``eco/`` also patches the gated four-state bench (revision 3, 20
-       bits), and the ECO's four-state runs read the patched copy. The
-       base's bench stays as it is.
+     - The ECO's patches also change the gated four-state bench
+       (revision 3, 20 bits), and the ECO's four-state runs read the
+       patched copy. The base's bench stays as it is. Release 1.5 folds
+       the change into the bench.
      - The four-state runs on the ECO's RTL and netlists, and the
        unchanged base run
    * - E3
@@ -450,7 +451,9 @@ whose freeze bit reads 1.
        sign-off's equivalence.
      - The three proofs of ``make eco-equiv``, and ``make
        eco-equiv-test``, in which the same comparison fails on a copy of
-       the ECO netlist whose freeze bit reads 1
+       the ECO netlist whose freeze bit reads 1 (at ``2ae3f25``; since
+       release 1.5 ``make compare-netlists`` and
+       ``compare-netlists-test``)
    * - E5
      - The integration notes give each chain's length and polarity for
        the chip's test program (chain 7 is 60 flops and plain, six of

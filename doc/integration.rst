@@ -1011,8 +1011,8 @@ Release 1.4 adds the counter freeze bit (CONTROL bit 2) and reads ID
 revision 3 (see the `interface <interface.rst>`_ under Freeze). It is an
 ECO on the release 1.3 layout of ``5103639``, so the chip takes it as the
 same block with a few hundred cells changed around the register map.
-The release 1.3 RTL and scripts stay as they are and rebuild that layout,
-and ``make signoff`` then builds the ECO on it and writes the release 1.4
+At ``2ae3f25`` the release 1.3 RTL and scripts rebuild that layout, and
+``make signoff`` then builds the ECO on it and writes the release 1.4
 views into ``build/eco/views/``, with the same files, corners and
 constraints as the release 1.3 views above. The chip takes those views
 for release 1.4. The figures below come from the ECO's record sign-off

@@ -742,10 +742,11 @@ write acts and the requests that can meet it are specified in the
 or registers changes.
 
 The change is made as an ECO on the signed-off release 1.3 layout, as a
-late change to a hardened block is made. The release 1.3 RTL, testbench
-and scripts stay as they are, so ``make`` still rebuilds that database.
-The RTL and testbench changes are patches in ``eco/``, applied to copies
-under ``build/eco/src``. A scripted stage synthesizes the patched RTL
+late change to a hardened block is made. At release 1.4 (``2ae3f25``)
+the release 1.3 RTL, testbench and scripts stay as they are, so ``make``
+still rebuilds that database, and the RTL and testbench changes are
+patches applied to copies of them. Release 1.5 folds the patches into
+the sources and lays the block out again. A scripted stage synthesizes the patched RTL
 with the base's settings, finds the registers whose next state differs
 and the new flops by comparing the two netlists, copies their fan-in
 cones into the release 1.3 routed database, removes the gates left dead,
