@@ -1,5 +1,6 @@
 #!/bin/sh
-# Prove the release 1.4 netlist equal to the release 1.3 netlist from reset with eqcheck.
+# Prove one weaver_dmvr netlist equal to another from reset with eqcheck, as made for release
+# 1.4 against release 1.3.
 # Usage: eco_equiv.sh WORK_DIR GOLDEN CANDIDATE ADDRESS_BIT
 # Only exit 0 is a pass; 1 is a difference and 2 no answer.
 set -eu
@@ -45,7 +46,8 @@ done
 
 # Both resets are held low until the two-stage synchronizers and the registered unit resets
 # have passed them on. ID sits at address 0, so holding one of the address bits 2 to 4 at 1
-# keeps ID unread (its bit 0 differs by design) and leaves every other register readable.
+# keeps ID unread (its bit 0 differed by design) and leaves every other register readable.
+# No run reads the other addresses whose bits 4 to 2 are 0 (0x0001 to 0x0003, 0x0020, 0x8000).
 lib_list=$(printf "'%s', " $libs)
 cat > job.yaml <<YAML
 input_paths:

@@ -163,4 +163,48 @@ check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	done
 	@echo "check_floorplan refused all four bad floorplans"
 
+# eqcheck's job for the comparison of two hand-off netlists from reset (compare-netlists in the
+# top Makefile). It gave no answer for release 1.4 against release 1.3 (exit 2 in every run, see
+# tools/eco_equiv_runs.rst), so the open stand-in of compare-netlists is the one that counts.
+# eqcheck runs a certificate checker and a watcher beside its search threads, which took a
+# run set to 3 threads to about 4 cores, so it gets one thread less than the layout.
+# The request fields of the register port have no reset and load at the first launch, so
+# their value after the reset is left for eqcheck to pick, as its first verdict suggested.
+COMPARE_CHECKER_DIR := $(CURDIR)/build/compare/checker
+COMPARE_CHECKER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 ))) \
+                       UNSET_REGISTERS=chosen_after_reset
+
+.PHONY: compare-netlists-checker compare-netlists-checker-test
+
+compare-netlists-checker:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists-checker: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
+	done
+	mkdir -p $(COMPARE_CHECKER_DIR)
+	status=0; \
+	for bit in $(COMPARE_BITS); do \
+	  $(COMPARE_CHECKER_ENV) tools/eco_equiv.sh $(COMPARE_CHECKER_DIR)/addr$$bit $(OLD_NETLIST) $(NEW_NETLIST) $$bit \
+	    > $(COMPARE_CHECKER_DIR)/addr$$bit.log 2>&1; \
+	  result=$$?; \
+	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
+	  grep -h "Verdict\|Found difference\|assumes\|points that differ" $(COMPARE_CHECKER_DIR)/addr$$bit.log | head -6; \
+	  test $$result -eq 0 || status=1; \
+	done; \
+	exit $$status
+	@echo "compare-netlists-checker: PASS, the new netlist equals the old one from reset with each of cfg_addr[2], [3] and [4] at 1"
+
+# The same job on the copy of the new netlist whose freeze flop reads 1 must end in exit 1, not 2.
+compare-netlists-checker-test:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists-checker-test: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
+	done
+	mkdir -p $(COMPARE_CHECKER_DIR)/freeze_stuck
+	python3 scripts/eco_stuck_netlist.py $(NEW_NETLIST) $(COMPARE_CHECKER_DIR)/freeze_stuck/weaver_dmvr.v
+	$(COMPARE_CHECKER_ENV) tools/eco_equiv.sh $(COMPARE_CHECKER_DIR)/freeze_stuck/job $(OLD_NETLIST) \
+	  $(COMPARE_CHECKER_DIR)/freeze_stuck/weaver_dmvr.v 2 > $(COMPARE_CHECKER_DIR)/freeze_stuck/equiv.log 2>&1; \
+	result=$$?; \
+	grep -h "Verdict\|Found difference\|points that differ" $(COMPARE_CHECKER_DIR)/freeze_stuck/equiv.log | head -6; \
+	test $$result -eq 1 || { echo "compare-netlists-checker-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
+	@echo "compare-netlists-checker-test: PASS, the stuck freeze bit is found different"
+
 FORCE:
