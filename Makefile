@@ -48,6 +48,7 @@ early: $(DESIGN_BUILD)/place_global.def
 # the whole flow to GDS and the hand-off views, then the project's own
 # checks on the final netlist and the whole sign-off in both modes
 signoff: views picture backend-reports
+	$(MAKE) revision-ties REVISION_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
