@@ -58,6 +58,10 @@ ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-te
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
+# The bench's main sequence becomes one coroutine of some 14 MB of C++, which
+# no split divides and which took ten minutes in one compiler at -Os, so the
+# model compiles at -O0 (about two minutes). The runs then take half a minute.
+VERILATOR_BUILD := --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1"
 LANES3_DIR := build/lanes3
 LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset \
@@ -69,8 +73,8 @@ bench-lanes3:
 	mkdir -p $(LANES3_DIR)
 	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(LANES3_DIR)/weaver_dmvr.v
 	grep -q 'parameter LANES = 3' $(LANES3_DIR)/weaver_dmvr.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(LANES3_DIR)/obj \
-	  --top-module weaver_dmvr_tb -o bench tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_BUILD) -j $(JOBS) --output-groups $(JOBS) \
+	  --Mdir $(LANES3_DIR)/obj --top-module weaver_dmvr_tb -o bench tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	  $(LANES3_RTL) $(LANES3_DIR)/weaver_dmvr.v tb/weaver_dmvr_tb.sv > $(LANES3_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LANES3_DIR)/build.log; exit 1; }
 	for run in $(LANES3_RUNS); do \
@@ -96,7 +100,8 @@ duty:
 	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(DUTY_DIR)/lanes3/weaver_dmvr.v
 	grep -q 'parameter LANES = 3' $(DUTY_DIR)/lanes3/weaver_dmvr.v
 	for lanes in 2 3; do \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_BUILD) -j $(DUTY_JOBS) \
+	    --output-groups $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
 	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	    $(LANES3_RTL) $(DUTY_DIR)/lanes$$lanes/weaver_dmvr.v tb/weaver_dmvr_tb.sv scripts/duty_probe.sv \
 	    > $(DUTY_DIR)/lanes$$lanes/build.log 2>&1 || { tail -20 $(DUTY_DIR)/lanes$$lanes/build.log; exit 1; }; \
