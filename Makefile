@@ -53,8 +53,22 @@ signoff: views picture backend-reports
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
 
-# everything that runs on a landing
-ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
+# Everything that runs on a landing, in two branches side by side. The sign-off's function
+# run (testbench, coverage and mutants) takes longest and keeps JOBS. The other branch, the
+# testbench at LANES = 3, the model checks and the flow through global placement with the checks
+# on its netlist, runs its own steps side by side on half the jobs and threads.
+CI_SIDE := bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early \
+           revision-ties-placed revision-ties-test
+CI_SIDE_JOBS := $(shell echo $$(( $(JOBS) > 1 ? $(JOBS) / 2 : 1 )))
+CI_SIDE_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+
+.PHONY: ci-side
+
+ci:
+	$(MAKE) --jobs=2 --output-sync=target function ci-side
+
+ci-side:
+	$(MAKE) --jobs=4 --output-sync=target JOBS=$(CI_SIDE_JOBS) THREADS=$(CI_SIDE_THREADS) $(CI_SIDE)
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
@@ -142,11 +156,15 @@ REVISION := 0x0003
 REVISION_NETLIST ?= $(DESIGN_BUILD)/synth.v
 REVISION_TEST := $(DESIGN_BUILD)/revision_ties_test
 
-.PHONY: revision-ties revision-ties-test
+.PHONY: revision-ties revision-ties-placed revision-ties-test
 
 revision-ties: sim-models
 	@test -f $(REVISION_NETLIST) || { echo "revision-ties: netlist $(REVISION_NETLIST) not found"; exit 1; }
 	python3 scripts/revision_ties.py $(REVISION_NETLIST) --models $(NETLIST_MODELS) --revision $(REVISION)
+
+# the netlist of CI's flow, after scan stitching and global placement
+revision-ties-placed: $(DESIGN_BUILD)/place_global.v | sim-models
+	python3 scripts/revision_ties.py $< --models $(NETLIST_MODELS) --revision $(REVISION)
 
 # Three copies of the synthesized netlist that the check must refuse: bit 0 folded into a
 # constant at its loads, bit 2 tied the wrong way, and the tie cell of bit 15 gone.
