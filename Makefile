@@ -3,7 +3,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/weaver_dmvr.toml
-ECO_CONFIG := signoff/weaver_dmvr_eco.toml
 
 # Outline of release 1.5, fixed at its RTL freeze: 248 rows and 5,200 sites
 # give a 285.12 x 71.28 um die, 4:1, 89% of release 1.4's.
@@ -15,7 +14,6 @@ JOBS ?= 4
 include tools/tools.mk
 include tools/backend.mk
 include tools/sim.mk
-include tools/eco.mk
 
 .PHONY: help cases cases-check bench function early ci signoff bench-lanes3 late-gate-test
 
@@ -48,40 +46,49 @@ early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # the whole flow to GDS and the hand-off views, then the project's own
-# checks on the final netlist and the whole sign-off in both modes, then
-# the same for the release 1.4 ECO on that layout
+# checks on the final netlist and the whole sign-off in both modes
 signoff: views picture backend-reports
+	$(MAKE) revision-ties REVISION_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
-	$(MAKE) eco-sources
-	$(MAKE) eco-synth eco-compare eco-layout eco-finish eco-views
-	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr_eco
-	$(MAKE) eco-equiv-rtl eco-scan-sim eco-xcheck
-	$(MAKE) eco-equiv-test
-	$(MAKE) eco-equiv
 
-# everything that runs on a landing, then the release 1.4 testbench
-ci: function bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early
-	$(MAKE) eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/eco_bench
-	$(MAKE) eco-bench-lanes3
+# Everything that runs on a landing, in two branches side by side. The sign-off's function
+# run (testbench, coverage and mutants) takes longest and keeps JOBS. The other branch, the
+# testbench at LANES = 3, the model checks and the flow through global placement with the checks
+# on its netlist, runs its own steps side by side on half the jobs and threads.
+CI_SIDE := bench-lanes3 cases-check ci-place check-floorplan-test ci-checks-test early \
+           revision-ties-placed revision-ties-test
+CI_SIDE_JOBS := $(shell echo $$(( $(JOBS) > 1 ? $(JOBS) / 2 : 1 )))
+CI_SIDE_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+
+.PHONY: ci-side
+
+ci:
+	$(MAKE) --jobs=2 --output-sync=target function ci-side
+
+ci-side:
+	$(MAKE) --jobs=4 --output-sync=target JOBS=$(CI_SIDE_JOBS) THREADS=$(CI_SIDE_THREADS) $(CI_SIDE)
 
 # The testbench at LANES = 3. The bench may not override the top's
 # parameters, so it runs against a copy of the top with the other default.
+# The bench's main sequence becomes one coroutine of some 14 MB of C++, which
+# no split divides and which took ten minutes in one compiler at -Os, so the
+# model compiles at -O0 (about two minutes). The runs then take half a minute.
+VERILATOR_BUILD := --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1"
 LANES3_DIR := build/lanes3
 LANES3_RTL := $(filter-out rtl/weaver_dmvr.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LANES3_RUNS := workload random hpel border sadband extremes misframe regs core_reset cfg_reset \
   workload_16x8 workload_8x16 workload_8x8 shapes border_narrow sadband_narrow slot_reuse shape_error \
-  small_after_refined narrow_reset
+  small_after_refined narrow_reset freeze freeze_clear freeze_reset
 LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"][0])')
 
 bench-lanes3:
 	mkdir -p $(LANES3_DIR)
 	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(LANES3_DIR)/weaver_dmvr.v
 	grep -q 'parameter LANES = 3' $(LANES3_DIR)/weaver_dmvr.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(LANES3_DIR)/obj \
-	  --top-module weaver_dmvr_tb -o bench tb/cells.v tb/models/fakeregfile_128x64.v \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_BUILD) -j $(JOBS) --output-groups $(JOBS) \
+	  --Mdir $(LANES3_DIR)/obj --top-module weaver_dmvr_tb -o bench tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	  $(LANES3_RTL) $(LANES3_DIR)/weaver_dmvr.v tb/weaver_dmvr_tb.sv > $(LANES3_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LANES3_DIR)/build.log; exit 1; }
 	for run in $(LANES3_RUNS); do \
@@ -107,8 +114,9 @@ duty:
 	sed 's/parameter LANES = 2/parameter LANES = 3/' rtl/weaver_dmvr.v > $(DUTY_DIR)/lanes3/weaver_dmvr.v
 	grep -q 'parameter LANES = 3' $(DUTY_DIR)/lanes3/weaver_dmvr.v
 	for lanes in 2 3; do \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
-	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/models/fakeregfile_128x64.v \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_BUILD) -j $(DUTY_JOBS) \
+	    --output-groups $(DUTY_JOBS) --Mdir $(DUTY_DIR)/lanes$$lanes/obj \
+	    --top-module duty_top -GLANES=$$lanes -o probe tb/cells.v tb/tie_cells.v tb/models/fakeregfile_128x64.v \
 	    $(LANES3_RTL) $(DUTY_DIR)/lanes$$lanes/weaver_dmvr.v tb/weaver_dmvr_tb.sv scripts/duty_probe.sv \
 	    > $(DUTY_DIR)/lanes$$lanes/build.log 2>&1 || { tail -20 $(DUTY_DIR)/lanes$$lanes/build.log; exit 1; }; \
 	  for run in $(DUTY_RUNS); do \
@@ -142,6 +150,41 @@ late-gate-test:
 	grep "never reported" $(LATE_GATE_DIR)_on_time.log
 	@echo "late-gate-test: PASS"
 
+# ID revision ties: each bit from a tie cell of its own that reaches the read data flop of
+# its bit, in the synthesized netlist, the CI's placed netlist or the hand-off netlist.
+REVISION := 0x0003
+REVISION_NETLIST ?= $(DESIGN_BUILD)/synth.v
+REVISION_TEST := $(DESIGN_BUILD)/revision_ties_test
+
+.PHONY: revision-ties revision-ties-placed revision-ties-test
+
+revision-ties: sim-models
+	@test -f $(REVISION_NETLIST) || { echo "revision-ties: netlist $(REVISION_NETLIST) not found"; exit 1; }
+	python3 scripts/revision_ties.py $(REVISION_NETLIST) --models $(NETLIST_MODELS) --revision $(REVISION)
+
+# the netlist of CI's flow, after scan stitching and global placement
+revision-ties-placed: $(DESIGN_BUILD)/place_global.v | sim-models
+	python3 scripts/revision_ties.py $< --models $(NETLIST_MODELS) --revision $(REVISION)
+
+# Three copies of the synthesized netlist that the check must refuse: bit 0 folded into a
+# constant at its loads, bit 2 tied the wrong way, and the tie cell of bit 15 gone.
+revision-ties-test: $(DESIGN_BUILD)/synth.v | sim-models
+	rm -rf $(REVISION_TEST) && mkdir -p $(REVISION_TEST)
+	sed '/\.H(\\u_cfg_regs\.revision\[0\] )/! s/(\\u_cfg_regs\.revision\[0\] )/(1'"'"'b1)/' $< > $(REVISION_TEST)/folded.v
+	sed '/u_revision\.g_bit\[2\]\.g_low\.u_tie/ s/TIELOx1/TIEHIx1/; /\.L(\\u_cfg_regs\.revision\[2\] )/ s/\.L(/.H(/' $< > $(REVISION_TEST)/flipped.v
+	sed '/u_revision\.g_bit\[15\]\.g_low\.u_tie/,/);/d' $< > $(REVISION_TEST)/missing.v
+	for entry in folded:bit_0:_.*_drives_nothing flipped:bit_2:_.*_needs_TIELO missing:bit_15_has_no_tie_cell; do \
+	  case=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; \
+	  ! cmp -s $(REVISION_TEST)/$$case.v $< || { echo "$$case: the edit did not apply"; exit 1; }; \
+	  if python3 scripts/revision_ties.py $(REVISION_TEST)/$$case.v --models $(NETLIST_MODELS) --revision $(REVISION) \
+	       > $(REVISION_TEST)/$$case.log 2>&1; then \
+	    echo "$$case: the check passed a bad netlist"; exit 1; \
+	  fi; \
+	  grep "^revision ties: $$finding" $(REVISION_TEST)/$$case.log \
+	    || { echo "$$case: the check failed for another reason"; tail -5 $(REVISION_TEST)/$$case.log; exit 1; }; \
+	done
+	@echo "revision-ties-test: the check refused all three bad netlists"
+
 # Power of each shape workload and of the idle window on the built layout,
 # each in a sign-off run of its own, and their tables by unit and kind. The
 # idle window lies in the 16x16 workload run.
@@ -167,86 +210,51 @@ power-runs: $(DESIGN_BUILD)/final.gds
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power_idle --def $(DESIGN_BUILD)/final.def > $(SIGNOFF_OUT)/power_idle.rst
 	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/power_idle.log
 
-# The same runs on the release 1.4 ECO layout. Its idle run also needs the frozen
-# check for the ECO's size goals.
-ECO_IDLE_CHECKS := $(IDLE_CHECKS),frozen
+# Comparison of two hand-off netlists from reset, as release 1.4 was compared with release 1.3:
+# a miter of the two in Yosys, proved by ABC, in one run for each of cfg_addr[2], [3] and [4]
+# held at 1. tools/README.rst says what the runs leave out. Each run takes one core and up to
+# an hour, so the three run side by side.
+OLD_NETLIST ?=
+NEW_NETLIST ?=
+COMPARE_DIR := build/compare
+COMPARE_BITS := 2 3 4
 
-.PHONY: eco-power-runs
+.PHONY: compare-netlists compare-netlists-test
 
-eco-power-runs: $(ECO_DIR)/final.gds
-	for run in $(POWER_WORKLOADS); do \
-	  signoff run $(ECO_CONFIG) --only power -j $(JOBS) -D power_run="+test=$$run" --out $(SIGNOFF_OUT)/eco_power_$$run \
-	    > $(SIGNOFF_OUT)/eco_power_$$run.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_$$run.log; exit 1; }; \
-	  python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_$$run --def $(ECO_DIR)/final.def \
-	    > $(SIGNOFF_OUT)/eco_power_$$run.rst || exit 1; \
-	  grep -h "figures: power_mw" $(SIGNOFF_OUT)/eco_power_$$run.log; \
+compare-netlists:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
 	done
-	signoff run signoff/weaver_dmvr_eco_idle.toml --only $(ECO_IDLE_CHECKS) -v -j $(JOBS) -D power_run="+test=workload" \
-	  --out $(SIGNOFF_OUT)/eco_power_idle > $(SIGNOFF_OUT)/eco_power_idle.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/eco_power_idle.log; exit 1; }
-	python3 scripts/power_table.py $(SIGNOFF_OUT)/eco_power_idle --def $(ECO_DIR)/final.def > $(SIGNOFF_OUT)/eco_power_idle.rst
-	grep -h "figures: power_mw\|goals\|pass power_mw" $(SIGNOFF_OUT)/eco_power_idle.log
+	mkdir -p $(COMPARE_DIR)
+	for bit in $(COMPARE_BITS); do \
+	  ( PLATFORM_DIR=$(PLATFORM_DIR) scripts/eco_equiv_abc.sh $(COMPARE_DIR)/addr$$bit $(OLD_NETLIST) $(NEW_NETLIST) $$bit \
+	    > $(COMPARE_DIR)/addr$$bit.log 2>&1; echo $$? > $(COMPARE_DIR)/addr$$bit.status ) & \
+	done; wait
+	status=0; \
+	for bit in $(COMPARE_BITS); do \
+	  result=$$(cat $(COMPARE_DIR)/addr$$bit.status); \
+	  echo "cfg_addr[$$bit] held at 1: exit $$result"; \
+	  grep -h "^eco_equiv_abc:\|^miter:\|^lemma" $(COMPARE_DIR)/addr$$bit.log; \
+	  test "$$result" = 0 || status=1; \
+	done; \
+	exit $$status
+	@echo "compare-netlists: PASS, the new netlist equals the old one from reset with each of cfg_addr[2], [3] and [4] at 1"
 
-# Release 1.4 is an ECO on the release 1.3 layout. The RTL and benches stay as
-# frozen; the patches in eco/ are applied to copies under build/eco/src, and a
-# copy is rewritten only where its content changes.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# A copy of the new netlist whose freeze flop reads 1 must give a counterexample (exit 1, not 2).
+COMPARE_STUCK_NETLIST := $(COMPARE_DIR)/freeze_stuck/weaver_dmvr.v
 
-.PHONY: eco-sources
-
-eco-sources:
-	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
-	cp -r rtl tb $(ECO_BUILD)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_BUILD)/src.new --no-backup-if-mismatch < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+compare-netlists-test:
+	@for netlist in "$(OLD_NETLIST)" "$(NEW_NETLIST)"; do \
+	  test -n "$$netlist" -a -f "$$netlist" || { echo "compare-netlists-test: OLD_NETLIST and NEW_NETLIST must name the two hand-off netlists"; exit 1; }; \
 	done
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
-
-# The release 1.4 testbench at LANES = 3 on the patched sources, with the
-# freeze tests after the runs of bench-lanes3.
-ECO_LANES3_DIR := $(ECO_BUILD)/lanes3
-ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_LANES3_RTL := $(filter-out $(ECO_SRC)/rtl/weaver_dmvr.v,$(ECO_FILES))
-ECO_LANES3_RUNS := $(LANES3_RUNS) freeze freeze_clear freeze_reset
-ECO_LANES3_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("eco/design.json"))["clocks"] if c["port"] == "core_clk"][0])')
-
-.PHONY: eco-bench-lanes3
-
-eco-bench-lanes3: eco-sources
-	mkdir -p $(ECO_LANES3_DIR)
-	sed 's/parameter LANES = 2/parameter LANES = 3/' $(ECO_SRC)/rtl/weaver_dmvr.v > $(ECO_LANES3_DIR)/weaver_dmvr.v
-	grep -q 'parameter LANES = 3' $(ECO_LANES3_DIR)/weaver_dmvr.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(ECO_LANES3_DIR)/obj \
-	  --top-module weaver_dmvr_tb -o bench $(ECO_SRC)/tb/cells.v $(ECO_SRC)/tb/models/fakeregfile_128x64.v \
-	  $(ECO_LANES3_RTL) $(ECO_LANES3_DIR)/weaver_dmvr.v $(ECO_SRC)/tb/weaver_dmvr_tb.sv > $(ECO_LANES3_DIR)/build.log 2>&1 \
-	  || { tail -20 $(ECO_LANES3_DIR)/build.log; exit 1; }
-	for run in $(ECO_LANES3_RUNS); do \
-	  $(ECO_LANES3_DIR)/obj/bench +test=$$run +seed=1 +period_ns=$(ECO_LANES3_PERIOD) > $(ECO_LANES3_DIR)/$$run.log 2>&1; \
-	  grep -v '^- ' $(ECO_LANES3_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS' \
-	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(ECO_LANES3_DIR)/$$run.log \
-	    || { echo "LANES = 3, release 1.4: $$run failed"; tail -5 $(ECO_LANES3_DIR)/$$run.log; exit 1; }; \
-	  grep -h 'FIGURE' $(ECO_LANES3_DIR)/$$run.log || true; \
-	done
-	@echo "LANES = 3, release 1.4: all runs pass"
-
-include tools/eco_checks.mk
-
-# cells of the changed registers' cones in the patched synthesis, which bound the ECO's added cells
-.PHONY: eco-cone-count
-
-eco-cone-count:
-	python3 scripts/eco_cone_count.py $(ECO_BUILD)/synth.v --liberty $(SS_LIBERTY) --list $(ECO_BUILD)/cone_cells.txt
-
-# layout picture of the ECO's final DEF
-.PHONY: eco-picture
-
-eco-picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) \
-	  openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	mkdir -p $(dir $(COMPARE_STUCK_NETLIST))
+	python3 scripts/eco_stuck_netlist.py $(NEW_NETLIST) $(COMPARE_STUCK_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/eco_equiv_abc.sh $(COMPARE_DIR)/freeze_stuck/equiv_abc $(OLD_NETLIST) \
+	  $(COMPARE_STUCK_NETLIST) 2 > $(COMPARE_DIR)/freeze_stuck/equiv_abc.log 2>&1; \
+	result=$$?; \
+	grep -h "^eco_equiv_abc:\|^lemma\|asserted in frame\|cex is" $(COMPARE_DIR)/freeze_stuck/equiv_abc.log; \
+	test $$result -eq 1 || { echo "compare-netlists-test: exit $$result on the stuck freeze bit, expected 1"; exit 1; }
+	@echo "compare-netlists-test: PASS, the stuck freeze bit gives a counterexample"
 
 # Placed cells by kind and by unit with their area, at placement, after the
 # clock tree and final, against the synthesized netlist. The final figure must
