@@ -208,6 +208,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # power grid
 source $flow_dir/pdn.tcl
 
+# spare cells
+source $flow_dir/spares.tcl
+
 # scan flops
 source $flow_dir/scan_swap.tcl
 

@@ -159,12 +159,14 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
   lappend chain_lengths [llength $chain]
 }
 
-# Drop the tie cells and buffers that only drove the scan outputs.
+# Drop the tie cells and buffers that only drove the scan outputs. The spare buffers drive
+# nothing by design and stay.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -42,3 +42,31 @@ set func_cut_outputs {}
 set place_density 0.62
 set place_seed 1
 set setup_margin 0
+
+# spare cells
+# Each group holds these cells, west to east, all LVT so that a metal fix can meet timing on
+# paths with little slack. The groups stand on a grid of about spare_pitch_x by spare_pitch_y
+# over the core, and a grid point with no free row within spare_snap gets no group. No point
+# of the rows may lie farther than spare_distance from a group's centre.
+set spare_group {
+  tielo TIELOx1_ASAP7_75t_L
+  inv_x1 INVx1_ASAP7_75t_L
+  inv_x2 INVx2_ASAP7_75t_L
+  buf_x2 BUFx2_ASAP7_75t_L
+  buf_x3 BUFx3_ASAP7_75t_L
+  nor2_x1 NOR2x1_ASAP7_75t_L
+  nor2_x2 NOR2x2_ASAP7_75t_L
+  aoi21_x1 AOI21x1_ASAP7_75t_L
+  oai21_x1 OAI21x1_ASAP7_75t_L
+  xor2_x1 XOR2x1_ASAP7_75t_L
+  xor2_x2 XOR2x2_ASAP7_75t_L
+  flop_x1 SDFHx1_ASAP7_75t_L
+  flop_x2 SDFHx2_ASAP7_75t_L
+  nand2_x1 NAND2x1_ASAP7_75t_L
+  nand2_x2 NAND2x2_ASAP7_75t_L
+  tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_pitch_x 22
+set spare_pitch_y 18
+set spare_snap 5
+set spare_distance 25

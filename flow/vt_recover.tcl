@@ -44,6 +44,8 @@ proc vt_pass {from_flavours to_flavour tiers margin} {
       if {[$master isBlock] || [$master getType] ne "CORE"} continue
       if {[vt_flavour [$master getName]] ni $from_flavours} continue
       if {[on_clock_network $inst]} continue
+      # Spare gates drive nothing, so they show no slack, but they stay LVT for later fixes.
+      if {[string match spare_* [$inst getName]]} continue
       if {[output_slack $inst] < $tier} continue
       dict set swapped [get_full_name [get_cells [$inst getName]]] [list [$inst getName] [$master getName]]
     }
