@@ -54,7 +54,7 @@ equiv-place: $(DESIGN_BUILD)/place.odb
 
 # floorplan, with taps, grid and scan flops
 $(DESIGN_BUILD)/floorplan.stamp: $(DESIGN_BUILD)/synth.v FORCE
-	$(call content_stamp,$< flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(CORE_ROWS) $(CORE_SITES) $(shell laypnr -version))
+	$(call content_stamp,$< flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(CORE_ROWS) $(CORE_SITES) $(shell laypnr -version))
 
 $(DESIGN_BUILD)/floorplan.odb: $(DESIGN_BUILD)/floorplan.stamp
 	$(PNR) flow/floorplan.tcl > $(DESIGN_BUILD)/floorplan.log 2>&1 || { tail -20 $(DESIGN_BUILD)/floorplan.log; exit 1; }
