@@ -1,6 +1,7 @@
 # Checks on the design after the first global placement, run in CI once for each mode's SDC:
-# every endpoint constrained, every macro legal, every supply pin connected. A failed check ends the run with
-# an error. Constraints that match nothing are caught in the logs of the stages.
+# every endpoint constrained, every macro legal, every supply pin connected, the spare cells
+# clocked and tied. A failed check ends the run with an error. Constraints that match nothing
+# are caught in the logs of the stages.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -93,8 +94,71 @@ foreach net_name {VDD VSS} {
   if {[catch {check_power_grid -net $net_name -floorplanning} message]} { lappend failures "$net_name: $message" }
 }
 
+# spare cells
+# A spare flop is a core_clk register whose clock climbs to the port through buffers alone. Each
+# input of a spare gate, and each flop's D, hangs on a tie cell of the group. The gates, ties
+# and tie nets are dont_touch, so that repair leaves them as placed.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "nothing" }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$cell getMaster] getName]]} { return [$cell getName] }
+    set net [[lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return "nothing"
+}
+
+proc tie_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+set core_registers {}
+foreach cell [all_registers -cells -clock core_clk -edge_triggered] { dict set core_registers [get_full_name $cell] 1 }
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(g\d+)_} $name -> group]} continue
+  incr spare_cells
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    if {![dict exists $core_registers $name]} { lappend failures "spare flop $name is not a core_clk register" }
+    set source [clock_source $inst]
+    if {$source ne "core_clk"} { lappend failures "spare flop $name is clocked through $source, not straight from core_clk" }
+    if {![string match spare_${group}_tie* [tie_of [[$inst findITerm D] getNet]]]} {
+      lappend failures "spare flop $name has D on no tie cell of its group"
+    }
+    continue
+  }
+  if {![$inst isDoNotTouch]} { lappend failures "spare cell $name is not dont_touch" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[string match TIE* $master] && [$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+      lappend failures "spare tie net [$net getName] is not dont_touch"
+    }
+    if {![$iterm isInputSignal]} continue
+    if {![string match spare_${group}_tie* [tie_of $net]]} {
+      lappend failures "spare input $name/[[$iterm getMTerm] getName] is on no tie cell of its group"
+    }
+  }
+}
+if {!$spare_cells} { lappend failures "no spare cells" }
+
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] { puts "CI check failed: $failure" }
   error "[llength $failures] CI checks failed"
 }
-puts "CI checks passed: endpoints in $mode, [llength $macros] macros, supplies"
+puts "CI checks passed: endpoints in $mode, [llength $macros] macros, supplies, $spare_cells spare cells"

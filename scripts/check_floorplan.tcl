@@ -343,9 +343,95 @@ foreach inst [dict keys $in_chain] {
   if {[llength $loads] != 1} { fail "synchronizer stage [$inst getName] feeds [llength $loads] cells" }
 }
 
+# spare cells
+# Every group holds the cells of spare_group, fixed, and its flops lie on core_clk chains.
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(g\d+)_(.+)$} [$inst getName] -> group kind]} continue
+  dict set spare_groups $group $kind $inst
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare cell [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+if {![dict size $spare_groups]} { fail "no spare groups" }
+set spare_kinds [dict keys $spare_group]
+set spare_centres {}
+dict for {group cells} $spare_groups {
+  foreach {kind master} $spare_group {
+    if {![dict exists $cells $kind]} {
+      fail "spare group $group lacks $kind"
+    } elseif {[[[dict get $cells $kind] getMaster] getName] ne $master} {
+      fail "spare cell spare_${group}_$kind is [[[dict get $cells $kind] getMaster] getName], not $master"
+    }
+  }
+  set boxes {}
+  dict for {kind inst} $cells {
+    if {$kind ni $spare_kinds} { fail "spare cell [$inst getName] is of no kind of the group" }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {![dict exists $in_chain $inst] || [dict get $in_chain $inst] >= $cfg_chain} {
+        fail "spare flop [$inst getName] is not on a core chain"
+      }
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  lappend spare_centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Points along the centre of every row, at most 1 um apart, outside the macros with their halo
+# and the hard placement blockages, must each lie within spare_distance of a group's centre.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set spare_worst {0 0 0}
+set spare_points 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set count [expr {max(1, int(ceil([um [$box dx]])))}]
+  for {set i 0} {$i <= $count} {incr i} {
+    set x [expr {[$box xMin] + [$box dx] * $i / double($count)}]
+    set covered 0
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} { set covered 1 }
+    }
+    if {$covered} continue
+    incr spare_points
+    set nearest 1e12
+    foreach centre $spare_centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    if {$nearest > [lindex $spare_worst 0]} { set spare_worst [list $nearest $x $y] }
+  }
+}
+lassign $spare_worst spare_distance_found spare_worst_x spare_worst_y
+if {!$spare_points} {
+  fail "no row points to measure the spare distance on"
+} elseif {[um $spare_distance_found] > $spare_distance} {
+  fail [format "(%.2f, %.2f) um lies %.2f um from the nearest spare group, beyond %.1f um" \
+    [um $spare_worst_x] [um $spare_worst_y] [um $spare_distance_found] $spare_distance]
+}
+
 puts [format "floorplan: die %.3f x %.3f um (%.3f:1), utilization %.1f%%, 8 macros, %d channels, %d pins" \
   [um [$die dx]] [um [$die dy]] $aspect [expr {100 * $placed_utilization}] [llength $channels] $checked]
 puts "scan: $scan_flops flops in chains of [join [lmap chain $chains { llength $chain }] { }], $synchronizers synchronizer first stages"
+puts [format "spares: %d groups, worst distance %.2f um over %d row points" \
+  [dict size $spare_groups] [um $spare_distance_found] $spare_points]
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
   puts "check_floorplan: [llength $failures] failures"
