@@ -104,8 +104,11 @@ equiv-ci: $(DESIGN_BUILD)/place_global.odb
 ci-place: ci-checks check-floorplan equiv-ci
 
 # The CI checks must fail on each kind of fault: a constraint that matches nothing, an
-# unconstrained endpoint, an overlapping macro and a cell cut off its supply.
+# unconstrained endpoint, an overlapping macro, a cell cut off its supply, and three spare
+# faults from scripts/spare_faults.tcl: a spare flop behind a clock gate, a spare gate input
+# left open and a spare tie cell without dont_touch.
 CI_TEST := $(DESIGN_BUILD)/ci_checks_test
+CI_SPARE_FAULTS := spare_gated:clocked_through spare_untied:is_on_no_tie_cell spare_touchable:is_not_dont
 ci-checks-test: $(DESIGN_BUILD)/place_global.odb
 	rm -rf $(CI_TEST) && mkdir -p $(CI_TEST)/macro $(CI_TEST)/supply
 	{ cat $(SDC_FUNC); echo 'set_false_path -from [get_ports no_such_port]'; } > $(CI_TEST)/unmatched.sdc
@@ -130,22 +133,42 @@ ci-checks-test: $(DESIGN_BUILD)/place_global.odb
 	grep -m3 'CI check failed: macro' $(CI_TEST)/macro.log
 	! $(FLOW_ENV) BUILD_DIR=$(CI_TEST)/supply laypnr -exit flow/ci_checks.tcl > $(CI_TEST)/supply.log 2>&1
 	grep -m3 'CI check failed: supply' $(CI_TEST)/supply.log
-	@echo "the CI checks refused all four faults"
+	for entry in $(CI_SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; mkdir -p $(CI_TEST)/$$fault; \
+	  $(FLOW_ENV) BUILD_DIR=$(CI_TEST)/$$fault FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/place_global.odb \
+	    laypnr -exit scripts/spare_faults.tcl > $(CI_TEST)/$$fault.make.log 2>&1 || { tail -5 $(CI_TEST)/$$fault.make.log; exit 1; }; \
+	  if $(FLOW_ENV) BUILD_DIR=$(CI_TEST)/$$fault laypnr -exit flow/ci_checks.tcl > $(CI_TEST)/$$fault.log 2>&1; then \
+	    echo "$$fault: the CI checks passed a bad database"; exit 1; \
+	  fi; \
+	  grep -m3 "CI check failed: spare .*$$finding" $(CI_TEST)/$$fault.log \
+	    || { echo "$$fault: the CI checks failed without the finding '$$finding'"; tail -5 $(CI_TEST)/$$fault.log; exit 1; }; \
+	done
+	@echo "the CI checks refused all seven faults"
 
 # floorplan and scan targets, and the check's own failure on a bad floorplan
 check-floorplan: $(DESIGN_BUILD)/place_global.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(DESIGN_BUILD)/place_global.def CHECK_SDC=$(SDC_FUNC) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Four floorplans that the check must refuse, each for its own finding: one prediction buffer
+# Eight floorplans that the check must refuse, each for its own finding: one prediction buffer
 # turned to face away from its pin channel, one channel blockage moved off its channel, the top
-# row of the fixed outline removed, and the upper half of the rows removed, which puts the cells
-# above the placement density. An underscore in a finding stands for a space.
+# row of the fixed outline removed, the upper half of the rows removed, which puts the cells
+# above the placement density, and four spare faults from scripts/spare_faults.tcl: a group
+# short of one cell, the groups of two grid columns moved onto their neighbours, a spare cell
+# left free to move, and a spare flop taken out of its chain. An underscore in a finding stands
+# for a space.
 CHECK_TEST := $(DESIGN_BUILD)/check_floorplan_test
+CHECK_SPARE_FAULTS := spare_missing spare_far spare_placed spare_off_chain
 CHECK_FAULTS := flipped_macro:FAIL open_channel:FAIL one_row_less:not_the_fixed_264_rows \
-  half_rows:above_the_placement_density
+  half_rows:above_the_placement_density spare_missing:spare_group_g05_lacks \
+  spare_far:from_the_nearest_spare_group spare_placed:is_PLACED,_not_fixed spare_off_chain:not_on_a_core_chain
 check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	mkdir -p $(CHECK_TEST)
+	for fault in $(CHECK_SPARE_FAULTS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FAULT=$$fault SOURCE_DEF=$(DESIGN_BUILD)/place_global.def FAULT_DEF=$(CHECK_TEST)/$$fault.def \
+	    openroad -exit -no_init scripts/spare_faults.tcl > $(CHECK_TEST)/$$fault.make.log 2>&1 \
+	    || { tail -5 $(CHECK_TEST)/$$fault.make.log; exit 1; }; \
+	done
 	sed -E '/u_pred_bank0\.u_macro fakeregfile_128x64/ s/\) N ;/) FN ;/' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/flipped_macro.def
 	sed -E '0,/- PLACEMENT RECT/ s/- PLACEMENT RECT .*/- PLACEMENT RECT ( 4320 4320 ) ( 4330 4330 ) ;/' $(DESIGN_BUILD)/place_global.def > $(CHECK_TEST)/open_channel.def
 	awk '/^ROW /{ if ($$5 + 0 > top) top = $$5 + 0 } { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) { split(lines[i], f, " "); if (!(f[1] == "ROW" && f[5] + 0 == top)) print lines[i] } }' \
@@ -161,6 +184,6 @@ check-floorplan-test: $(DESIGN_BUILD)/place_global.odb
 	  grep '^FAIL' $(CHECK_TEST)/$$case.log | grep "$$finding" \
 	    || { echo "$$case: the check failed without the finding '$$finding'"; tail -5 $(CHECK_TEST)/$$case.log; exit 1; }; \
 	done
-	@echo "check_floorplan refused all four bad floorplans"
+	@echo "check_floorplan refused all eight bad floorplans"
 
 FORCE:
