@@ -11,7 +11,7 @@ define backend_stage
 endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
-        route-margin route-margin-test model-check model-check-test backend-reports
+        spare-table route-margin route-margin-test model-check model-check-test backend-reports
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -104,6 +104,11 @@ utilization: $(DESIGN_BUILD)/final.gds
 	$(call backend_stage,scripts/utilization.tcl,utilization,STAGE=final)
 	cat $(DESIGN_BUILD)/reports/utilization_final.rpt
 
+# spare groups with their places, contents and chains, which fails where a stage changed a spare cell
+spare-table: $(DESIGN_BUILD)/final.gds
+	$(call backend_stage,scripts/spare_table.tcl,spare_table,STAGE=final)
+	tail -n 1 $(DESIGN_BUILD)/reports/spares.rpt
+
 vt-share: $(VIEW_DIR)/weaver_dmvr_ss.lib
 	mkdir -p $(HANDOFF_REPORTS)
 	tclsh scripts/vt_share.tcl $(VIEW_DIR)/weaver_dmvr.v $(HANDOFF_REPORTS)/vt_share.rpt
@@ -183,4 +188,4 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	done
 	@echo "route_margin refused all five bad databases"
 
-backend-reports: clock-report utilization vt-share route-margin timing-report-test model-check model-check-test
+backend-reports: clock-report utilization vt-share spare-table route-margin timing-report-test model-check model-check-test
