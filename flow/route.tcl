@@ -60,8 +60,12 @@ clear_grid_vias
 check_placement
 
 # The repaired placement is routed again from scratch, so that its congestion report holds
-# every overflow that detailed routing will meet.
+# every overflow that detailed routing will meet. The router writes that report from the
+# overflow markers kept in the database, and a route without overflow leaves the first route's
+# markers in place, so they are dropped before it.
 file delete -force $build/reports/congestion.rpt
+set first_markers [$block findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} { odb::dbMarkerCategory_destroy $first_markers }
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
