@@ -1,6 +1,6 @@
-# One spare-cell fault in a copy of the placed design, for the tests of the floorplan and CI checks.
-# A DEF (SOURCE_DEF to FAULT_DEF) is read with the cell views; a database (SOURCE_DB) is written
-# to BUILD_DIR/place_global.odb.
+# One spare-cell fault in a copy of a saved design, for the tests of the floorplan and CI checks
+# and of the spare table. A DEF (SOURCE_DEF to FAULT_DEF) is read with the cell views, a
+# database goes from SOURCE_DB to FAULT_DB.
 
 set fault $::env(FAULT)
 if {[info exists ::env(SOURCE_DEF)]} {
@@ -87,6 +87,19 @@ switch -- $fault {
     # one tie cell open to repair
     spare spare_g09_tielo
   }
+  spare_swapped {
+    # one gate back to RVT, as Vt recovery would have it
+    set gate [spare spare_g11_nand2_x1]
+    $gate swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_R]
+  }
+  spare_moved {
+    # one cell a site east, as detailed placement would move a free cell
+    set inst [spare spare_g11_tiehi]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    $inst setPlacementStatus FIRM
+  }
   default {
     error "spare_faults: unknown fault $fault"
   }
@@ -95,6 +108,6 @@ switch -- $fault {
 if {[info exists ::env(SOURCE_DEF)]} {
   write_def $::env(FAULT_DEF)
 } else {
-  write_db $::env(BUILD_DIR)/place_global.odb
+  write_db $::env(FAULT_DB)
 }
 puts "spare_faults: $fault written"
