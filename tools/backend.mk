@@ -11,7 +11,7 @@ define backend_stage
 endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
-        spare-table route-margin route-margin-test model-check model-check-test backend-reports
+        spare-table spare-table-test route-margin route-margin-test model-check model-check-test backend-reports
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -109,6 +109,27 @@ spare-table: $(DESIGN_BUILD)/final.gds
 	$(call backend_stage,scripts/spare_table.tcl,spare_table,STAGE=final)
 	tail -n 1 $(DESIGN_BUILD)/reports/spares.rpt
 
+# The table must fail on two copies of the final database: a spare gate swapped to RVT, and a
+# spare cell moved a site.
+SPARE_TEST := $(DESIGN_BUILD)/spare_table_test
+SPARE_FAULTS := spare_swapped:is_NAND2x1 spare_moved:does_not_abut
+
+spare-table-test: $(DESIGN_BUILD)/final.gds scripts/spare_table.tcl scripts/spare_faults.tcl
+	rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; mkdir -p $(SPARE_TEST)/$$fault; \
+	  FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/final.odb FAULT_DB=$(SPARE_TEST)/$$fault/final.odb \
+	    laypnr -threads $(THREADS) -exit scripts/spare_faults.tcl > $(SPARE_TEST)/$$fault.make.log 2>&1 \
+	    || { tail -5 $(SPARE_TEST)/$$fault.make.log; exit 1; }; \
+	  if BUILD_DIR=$(SPARE_TEST)/$$fault STAGE=final laypnr -threads $(THREADS) -exit scripts/spare_table.tcl \
+	       > $(SPARE_TEST)/$$fault.log 2>&1; then \
+	    echo "$$fault: the spare table passed a bad database"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL .*$$finding" $(SPARE_TEST)/$$fault.log \
+	    || { echo "$$fault: the spare table failed for another reason"; tail -5 $(SPARE_TEST)/$$fault.log; exit 1; }; \
+	done
+	@echo "the spare table refused both bad databases"
+
 vt-share: $(VIEW_DIR)/weaver_dmvr_ss.lib
 	mkdir -p $(HANDOFF_REPORTS)
 	tclsh scripts/vt_share.tcl $(VIEW_DIR)/weaver_dmvr.v $(HANDOFF_REPORTS)/vt_share.rpt
@@ -188,4 +209,4 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	done
 	@echo "route_margin refused all five bad databases"
 
-backend-reports: clock-report utilization vt-share spare-table route-margin timing-report-test model-check model-check-test
+backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin timing-report-test model-check model-check-test

@@ -135,7 +135,7 @@ ci-checks-test: $(DESIGN_BUILD)/place_global.odb
 	grep -m3 'CI check failed: supply' $(CI_TEST)/supply.log
 	for entry in $(CI_SPARE_FAULTS); do \
 	  fault=$${entry%%:*}; finding=$${entry#*:}; finding=$${finding//_/ }; mkdir -p $(CI_TEST)/$$fault; \
-	  $(FLOW_ENV) BUILD_DIR=$(CI_TEST)/$$fault FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/place_global.odb \
+	  $(FLOW_ENV) FAULT=$$fault SOURCE_DB=$(DESIGN_BUILD)/place_global.odb FAULT_DB=$(CI_TEST)/$$fault/place_global.odb \
 	    laypnr -exit scripts/spare_faults.tcl > $(CI_TEST)/$$fault.make.log 2>&1 || { tail -5 $(CI_TEST)/$$fault.make.log; exit 1; }; \
 	  if $(FLOW_ENV) BUILD_DIR=$(CI_TEST)/$$fault laypnr -exit flow/ci_checks.tcl > $(CI_TEST)/$$fault.log 2>&1; then \
 	    echo "$$fault: the CI checks passed a bad database"; exit 1; \
