@@ -916,6 +916,101 @@ In ``shift`` every port has 2.5 ns in and out. Capture cycles and test
 patterns have not been simulated, and the equivalence of the netlists
 was checked with ``scan_en`` at 0 only.
 
+Spare cells
+-----------
+
+From release 1.5 the block carries groups of spare cells, so that a late
+logic fix can be made in the metal layers alone. The groups are placed
+and fixed in the floorplan stage (``flow/spares.tcl``, after the taps
+and the power grid), so every later placement works around them. Their
+places come from a grid over the core whose pitch is about 22 by 18 um
+(the spare settings in ``flow/settings.tcl``). Each grid point takes a
+group in the nearest free stretch of row within 5 um of it, and a point
+under the macro row or in a pin channel with no such stretch gets no
+group. The rule is that no point of the rows lies more than 25 um from
+a group's centre.
+
+The figures here come from the spare build of release 1.5 on the
+264-row outline of release 1.4 (the record "Spare cells" in ``runs/``).
+It has a grid of 14 by 4 points, 21.29 by 17.82 um apart, and 44 groups
+on it, since 12 points lie under the macros or in channels. The worst
+point of the rows is 19.6 um from a group. The 704 spare cells take 93.7 um2, 0.9% of the 76,018 placed
+cells, and are left out of the cell area that sizes the outline. On the
+248-row outline of release 1.5 the floorplan stage alone, run in the
+same record, places 40 groups with a worst distance of 21.2 um.
+
+A group is one row of 16 abutted LVT cells, 7.884 um long, so that a
+fix can meet timing on a path with little slack. Its cells are named
+``spare_<group>_<cell>`` (``spare_g07_nand2_x1``) and its tie nets
+``spare_<group>_high`` and ``spare_<group>_low``.
+
+==============  ========================  ==============================
+Cell            Master                    Pins
+==============  ========================  ==============================
+``tielo``       ``TIELOx1_ASAP7_75t_L``   drives ``spare_<group>_low``
+``inv_x1``      ``INVx1_ASAP7_75t_L``     input low, output open
+``inv_x2``      ``INVx2_ASAP7_75t_L``     input low, output open
+``buf_x2``      ``BUFx2_ASAP7_75t_L``     input low, output open
+``buf_x3``      ``BUFx3_ASAP7_75t_L``     input low, output open
+``nor2_x1``     ``NOR2x1_ASAP7_75t_L``    inputs low, output open
+``nor2_x2``     ``NOR2x2_ASAP7_75t_L``    inputs low, output open
+``aoi21_x1``    ``AOI21x1_ASAP7_75t_L``   inputs low, output open
+``oai21_x1``    ``OAI21x1_ASAP7_75t_L``   inputs low, output open
+``xor2_x1``     ``XOR2x1_ASAP7_75t_L``    inputs low, output open
+``xor2_x2``     ``XOR2x2_ASAP7_75t_L``    inputs low, output open
+``flop_x1``     ``SDFHx1_ASAP7_75t_L``    D low, SE on ``scan_en``,
+                                          SI and QN in a core chain
+``flop_x2``     ``SDFHx2_ASAP7_75t_L``    as ``flop_x1``
+``nand2_x1``    ``NAND2x1_ASAP7_75t_L``   inputs high, output open
+``nand2_x2``    ``NAND2x2_ASAP7_75t_L``   inputs high, output open
+``tiehi``       ``TIEHIx1_ASAP7_75t_L``   drives ``spare_<group>_high``
+==============  ========================  ==============================
+
+The spare flops are sinks of the ungated ``core_clk`` tree, 8 to 10
+buffers from the port in this build, and scan stitching puts them on
+the core chains by place like every other ``core_clk`` flop. With D
+tied low they load 0 on every functional clock, so they are known
+after reset, and the shift tests them. A fix that uses one rewires
+only its D and the loads of its QN, and its chain link stays.
+
+The flow keeps the groups as placed. Every spare cell is fixed. The
+gates, the ties and the two tie nets are ``dont_touch``, so repair
+neither resizes, buffers nor splits them. The flops cannot be
+``dont_touch``, because the clock tree builder must reconnect their
+clock pins, and they rely on their fixed places, since Vt repair and
+recovery leave every cell on a clock net as it is. Scan stitching keeps
+the spare buffers although they drive nothing, and Vt recovery leaves
+the spare gates LVT.
+
+These checks hold the spare rules. Each one has a bad copy in its
+test target that it must refuse.
+
+===========================================  ==========================  ===================================
+Rule                                         Check (target)              Bad copy it refuses
+===========================================  ==========================  ===================================
+every group holds all 16 cells               ``check-floorplan``         ``spare_g05_xor2_x1`` removed
+no row point more than 25 um from a group    ``check-floorplan``         groups g04, g05, g18 and g19 moved
+                                                                         40 um west (31.8 um)
+every spare cell fixed                       ``check-floorplan``         ``spare_g07_nand2_x1`` left placed
+spare flops on a core chain                  ``check-floorplan``         ``spare_g12_flop_x1`` out of its
+                                                                         chain
+spare flops clocked from ``core_clk``        ``ci-checks``               ``spare_g20_flop_x2`` behind a
+through buffers alone                                                    clock gate
+spare inputs on their group's ties           ``ci-checks``               ``spare_g03_xor2_x1/A`` open
+spare gates, ties and tie nets               ``ci-checks``               ``spare_g09_tielo`` without
+``dont_touch``                                                           ``dont_touch``
+final groups as placed: masters, fixed,      ``spare-table``             ``spare_g11_nand2_x1`` swapped to
+abutted in one row, flops on core chains                                 RVT, ``spare_g11_tiehi`` moved a
+and clocked straight from ``core_clk``                                   site
+===========================================  ==========================  ===================================
+
+``make spare-table`` writes the place, contents and flop chains of
+every group from ``final.odb`` into
+``build/weaver_dmvr/reports/spares.rpt``. The table of the spare build
+is kept as `spares.rpt <spares.rpt>`_, written by
+``scripts/spare_table.tcl``. A fix takes the group nearest to the logic
+that it changes.
+
 CUs sent to the block
 ---------------------
 
