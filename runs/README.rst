@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each layout run that decided something, in the order they
-were made on 2026-12-19 to 2026-12-21. Slack is at SS in ``func``
+were made on 2026-12-19 to 2026-12-22. Slack is at SS in ``func``
 (setup) and at FF (hold) unless the row says otherwise. Overflow counts
 gcell edges over their adjusted capacity at global route, DRC counts the
 router's violations after detailed route, or markers of the kit's deck
@@ -333,6 +333,16 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router and deck)
      - 11,093.4
      - `release_1_4_eco <release_1_4_eco.rst>`_
+   * - release 1.5 spare cells, 264-row outline
+     - ``make views``, sign-off logic checks (structure fails on an
+       ``[[allow]]`` entry of release 1.4)
+     - +24.4
+     - 0
+     - +12.5
+     - 0
+     - 0 (router)
+     - \-
+     - `spare_cells <spare_cells.rst>`_
 
 The project's own checks of release 1.4 against release 1.3 are in
 `release_1_4_checks <release_1_4_checks.rst>`_. Other records:
