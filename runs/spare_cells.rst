@@ -6,9 +6,9 @@ flow. The spare build is ``make views`` at four threads on the release
 1.5 RTL, with the 264 rows and 5,520 sites of the release 1.4 outline
 that the Makefile still gives. For comparison the same synthesized
 netlist went through the flow of ``9c85c1d``, which has no spares, up to
-the ECO stage in a scratch folder outside the checkout. Both runs used
-one seed and one machine, so a difference of a few picoseconds between
-them may be placement noise as much as the spares.
+the ECO stage in a scratch folder outside the checkout. Every run used
+the one placement seed of the settings, so a difference of a few
+picoseconds between them may be placement noise as much as the spares.
 
 The floorplan places 44 groups of 16 LVT cells on a 14 by 4 grid
 (21.29 by 17.82 um), and leaves out 12 grid points under the macro row
@@ -40,24 +40,32 @@ With and without spares
 -----------------------
 
 Setup is at SS and hold at FF, both in ``func``, from each stage's log.
-Cells leave out taps, fill and macros.
+Cells leave out taps, fill and macros. A third build placed the groups
+without their two flops (14 cells each) and stopped after the clock
+tree stage, to tell the flops' share from that of the changed placement.
+Hold buffers are counted on ``cts.odb`` by the cells that each one
+feeds, where "other" is mostly the next buffer of a chain.
 
-==================================  ====================  ====================
-Figure                              Without spares        With spares
-==================================  ====================  ====================
-Setup, hold after the clock tree    +19.4 ps, +14.2 ps    +23.6 ps, +15.0 ps
-``core_clk`` tree latency           277.6 to 295.2 ps     297.6 to 314.6 ps
-Hold buffers at the clock tree      3,265                 4,539
-Setup, hold at global route         +22.1 ps, +12.4 ps    +20.7 ps, +12.5 ps
-Setup, hold after the ECO stage     +28.2 ps, +13.0 ps    +24.4 ps, +12.5 ps
-Cells after the ECO stage           74,059                75,903 (704 spare)
-==================================  ====================  ====================
+==================================  ==================  ==================  ==================
+Figure                              Without spares      Gates only          With spares
+==================================  ==================  ==================  ==================
+Setup, hold after the clock tree    +19.4 ps, +14.2 ps  +26.2 ps, +14.9 ps  +23.6 ps, +15.0 ps
+``core_clk`` sinks                  12,527              12,527              12,615
+``core_clk`` tree latency           277.6 to 295.2 ps   277.1 to 289.1 ps   297.6 to 314.6 ps
+Hold buffers at the clock tree      3,265               3,627               4,539
+feeding SI, D, other                2,010, 237, 1,018   2,019, 283, 1,325   2,120, 352, 2,067
+Setup, hold at global route         +22.1 ps, +12.4 ps  \-                  +20.7 ps, +12.5 ps
+Setup, hold after the ECO stage     +28.2 ps, +13.0 ps  \-                  +24.4 ps, +12.5 ps
+Cells after the ECO stage           74,059              \-                  75,903 (704 spare)
+==================================  ==================  ==================  ==================
 
-The spare flops add 88 sinks to the ungated ``core_clk`` tree (12,615
-against 12,527). The tree came out 20 ps later, and hold repair at the
-clock tree stage put in 1,274 more buffers, most of which stay to the
-end. Whether that is due to the spare sinks or to the changed placement
-was not separated. Power was not measured.
+The spare flops add 88 sinks to the ungated ``core_clk`` tree. With
+them the tree came out 20 ps later, where the gates alone left it as it
+was, and hold repair at the clock tree stage put in 912 more buffers
+than with the gates alone, most of them as longer buffer chains. The
+changed placement accounts for the other 362. About 1,140 of the extra
+cells remain after the ECO stage, 1.5% of the block. Power was not
+measured, and no change to the tree settings was tried.
 
 The hand-off timing reports of the spare build give a worst setup of
 +24.37 ps at SS and a worst hold of +12.51 ps at FF, both on
