@@ -207,8 +207,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # power grid
 source $flow_dir/pdn.tcl
-
-# spare cells
 source $flow_dir/spares.tcl
 
 # scan flops
