@@ -207,6 +207,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # power grid
 source $flow_dir/pdn.tcl
+source $flow_dir/spares.tcl
 
 # scan flops
 source $flow_dir/scan_swap.tcl

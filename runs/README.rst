@@ -397,6 +397,16 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - \-
      - 10,704.8
      - `scan_reorder <scan_reorder.rst>`_
+   * - release 1.5 spare cells, 264-row outline
+     - ``make views``, sign-off logic checks (structure fails on an
+       ``[[allow]]`` entry of release 1.4)
+     - +24.4
+     - 0
+     - +12.5
+     - 0
+     - 0 (router)
+     - \-
+     - `spare_cells <spare_cells.rst>`_
 
 The project's own checks of release 1.4 against release 1.3 are in
 `release_1_4_checks <release_1_4_checks.rst>`_. Other records:
