@@ -12,7 +12,7 @@ endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
         spare-table spare-table-test route-margin route-margin-test model-check model-check-test backend-reports scan-reorder-test \
-        hold-trace
+        hold-trace channel-margin
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -218,6 +218,12 @@ $(DESIGN_BUILD)/reports/route_margin.rpt: $(DESIGN_BUILD)/route.odb scripts/rout
 	rm -f $@
 	$(call backend_stage,scripts/route_margin.tcl,route_margin)
 
+# free vertical tracks at each pin channel's mouth at the last global route, against the rule
+# of two of each layer from the outline trial
+channel-margin: $(DESIGN_BUILD)/route.odb scripts/channel_margin.tcl
+	$(call backend_stage,scripts/channel_margin.tcl,channel_margin)
+	cat $(DESIGN_BUILD)/reports/channel_margin.rpt
+
 route-margin: $(DESIGN_BUILD)/reports/route_margin.rpt
 	head -32 $<
 
@@ -245,4 +251,5 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	done
 	@echo "route_margin refused all five bad databases"
 
-backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin timing-report-test model-check model-check-test
+backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin channel-margin timing-report-test \
+                 model-check model-check-test scan-reorder-test
