@@ -47,7 +47,7 @@ early: $(DESIGN_BUILD)/place_global.def
 
 # the whole flow to GDS and the hand-off views, then the project's own
 # checks on the final netlist and the whole sign-off in both modes
-signoff: views picture backend-reports
+signoff: views picture backend-reports area-kinds
 	$(MAKE) revision-ties REVISION_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
