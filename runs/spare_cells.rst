@@ -106,9 +106,15 @@ structure,equiv,rtl,crossings,gatesim``. Crossings, equiv, rtl and
 gatesim passed. In rtl 1,645 of 39,311 compare points rest on 20,000
 random cycles rather than a proof, the first of them
 ``u_bdof.flow3_numerator[10]``, and no spare flop is among them. No
-check named a spare cell anywhere in its report: the open outputs, the
+check named a spare cell anywhere in its report. The open outputs, the
 tied inputs and the extra registers drew no finding, so no allowance or
 ``[[inserted]]`` entry was added. Structure failed on an
 ``[[allow]]`` entry that matches no finding, ``unread_input
 cfg_wdata[2]``, which release 1.5 reads since the freeze bit went into
 the RTL. That entry is left for the change that owns it.
+
+A second sign-off run with ``--only slack,electrical,clocks`` passed all
+three checks, with a worst setup of +28.5 ps and a worst hold of
++12.2 ps by the sign-off's own timing, and ``make early`` on the placed
+design passed. The other sign-off checks, the power runs and ``make
+signoff`` as a whole were not run on the spare build.
