@@ -7,7 +7,7 @@
 source $flow_dir/scan_sync.tcl
 
 proc scan_pass_cell {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 # Chain c from scan_in to scan_out: its flops, the net into the first SI, the net that carries

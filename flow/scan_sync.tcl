@@ -13,7 +13,7 @@ proc net_driver {net} {
     if {$source eq ""} { return {} }
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} { return [list inst $inst] }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return [list inst $inst] }
     set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
   }
   return {}

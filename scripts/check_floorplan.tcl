@@ -232,7 +232,7 @@ foreach net_name {VDD VSS} {
 # scan chains
 # Follow each chain from its scan_in port through SI and QN to its scan_out port. After placement
 # a link can pass through port, repair and hold buffers and through inverters.
-proc pass_cell {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc pass_cell {inst} { regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] }
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
