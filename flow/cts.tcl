@@ -96,6 +96,22 @@ foreach inst $macros {
 }
 puts "clock tree: [llength $port_gates] macro port gates taken off"
 
+# spare flops
+# The spare flops stand in every group over the core, many of them far from other registers.
+# As sinks of the tree builder they made the whole core_clk tree about 20 ps later, which hold
+# repair paid for at every port input. Their clock pins are taken off before the tree is built
+# and each joins the nearest ungated leaf afterwards, so they stay sinks of the ungated tree.
+set spare_clock_net [[$block findBTerm core_clk] getNet]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $spare_clock_net} { error "spare flop [$inst getName] is not clocked from core_clk" }
+  $iterm disconnect
+  lappend spare_flops $inst
+}
+puts "clock tree: [llength $spare_flops] spare flops taken off"
+
 # LVT clock buffers, skew in ps
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 clock_tree_synthesis \
@@ -212,6 +228,36 @@ foreach clock_port {core_clk cfg_clk} {
     puts "clock tree: $clock_port had $direct sinks on its port net, buffered"
   }
 }
+
+# Each spare flop hangs on the nearest leaf buffer that clocks core_clk registers through no
+# gate.
+set spare_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $spare_leaves $net]} continue
+  set leaf [driver_inst $net]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set feeds [free_feeds $leaf]
+  if {![llength $feeds] || [lindex $feeds end] ne $spare_clock_net} continue
+  dict set spare_leaves $net [$leaf getLocation]
+}
+if {[llength $spare_flops] && ![dict size $spare_leaves]} { error "no ungated core_clk leaf for the spare flops" }
+foreach inst $spare_flops {
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {net place} $spare_leaves {
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect $best
+}
+puts "clock tree: [llength $spare_flops] spare flops on [dict size $spare_leaves] ungated leaves"
 
 source $flow_dir/scan_reorder.tcl
 
