@@ -53,7 +53,7 @@ write_unit_table $build/reports/groute_first_units.rpt
 
 # repair on the global routes
 repair_design -slew_margin 5 -cap_margin 5
-repair_setup_lvt_first groute 10
+repair_setup_lvt_first groute $groute_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $groute_hold_margin
 set_dont_use [get_lib_cells $hold_cells]

@@ -29,6 +29,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set cts_hold_margin 5
 set groute_hold_margin 5
 
+# setup repair margins in ps
+# Each setup repair also resizes and rebuilds logic on paths that meet, for 0.5 to 0.8% of the
+# area a round. Setup came out 8 to 9 ps better on the extracted routes than at global route, so
+# the tree stage keeps 10 ps and global route 5 ps in hand.
+set cts_setup_margin 10
+set groute_setup_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
