@@ -76,6 +76,13 @@ proc failing_cone_cells {margin} {
 # Setup repair, LVT first. Where endpoints still miss the margin, the RVT and LVT data cells on
 # their worst paths go to SLVT, a few rounds at most, and repair runs once more on what is left.
 proc repair_setup_lvt_first {stage margin} {
+  # The router's setup repair also resizes and rebuilds logic on paths that meet, so it runs
+  # only where some path is under the margin.
+  if {[worst_setup] >= $margin} {
+    puts [format "vt %s: setup %.1f ps meets the margin of %s ps, no repair" $stage [worst_setup] $margin]
+    puts [vt_line ${stage}_setup]
+    return
+  }
   repair_timing -setup -setup_margin $margin
   set lvt_worst [worst_setup]
   set swapped 0
