@@ -268,7 +268,7 @@ report_stage cts_built
 
 # repair
 # Margins in ps are kept for the routes to come: setup at SS, hold at SS and FF.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 5 -cap_margin 5
 repair_setup_lvt_first cts $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $cts_hold_margin

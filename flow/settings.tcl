@@ -23,11 +23,11 @@ set tap_distance 25
 # hold repair
 # The HB delay cells are barred with the other small cells in dont_use.tcl, but they give a
 # hold buffer's delay in less area than BUFx2, so hold repair alone may use them. The margins
-# over the 10 ps uncertainty are those of the outline trial: 5 ps at the tree and at global
-# route, which left hold at FF above 5 ps there, and 5 ps on the extracted routes.
+# are kept over the 10 ps uncertainty. Hold at FF on the extracted routes came out within
+# 0.6 ps of the global route's, so 3 ps there leaves about 3 ps at sign-off.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set cts_hold_margin 5
-set groute_hold_margin 5
+set cts_hold_margin 3
+set groute_hold_margin 3
 
 # setup repair margins in ps
 # Each setup repair also resizes and rebuilds logic on paths that meet, for 0.5 to 0.8% of the
