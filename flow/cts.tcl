@@ -158,9 +158,10 @@ proc clock_arrival {pin_name} {
 # Each port gate is fed from the ungated part of the tree that clocks the wrapper's enable
 # registers. The feed climbs that tree until the macro pin is clocked at least
 # macro_clock_early ps before the mean of the wrapper's registers, gated ones included. An
-# early macro clock costs little setup at this period and spares hold buffers on the macro
-# inputs, whose hold time is 50 ps.
-set macro_clock_early 30
+# early macro clock costs little setup at this period, since the wrapper registers sit beside
+# the pins with over 100 ps of slack, and spares hold buffers on the macro inputs, whose hold
+# time is 50 ps.
+set macro_clock_early 50
 
 # The wrapper's ICGx1 takes about 280 ps at SS to drive a macro clock pin, so each port gate
 # becomes an LVT ICGx3 (about 115 ps), like the LVT buffers of the tree.
