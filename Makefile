@@ -47,11 +47,13 @@ early: $(DESIGN_BUILD)/place_global.def
 
 # the whole flow to GDS and the hand-off views, then the project's own
 # checks on the final netlist and the whole sign-off in both modes
+# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: views picture backend-reports area-kinds
 	$(MAKE) revision-ties REVISION_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
 
 # Everything that runs on a landing, in two branches side by side. The sign-off's function
 # run (testbench, coverage and mutants) takes longest and keeps JOBS. The other branch, the
