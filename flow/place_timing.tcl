@@ -10,7 +10,10 @@ load_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-buffer_ports -inputs -outputs
+# Inputs get a buffer at their pin, whose delay also serves hold against the zero minimum input
+# delay. Outputs come from registers or a gate near them and drive the 5 fF of the limits, so
+# they get none.
+buffer_ports -inputs
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
