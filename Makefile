@@ -46,14 +46,17 @@ early: $(DESIGN_BUILD)/place_global.def
 	signoff run $(CONFIG) --early $(DESIGN_BUILD)/place_global.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # the whole flow to GDS and the hand-off views, then the project's own
-# checks on the final netlist and the whole sign-off in both modes
-# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+# checks on the final netlist, the whole sign-off in both modes
+# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv), and
+# last the check of the Liberty views against flat timing, which stands in
+# signoff/pending while it fails
 SIGNOFF_ARGS ?=
 signoff: views picture backend-reports area-kinds
 	$(MAKE) revision-ties REVISION_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEW_DIR)/weaver_dmvr.v
 	$(MAKE) xcheck xcheck-final
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(JOBS) --out $(SIGNOFF_OUT)/weaver_dmvr
+	$(MAKE) model-check
 
 # Everything that runs on a landing, in two branches side by side. The sign-off's function
 # run (testbench, coverage and mutants) takes longest and keeps JOBS. The other branch, the
