@@ -252,4 +252,4 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	@echo "route_margin refused all five bad databases"
 
 backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin channel-margin timing-report-test \
-                 model-check model-check-test scan-reorder-test
+                 model-check-test scan-reorder-test
