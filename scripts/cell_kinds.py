@@ -35,7 +35,7 @@ NAME_KINDS = [
 ]
 ORDER = ["clock gates", "clock tree buffers", "scan flops", "flops", "hold buffers", "scan enable buffers",
          "repair buffers", "logic rebuilt by repair", "logic from synthesis", "port buffers", "tie cells"]
-LEFT_OUT = ["taps", "fill", "macros"]
+LEFT_OUT = ["spare cells", "taps", "fill", "macros"]
 
 # The scan swap gives each DFFHQNx<n> the SDFHx<n> of the same Vt.
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d+)(_ASAP7_75t_\w+)$")
@@ -58,6 +58,8 @@ def unit_of(name):
 def kind_of(name, master):
     if not KIT_CELL.search(master):
         return "macros"
+    if leaf_name(name).startswith("spare_"):
+        return "spare cells"
     for kind, pattern in MASTER_KINDS:
         if pattern.search(master):
             return kind
@@ -332,11 +334,11 @@ def main():
     if args.utilization:
         try:
             with open(args.utilization) as report:
-                found = re.search(r"^cells\s+([0-9.]+) um2", report.read(), re.M)
+                found = re.search(r"^logic cells\s+([0-9.]+) um2", report.read(), re.M)
         except OSError as error:
             sys.exit(f"cell_kinds: {error}")
         if not found:
-            sys.exit(f"cell_kinds: {args.utilization}: no cells line")
+            sys.exit(f"cell_kinds: {args.utilization}: no logic cells line")
         reported = float(found.group(1))
         if abs(reported - totals[-1][1]) > 0.05:
             sys.exit(f"cell_kinds: {labels[-1]}: {totals[-1][1]:.2f} um2 of standard cells, "
