@@ -407,6 +407,87 @@ taps. A dash means the stage was not reached or the figure was not taken.
      - 0 (router)
      - \-
      - `spare_cells <spare_cells.rst>`_
+   * - outline trial, release 1.4 netlist at 248 rows, 7.78 um channels
+     - global route
+     - +15.1
+     - 0
+     - +12.9
+     - 1
+     - \-
+     - 11,051.9 (with tree and hold)
+     - `release_1_5_outline <release_1_5_outline.rst>`_
+   * - outline trial, 6.48 um channels
+     - global route
+     - +23.5
+     - 0
+     - +12.5
+     - 0
+     - \-
+     - 10,922.2 (with tree and hold)
+     - `release_1_5_outline <release_1_5_outline.rst>`_
+   * - outline trial, 5.62 um channels
+     - global route
+     - +20.0
+     - 0
+     - +12.5
+     - 0
+     - \-
+     - 11,021.2 (with tree and hold)
+     - `release_1_5_outline <release_1_5_outline.rst>`_
+   * - outline trial, 5.18 um channels
+     - detailed route
+     - +21.2 (global route)
+     - 0
+     - +11.3 (global route)
+     - 0
+     - 0 (router)
+     - 11,070.6 (global route)
+     - `release_1_5_outline <release_1_5_outline.rst>`_
+   * - release 1.5 RTL without ties and spares, highest synthesis effort, chains by leaf
+     - ECO stage; sign-off slack, electrical, placement and routing passed
+     - +24.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 10,516.0
+     - `release_1_5 <release_1_5.rst>`_ run 2
+   * - release 1.5 RTL with ties and spares, spare flops on the tree builder
+     - ECO stage
+     - +22.9 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - 0 (router)
+     - 10,554.3
+     - `release_1_5 <release_1_5.rst>`_ run 3
+   * - spare flops on the nearest ungated leaf
+     - ECO stage
+     - +26.2 (flow)
+     - 0
+     - +1.9 (flow)
+     - 0
+     - 0 (router)
+     - 10,653.7
+     - `release_1_5 <release_1_5.rst>`_ run 4
+   * - setup repair only under its margin
+     - ECO stage
+     - +10.4 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - 0 (router)
+     - 10,576.9
+     - `release_1_5 <release_1_5.rst>`_ run 6
+   * - no output port buffers (the release flow)
+     - ECO stage
+     - +24.3 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     - 0 (router)
+     - 10,518.7
+     - `release_1_5 <release_1_5.rst>`_ run 9
 
 The project's own checks of release 1.4 against release 1.3 are in
 `release_1_4_checks <release_1_4_checks.rst>`_. Other records:

@@ -1,0 +1,69 @@
+Release 1.5
+===========
+
+Release 1.5 is the area-recovered base of the next spin. It is laid out
+again from RTL at a die of 285.12 x 71.28 um (248 rows of 5,200 sites),
+89% of release 1.4's, with release 1.4's function folded into the RTL
+(the counter freeze bit and ID revision 3), an ``ID`` revision whose 16
+bits each come from a kept tie cell, and 40 spare cell groups for a
+later metal-only fix. The outline and the channel width come from the
+outline trial (`release_1_5_outline <release_1_5_outline.rst>`_), the
+levers from the measurement of release 1.4
+(`release_1_5_area <release_1_5_area.rst>`_), and the spare cells, the
+chain order and the revision ties have records of their own
+(`spare_cells <spare_cells.rst>`_, `scan_reorder <scan_reorder.rst>`_,
+`revision_ties <revision_ties.rst>`_).
+
+Closure at the new outline
+--------------------------
+
+The target is the specification's: standard cells, spare cells, taps
+and fill left out, at most 95% of release 1.4's 11,093.4 um2, that is
+10,538.7 um2, at placement and after routing. The first layouts of the
+release RTL at the new outline met timing everywhere but came out over
+it, so each run below changed one cause that its reports showed. Every
+run is the whole flow to the ECO stage on the main checkout at eight
+threads (the first at four). Setup and hold are the flow's own, on the
+extracted routes at the start of the ECO stage (SS and FF, ``func``).
+Area is the ``logic cells`` line of ``scripts/utilization.tcl`` on the
+final database.
+
+====  ===============================================  ==========  =======  ======  =====================================
+Run   Change                                           Area, um2   Setup,   Hold,   What the reports showed next
+                                                                   ps       ps
+====  ===============================================  ==========  =======  ======  =====================================
+1     synthesis at high effort, HB hold cells at 5 ps  10,572.6    +29.6    +6.8    hold buffers 124 um2, most on scan
+      (no spare cells, no revision ties yet)                                         links between clock leaves
+2     synthesis at its highest effort, chains          10,516.0    +27.3    +6.7    met; the sign-off's slack,
+      reordered by clock leaf                                                        electrical, placement and routing
+                                                                                     checks passed on it
+3     revision ties and the 40 spare groups, spare     10,554.3    +22.9    +5.6    the 80 spare flops made the tree
+      flops as sinks of the tree builder                                             later, hold buffers 103 um2
+4     spare flops taken off before the tree and hung   10,653.7    +26.2    +1.9    setup repair at global route resized
+      on the nearest ungated leaf after it                                           and rebuilt logic on paths that met
+                                                                                     (1,548 cells, 90 um2)
+5     setup repair margins 10 and 5 ps                 \-          \-       \-      stopped at global route, the same
+      (were 20 and 10)                                                               rebuilding
+6     setup repair only where a path misses its        10,576.9    +10.4    +5.6    no rebuilding at global route; hold
+      margin                                                                         buffers 88 um2
+7     hold margins 3 ps, electrical margin 5% at the   10,553.5    +17.0    +5.4    hold buffers 87 um2, most after gates
+      tree stage                                                                     of the bank wrappers, window ports
+                                                                                     and sequencer
+8     macro clock pins at least 50 ps early            10,544.9    +21.4    +5.6    138 output port buffers, 12 um2
+9     no buffers on the output ports                   10,518.7    +24.3    +4.4    met: the release layout
+====  ===============================================  ==========  =======  ======  =====================================
+
+Run 4 shows the run-to-run spread that the measurement of release 1.4
+found as well (86 um2 between two layouts of one netlist): the placement
+moved with the spare groups in it, the tree stage met setup by less and
+repair rebuilt more. Runs 6 to 9 each keep what the one before kept.
+The hold margins of run 7 are 3 ps over the 10 ps uncertainty at the
+tree and at global route, because the extracted hold at FF came out
+within 0.6 ps of the global route's in runs 1 to 6.
+
+Release build
+-------------
+
+The release build is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of ``1db0303`` (the flow of run 9) beside the lock, at eight
+jobs and threads.
