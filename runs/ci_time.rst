@@ -58,3 +58,15 @@ half. In its last minutes only one mutant proof ran at a time. The other
 branch ended after 6 minutes 45 seconds. Its early sign-off, the longest
 step there, waited a minute after global placement for a free slot, so
 listing it first would shorten that branch, though not CI.
+
+With the release 1.5 outline, the spare cells and the synthesis at its
+highest effort, ``.ci/run`` passed on a clean checkout of ``1db0303``
+with an empty ``HOME`` and ``JOBS=8 THREADS=8`` while the release build
+ran its layout beside it::
+
+  real	11m55.672s
+  user	77m47.548s
+  sys	1m59.149s
+
+The synthesis at the highest effort takes about four minutes of the
+other branch, which still ends before the function run.
