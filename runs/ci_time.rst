@@ -68,5 +68,4 @@ ran its layout beside it::
   user	77m47.548s
   sys	1m59.149s
 
-The synthesis at the highest effort takes about four minutes of the
-other branch, which still ends before the function run.
+The step times of this run were not taken.
