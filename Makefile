@@ -203,6 +203,7 @@ IDLE_CHECKS := power,placement,bench,goals
 .PHONY: power-runs
 
 power-runs: $(DESIGN_BUILD)/final.gds
+	mkdir -p $(SIGNOFF_OUT)
 	for run in $(POWER_WORKLOADS); do \
 	  signoff run $(CONFIG) --only power -j $(JOBS) -D power_run="+test=$$run" --out $(SIGNOFF_OUT)/power_$$run \
 	    > $(SIGNOFF_OUT)/power_$$run.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/power_$$run.log; exit 1; }; \
