@@ -362,7 +362,9 @@ Bit    Field          Access  Reset  Meaning
 =====  =============  ======  =====  ====================================================
 
 The revision is 1 in release 1.0, 2 in releases 1.1 to 1.3 and 3 in
-release 1.4, so software can tell the releases apart.
+releases 1.4 and 1.5, so software can tell the function apart. Release
+1.5 takes each revision bit from a tie cell of its own, so that a later
+metal fix can change the revision without new logic.
 
 A command is held from its acceptance until its last subblock starts. A
 subblock is in flight from the start of its search until its last pred
