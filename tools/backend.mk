@@ -12,7 +12,7 @@ endef
 
 .PHONY: cts route eco finish views timing-reports timing-report-test picture clock-report utilization vt-share \
         spare-table spare-table-test route-margin route-margin-test model-check model-check-test backend-reports scan-reorder-test \
-        hold-trace channel-margin
+        hold-trace channel-margin channel-margin-test
 
 # clock tree and repair
 $(DESIGN_BUILD)/cts.stamp: $(DESIGN_BUILD)/place.odb FORCE
@@ -224,6 +224,18 @@ channel-margin: $(DESIGN_BUILD)/route.odb scripts/channel_margin.tcl
 	$(call backend_stage,scripts/channel_margin.tcl,channel_margin)
 	cat $(DESIGN_BUILD)/reports/channel_margin.rpt
 
+# The channel report must fail where a mouth has fewer free tracks than the rule, here a rule
+# of 1,000 tracks that no channel can meet.
+channel-margin-test: $(DESIGN_BUILD)/route.odb scripts/channel_margin.tcl
+	rm -rf $(DESIGN_BUILD)/channel_margin_test && mkdir -p $(DESIGN_BUILD)/channel_margin_test
+	ln -s $(DESIGN_BUILD)/groute.odb $(DESIGN_BUILD)/channel_margin_test/groute.odb
+	if BUILD_DIR=$(DESIGN_BUILD)/channel_margin_test LEAST_FREE=1000 laypnr -threads $(THREADS) -exit scripts/channel_margin.tcl \
+	     > $(DESIGN_BUILD)/channel_margin_test/run.log 2>&1; then \
+	  echo "channel-margin-test: the report passed a rule that no channel meets"; exit 1; \
+	fi
+	grep -m1 'mouths are short of free tracks' $(DESIGN_BUILD)/channel_margin_test/run.log
+	@echo "channel-margin-test: the report refused the impossible rule"
+
 route-margin: $(DESIGN_BUILD)/reports/route_margin.rpt
 	head -32 $<
 
@@ -251,5 +263,5 @@ route-margin-test: $(DESIGN_BUILD)/route.odb scripts/route_margin.tcl scripts/ro
 	done
 	@echo "route_margin refused all five bad databases"
 
-backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin channel-margin timing-report-test \
+backend-reports: clock-report utilization vt-share spare-table spare-table-test route-margin channel-margin channel-margin-test timing-report-test \
                  model-check-test scan-reorder-test
