@@ -42,6 +42,8 @@ def kind_of(cell):
 
 def unit_of(instance):
     """Top-level instance, with the window banks split into their two lists."""
+    if instance.startswith("spare_"):
+        return "spare cells"
     if "." not in instance:
         return None
     parts = instance.split(".")
