@@ -522,7 +522,10 @@ placed count to 64,606 in release 1.0, against a ceiling of 96,000 in
 the limits. The standard cells took 9,088 um2 after scan. Release 1.2
 synthesizes to 66,408 cells with 12,564 flops at 833 ps, because
 synthesis maps for the shorter period and the timing registers add about
-1,700 flops, and places 73,003 cells in 10,902 um2.
+1,700 flops, and places 73,003 cells in 10,902 um2. Release 1.5
+synthesizes at the highest effort to 63,502 cells with the same 12,588
+flops, and places 68,586 cells: 10,518.7 um2 of standard cells and 640
+spare cells of 85.1 um2.
 
 Floorplan
 ---------
