@@ -66,4 +66,65 @@ Release build
 
 The release build is ``make signoff SIGNOFF_ARGS=--record`` on a clean
 checkout of ``1db0303`` (the flow of run 9) beside the lock, at eight
-jobs and threads.
+jobs and threads. Every stage file up to ``place.def`` came out byte for
+byte the same as on the main checkout, and so did the final layout's
+figures. The first pass stopped after 12 minutes at the model check of
+the Liberty views, which was then moved behind the sign-off run and
+listed in ``signoff/pending``. The second pass, with the checkout
+brought to ``83a2a49`` (changes to make targets, documents and the
+cell-kind script only, so every stage kept its content stamp), ran for
+48 minutes:
+
+==================================  =====================================================
+Step                                Result
+==================================  =====================================================
+Channel report                      fewest free tracks at a mouth 40 (M3), 35 (M5) and
+                                    50 (M7), against a rule of 2
+Spare table                         40 groups, 640 cells, unchanged from the floorplan;
+                                    its test refused a swapped and a moved spare cell
+Area by kind                        10,381.9 um2 at placement, 10,485.5 after the tree,
+                                    10,518.7 final, spare cells left out
+``make revision-ties``              16 tie cells of their own give revision 0x0003
+Chain trace and ``make scan-sim``   chains of 1,801, 1,800, 1,801, 1,801, 1,803, 1,800
+                                    and 1,801 flops on ``core_clk`` and 61 on ``cfg_clk``,
+                                    all 12,668 flops on a chain; 400 bits through each
+                                    chain without a mismatch
+``make xcheck xcheck-final``        passed on the RTL, the synthesized and the final
+                                    netlist, with the bench's counts unchanged
+Record sign-off run                 ``SIGNOFF PASS weaver_dmvr: 28 passed``, record
+                                    written (not compared)
+``make model-check``                failed at SS and FF, see Open
+==================================  =====================================================
+
+The record run's figures::
+
+  figures: ... synth_cells=63502 die_area_um2=20323 core_area_um2=18802 cell_area_um2=10604
+  wire_length_um=3.8522e+05 power_mw=79.604 period_ns=0.833 setup_slack_ns=0.028499
+  hold_slack_ns=0.006136 ...
+
+Its ``cell_area_um2`` holds the spare cells. Setup is +28.5 ps at SS in
+``func``, hold +6.1 ps at FF and +26.3 ps at SS in both modes, IR drop
+0.96% on each rail (estimate), power 79.60 mW on the 16x16 workload with
+54.00 mW in the SRAMs (estimate), 68,586 placed cells, coverage 99.8% of
+lines and 99.2% of branches, and 26 of 30 mutants and 17 of 20 control
+mutants caught.
+
+The four-state bench needed no change of count: the spare flops are
+counted with the other flops (their data inputs are tied low, so they are
+known after the first clock of the reset), the revision ties are no
+registers, and the clock gates and register groups are those of release
+1.4 (review row A5).
+
+Open
+----
+
+* The Liberty views fail the model check. At SS the north inputs' setup
+  is 9.65 ps worse in the view than flat, and the least periods are
+  23.27 ps (``core_clk``, 833.00 against 809.73 ps) and 117.01 ps
+  (``cfg_clk``) longer. At FF the ``cfg_clk`` least period is 13.01 ps
+  longer. Release 1.4's views agreed within 0.3 ps. Two causes were ruled
+  out on this layout: a view written with the two clocks as asynchronous
+  groups, without the crossing bounds that the writer cannot keep, gave
+  the same periods, and flat timing with ``scan_en`` left free gives the
+  flat periods.
+* The area target holds by 20.0 um2.
