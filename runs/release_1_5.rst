@@ -66,9 +66,10 @@ Release build
 
 The release build is ``make signoff SIGNOFF_ARGS=--record`` on a clean
 checkout of ``1db0303`` (the flow of run 9) beside the lock, at eight
-jobs and threads. Every stage file up to ``place.def`` came out byte for
-byte the same as on the main checkout, and so did the final layout's
-figures. The first pass stopped after 12 minutes at the model check of
+jobs and threads. Its synthesized netlist, every stage file and the
+final DEF and hand-off netlist came out byte for byte the same as those
+of run 9 on the main checkout (``final.def`` sha256 ``aea0d3579894``,
+hand-off netlist ``3f99e66fafd4``). The first pass stopped after 12 minutes at the model check of
 the Liberty views, which was then moved behind the sign-off run and
 listed in ``signoff/pending``. The second pass, with the checkout
 brought to ``83a2a49`` (changes to make targets, documents and the
