@@ -110,6 +110,25 @@ Its ``cell_area_um2`` holds the spare cells. Setup is +28.5 ps at SS in
 lines and 99.2% of branches, and 26 of 30 mutants and 17 of 20 control
 mutants caught.
 
+``make power-runs`` then took the power of each shape workload and of
+the idle window on the same build, each in a sign-off run of its own
+(estimates on the SRAM abstract). The first try stopped in the power
+table, which put the first spare flop's clock in no unit, so the table
+now counts the spare cells as a unit of their own, and the three other
+shapes and the idle window ran side by side with the release run. The
+idle run judged its 45 mW goal with the other goals (``goals 8 of 8
+items passed``).
+
+============  ===========  ====================  ===================
+Workload      Power, mW    Standard cells, mW    Release 1.4, mW
+============  ===========  ====================  ===================
+16x16         79.604       25.601                80.083
+16x8          75.332       23.818                75.778
+8x16          74.790       23.163                75.253
+8x8           71.082       21.551                71.525
+idle          39.051       6.020                 39.403
+============  ===========  ====================  ===================
+
 The four-state bench needed no change of count: the spare flops are
 counted with the other flops (their data inputs are tied low, so they are
 known after the first clock of the reset), the revision ties are no
