@@ -147,4 +147,9 @@ Open
   groups, without the crossing bounds that the writer cannot keep, gave
   the same periods, and flat timing with ``scan_en`` left free gives the
   flat periods.
+* The pins keep their edges and regions but not release 1.4's order
+  along each edge. The floorplan gives each region's group to the pin
+  placer, which orders it anew by connectivity, as it did between
+  earlier releases. Keeping the order needs an ordered group per region,
+  taken from release 1.4's LEF, and a new layout.
 * The area target holds by 20.0 um2.
