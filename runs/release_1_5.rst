@@ -94,6 +94,8 @@ Chain trace and ``make scan-sim``   chains of 1,801, 1,800, 1,801, 1,801, 1,803,
                                     netlist, with the bench's counts unchanged
 Record sign-off run                 ``SIGNOFF PASS weaver_dmvr: 28 passed``, record
                                     written (not compared)
+``--release`` at ``7711962``        ``SIGNOFF PASS weaver_dmvr: 29 passed``, the record
+                                    check 19 of 19 within tolerance (35 minutes)
 ``make model-check``                failed at SS and FF, see Open
 ==================================  =====================================================
 
