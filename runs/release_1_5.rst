@@ -153,5 +153,15 @@ Open
   along each edge. The floorplan gives each region's group to the pin
   placer, which orders it anew by connectivity, as it did between
   earlier releases. Keeping the order needs an ordered group per region,
-  taken from release 1.4's LEF, and a new layout.
+  taken from release 1.4's LEF, and a new layout. A trial outside the
+  checkout gave each group to the placer as an ordered group
+  (``set_io_pin_constraint -group -order``) in the order of release
+  1.4's hand-off LEF, and ran the release flow to global route on the
+  same synthesized netlist. All 434 signal pins then stood in release
+  1.4's order on their edges, global route had no overflow, setup was
+  +23.4 ps and hold at FF +4.7 ps (the release layout: +15.7 and
+  +5.3 ps), and the cells took 10,502.2 um2 against 10,518.8 um2 at the
+  same stage, spare cells left out. It was not routed in detail or signed
+  off, and it needs the release 1.4 order as a committed file with its
+  generator.
 * The area target holds by 20.0 um2.
