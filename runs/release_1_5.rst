@@ -157,7 +157,7 @@ Open
   checkout gave each group to the placer as an ordered group
   (``set_io_pin_constraint -group -order``) in the order of release
   1.4's hand-off LEF, and ran the release flow to global route on the
-  same synthesized netlist. All 434 signal pins then stood in release
+  same synthesized netlist. The 434 signal pins read from both then stood in release
   1.4's order on their edges, global route had no overflow, setup was
   +23.4 ps and hold at FF +4.7 ps (the release layout: +15.7 and
   +5.3 ps), and the cells took 10,502.2 um2 against 10,518.8 um2 at the
