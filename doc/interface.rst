@@ -10,12 +10,11 @@ on the west edge. Every data link is valid/ready on ``core_clk``. The
 register port uses a four-phase handshake on ``cfg_clk``, which is
 asynchronous to ``core_clk``.
 
-This is release 1.2, the 1.2 GHz speed grade. Its ports, formats,
-handshakes, registers and ID value are those of release 1.1, the 1.0 GHz
-bin, and so is every order stated below. The two differ only in time: the
-core clock period, and a response that can come a few core cycles later
-where the release 1.2 pipeline has added a register. Every cycle figure
-stated below is that of release 1.2.
+This is release 1.5, the 1.2 GHz speed grade. Its ID register reads
+0x574D0003 (revision 3), and CONTROL bit 2 freezes the counters. Every
+register, order and cycle figure stated below is that of release 1.5. The
+integration notes (section Moving from release 1.4) list what earlier
+releases differ in.
 
 Ports
 -----
@@ -327,11 +326,11 @@ Address     Name            Access  Reset       Content
                                                 bit 2 freeze
 ``0x0008``  STATUS          RO/W1C  0x00000001  bit 0 idle, bit 1 error
 ``0x000C``  SUBBLOCKS       RO      0           subblocks whose last pred beat has left
-``0x0010``  BUSY_CYCLES     RO      0           core cycles in which the block was not idle
+``0x0010``  BUSY_CYCLES     RO      0           core cycles in which STATUS idle was 0
 ``0x0014``  STALL_CYCLES    RO      0           core cycles in which a valid pred or mv beat
                                                 was not taken
-``0x0018``  EARLY_EXITS     RO      0           subblocks whose DMVR search took the early
-                                                exit
+``0x0018``  EARLY_EXITS     RO      0           subblocks of CUs with DMVR enabled whose
+                                                search took the early exit
 ==========  ==============  ======  ==========  ===========================================
 
 CONTROL fields:
@@ -371,12 +370,17 @@ subblock is in flight from the start of its search until its last pred
 beat and its vector beat have both left, so a vector beat that the sink
 has not yet taken keeps the block busy. Window words held in the slots do
 not make the block busy. Idle follows these conditions one core cycle
-late, and two cycles late after a command is accepted, because the
-command passes an input register on its way to the FIFO.
+late after the vector beat leaves, and two cycles late after a command is
+accepted or the last pred beat leaves. The command passes an input
+register on its way to the FIFO, and the output stage registers its
+subblock-done pulse once more before the sequencer takes the subblock out
+of flight.
 
 The four counters are 32 bits wide and wrap from 0xFFFFFFFF to 0. The
 core reset and the counter clear set them to 0. STALL_CYCLES counts a
-cycle once when both south links are stalled in it. A read returns a
+cycle once when both south links are stalled in it. A STALL_CYCLES event
+falls in the stalled cycle, and a SUBBLOCKS event falls in the core cycle
+after the subblock's last pred beat leaves. A read returns a
 counter's value in the core cycle that serves it, so two counters read by
 separate accesses are not a snapshot unless the counters are frozen.
 
@@ -414,8 +418,10 @@ Resets
 Each reset pin is asynchronous and active low, and passes a two-stage
 synchronizer in its own domain. ``core_rst_n`` must stay low for at least
 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least 2 ``cfg_clk``
-cycles, with both clocks running. With ``test_mode`` at 1 the pins drive
-the resets directly.
+cycles, with both clocks running. Outside reset, ``cfg_clk`` may stop
+between accesses, and ``core_clk`` while STATUS reads idle and no register
+access is in flight. With ``test_mode`` at 1 the pins drive the resets
+directly.
 
 In the chip, the core reset is the decoding pipe's core-domain reset. It
 is asserted together for the reference cache, this block and
@@ -508,7 +514,7 @@ window.
 
 The flag on word 0 is what the recovery relies on. A window whose word 0
 is not flagged is dropped whole, so every later window of that list pairs
-with the subblock after its own until the next core reset. In a
+with the subblock before its own until the next core reset. In a
 four-state simulation, the stale words of a short window in a slot that
 was never written are unknown, and so are the outputs of its subblock.
 
