@@ -178,16 +178,17 @@ checkout. The cycle targets above do not change, so at 1.2 GHz a copy
 needs at most 427 ns a 16x16 subblock against the 514 ns that 8K60
 asks, and predicts 20% more samples a second than at 1.0 GHz.
 
-Nothing seen at the ports or in the registers changes between the two
-grades except time. The command, window and output formats, the beats
-and their order, the registers and the ID value are those of release
-1.1. The RTL differs only by registers that were moved or added for
-timing (listed in the `microarchitecture <microarchitecture.rst>`_), so
-a response can come a few cycles later, never in another order or with
-other content. Every other figure of this specification holds at both
-grades: 5% OCV, 30 ps setup and 10 ps hold uncertainty, hold at SS and
-FF in both modes, ``cfg_clk`` at 200 MHz, scan shift at 100 MHz, the
-outline, the layers, the IR drop limit, the Vt mix, the cycle targets,
+The command, window and output formats, the beats and their order are
+the same at both grades. Release 1.2 differs from release 1.1 only by
+registers that were moved or added for timing (listed in the
+`microarchitecture <microarchitecture.rst>`_), so a response can come a
+few cycles later, never in another order or with other content. The
+current release is 1.5. Its ID register reads 0x574D0003 (revision 3)
+and its CONTROL bit 2 freezes the counters (see `Counter freeze`_),
+where release 1.1 reads revision 2 and has no freeze bit. These figures
+hold at both grades: 5% OCV, 30 ps setup and 10 ps hold uncertainty,
+hold at SS and FF in both modes, ``cfg_clk`` at 200 MHz, scan shift at
+100 MHz, the layers, the IR drop limit, the Vt mix, the cycle targets,
 the refinement budget and the cell ceiling.
 
 The port budgets are the neighbours' and stay in absolute time, so the
@@ -245,10 +246,14 @@ and the block has two prediction slots, used in turn. The sequencer
 starts the search of a subblock when its command is held, both lists have
 its window, a prediction slot is free, the vector queue has room and no
 search or interpolation is running. The search always runs its full
-schedule, also without DMVR, so the timing of a subblock never depends
-on its data. The interpolation writes the prediction slot and frees the
-window slot. BDOF then reads the prediction slot of the oldest finished
-subblock while the next subblock is searched and interpolated.
+schedule, also without DMVR, so the search, refinement and interpolation
+of a subblock take the same cycles whatever its data. BDOF and the
+output take fewer cycles for a subblock without BDOF (120 against 230
+from the BDOF start to the last beat of a 16x16 subblock), so its pred
+beats, and later subblocks, can come sooner. The interpolation writes
+the prediction slot and frees the window slot. BDOF then reads the
+prediction slot of the oldest finished subblock while the next subblock
+is searched and interpolated.
 
 LANES is a parameter of the top level. It is planned at 2 and may be 2 or
 3, and the first synthesis decides it.
@@ -440,7 +445,7 @@ Macro read data (``rdata``)           ``win_bank``,           512 (488)   ``read
 Window read data (``rd_data``)        ``win_read`` (two)      360         ``rd_valid``        It loads every cycle. The bank select carries the
                                                                                               reset, so it holds 0 in reset and the banks'
                                                                                               unknown read data after it.
-Request fields (``hold_we``,          ``cfg_bridge``,         49 (19)     ``acc_valid``       They load only when a request is launched. Clearing
+Request fields (``hold_we``,          ``cfg_bridge``,         49 (20)     ``acc_valid``       They load only when a request is launched. Clearing
 ``hold_addr``, ``hold_wdata``)        ``cfg_clk`` side                                        them in a configuration reset could corrupt a
                                                                                               write that the core is still serving.
 Core side of the register port        ``cfg_bridge``,         37          ``request_sync``    They clear while the synchronized request is low,
@@ -451,7 +456,7 @@ Core side of the register port        ``cfg_bridge``,         37          ``requ
 ====================================  ======================  ==========  ==================  ==================================================
 
 Synthesis removes bits 60 to 63 of the window banks' read data and the
-30 write data bits that no register uses, so the netlists hold the
+29 write data bits that no register uses, so the netlists hold the
 number of bits in parentheses. Because the core side of the register
 port follows the request level, both resets must be asserted after
 power-up.
