@@ -881,7 +881,9 @@ Pin             Held low for at least       Synchronized on
 ``cfg_rst_n``   2 ``cfg_clk`` cycles        ``cfg_clk``
 ==============  ==========================  ==================================
 
-Both clocks must run while either reset is held.
+Both clocks must run while either reset is held. Outside reset,
+``cfg_clk`` may stop between accesses, and ``core_clk`` while STATUS
+reads idle and no register access is in flight.
 
 A core reset alone empties the pipeline, drops partial windows, held
 windows, held commands and beats that have not left, clears the
@@ -898,6 +900,9 @@ registers and the counters carry on unchanged.
 
 No order is required between the two. Each may be asserted and released
 alone or with the other, and an access whose request rises in the first
+``cfg_clk`` cycle after either reset ends completes normally, exactly
+once.
+
 In ``func`` the block bounds every path from each reset pin to one
 ``core_clk`` period. The hand-off timing of the release 1.5 build leaves
 609.9 ps at SS on ``core_rst_n``, the worse of the two pins, into the
